@@ -1,0 +1,623 @@
+=======================
+Tolentino-JET interface
+=======================
+
+The jet builder ``jet_builder`` takes particle candidates on four valid-only
+streams together with one primary-vertex word per event, and sends the 16
+highest-pT jets of every event on one valid-only stream. A register ring on its
+own clock writes the configuration and reads the status counters. Every input
+and output of the top and of the clustering tile ``jet_tile`` is registered at
+the pin, with no logic in front of or behind the pin register, and no stream
+has a ready signal, so the block never stalls its source. Figures below are for
+``SLOTS`` = S = 16 unless a formula in S is given.
+
+Top ports
+=========
+
+================  ===  =====  ==============  =====  ========================
+port              dir  width  clock           edge   budget outside (func)
+================  ===  =====  ==============  =====  ========================
+``clk``           in   1                      west
+``rst_n``         in   1      async           west
+``lane_tvalid``   in   4      ``clk``         west   input 380 ps
+``lane_tlast``    in   4      ``clk``         west   input 380 ps
+``lane_tdata``    in   256    ``clk``         west   input 380 ps
+``pv_valid``      in   1      ``clk``         west   input 380 ps
+``pv_z``          in   10     ``clk``         west   input 380 ps
+``jet_tvalid``    out  1      ``clk``         east   output 470 ps
+``jet_tlast``     out  1      ``clk``         east   output 470 ps
+``jet_tdata``     out  64     ``clk``         east   output 470 ps
+``ring_clk``      in   1                      south
+``ring_rst_n``    in   1      async           south
+``ring_i_valid``  in   1      ``ring_clk``    south  input 9 ns
+``ring_i_data``   in   32     ``ring_clk``    south  input 9 ns
+``ring_o_valid``  out  1      ``ring_clk``    south  output 9 ns
+``ring_o_data``   out  32     ``ring_clk``    south  output 9 ns
+``scan_en``       in   1                      south  shift mode only
+``scan_in``       in   17                     south  shift mode only
+``scan_out``      out  17                     south  shift mode only
+================  ===  =====  ==============  =====  ========================
+
+Lane k uses ``lane_tvalid[k]``, ``lane_tlast[k]`` and
+``lane_tdata[64*k+63:64*k]``. Both resets are active low and asynchronous at
+the pin, and each is synchronised inside the block before use. ``clk`` runs at
+943 ps and ``ring_clk`` at 20 ns, asynchronous to each other. In shift mode
+(``scan_en`` = 1) both run at 10 ns.
+
+Scan chains 0 to 15 are ``clk`` chains, two for each tile
+(``scan_in[2k+c]`` feeds chain c of ``u_tile``\ k, c = 0, 1), and each starts
+with a segment of the top's own flops. Chain 16 is the ``ring_clk`` chain, which
+runs through the top's ring flops and then through every tile in the order
+``u_tile0`` to ``u_tile7``. In the RTL the tiles tie their ``scan_out`` low, so
+``scan_out`` reads 0 until the chains are stitched in the netlist.
+
+Word formats
+============
+
+Candidate word
+--------------
+
+One 64-bit word per lane and cycle.
+
+=====  ===========  ======================================================
+bits   field        meaning
+=====  ===========  ======================================================
+15:0   ``pt``       unsigned, 0.25 GeV per LSB; ``pt`` = 0 is an empty word
+25:16  ``eta``      signed, pi/720 per LSB, local to the sector
+35:26  ``phi``      signed, pi/720 per LSB, local to the sector, no wrap
+45:36  ``z0``       signed track z0
+46     ``charged``  1 for a charged candidate
+62:47               reserved, ignored
+63     ``sof``      set by the source on each lane's first word of every event
+=====  ===========  ======================================================
+
+An empty word frames and ends events like any other word but is never stored.
+``sof`` is read only on a lane that is unframed after a core reset (see
+Events on the lanes).
+
+List word
+---------
+
+Inside the builder a candidate is kept as the low 36 bits of its candidate
+word, ``{phi, eta, pt}`` (``pt`` in 15:0, ``eta`` in 25:16, ``phi`` in 35:26).
+This is the bank word, with bits 63:36 zero, and the word on a tile's
+``list_data``.
+
+Jet word
+--------
+
+=====  ==================================================
+bits   field
+=====  ==================================================
+15:0   pT sum, saturating at 65535
+25:16  axis eta (signed)
+35:26  axis phi (signed)
+40:36  constituent count, 1 to S
+43:41  tile number, 0 to 7
+63:44  zero on the jet lane (the tile's ``jet_data`` is 44 bits)
+=====  ==================================================
+
+For example, a jet of tile 2 with pT sum 80, axis (106, 100) and two
+constituents is ``0x421906a0050``.
+
+Events on the lanes
+===================
+
+Framing
+-------
+
+A lane is unframed or framed. After a core reset every lane is unframed. An
+unframed lane drops every word until a valid word with ``sof`` = 1, which frames
+the lane and is that lane's first word of an event. A framed lane ignores
+``sof``. Words dropped on an unframed lane are not counted.
+
+An event's first word is the first valid word on any framed lane after the
+previous event end. On a framed lane, a word with ``lane_tvalid`` and
+``lane_tlast`` both high ends that lane's part of the event. The event ends in
+the cycle in which every lane has ended its part, that cycle's ``tlast`` words
+included. A lane's ``tlast`` counts only once the lane is framed, so an event
+ends only when all four lanes are framed. The end clears every lane's ended
+state, and the lanes stay framed.
+
+A word on a lane whose part has ended, sampled before the event end or in the
+cycle of the end itself, belongs to no event. It is dropped and counted as a
+lane protocol error.
+
+For example, if lanes 0, 1 and 2 send ``tlast`` in one cycle and lane 3 sends
+its ``tlast`` two cycles later, the event ends with lane 3's word, and a word
+that lane 1 sends in between is dropped and counted.
+
+Schedule cycle 0 of an event is the rising ``clk`` edge at which the lane pin
+registers capture its last word. The event interval and the latency are
+counted from it.
+
+Vertex word
+-----------
+
+A cycle with ``pv_valid`` = 1 loads ``pv_z`` (signed, in the units of ``z0``)
+into a pending vertex. At an
+event's first word the pending vertex becomes the current one, provided a
+vertex word arrived after the previous event's first word. A vertex word in the
+same cycle as an event's first word applies to that event. The current vertex
+is 0 after a core reset.
+
+An event with no new vertex word keeps the previous current vertex and counts a
+missing vertex word. Where two or more vertex words arrive for one event, the
+last one wins and each earlier one counts a lane protocol error.
+
+Early events
+------------
+
+An event whose end comes less than 7S + 32 = 144 cycles after the end of the
+last accepted event is an early event. It is dropped whole (no output) and
+counted. A dropped event does not restart the interval, which always counts
+from the last accepted end. The first event after a core reset is accepted.
+
+The source's duties
+-------------------
+
+Because the interval is measured between event ends, the source must space
+the ends of events and not only their starts. It must do the following:
+
+* send every event on all four lanes, with ``sof`` on each lane's first word
+  and ``tlast`` on each lane's last word;
+* send each event's last word at the same fixed offset from its first word
+  (padding with empty words where an event is short), so that events that
+  start at least 144 cycles apart also end at least 144 cycles apart;
+* send no word of event n + 1 on a lane before every lane has ended event n;
+* send one vertex word per event, after the previous event's first word and no
+  later than the event's own first word.
+
+The stream carries no event number, so a lane that runs a whole event ahead of
+the others stays misframed, and counted, until the lanes realign or the core is
+reset.
+
+Jet output
+==========
+
+For each accepted event, exactly 16 beats leave on the jet lane in 16
+consecutive cycles with ``jet_tvalid`` = 1 and ``jet_tlast`` = 1 on the 16th.
+The beats carry the event's kept jets in order of pT sum, highest first, ties
+going to the lower tile number and then to the lower jet index. Beats after
+the last jet are all-zero words. Where the tiles kept more than 16 jets, the
+first 16 in that order are sent. ``jet_tvalid`` is low between bursts, and
+``jet_tlast`` and ``jet_tdata`` are then zero. An early event sends nothing.
+
+The latency L runs from the clock cycle in which the event's last word is
+presented at the lane ports to the cycle in which the 16th beat is presented at
+the jet ports. In register terms, the lane pin registers capture the last word
+at cycle 0 and the jet pin registers capture the 16th beat at cycle L - 1. L is
+the same for every event and at most 7S + 94 = 206. The schedule that sets it is
+derived in the specification (Tolentino-JET specification, section Event
+schedule).
+
+Register ring
+=============
+
+The ring is a chain of nodes on ``ring_clk``. A packet enters at ``ring_i``,
+passes the top's entry stage, the tiles in the order ``u_tile0``, ``u_tile1``,
+``u_tile2``, ``u_tile3``, ``u_tile7``, ``u_tile6``, ``u_tile5``, ``u_tile4``,
+then the top's return stage, and leaves at ``ring_o``. Each node is one
+register stage. A cycle with ``ring_i_valid`` = 1 carries one packet, and the
+ring keeps the order of packets and neither drops nor adds one outside a ring
+reset. A packet leaves ``ring_o`` 12 ``ring_clk`` cycles after the cycle in
+which it is presented at ``ring_i``. ``ring_o_data`` has meaning only while
+``ring_o_valid`` is high.
+
+Packet
+------
+
+=====  ========  ============================================================
+bits   field     meaning
+=====  ========  ============================================================
+31:30  ``op``    0 read, 1 write, 2 commit, 3 reserved (passed unchanged)
+29:26  ``node``  0 top, 1 to 8 tiles 0 to 7 (node = 1 + tile number), 15 every
+                 tile (writes only)
+25:19  ``addr``  0x00 to 0x3F written set, 0x40 to 0x7F committed set and
+                 status (read only)
+18     ``done``  set by a node that took a write or answered a read, and on a
+                 rejected commit
+17:0   ``data``  write data, or the register value returned by a read
+=====  ========  ============================================================
+
+Operations
+----------
+
+A write to an existing address of the written set takes ``data[W-1:0]`` of a
+register W bits wide into that node's written set at once and sets ``done``.
+With node 15 every tile takes the write. A write to an unknown address, or to
+0x40 and above, is ignored and ``done`` stays as it came.
+
+A read puts the addressed register, zero-extended, into ``data`` and sets
+``done``. A signed register reads back as its bit pattern (-64 reads as
+0x3C0). A read of an unknown address answers 0 with ``done`` set. A read with
+node 15, or with a node that does not exist (9 to 14), passes unchanged.
+
+Reads and writes are acted on whatever their ``done`` bit. A commit's ``done``
+bit marks it as rejected, and every node passes a rejected commit unchanged.
+
+A commit copies each node's written set into its committed set as it passes
+that node. It ignores ``node``, ``addr`` and ``data``, which pass unchanged. At
+the entry stage the top accepts a commit when no commit is outstanding, copies
+its own written set into its committed set, and sends the commit on with
+``done`` = 0. Otherwise it sets ``done`` and the commit goes round rejected. A
+commit that arrives with ``done`` already set is passed on and starts nothing.
+A commit is outstanding from its acceptance until the handshake that it starts
+has completed (see Configuration take). The host learns the outcome from the
+returned packet (``done`` = 0 accepted, 1 rejected) and repeats a rejected
+commit.
+
+Because the ring keeps order, every write sent before a commit has landed in its
+node before the commit passes that node. A write sent after a commit is not
+part of it.
+
+Registers
+=========
+
+Top node (node 0)
+-----------------
+
+============  ====================  =====  ===============
+address       name                  width  default
+============  ====================  =====  ===============
+0x00          ``z_window``          10 u   64
+0x01          ``pt_threshold``      16 u   4 (1 GeV)
+0x02 + 4k     region k ``eta_lo``   10 s   table below
+0x03 + 4k     region k ``eta_hi``   10 s   table below
+0x04 + 4k     region k ``phi_lo``   10 s   table below
+0x05 + 4k     region k ``phi_hi``   10 s   table below
+0x40 to 0x61  committed copies             as 0x00 to 0x21
+0x70          region overflows      16     0
+0x71          jets dropped          16     0
+0x72          lane protocol errors  16     0
+0x73          early events          16     0
+0x74          missing vertex words  16     0
+============  ====================  =====  ===============
+
+Region k runs from 0 to 7, so the region boxes fill 0x02 to 0x21. The region
+boxes are the feeder's extended boxes. The status registers 0x70 to 0x74 are
+read only (see Protocol errors and counters).
+
+Tile nodes (node 1 + tile number)
+---------------------------------
+
+============  ================  =====  =================================
+address       name              width  default
+============  ================  =====  =================================
+0x00          ``r2``            17 u   8464 (R = 92 LSB, about 0.40 rad)
+0x01          ``core_eta_lo``   10 s   the tile's core box
+0x02          ``core_eta_hi``   10 s   the tile's core box
+0x03          ``core_phi_lo``   10 s   the tile's core box
+0x04          ``core_phi_hi``   10 s   the tile's core box
+0x40 to 0x44  committed copies         as 0x00 to 0x04
+============  ================  =====  =================================
+
+Default boxes
+-------------
+
+Region k sits in column c = k mod 4 and row r = k / 4, where row 0 holds
+regions 0 to 3 (the north tiles) and row 1 regions 4 to 7 (the south tiles).
+Its core box is eta in [-512 + 256c, -257 + 256c], and phi in [0, 511] for row
+0 or [-512, -1] for row 1. The default extended box is the core box widened by
+64 on every side and clamped to [-512, 511]. Tile k's default core box is
+region k's core box. All bounds are inclusive.
+
+======  ============  ============  ============  ============
+region  extended eta  extended phi  core eta      core phi
+======  ============  ============  ============  ============
+0       -512 to -193  -64 to 511    -512 to -257  0 to 511
+1       -320 to 63    -64 to 511    -256 to -1    0 to 511
+2       -64 to 319    -64 to 511    0 to 255      0 to 511
+3       192 to 511    -64 to 511    256 to 511    0 to 511
+4       -512 to -193  -512 to 63    -512 to -257  -512 to -1
+5       -320 to 63    -512 to 63    -256 to -1    -512 to -1
+6       -64 to 319    -512 to 63    0 to 255      -512 to -1
+7       192 to 511    -512 to 63    256 to 511    -512 to -1
+======  ============  ============  ============  ============
+
+Configuration take
+==================
+
+Every setting exists four times. The written set changes with each write
+packet. The committed set is copied from the written set as an accepted commit
+passes the node. In the ``clk`` domain the pending set is copied from the
+committed set by a take, and the active set, which the logic runs on, is copied
+from the pending set by an apply.
+
+When an accepted commit comes back to the top's return stage, the top raises a
+request into the ``clk`` domain. The ``clk`` side makes the take once it sees
+the request, sees no ring reset, and no earlier take is still waiting for its
+apply. The take is one ``clk`` cycle in which the feeder's pending set is copied
+from the top's committed set, every tile gets ``cfg_take`` (the same cycle at
+every tile) and copies its own committed set, and the status counters are
+copied into a snapshot. The ``clk`` side then acknowledges. The ring side takes
+the snapshot into the status registers when it sees the acknowledge and drops
+the request. The ``clk`` side drops the acknowledge when it sees the request
+low, and the commit stops being outstanding when the ring side sees the
+acknowledge low. The committed sets cannot change from the commit's acceptance
+until then, because every other commit is rejected and no take is made during
+a ring reset, so the take copies them safely across the clock boundary.
+
+The apply follows the take in one of two ways:
+
+* At the next event's first word the feeder's active set is loaded from its
+  pending set, and the tiles' ``list_cfg_apply`` rides on the start beat of
+  that event's load. If that event turns out early and is dropped, the tiles'
+  apply waits for the start beat of the next accepted event (or for the idle
+  apply below), while the feeder keeps its new set.
+* When the block is idle, the take applies at once, to the feeder and, by
+  ``list_cfg_apply`` alone, to the tiles. The block is idle when no event word
+  has been sampled since the last event end, no accepted event waits for its
+  load, and every tile has passed the end of its window for the last accepted
+  event (8S + 4 = 132 cycles after its start beat). A take that waits applies in
+  the first cycle in which the block becomes idle, if no event comes first.
+
+The new sets apply to the first event whose first word is sampled after the
+take (or after the idle apply). An event whose first word came earlier runs
+wholly on the old sets. Every event is filtered and clustered with sets from
+one and the same take.
+
+The status registers hold the counters as they stood at the take of the last
+commit whose handshake has completed. A commit that is accepted proves that
+the previous one has completed, so the host reads the counters of a commit once
+its next commit has been accepted.
+
+Resets
+======
+
+Each reset clears only its own domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - reset
+     - ``clk`` domain
+     - ``ring_clk`` domain
+   * - ``rst_n`` alone
+     - Lanes unframed, current vertex 0, queues and banks empty, tiles idle,
+       pending and active sets at their defaults, counters 0, jet lane idle,
+       take logic idle.
+     - Kept: written and committed sets, status registers and the packets on
+       the ring. Commits are still accepted, and their take waits until the
+       core leaves reset.
+   * - ``ring_rst_n`` alone
+     - Kept: events flow on the active set, and a take already made still
+       applies. No take is made while the ring reset is seen.
+     - Written and committed sets at their defaults, status registers 0,
+       packets on the ring lost, no commit outstanding.
+   * - both together
+     - as ``rst_n`` alone
+     - as ``ring_rst_n`` alone
+
+After a core reset alone the core runs on the default sets until the host
+commits again, because the committed sets may hold settings that differ from
+the defaults. An event in flight at a core reset is lost, and a jet burst can
+stop short of its ``jet_tlast``. A receiver must drop a burst that ends
+without ``jet_tlast``. A commit whose handshake was under way when the core
+reset came completes after it, with a take that brings the committed sets into
+the core.
+
+After a ring reset alone the core keeps running on its active set. The ring
+reset is seen in the ``clk`` domain within two ``clk`` cycles, long before the
+ring's own synchroniser clears the sets two ``ring_clk`` cycles later, and no
+take is made while it is seen, so no take copies a half-cleared set.
+
+Reset timing
+------------
+
+Edges are counted on the clock of the domain, edge 1 being the first rising
+edge after the reset pin changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - item
+     - ``rst_n``
+     - ``ring_rst_n``
+   * - minimum time low
+     - 16 ``clk`` cycles and 3 ``ring_clk`` cycles, whichever is longer
+     - 4 ``ring_clk`` cycles
+   * - outputs idle
+     - from edge 5 after the fall (``jet_tvalid`` = 0)
+     - from edge 5 after the fall (``ring_o_valid`` = 0)
+   * - first accepted transfer
+     - a lane or vertex word captured at edge 6 after the rise
+     - a packet captured at edge 5 after the rise
+
+The core reset must last 3 ``ring_clk`` cycles (60 ns, about 64 ``clk``
+cycles) in function mode because it clears the acknowledge of a handshake that
+may be under way, and the ring side's synchroniser must see that clear for at
+least one cycle. Sixteen ``clk`` cycles cover the synchroniser and the
+pipelined reset tree of the top and the tiles. The ring reset's 4 cycles cover
+its synchroniser and the reset pipeline to the tiles.
+
+A lane word captured before the first accepted edge is ignored and does not
+frame a lane, so the first event after a core reset must start at or after that
+edge with ``sof`` set on every lane. A ring packet captured before its first
+accepted edge is lost. While ``rst_n`` is low the ring ports keep working,
+and while ``ring_rst_n`` is low the lanes and the jet lane keep working.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - resource and requests
+     - outcome
+   * - one region, kept words on several lanes in one cycle
+     - All are taken, in lane order (lane 0 first). The region's write queue
+       takes up to four words a cycle.
+   * - one region, more than S kept words in an event
+     - The first S in arrival order are stored, and later ones are dropped and
+       counted as region overflows.
+   * - write queue, the last S words of event n and the first S of event n + 1
+       back to back
+     - All are held. The queue has 3S/2 + 4 = 28 entries, enough for two full
+       bursts of four words a cycle.
+   * - write queue, end of an early event
+     - The early event's words still in the queue are discarded (the write
+       pointer goes back to the event's start), none of its words reach a tile,
+       and the next event takes its bank slot.
+   * - bank, queue write and reader read of one event
+     - A word is read at least one cycle after it was written, never at the
+       same address on the same edge.
+   * - bank, writes of event n + 1 and reads of event n
+     - They use different slots (slot = accepted events mod 4).
+   * - jet memory, jets of several tiles in one cycle
+     - Every jet is kept. Its address {slot, tile, jet index} fixes its place,
+       whatever the order of arrival.
+   * - jet memory, collection writes and merge reads
+     - An event's words are read only after they were written. Writes of the
+       next event go to another slot.
+   * - any memory, read and write at one address on one edge
+     - Never issued by the design. The real memory's outcome is undefined, and
+       the behavioural models stop with an error.
+   * - commit and event boundary
+     - The new sets apply from the first event whose first word is sampled
+       after the take. Feeder and tiles of one event always use the sets of one
+       take.
+   * - take and early event
+     - The feeder applies at the early event's first word, the tiles at the
+       next accepted start beat or at an idle apply.
+   * - idle take and a new word
+     - The take applies at once only if the tiles have also finished the last
+       accepted event. An event whose first word is sampled after the apply
+       runs on the new sets.
+   * - commit and commit
+     - The second is rejected (``done`` = 1) from the first one's acceptance until
+       the first one's handshake has completed.
+   * - write and commit on the ring
+     - Ring order decides. A write ahead of the commit is part of it, and a
+       write behind it is not.
+   * - vertex word and an event's first word in one cycle
+     - The vertex applies to that event.
+   * - two vertex words for one event
+     - The last wins, and each earlier one counts a lane protocol error.
+   * - ``cfg_take`` and ``list_cfg_apply`` at a tile
+     - Never in the same cycle. Takes are at least 8 ``clk`` cycles apart.
+   * - ring reset and take
+     - No take is made while the ring reset is seen in the ``clk`` domain.
+
+Protocol errors and counters
+============================
+
+A kept word is one that passes the feeder's filter, and its extended boxes
+decide its regions (Tolentino-JET specification, section Feeder and regions).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 25 30
+
+   * - case
+     - outcome
+     - counter
+   * - word on a lane after its ``tlast``, before or in the cycle of the event end
+     - dropped
+     - lane protocol errors, +1 a word
+   * - more than one vertex word for an event
+     - the last wins
+     - lane protocol errors, +1 for each earlier word
+   * - no vertex word for an event
+     - previous vertex kept
+     - missing vertex words, +1
+   * - event ending less than 7S + 32 = 144 cycles after the last accepted end
+     - dropped whole, no output
+     - early events, +1
+   * - kept word for a region that already has S words of this event
+     - dropped from that region
+     - region overflows, +1 for each word and region
+   * - core jet beyond eight in a tile
+     - dropped, ``jet_overflow`` pulses
+     - jets dropped, +1
+   * - word on an unframed lane
+     - dropped
+     - none
+   * - kept word in no extended box
+     - dropped
+     - none
+   * - jet with its axis outside the tile's core box
+     - dropped
+     - none
+   * - more than 16 jets in an event
+     - the first 16 are sent
+     - none
+
+The counters are 16 bits wide, count in the ``clk`` domain from 0 at a core
+reset, saturate at 65535, and are never cleared by a read. Counts made during
+an event that then turns out early stay counted. They are read through the
+snapshot (see Configuration take).
+
+Clustering tile
+===============
+
+Tile ports
+----------
+
+All tile ports sit on the tile's south edge and are registered at the pins
+inside the tile. The tile's constraints give each port 55% of the period
+outside the tile.
+
+==================  ===  =====  ============  ===============================
+port                dir  width  clock         meaning
+==================  ===  =====  ============  ===============================
+``clk``             in   1                    core clock
+``ring_clk``        in   1                    ring clock
+``rst_n``           in   1      ``clk``       synchronous, active low
+``ring_rst_n``      in   1      ``ring_clk``  synchronous, active low
+``tile_id``         in   3      static        tied at the top, K for
+                                              ``u_tile``\ K
+``list_valid``      in   1      ``clk``       the beat holds a candidate
+``list_data``       in   36     ``clk``       list word
+``list_start``      in   1      ``clk``       beat 0 of an event
+``list_slot``       in   5      ``clk``       beat index 0 to S - 1
+``list_cfg_apply``  in   1      ``clk``       active set := pending set
+``cfg_take``        in   1      ``clk``       pending set := committed set
+``jet_valid``       out  1      ``clk``       a jet on ``jet_data``
+``jet_data``        out  44     ``clk``       jet word
+``jet_index``       out  3      ``clk``       order in which the tile kept
+                                              the jet, 0 to 7
+``jet_overflow``    out  1      ``clk``       one-cycle pulse for each core
+                                              jet beyond eight
+``ring_i_valid``    in   1      ``ring_clk``  packet valid
+``ring_i_data``     in   32     ``ring_clk``  packet
+``ring_o_valid``    out  1      ``ring_clk``  packet valid
+``ring_o_data``     out  32     ``ring_clk``  packet
+``scan_en``         in   1                    shift mode
+``scan_in``         in   3                    [0], [1] ``clk`` chains,
+                                              [2] ``ring_clk`` chain
+``scan_out``        out  3                    tied low in the RTL
+==================  ===  =====  ============  ===============================
+
+Both tile resets come already synchronised from the top. The tile has the
+same minimum reset lengths as the top (16 ``clk`` cycles, 4 ``ring_clk``
+cycles), and its list ports accept a start beat captured at the third ``clk``
+edge after ``rst_n`` is high at the tile pin. ``jet_valid`` is low from the
+third edge after ``rst_n`` is low there.
+
+Tile timing
+-----------
+
+Cycle 0 of the tile is the cycle in which ``list_start`` and beat 0 are at the
+tile's input ports.
+
+* Beats 0 to S - 1 arrive in the consecutive cycles 0 to S - 1, with
+  ``list_slot`` equal to the beat index. Valid beats are packed from beat 0,
+  and beat 0 carries ``list_start`` even when the region is empty.
+* Every jet of the event has left the tile's output ports by cycle 8S + 4
+  (132), at most one a cycle. The tile's schedule is fixed and does not depend
+  on the data.
+* The next ``list_start`` comes no earlier than cycle 7S + 32 (144).
+* ``list_cfg_apply`` comes with ``list_start`` or alone (an idle apply), and the
+  active set is loaded from the pending set in any cycle in which it is high. A
+  start beat with ``list_cfg_apply`` is clustered with the new set.
+* ``cfg_take`` strobes are at least 8 ``clk`` cycles apart and never in the
+  same cycle as ``list_cfg_apply``.
+
+A tile's ring node holds its written and committed sets in the ``ring_clk``
+domain and its pending and active sets in the ``clk`` domain. A ring reset sets
+the written and committed sets to the defaults, and a core reset sets the
+pending and active sets to the defaults, each leaving the other domain alone.
