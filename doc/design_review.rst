@@ -1,0 +1,198 @@
+===========================
+Tolentino-JET design review
+===========================
+
+The plan was reviewed twice by reviewers who had no part in it, who were given
+the requirements and the plan, worked concrete cases through it step by step,
+and reported only faults they could show with a failing case.
+
+The first review covered the whole plan in three classes of fault: ordinary
+operation (OP), limits, errors and mode changes (LM), and the budgets (BU). The
+second review (R2) took the framing, early-event and configuration-take rules
+that the first review's fixes had added. Every finding was fixed in the plan
+before the RTL was written, and the specification describes the fixed design.
+Bench runs are named by their bench and purpose.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 38 7 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - OP-1, LM-1
+     - A write to ``u_tile4``'s R^2 sent just before a commit is still on the
+       ring when the handshake starts. The tile copies the old R^2 and then
+       runs a value, or a half-written field, that was never committed.
+     - high
+     - Each ring node keeps a written and a committed set, and the commit
+       copies one into the other as it passes. The handshake starts only when
+       the commit has come back round.
+     - top bench, configuration: a write to the last tile on the ring just
+       ahead of a commit, with events starting in every cycle of the handshake
+   * - OP-1b
+     - After a ring reset with no traffic, a commit of the defaults stays
+       pending until an event flows, and every write in the meantime is
+       rejected.
+     - high
+     - Writes are never rejected, and a take applies at once when the block
+       is idle.
+     - top bench, configuration: ring reset, writes and a commit with no
+       events, then an event
+   * - LM-2
+     - A ring reset between the feeder's copy at an event's first word and the
+       tiles' copy at its load leaves one event filtered with the new boxes and
+       clustered with the old or default R^2 and core boxes.
+     - high
+     - One take copies the feeder's and every tile's committed set into
+       ``clk``-domain pending sets in one cycle, and feeder and tiles apply
+       from those. No take is made while a ring reset is seen.
+     - top bench, resets: a ring reset in each cycle between an event's first
+       word and its load
+   * - LM-3
+     - A take is made for an event that is then dropped as early. Its apply
+       never reaches the tiles, so from then on the feeder runs the new set and
+       the tiles the old one.
+     - high
+     - The tiles' apply waits for the next accepted event, and no new take is
+       made while one waits.
+     - top bench, configuration: a commit followed by an early event, then
+       normal events
+   * - LM-4
+     - A core reset alone was to copy the ring's sets again, but the request
+       takes 21 to 42 ``clk`` cycles to cross, so events in that window ran on
+       reset values, and the copy could take writes that were never committed.
+     - high
+     - Each reset clears only its own domain. A core reset returns the active
+       sets to their defaults and the host commits again. A ring reset returns
+       the ring's sets to their defaults and leaves the core running.
+     - top bench, resets: each reset alone in mid-traffic, both together, at
+       the minimum length, from a random start, and a transfer in the first
+       accepted cycle after each
+   * - LM-5, OP-4
+     - The vertex word of event n + 1 arrives, legally, while lane 2 still
+       sends event n, and n's remaining charged candidates are filtered against
+       the wrong vertex. A lost ``tlast`` misframes the events after it.
+     - high
+     - A pending vertex becomes current at the event's first word. Missing and
+       doubled vertex words and words after a lane's ``tlast`` have stated,
+       counted outcomes, and every event end clears the lanes' ended state. A
+       lane a whole event ahead is stated as beyond repair without an event
+       number.
+     - top bench, protocol errors: an early vertex word, a missing vertex
+       word, an early ``tlast``, a skewed lane
+   * - OP-2
+     - At S = 16 the last 16 words of event n and the first 16 of n + 1 for
+       region 0 arrive four a cycle. With the round-robin drain one column of a
+       24-entry queue must hold 7, so it loses a candidate and counts a false
+       overflow.
+     - medium
+     - Queue depth 3S/2 + 4 (28 at S = 16, 7 a column).
+     - top bench, directed: exactly this back-to-back stream
+   * - OP-3, BU-1
+     - Four north tiles each close two jets in the last iteration. Eight
+       writes into one memory with the pin and chain registers take 11 to 13
+       cycles, not 8, and the tile's 4 output cycles were missing from the
+       latency table.
+     - medium
+     - Jets leave the tile as they close, the last closes happen in the last
+       update stage, and the collection is budgeted at 12 cycles. The planned
+       schedule loads the 16th beat into the output register 8S + 73 = 201
+       cycles after the last input word, inside the 7S + 94 = 206 budget.
+     - top bench, directed: every tile closes two jets in its last iteration;
+       top bench, workload: the latency figures
+   * - OP-5
+     - One reading measures distance from the moving axis and another from the
+       fixed seed, and they give different jets (seed at 0, A at 12, B at -16,
+       R = 20). The first iteration had no defined axis and could merge into
+       a stale one from the previous event.
+     - medium
+     - Distance is always from the open jet's current axis, the model follows
+       the same rule, and an event's first iteration always seeds.
+     - tile bench, directed: the three-candidate case, and an event after one
+       that ended with an open jet far away; the reference model's self-test
+   * - BU-2
+     - Counted bottom up, the top's own logic is about 22,000 to 26,000 cells
+       (6,900 flops in the write queues), not the estimated 16,000.
+     - medium
+     - The first synthesis sets the planned sizes, and ``SLOTS`` is chosen to
+       come nearest 192,000 cells in all.
+     - trial synthesis cell count
+   * - BU-3
+     - The axis update (weight lookup, 8 x 9 multiply, rounding, add, select)
+       takes about 950 ps in LVT at the slow corner against about 756 ps of
+       logic a stage, and the loop cannot take an eighth stage.
+     - medium
+     - The stage split is set from the trial synthesis, with the weight looked
+       up in each distance unit or the axis kept in carry-save form and
+       finished in the broadcast stage.
+     - placed timing of the tile at the slow corner
+   * - BU-4
+     - A keep-out centred on the spine sits on the clock trunk and leaves
+       22.5 um on each side, less than a 28 um bank, so moving it after the
+       power map could push banks away from their tiles.
+     - medium
+     - The keep-out sits in column 1, clear of that column's banks, and is
+       moved only among such slots. The trunk runs about 15 um off the spine's
+       centre line.
+     - the floorplan check script; the first full pass's power map
+   * - R2-1
+     - Events of different lengths. A short event that starts 144 cycles after
+       a long one ends less than 144 cycles after it, so the early-event rule,
+       which measures between ends, dropped a legal event.
+     - high
+     - The interval stays between event ends, and the source pads every event
+       so that its last word comes at a fixed offset from its first.
+     - top bench, protocol errors: events padded to a fixed length at exactly
+       the interval, and one that ends a cycle early
+   * - R2-2
+     - A core reset released after lanes 0 and 1 had sent their ``tlast`` but
+       before lanes 2 and 3 had: lanes 2 and 3 then ended the old event while
+       lanes 0 and 1 started the next, and the lanes stayed misframed for good.
+     - high
+     - After a core reset every lane is unframed until a word with ``sof``
+       (candidate bit 63), which frames it.
+     - top bench, resets: a core reset released between the lanes' ``tlast``
+       words
+   * - R2-3
+     - A take in an input gap found the block idle and applied at once, which
+       changed R^2 and the core boxes while the tiles were still clustering the
+       last event.
+     - high
+     - The block counts as idle only when the tiles have also finished the
+       last accepted event (8S + 4 cycles after its start beat).
+     - top bench, configuration: a commit whose take falls in the gap after
+       an event's last word, while the tiles still cluster it
+   * - R2-4
+     - A second commit accepted while the core was copying the committed sets
+       changed them during the copy, across the clock boundary.
+     - high
+     - The top rejects every commit from one commit's acceptance until that
+       commit's handshake has completed.
+     - top bench, configuration: commits sent back to back and during every
+       phase of the handshake
+   * - R2-5
+     - An early event's words stayed in the write queue behind the accepted
+       event's, so a following event could overflow the queue and lose
+       accepted candidates.
+     - high
+     - At an early end the queues move their write pointers back to the
+       event's start, and the next event reuses the bank slot.
+     - top bench, protocol errors: a full early event between two full
+       accepted events
+   * - R2-6
+     - It was open whether a dropped event restarts the early-event interval,
+       and the two readings accept different events.
+     - medium
+     - The interval counts from the end of the last accepted event.
+     - top bench, protocol errors: an early event followed by an event one
+       interval after the last accepted one
+
+The first review found the following to hold by its own arithmetic: the
+schedule and interval for S from 12 to 16, the bank and jet-buffer addressing
+and slot reuse, the one reduction tree for seed, neighbour, merge and close,
+the pin counts on every edge, about 480 wires past the keep-out against about
+1,540 free tracks, the port and SRAM budgets, the tile's own IR drop, and the
+scan chain lengths.
