@@ -1,0 +1,94 @@
+// One jet memory with its valid map and reader.
+// Each jet written sets bit {tile, jet index} of the valid map, and while reads are open the
+// lowest set bit is read and cleared, one word a cycle. A word is therefore read at least one
+// cycle after its write, never on the edge that writes it, and a word the event did not write
+// is never read. A load clears the map, so nothing of an older event in the memory is read.
+module jet_buffer
+  import jet_pkg::*;
+(
+  input logic clk,
+  input logic core_rst_n,
+  input logic scan_en,
+  input logic [1:0] event_slot,
+  input logic event_clear,
+  input logic read_open,
+  input logic write_valid,
+  input logic [JET_W-1:0] write_data,
+  input logic [INDEX_W-1:0] write_index,
+  output logic jet_valid,
+  output logic [JET_W-1:0] jet_data
+);
+
+  localparam int TILE_LSB = JET_W - TILE_W;
+
+  logic [4:0] write_word;
+  logic [31:0] write_bit;
+  logic [31:0] valid_map;
+  logic [31:0] lowest_bit;
+  logic [31:0] read_bit;
+  logic [4:0] read_word;
+  logic read_enable;
+  logic read_issued;
+  logic [JET_W-1:0] ram_data;
+  logic data_clk;
+
+  // write address {slot, tile in the row, jet index}
+  assign write_word = {write_data[TILE_LSB +: 2], write_index};
+  assign write_bit = 32'(write_valid) << write_word;
+
+  // lowest written word not yet read
+  assign lowest_bit = valid_map & (~valid_map + 32'd1);
+  assign read_enable = read_open & (|valid_map);
+  assign read_bit = read_enable ? lowest_bit : '0;
+
+  always_comb begin
+    read_word = '0;
+    for (int i = 0; i < 32; i++) begin
+      if (lowest_bit[i]) begin
+        read_word = read_word | 5'(i);
+      end
+    end
+  end
+
+  // valid map
+  always_ff @(posedge clk) begin
+    if (!core_rst_n || event_clear) begin
+      valid_map <= '0;
+    end else begin
+      valid_map <= (valid_map & ~read_bit) | write_bit;
+    end
+  end
+
+  jet_buffer_ram u_ram (
+    .clk(clk),
+    .read_enable(read_enable),
+    .read_address({event_slot, read_word}),
+    .read_data(ram_data),
+    .write_enable(write_valid),
+    .write_address({event_slot, write_word}),
+    .write_data(write_data)
+  );
+
+  // read data register
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      read_issued <= 1'b0;
+      jet_valid <= 1'b0;
+    end else begin
+      read_issued <= read_enable;
+      jet_valid <= read_issued;
+    end
+  end
+
+  jet_clock_gate u_data_gate (
+    .clk(clk),
+    .enable(read_issued),
+    .scan_en(scan_en),
+    .gated_clk(data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    jet_data <= ram_data;
+  end
+
+endmodule
