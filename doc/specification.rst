@@ -1,0 +1,527 @@
+===========================
+Tolentino-JET specification
+===========================
+
+Tolentino-JET builds the jets of one collider event every 7S + 32 cycles (S
+candidate slots per region, 16 here) at 1.06 GHz on ASAP7. Four candidate lanes
+enter on the west edge. A feeder drops pile-up tracks and sorts every candidate
+into eight overlapping regions, a broadcast bus along the central spine fills
+eight region list banks, and eight clustering tiles, one a region, each build up
+to eight jets from their region's list. The jets are collected into a jet
+buffer of two memories, and a merge sends the 16 highest-pT jets of the event
+out on the east edge at a fixed number of cycles after its last word. A
+register ring on its own clock carries the configuration to the feeder and the
+tiles. The tile is hardened once as the partition ``jet_tile`` and placed eight
+times, in a north and a south row on either side of the spine, and the top
+level ``jet_builder`` holds everything else, about 192,000 cells in all. What
+is seen at the ports and registers is given in the Tolentino-JET interface.
+
+Targets
+=======
+
+These are the specification's limits. The sign-off limits of both levels hold
+the same figures.
+
+=================================  ==============================================
+item                               target
+=================================  ==============================================
+core clock                         943 ps (1.06 GHz) at SS, 0.63 V, 100 C, 5% OCV;
+                                   hold met at FF as well
+clock uncertainty                  28 ps setup, 8 ps hold
+ring clock                         20 ns, asynchronous to the core clock
+scan shift                         10 ns on both clocks
+lane and vertex inputs             380 ps input delay
+jet lane                           470 ps output delay
+ring ports                         9 ns input and output delay
+merge iteration                    at most 7 cycles
+event interval                     7S + 32 cycles (144), at most 159
+latency                            at most 7S + 94 cycles (206), the same for
+                                   every event
+slots S                            12 to 18 accepted; 16 planned
+outline                            about twice as wide as tall
+tile utilization                   58% at the start
+channels between tiles             at most 12 um wide
+keep-out                           25 x 25 um in the spine, west of centre
+routing layers                     tile M1 to M6, top M1 to M7; M8 and M9 power
+Vt mix                             SLVT at most 28% of cells at each level
+static IR drop                     at most 3% a rail: 1% tile, 2% top
+SRAM power for IR                  1.2 mW per 64x64, 1.6 mW per 128x64
+cells                              tile about 22,000, top about 16,000 of its
+                                   own (estimates, set by the first synthesis)
+=================================  ==============================================
+
+Units
+=====
+
+=====================  ============  ==============================================
+unit                   level         job
+=====================  ============  ==============================================
+lane input             top, west     registers the four lanes and the vertex word
+                                     at the pins and frames events
+feeder                 top, west     z-window filter, pT threshold and an 8-bit
+                                     region mask from the eight extended boxes
+broadcast bus          top, spine    carries the four filtered lanes east along
+                                     the spine in two stages
+write queue (x8)       top, spine    keeps the first S words of its region for each
+                                     event and writes one a cycle into its bank
+region list bank (x8)  top, spine    one 64x64 1R1W memory holding four events
+bank reader (x8)       top, spine    sends S beats to its tile at a fixed cycle
+                                     after the event's end
+clustering tile (x8)   partition     loads S candidates into flops and builds up
+                                     to eight core jets
+jet collection (x2)    top, spine    one chain per tile row into its jet memory
+jet buffer (x2)        top, east     one 128x64 1R1W memory per row, with a valid
+                                     map and a reader into a sorted list
+jet merge              top, east     merges the two sorted lists onto the jet lane,
+                                     16 beats an event
+ring and take          both          register ring, configuration take, status
+                                     counters, reset synchronisers
+=====================  ============  ==============================================
+
+In the RTL, ``jet_builder`` holds ``jet_feed`` (lane input to bank readers),
+``jet_merge`` (collection, jet buffer and merge), ``jet_config`` (ring node,
+take, status and resets) and the tiles ``u_tile0`` to ``u_tile7``. The package
+``jet_pkg`` holds ``SLOTS``, the word formats, the configuration sets with their
+defaults and the weight table.
+
+``SLOTS`` may be 12 to 18 by the requirements, but a bank holds four events in
+64 words, so S is at most 16 here. The jet buffer holds 8 tiles x 8 jets x 4
+events = 256 words, which fills the two 128-word memories whatever S is.
+
+Data flow
+=========
+
+A candidate takes the following path. The lane pin register captures it, and
+the framing logic decides which event it belongs to or drops it. The feeder
+tests it against the vertex, the z window and the pT threshold, and compares
+its eta and phi with the eight extended boxes, giving an 8-bit region mask. The
+four lanes then travel east along the spine on the broadcast bus, each lane as
+pT, eta, phi, the mask and a valid bit (about 45 wires). Write queue k takes the
+words whose mask bit k is set, keeps the first S of each event in arrival order
+(lane 0 first within a cycle) and writes them one a cycle into bank k at the
+event's slot. After the event has ended, bank reader k sends the S words to
+tile k, one beat a cycle, at the same cycle for all eight tiles. Each tile
+clusters its list in S iterations and sends its core jets as they close. The
+north tiles' jets run along one collection chain into the north jet memory and
+the south tiles' into the south one. Each memory's reader moves the jets into a
+sorted list as they are written, and at a fixed cycle the merge takes the two
+lists onto the jet lane.
+
+Clustering
+==========
+
+The tile's function is stated here exactly, and the reference model follows
+it step by step.
+
+The input is the event's list of candidates c[0] to c[n-1] (n at most S, slot i
+being beat i), each with pt, eta and phi. The active set gives R2 (17 bits
+unsigned) and the core box eta_lo, eta_hi, phi_lo and phi_hi (10 bits
+signed). The state is U, the set of unclustered candidates (all n at the
+start), and at most one open jet J with axis (eta_a, phi_a), pT sum P and count
+N. No jet is open at the start.
+
+While U is not empty, the tile repeats:
+
+1. If J is open, for each i in U it forms d_eta = sat(eta_i - eta_a) and
+   d_phi = sat(phi_i - phi_a), where sat clamps the 11-bit signed difference
+   to [-255, 255], and D_i = d_eta^2 + d_phi^2 (17 bits). Candidate i is
+   inside when D_i <= R2. If some candidate is inside, k is the inside one with
+   the smallest D_i, ties going to the lower slot, and k is merged into J.
+2. Otherwise (no jet open, or none inside), J is closed if it is open. Then k
+   is the candidate in U with the largest pt, ties going to the lower slot,
+   and k seeds a new open jet with axis (eta_k, phi_k), P = pt_k and N = 1.
+3. k is removed from U.
+
+After the last iteration an open J is closed.
+
+A merge of k into J works as follows. With lead(x) the index of the highest
+set bit of x (0 to 15), a = lead(pt_k), b = lead(P) and w = W[a][b], for each
+coordinate x of eta and phi the tile forms d = sat(x_k - x_a) as in step 1 and
+step = (w * d + 128) >>> 8 in two's complement, and moves x_a to x_a + step.
+This rounds w * d / 256 to the nearest integer with ties upward. Then P =
+min(65535, P + pt_k) and N = N + 1. The weight and the lead use P from before
+the add. The step never carries the axis past the candidate, so the axis stays
+in the 10-bit range.
+
+The weight table has 256 entries of 8 bits, indexed {a, b}:
+q = floor(2^(a+9) / (2^a + 2^b)) and W[a][b] = min(255, (q + 1) >> 1). It gives
+about 256 pt_k / (pt_k + P), for example W[a][a] = 128, W[5][4] = 171,
+W[4][5] = 85, W[15][0] = 255 and W[0][15] = 0. The RTL builds it with a
+constant function, and the model computes it on its own.
+
+A closed jet (P, eta_a, phi_a, N, tile number) is a core jet when
+eta_lo <= eta_a <= eta_hi and phi_lo <= phi_a <= phi_hi (signed). The first
+eight core jets of an event in closing order leave the tile with jet index 0
+to 7. Each later core jet is dropped and pulses ``jet_overflow``, and jets
+outside the core box are dropped without a count.
+
+Distance is always taken from the open jet's current axis, which moves with
+every merge, and never from its seed. Nothing carries over from one event to
+the next, because the first iteration always seeds.
+
+Example. Tile 2 (core eta 0 to 255, phi 0 to 511) with R2 = 400 gets three
+candidates at phi 100: slot 0 with pt 40 at eta 100, slot 1 with pt 40 at eta
+112, and slot 2 with pt 20 at eta 84. The first iteration seeds on slot 0 (the
+tie in pt goes to the lower slot). In the second, D is 144 for slot 1 and 256
+for slot 2, so slot 1 merges with W[5][5] = 128, the eta step is
+(128 * 12 + 128) >>> 8 = 6, and the axis moves to (106, 100) with P = 80. In
+the third, slot 2 lies at D = 22^2 = 484 from the moved axis, which is outside,
+so the jet (80, 106, 100, N = 2) closes and slot 2 seeds. The last jet (20, 84,
+100, N = 1) closes after the third iteration. Measured from the seed, slot 2
+would have been inside and merged.
+
+The tile loop
+-------------
+
+The tile holds S candidate slots and S distance units. Every iteration has
+seven stages, and the tile always runs S iterations, so the schedule is fixed
+and the ones with U empty do nothing. The open jet's axis is broadcast to the
+distance units, which form the saturated differences, then D, and then a key
+for the reduction tree. A free candidate inside R ranks above every other by
+its complemented distance, and any other free candidate ranks by its pt, so
+one maximum tree over the keys finds either the nearest neighbour inside R or
+the next seed, with ties to the lower slot. The update stages look up the
+weight, form the step (or the jump to the seed) and the new pT sum, and add
+the step to the axis. A seed closes the open jet in the last stage. The last
+iteration closes the remaining jet there too, or one cycle later when it
+seeded, so a tile can close two jets in its last iteration. The core-box test
+and the jet output registers follow the update, and each kept jet leaves the
+tile as it closes, at most one a cycle.
+
+Feeder and regions
+==================
+
+A word is kept when pt is not 0, pt >= ``pt_threshold``, and either charged is
+0 or the magnitude of z0 - v is at most ``z_window``, with v the current vertex
+and the difference taken in 11 bits signed. Its region mask bit k is set when
+it is kept and its eta and phi lie inside region k's extended box (inclusive,
+signed). A kept word in no box is dropped. With the default boxes (Tolentino-
+JET interface, section Default boxes) each extended box reaches 64 LSB into its
+neighbours, so a word near a corner reaches up to four regions, while the
+tiles' core boxes tile the sector without overlap, so every jet axis lies in at
+most one tile's core.
+
+The vertex is the pending vertex made current at the event's first word, as
+the interface states. The feeder runs on its active set, which changes only at
+an event's first word or by an idle apply (see Configuration take).
+
+Write queues and banks
+======================
+
+Each region has a write queue beside its bank. A queue takes up to four words a
+cycle off the bus and writes one a cycle into the bank. It is built as four
+columns of single-write entries, written round-robin, so that no entry needs a
+4:1 input mux, and it is drained in the same round-robin order.
+
+The depth follows from the worst burst. Events end at least 7S + 32 cycles
+apart and a region stores at most S words of each, so in any window shorter
+than the interval a queue receives at most 2S words, and at most four a cycle.
+The worst case is the last S words of event n in its last S/4 cycles followed
+at once by the first S of event n + 1. A word is drained at the earliest in
+the cycle after it is written, so after t cycles of such a burst the queue
+holds 4t - (t - 1) words, which peaks at 3S/2 + 1 (25) at t = S/2. Round-robin
+writing can put one word more than a quarter of that into one column, so each
+column has 3S/8 + 1 entries (7) and the queue 3S/2 + 4 (28). A 24-entry queue
+would lose a candidate in exactly this stream and count a false overflow.
+
+A queue counts the kept words of its region in each event. The first S are
+stored, and each later one is dropped and counts one region overflow. At an
+early end the queue moves its write pointer back to the position of the early
+event's first word, or to the read pointer if the drain has already passed it,
+so the early event's words that it still holds are discarded. Words of that
+event already drained into the bank lie in the slot that the next event takes,
+below that event's own word count or beyond it, and are never sent as valid
+beats.
+
+Bank k is a 64x64 1R1W memory at address {slot[1:0], index[3:0]}. The slot is
+the number of accepted events since the core reset, mod 4, and the index is
+the word's arrival order in its region's list for that event (0 to S - 1). A
+slot is in use from its event's first word until its last read at cycle S + 6,
+which is less than two intervals, and it comes
+round again only after four accepted events. The bank stores the 36-bit list
+word with the upper bits zero.
+
+Bank reader k sends beats 0 to S - 1 to tile k in consecutive cycles, the
+same cycles for every tile, with ``list_valid`` set for the beats below the
+event's word count, ``list_start`` on beat 0 and ``list_slot`` equal to the
+beat index. The reads trail the writes. All of an event's words reach the
+queue by cycle 5, at most four a cycle, and the queue is then empty of earlier
+events, so word i is in the bank by cycle 3 + i. The reader reads it at cycle
+7 + i, four cycles later, and never on the edge that writes it.
+
+Jet buffer and merge
+====================
+
+The tiles' jet ports are registered once on the top side. Each row has a
+collection chain from west to east with one stage per tile. A jet that finds
+the chain busy with a jet from further upstream waits in its tile's input
+register, because the chain registers cannot stall. That entry is enough,
+because a tile sends at most one jet an iteration except for the two of its
+last iteration. The chain ends at the row's jet memory and writes one jet a
+cycle. When all four tiles of a row close two jets in their last iteration,
+the last of these eight writes lands 8 cycles after the tiles' last jet
+leaves.
+
+Each jet memory is a 128x64 1R1W memory at address {slot[1:0], tile[1:0],
+jet index[2:0]}, with tile the tile's number within its row. The slot counts
+the loads since the core reset, mod 4. A 32-bit valid map in flops marks the
+words the current event has written, and the load of an event clears it, so
+stale memory contents are never read. While reads are open the reader reads the
+lowest marked word, one a cycle, and clears its mark, so every word is read at
+least one cycle after its write and never on the edge that writes it. Each
+read jet goes into the row's sorted list.
+
+A sorted list holds 16 entries packed from entry 0, in order of pT sum, highest
+first. A new jet goes in ahead of the first entry that it beats or that is
+empty, the entries below move down by one, and the last falls out. An equal
+pT sum goes to the lower tile, and two jets of one tile with equal pT sums keep
+their order of arrival, which is their jet-index order.
+
+At a fixed cycle after the load, when every jet of the event has been written
+and read, the reads close and the merge sends exactly 16 beats. Each beat takes
+the higher of the two list heads and pops that list, the north head winning an
+equal pT sum because the north row holds the lower tile numbers, and a beat
+with both lists empty is an all-zero word. The last beat clears both lists and
+opens the reads again. The beats pass through the jet lane's pin registers,
+which are zero between bursts.
+
+Event schedule
+==============
+
+Cycle 0 is the rising edge at which the lane pin registers capture the event's
+last word. The schedule is the same for every accepted event and never depends
+on the data.
+
+=================================================  ============  =============
+step                                               cycles        done at cycle
+=================================================  ============  =============
+filter and region mask                             2             2
+broadcast bus                                      2             4
+write queue, bank, bank reader, list pipeline      6             10
+tile: S beats, S iterations of 7 cycles, output    8S + 4        142
+last jet written into its jet memory               8             150
+last read, and the jet in its sorted list          4             154
+16 beats into the jet pin registers                16            170
+=================================================  ============  =============
+
+The 10th cycle is the load, in which beat 0 is at every tile's list ports
+(``load_start`` inside the top). The jet pin registers capture the 16th beat at
+cycle 8S + 42 = 170, and the latency as the interface defines it is one more,
+L = 8S + 43 = 171 cycles.
+
+Interval. Six builders share the 40 MHz crossings, so each must take an event
+every 6 x 1060 / 40 = 159 cycles, and the requirements set the interval to
+7S + 32, which is 144 at S = 16 and at most 159 for S up to 18. A tile is
+busy for 8S + 4 cycles from its start beat (S beats, 7S cycles of iterations
+and 4 for the last close and the output registers), which leaves 28 - S cycles
+(12) before the next start beat can come. Because loads keep a fixed offset
+from event ends, accepted ends 7S + 32 apart give start beats 7S + 32 apart.
+The merge has sent its last beat 160 cycles after a load, 16 cycles after the
+next load can come, while that event's first jet cannot close before its
+second iteration ends, about S + 15 cycles after its load.
+
+Latency budget. The budget is 7S + 94 = 206 cycles. The front end has 10
+cycles to the load, the tile 8S + 4, and the back end up to 62 more, so the
+budget allows the 16th beat into the pin registers by 8S + 76 = 204. The
+design takes 8S + 42, and the 8S + 42 + 1 = 171 cycles of latency leave 35
+cycles of the budget. Those spare cycles are the spine's to spend on pipeline
+stages during timing closure. Any stage added must be added for every event,
+so the latency stays the same for all.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline follows from the tile. With a tile cell area A (scan flops
+counted) at 58% starting utilization, each tile core is A / 0.58. With tile
+width w and height h, channels c of at most 12 um, an edge margin m and a
+spine height s, the die is W = 4w + 3c + 2m wide and H = 2h + s + 2m tall.
+W = 2H then gives w = h + (2s + 2m - 3c) / 4.
+
+For example, A = 3,000 um2, c = 10 um, m = 5 um and s = 70 um give
+w = h + 30 um and w h = 5,172 um2, so h = 58.5 um and w = 88.5 um, and the die
+is about 394 x 197 um. These figures are estimates until the first synthesis
+sets A, and the spine height is then set from the congestion map at the
+keep-out. The tile's floorplan script computes its outline from the cell area
+after synthesis in the same way.
+
+Placement
+---------
+
+===================  ==========================================================
+item                 place
+===================  ==========================================================
+north tiles          ``u_tile0`` to ``u_tile3`` west to east, R0, touching the
+                     spine from above, pins on their south edge
+south tiles          ``u_tile4`` to ``u_tile7`` west to east, mirrored (MX), so
+                     their pins face the spine from below
+feeder               west end of the spine, with the lane pin registers beside
+                     the lane pins
+region bank k        spine edge next to tile k's list pins, north banks R0 and
+                     south banks MX so that every bank's pins face west, with
+                     room on the west side for the queue and hold buffers
+keep-out             25 x 25 um in column 1 at about 0.4 W, centred on the
+                     spine's height, a placement and routing blockage on M1 to
+                     M7
+jet buffer           east end of the spine, the north memory on the north side
+                     and the south memory on the south side
+merge                between the jet buffer and the east pins, with the jet
+                     lane's pin registers
+ring node and scan   middle south channel, between ``u_tile5`` and ``u_tile6``
+===================  ==========================================================
+
+A bank is 8.36 x 28 um with its pins on its west edge, and a jet memory 8.36 x
+33.6 um. The north and south banks of a column are staggered in x, so that no
+x position of the spine has two obstructions. A bank beside the keep-out would
+leave 22.5 um on each side of a centred 25 um block in a 70 um spine, less
+than a bank's 28 um, so column 1's banks sit on the column's west side, clear
+of the keep-out's x range. The keep-out's final place is the hottest 25 um
+window west of the centre in the first full pass's power map, searched only
+among slots clear of the banks, because the chip's process and thermal monitor
+goes where the builder runs hottest.
+
+Spine wiring
+------------
+
+The spine carries the broadcast bus (about 180 wires), the two jet chains
+(about 100 each) and the list buses (40 each, short). About 480 wires pass the
+keep-out, where 45 um of the spine's height is left. On M4 (48 nm pitch) and
+M6 (64 nm) that is about 1,640 tracks, of which about 1,540 are free of power
+straps.
+
+Pins
+----
+
+======  ======  ===============================================================
+edge    pins    ports
+======  ======  ===============================================================
+west    277     ``clk``, ``rst_n``, ``lane_*`` (264), ``pv_*`` (11)
+east    66      ``jet_*``
+south   103     ``ring_clk``, ``ring_rst_n``, ``ring_i_*`` (33), ``ring_o_*``
+                (33), ``scan_en``, ``scan_in`` (17), ``scan_out`` (17)
+north   0
+======  ======  ===============================================================
+
+At about 0.7 um a pin on the west edge, the lane pins need no more than one
+layer. The tile has 174 signal and clock pins, all on its south edge, about
+0.5 um apart on its 88 um width.
+
+Layers and power
+----------------
+
+Tiles route signals on M1 to M6 and the top on M1 to M7. The tile's grid has
+M1 and M2 rails and M5 and M6 straps, and its power pins are M7 straps. The
+top has its own rails and straps in the spine and channels, and an M8 and M9
+mesh over the whole die that drops onto the tiles' M7 pins. The mesh is fed at
+the chip's bumps, one feed point a rail every 50 um on M9.
+
+The 3% static IR-drop limit is split 1% for the tile (from its M7 pins to its
+cells) and 2% for the top (from the bumps to the tiles' pins and the top's own
+cells), because the two drops add. The top's analysis takes 1.2 mW for each
+of the eight banks and 1.6 mW for each jet memory, 12.8 mW in all.
+
+Clocks
+------
+
+``clk`` enters on the west edge and runs on a buffered trunk along the spine,
+about 15 um off its centre line so that it clears the keep-out, with one tap
+for each tile column. The tree is balanced to the tiles' own insertion delay,
+taken from their timing views, and the memories' clock pins join the register
+tree rather than a separate macro tree. ``ring_clk`` enters on the south edge
+at the ring node and has its own small tree to the top's ring flops and every
+tile. The two clocks are asynchronous, and only the crossings described under
+Configuration take join them.
+
+Scan and clock gating
+=====================
+
+Scan is full, and no chain mixes clocks. A tile has two ``clk`` chains and one
+``ring_clk`` chain. The top has 16 ``clk`` chains, each a segment of the top's
+own flops in front of one tile chain, and one ``ring_clk`` chain through the
+top's ring flops and every tile. The flow swaps the flops for scan flops after
+the floorplan and stitches the chains by location after the first global
+placement. Both clocks shift at 10 ns.
+
+Clock gates are ICG cells behind the ``jet_clock_gate`` wrapper, with their
+test enable on ``scan_en`` so that every gated flop shifts. They gate the
+candidate slots, the distance pipeline, the jet registers, the queue entries,
+the insertion lists and the jet lane's data register.
+
+Resets
+======
+
+Each reset pin goes through a two-flop synchroniser (``jet_sync2``) in its own
+domain, so both its fall and its rise act synchronously, and then through a
+pipelined synchronous reset tree: one register stage to every tile and one to
+the top's blocks. No flop has an asynchronous reset, because the ASAP7 scan
+flops have no reset pin. The top's take logic leaves the core reset two cycles
+after the tiles' ports, so that the first ``cfg_take`` reaches tiles that have
+left reset, and the top's ring node leaves the ring reset two cycles after the
+tiles' ring ports, so that a packet is taken at the entry only when every node
+behind it runs. The raw ring reset also goes through its own synchroniser into
+the ``clk`` domain, where it holds off the take.
+
+Each reset clears only its own domain. The outcome of each reset alone and of
+both, their minimum lengths and the first accepted cycles are given in the
+interface (Tolentino-JET interface, section Resets).
+
+Register ring and configuration take
+====================================
+
+The ring runs from the pins through the top's entry stage, the north tiles west
+to east, the south tiles east to west and the top's return stage, which is the
+``ring_o`` pin register. It keeps order, so every write sent ahead of a commit
+has landed when the commit passes a node, and a commit that has come back to
+the top has passed every node.
+
+Every setting has four copies: the written set (ring side, changed by writes
+at once), the committed set (ring side, copied from the written set as an
+accepted commit passes), the pending set (``clk`` side, copied by a take) and
+the active set (``clk`` side, copied by an apply, and the one the logic runs
+on). Each tile holds its own four sets, and the top holds the feeder's.
+
+The take crosses into ``clk`` with a four-phase handshake. The returned
+commit raises the request, which the ``clk`` side sees through a synchroniser.
+In the one cycle in which it sees the request, no ring reset, no acknowledge
+of its own still high and no earlier take waiting for its apply, the ``clk``
+side loads the feeder's pending set from the top's committed set and snapshots
+the status counters, and one cycle later ``cfg_take`` reaches the feeder and,
+at the same cycle, every tile, which loads its own pending set. The ``clk``
+side then raises the acknowledge. The ring side, seeing it, loads the status
+registers from the snapshot and drops the request. The ``clk`` side drops the
+acknowledge when it sees the request low, and the commit stops being
+outstanding when the ring side sees the acknowledge low.
+
+Only the request, the acknowledge and the raw ring reset pass through
+synchronisers. The committed sets and the snapshot cross as quasi-static data.
+The committed sets cannot change from the commit's acceptance until its
+handshake has completed, because the top rejects every other commit in that
+time, and a ring reset, which would clear them, is seen in the ``clk`` domain
+within two ``clk`` cycles and stops the take long before the ring's own
+synchroniser clears them. The snapshot is loaded only by a take and holds
+until the next one, and the ring side reads it only while the acknowledge is
+high. These paths need only a bounded delay in the constraints.
+
+The apply happens at the next event's first word for the feeder, and with
+``list_cfg_apply`` on the start beat of that event's load for the tiles, so an
+event is filtered and clustered with sets of one take. If that event turns out
+early, the tiles' apply waits for the next accepted event, and no new take is
+made while it waits. When the block is idle, the take applies at once to the
+feeder and, with ``list_cfg_apply`` alone, to the tiles. The block is idle when
+no event word has arrived since the last event end, no accepted event waits for
+its load, and every tile has finished the last accepted event (its window of
+8S + 4 cycles after the start beat has passed). The interface gives the
+outcome where a take meets an event boundary (Tolentino-JET interface,
+section Where requests meet).
+
+Measured figures
+================
+
+The top testbench's sustained run drives events back to back at the interval
+and prints ``FIGURE slots``, ``FIGURE event_interval_cycles``,
+``FIGURE latency_min_cycles`` and ``FIGURE latency_max_cycles``. The tile
+testbench prints ``FIGURE merge_iteration_cycles``, which must be 7 or fewer.
+The interval must not exceed 7S + 32, the latency must not exceed 7S + 94, and
+its minimum and maximum must be equal.
