@@ -187,9 +187,9 @@ The latency L runs from the clock cycle in which the event's last word is
 presented at the lane ports to the cycle in which the 16th beat is presented at
 the jet ports. In register terms, the lane pin registers capture the last word
 at cycle 0 and the jet pin registers capture the 16th beat at cycle L - 1. L is
-the same for every event and at most 7S + 94 = 206. The schedule that sets it is
-derived in the specification (Tolentino-JET specification, section Event
-schedule).
+the same for every event and at most 7S + 94 = 206, and the design's value is
+L = 8S + 40 = 168. The schedule that sets it is derived in the specification
+(Tolentino-JET specification, section Event schedule).
 
 Register ring
 =============
@@ -200,8 +200,10 @@ passes the top's entry stage, the tiles in the order ``u_tile0``, ``u_tile1``,
 then the top's return stage, and leaves at ``ring_o``. Each node is one
 register stage. A cycle with ``ring_i_valid`` = 1 carries one packet, and the
 ring keeps the order of packets and neither drops nor adds one outside a ring
-reset. A packet leaves ``ring_o`` 12 ``ring_clk`` cycles after the cycle in
-which it is presented at ``ring_i``. ``ring_o_data`` has meaning only while
+reset. A packet is presented at ``ring_o`` 11 ``ring_clk`` cycles after the
+cycle in which it is presented at ``ring_i`` (the ``ring_i`` pin register, the
+entry stage, eight tiles, and the return stage, which is the ``ring_o`` pin
+register). ``ring_o_data`` has meaning only while
 ``ring_o_valid`` is high.
 
 Packet
@@ -328,9 +330,10 @@ When an accepted commit comes back to the top's return stage, the top raises a
 request into the ``clk`` domain. The ``clk`` side makes the take once it sees
 the request, sees no ring reset, and no earlier take is still waiting for its
 apply. The take is one ``clk`` cycle in which the feeder's pending set is copied
-from the top's committed set, every tile gets ``cfg_take`` (the same cycle at
-every tile) and copies its own committed set, and the status counters are
-copied into a snapshot. The ``clk`` side then acknowledges. The ring side takes
+from the top's committed set and the status counters are copied into a
+snapshot. In the next cycle ``cfg_take`` is at the feeder and at every tile
+(the same cycle at every tile), and each tile copies its own committed set into
+its pending set. The ``clk`` side acknowledges from the take on. The ring side takes
 the snapshot into the status registers when it sees the acknowledge and drops
 the request. The ``clk`` side drops the acknowledge when it sees the request
 low, and the commit stops being outstanding when the ring side sees the
@@ -340,11 +343,13 @@ a ring reset, so the take copies them safely across the clock boundary.
 
 The apply follows the take in one of two ways:
 
-* At the next event's first word the feeder's active set is loaded from its
-  pending set, and the tiles' ``list_cfg_apply`` rides on the start beat of
-  that event's load. If that event turns out early and is dropped, the tiles'
-  apply waits for the start beat of the next accepted event (or for the idle
-  apply below), while the feeder keeps its new set.
+* The feeder loads its active set from its pending set as soon as no event is
+  open, at once when ``cfg_take`` comes between events and otherwise in the
+  cycle in which the open event ends. The next event to start is therefore
+  filtered with the new set, and the tiles' ``list_cfg_apply`` rides on the
+  start beat of that event's load. If that event turns out early and is
+  dropped, the tiles' apply waits for the start beat of the next accepted
+  event (or for the idle apply below), while the feeder keeps its new set.
 * When the block is idle, the take applies at once, to the feeder and, by
   ``list_cfg_apply`` alone, to the tiles. The block is idle when no event word
   has been sampled since the last event end, no accepted event waits for its
@@ -352,10 +357,10 @@ The apply follows the take in one of two ways:
   event (8S + 4 = 132 cycles after its start beat). A take that waits applies in
   the first cycle in which the block becomes idle, if no event comes first.
 
-The new sets apply to the first event whose first word is sampled after the
-take (or after the idle apply). An event whose first word came earlier runs
-wholly on the old sets. Every event is filtered and clustered with sets from
-one and the same take.
+The new sets apply to the first event whose first word is captured at the lane
+pins after the cycle in which ``cfg_take`` is at the feeder. An event whose
+first word was captured in that cycle or earlier runs wholly on the old sets.
+Every event is filtered and clustered with sets from one and the same take.
 
 The status registers hold the counters as they stood at the take of the last
 commit whose handshake has completed. A commit that is accepted proves that
@@ -394,9 +399,11 @@ After a core reset alone the core runs on the default sets until the host
 commits again, because the committed sets may hold settings that differ from
 the defaults. An event in flight at a core reset is lost, and a jet burst can
 stop short of its ``jet_tlast``. A receiver must drop a burst that ends
-without ``jet_tlast``. A commit whose handshake was under way when the core
-reset came completes after it, with a take that brings the committed sets into
-the core.
+without ``jet_tlast``. A commit whose handshake was under way at the core
+reset still completes. If the ring side had not yet seen the acknowledge, the
+``clk`` side takes that commit's sets once more after the reset, and they
+apply. Either way the host's new commit after the reset gives the sets it
+wants.
 
 After a ring reset alone the core keeps running on its active set. The ring
 reset is seen in the ``clk`` domain within two ``clk`` cycles, long before the
@@ -407,7 +414,9 @@ Reset timing
 ------------
 
 Edges are counted on the clock of the domain, edge 1 being the first rising
-edge after the reset pin changes.
+edge after the reset pin changes. Where the pin changes within a setup time of
+edge 1, the synchroniser may see the change one edge later, and every edge
+number in the table moves up by one.
 
 .. list-table::
    :header-rows: 1
@@ -420,11 +429,13 @@ edge after the reset pin changes.
      - 16 ``clk`` cycles and 3 ``ring_clk`` cycles, whichever is longer
      - 4 ``ring_clk`` cycles
    * - outputs idle
-     - from edge 5 after the fall (``jet_tvalid`` = 0)
-     - from edge 5 after the fall (``ring_o_valid`` = 0)
+     - from edge 4 after the fall (``jet_tvalid`` = 0)
+     - from edge 4 after the fall (``ring_o_valid`` = 0)
    * - first accepted transfer
-     - a lane or vertex word captured at edge 6 after the rise
-     - a packet captured at edge 5 after the rise
+     - a lane or vertex word captured at edge 6 after the rise; words
+       captured at edge 5 or earlier are ignored
+     - a packet captured at edge 5 after the rise; packets captured at edge 4
+       or earlier are lost
 
 The core reset must last 3 ``ring_clk`` cycles (60 ns, about 64 ``clk``
 cycles) in function mode because it clears the acknowledge of a handshake that
@@ -594,9 +605,9 @@ port                dir  width  clock         meaning
 
 Both tile resets come already synchronised from the top. The tile has the
 same minimum reset lengths as the top (16 ``clk`` cycles, 4 ``ring_clk``
-cycles), and its list ports accept a start beat captured at the third ``clk``
-edge after ``rst_n`` is high at the tile pin. ``jet_valid`` is low from the
-third edge after ``rst_n`` is low there.
+cycles). Its list ports accept a start beat presented in the first cycle in
+which ``rst_n`` is presented high at the tile pin, or later, and ``jet_valid``
+is low from the second cycle after ``rst_n`` is first presented low.
 
 Tile timing
 -----------

@@ -202,8 +202,8 @@ tiles' core boxes tile the sector without overlap, so every jet axis lies in at
 most one tile's core.
 
 The vertex is the pending vertex made current at the event's first word, as
-the interface states. The feeder runs on its active set, which changes only at
-an event's first word or by an idle apply (see Configuration take).
+the interface states. The feeder runs on its active set, which changes only
+while no event is open (see Configuration take).
 
 Write queues and banks
 ======================
@@ -236,18 +236,20 @@ beats.
 Bank k is a 64x64 1R1W memory at address {slot[1:0], index[3:0]}. The slot is
 the number of accepted events since the core reset, mod 4, and the index is
 the word's arrival order in its region's list for that event (0 to S - 1). A
-slot is in use from its event's first word until its last read at cycle S + 6,
+slot is in use from its event's first word until its last read at cycle S + 5,
 which is less than two intervals, and it comes
 round again only after four accepted events. The bank stores the 36-bit list
 word with the upper bits zero.
 
 Bank reader k sends beats 0 to S - 1 to tile k in consecutive cycles, the
-same cycles for every tile, with ``list_valid`` set for the beats below the
-event's word count, ``list_start`` on beat 0 and ``list_slot`` equal to the
-beat index. The reads trail the writes. All of an event's words reach the
-queue by cycle 5, at most four a cycle, and the queue is then empty of earlier
-events, so word i is in the bank by cycle 3 + i. The reader reads it at cycle
-7 + i, four cycles later, and never on the edge that writes it.
+same cycles for every tile, with ``list_start`` on beat 0 and ``list_slot``
+equal to the beat index. Beats below the event's word count carry
+``list_valid``, and the reader does not read the beats beyond it, which carry
+zero. The reads trail the writes. All of an event's words reach the queue by
+cycle 4, at most four a cycle, and the queue drains the words of an earlier
+event first, of which none are left by then, so word i is in the bank by cycle
+2 + i. The reader reads it at cycle 6 + i, four cycles later, and never on the
+edge that writes it.
 
 Jet buffer and merge
 ====================
@@ -289,25 +291,27 @@ Event schedule
 ==============
 
 Cycle 0 is the rising edge at which the lane pin registers capture the event's
-last word. The schedule is the same for every accepted event and never depends
-on the data.
+last word, and cycle n is the n-th edge after it. A step done at cycle n has
+its result in registers loaded at that edge. The schedule is the same for every
+accepted event and never depends on the data.
 
-=================================================  ============  =============
-step                                               cycles        done at cycle
-=================================================  ============  =============
-filter and region mask                             2             2
-broadcast bus                                      2             4
-write queue, bank, bank reader, list pipeline      6             10
-tile: S beats, S iterations of 7 cycles, output    8S + 4        142
-last jet written into its jet memory               8             150
-last read, and the jet in its sorted list          4             154
-16 beats into the jet pin registers                16            170
-=================================================  ============  =============
+==================================================  =======  ========  =====
+step                                                cycles   done at   S=16
+==================================================  =======  ========  =====
+framing, filter and region mask                     1        1         1
+broadcast bus, two stages                           2        3         3
+write queue                                         1        4         4
+bank read and list registers, beat 0 at the tiles   3        7         7
+tile: S beats, S iterations, last jet at its port   8S + 4   8S + 11   139
+collection: last jet written into its memory        8        8S + 19   147
+last read, jet in its sorted list, first beat       4        8S + 23   151
+16 beats, the 16th in the jet pin registers         16       8S + 39   167
+==================================================  =======  ========  =====
 
-The 10th cycle is the load, in which beat 0 is at every tile's list ports
+Cycle 7 is the load, in which beat 0 is at every tile's list ports
 (``load_start`` inside the top). The jet pin registers capture the 16th beat at
-cycle 8S + 42 = 170, and the latency as the interface defines it is one more,
-L = 8S + 43 = 171 cycles.
+cycle 8S + 39, and the latency as the interface defines it is one more,
+L = 8S + 40 = 168 cycles.
 
 Interval. Six builders share the 40 MHz crossings, so each must take an event
 every 6 x 1060 / 40 = 159 cycles, and the requirements set the interval to
@@ -316,17 +320,19 @@ busy for 8S + 4 cycles from its start beat (S beats, 7S cycles of iterations
 and 4 for the last close and the output registers), which leaves 28 - S cycles
 (12) before the next start beat can come. Because loads keep a fixed offset
 from event ends, accepted ends 7S + 32 apart give start beats 7S + 32 apart.
-The merge has sent its last beat 160 cycles after a load, 16 cycles after the
-next load can come, while that event's first jet cannot close before its
-second iteration ends, about S + 15 cycles after its load.
+The merge pops its last beat from the lists 8S + 31 = 159 cycles after a load,
+15 cycles after the next load can come, while that event's first jet cannot
+close before its second iteration ends, about S + 15 cycles after its load.
 
-Latency budget. The budget is 7S + 94 = 206 cycles. The front end has 10
-cycles to the load, the tile 8S + 4, and the back end up to 62 more, so the
-budget allows the 16th beat into the pin registers by 8S + 76 = 204. The
-design takes 8S + 42, and the 8S + 42 + 1 = 171 cycles of latency leave 35
-cycles of the budget. Those spare cycles are the spine's to spend on pipeline
-stages during timing closure. Any stage added must be added for every event,
-so the latency stays the same for all.
+Latency budget. The budget is 7S + 94 = 206 cycles. The plan gave the front
+end up to 10 cycles to the load, the tile 8S + 4 and the back end up to 62,
+which puts the 16th beat into the pin registers by 8S + 76 = 204 at the
+latest. The design takes 7, 8S + 4 and 28, because each jet memory's reader
+moves a jet into its sorted list as soon as it is written, so that no batch
+read of the buffer is left after the last write. The latency of 168 cycles
+leaves 38 of the budget, and those spare cycles are the spine's to spend on
+pipeline stages during timing closure. Any stage added must be added for every
+event, so the latency stays the same for all.
 
 Floorplan
 =========
@@ -488,7 +494,7 @@ In the one cycle in which it sees the request, no ring reset, no acknowledge
 of its own still high and no earlier take waiting for its apply, the ``clk``
 side loads the feeder's pending set from the top's committed set and snapshots
 the status counters, and one cycle later ``cfg_take`` reaches the feeder and,
-at the same cycle, every tile, which loads its own pending set. The ``clk``
+in the same cycle, every tile, which loads its own pending set. The ``clk``
 side then raises the acknowledge. The ring side, seeing it, loads the status
 registers from the snapshot and drops the request. The ``clk`` side drops the
 acknowledge when it sees the request low, and the commit stops being
@@ -504,8 +510,10 @@ synchroniser clears them. The snapshot is loaded only by a take and holds
 until the next one, and the ring side reads it only while the acknowledge is
 high. These paths need only a bounded delay in the constraints.
 
-The apply happens at the next event's first word for the feeder, and with
-``list_cfg_apply`` on the start beat of that event's load for the tiles, so an
+The feeder applies its pending set as soon as no event is open, which is at
+once between events or in the cycle in which the open event ends. The tiles
+apply theirs with ``list_cfg_apply`` on the start beat of the load of the next
+accepted event, which is the first one filtered with the new feeder set, so an
 event is filtered and clustered with sets of one take. If that event turns out
 early, the tiles' apply waits for the next accepted event, and no new take is
 made while it waits. When the block is idle, the take applies at once to the
