@@ -1,0 +1,213 @@
+// Write queue of one region, between the broadcast bus and the region's bank.
+// It keeps the first S words of each event that carry this region's mask bit, lane 0 first,
+// in four single-write columns filled round-robin, and drains one word a cycle into the
+// bank at {slot, index}. At the end of an early event the tail goes back to the event's
+// start, so the words of accepted events stay untouched and the slot is used again.
+module jet_write_queue
+  import jet_pkg::*;
+#(
+  parameter int LANES = 4
+) (
+  input logic clk,
+  input logic core_rst_n,
+  input logic scan_en,
+
+  // bus
+  input list_word_t [LANES-1:0] lane_word,
+  input logic [LANES-1:0] lane_keep,
+  input logic event_end,
+  input logic event_accept,
+  input logic [1:0] slot,
+
+  // bank write port
+  output logic write_enable,
+  output logic [5:0] write_address,
+  output list_word_t write_data,
+
+  // event size for the reader, overflows for the counters
+  output logic [COUNT_W-1:0] event_count,
+  output logic [2:0] overflow
+);
+
+  localparam int COLUMNS = LANES;
+  localparam int COLUMN_W = $clog2(COLUMNS);
+  localparam int ROWS = (3 * SLOTS + 7) / 8 + 1;
+  localparam int ROW_W = $clog2(ROWS);
+  localparam int BEAT_W = $clog2(SLOTS);
+
+  logic [ROW_W-1:0] head_row;
+  logic [COLUMN_W-1:0] head_col;
+  logic [ROW_W-1:0] tail_row;
+  logic [COLUMN_W-1:0] tail_col;
+  logic [ROW_W-1:0] mark_row;
+  logic [COLUMN_W-1:0] mark_col;
+  logic [COUNT_W-1:0] enter_count;
+  logic [COUNT_W-1:0] drain_index;
+  logic [COUNT_W-1:0] old_count;
+
+  logic [LANES-1:0][COLUMN_W-1:0] rank;
+  logic [COUNT_W-1:0] room;
+  logic [LANES-1:0] kept;
+  logic [COLUMN_W:0] kept_count;
+  logic [COLUMN_W:0] keep_count;
+  logic [COLUMNS-1:0] column_write;
+  list_word_t [COLUMNS-1:0] column_data;
+  logic [COLUMNS-1:0][ROW_W-1:0] column_row;
+  list_word_t entry [ROWS][COLUMNS];
+
+  logic draining;
+  logic old_pending;
+  logic [ROW_W-1:0] head_row_after;
+  logic [COLUMN_W-1:0] head_col_after;
+  logic [ROW_W-1:0] tail_row_after;
+  logic [COLUMN_W-1:0] tail_col_after;
+  logic [COUNT_W-1:0] old_after;
+  logic [COUNT_W-1:0] index_after;
+  logic [COUNT_W-1:0] enter_after;
+  logic [COLUMN_W:0] tail_sum;
+  logic [COLUMN_W:0] head_sum;
+
+  function automatic logic [ROW_W-1:0] next_row(input logic [ROW_W-1:0] row);
+    return (row == ROW_W'(ROWS - 1)) ? '0 : row + 1'b1;
+  endfunction
+
+  // rank of each lane among this cycle's words, and the first S of the event
+  always_comb begin
+    logic [COLUMN_W-1:0] count;
+    count = '0;
+    for (int j = 0; j < LANES; j++) begin
+      rank[j] = count;
+      count = count + COLUMN_W'(lane_keep[j]);
+    end
+  end
+
+  assign room = COUNT_W'(SLOTS) - enter_count;
+
+  always_comb begin
+    kept_count = '0;
+    keep_count = '0;
+    for (int j = 0; j < LANES; j++) begin
+      kept[j] = lane_keep[j] && (COUNT_W'(rank[j]) < room);
+      kept_count = kept_count + (COLUMN_W+1)'(kept[j]);
+      keep_count = keep_count + (COLUMN_W+1)'(lane_keep[j]);
+    end
+  end
+
+  // The word of rank r goes to column tail + r, so each column takes at most one a cycle
+  always_comb begin
+    for (int c = 0; c < COLUMNS; c++) begin
+      column_data[c] = '0;
+      column_write[c] = 1'b0;
+      for (int j = 0; j < LANES; j++) begin
+        if (kept[j] && (rank[j] == COLUMN_W'(c - int'(tail_col)))) begin
+          column_data[c] = column_data[c] | lane_word[j];
+          column_write[c] = 1'b1;
+        end
+      end
+      column_row[c] = (COLUMN_W'(c) >= tail_col) ? tail_row : next_row(tail_row);
+    end
+  end
+
+  // entries, one clock gate each
+  for (genvar r = 0; r < ROWS; r++) begin : row_g
+    for (genvar c = 0; c < COLUMNS; c++) begin : column_g
+      logic entry_clk;
+      list_word_t value;
+
+      jet_clock_gate u_gate (
+        .clk(clk),
+        .enable(column_write[c] && (column_row[c] == ROW_W'(r))),
+        .scan_en(scan_en),
+        .gated_clk(entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        value <= column_data[c];
+      end
+
+      assign entry[r][c] = value;
+    end
+  end
+
+  // drain, the previous event's words first
+  assign old_pending = old_count != '0;
+  assign draining = old_pending || (enter_count != drain_index);
+  assign write_enable = draining;
+  assign write_data = entry[head_row][head_col];
+  assign write_address = {old_pending ? slot - 1'b1 : slot, drain_index[BEAT_W-1:0]};
+
+  // pointers after this cycle's words and drain
+  assign tail_sum = {1'b0, tail_col} + kept_count;
+  assign tail_col_after = tail_sum[COLUMN_W-1:0];
+  assign tail_row_after = tail_sum[COLUMN_W] ? next_row(tail_row) : tail_row;
+  assign head_sum = {1'b0, head_col} + (COLUMN_W+1)'(draining);
+  assign head_col_after = head_sum[COLUMN_W-1:0];
+  assign head_row_after = head_sum[COLUMN_W] ? next_row(head_row) : head_row;
+  assign enter_after = enter_count + COUNT_W'(kept_count);
+  assign old_after = old_count - COUNT_W'(old_pending);
+
+  always_comb begin
+    index_after = drain_index + COUNT_W'(draining);
+    if (old_pending && old_after == '0) begin
+      index_after = '0;
+    end
+  end
+
+  // An accepted end hands the event's undrained words to the old count; the previous
+  // accepted event has drained long before, because accepted ends are an interval apart.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      head_row <= '0;
+      head_col <= '0;
+      tail_row <= '0;
+      tail_col <= '0;
+      mark_row <= '0;
+      mark_col <= '0;
+      enter_count <= '0;
+      drain_index <= '0;
+      old_count <= '0;
+    end else begin
+      head_row <= head_row_after;
+      head_col <= head_col_after;
+      tail_row <= tail_row_after;
+      tail_col <= tail_col_after;
+      enter_count <= enter_after;
+      drain_index <= index_after;
+      old_count <= old_after;
+      if (event_end && event_accept) begin
+        mark_row <= tail_row_after;
+        mark_col <= tail_col_after;
+        enter_count <= '0;
+        old_count <= enter_after - index_after;
+        if (enter_after == index_after) begin
+          drain_index <= '0;
+        end
+      end
+      if (event_end && !event_accept) begin
+        enter_count <= '0;
+        if (old_after != '0) begin
+          tail_row <= mark_row;
+          tail_col <= mark_col;
+        end else begin
+          tail_row <= head_row_after;
+          tail_col <= head_col_after;
+          mark_row <= head_row_after;
+          mark_col <= head_col_after;
+          drain_index <= '0;
+        end
+      end
+    end
+  end
+
+  // reader and counter outputs
+  always_ff @(posedge clk) begin
+    if (event_end && event_accept) begin
+      event_count <= enter_after;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    overflow <= 3'(keep_count - kept_count);
+  end
+
+endmodule
