@@ -1,0 +1,10 @@
+# Picture of a tile stage (openroad, QT_QPA_PLATFORM=offscreen): TILE_DEF, TILE_IMAGE
+
+set platform $::env(FLOW_HOME)/platforms/asap7/lef
+read_lef $platform/asap7_tech_1x_201209.lef
+foreach vt {L SL R} {
+    read_lef $platform/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_def $::env(TILE_DEF)
+
+save_image -resolution 0.05 $::env(TILE_IMAGE)
