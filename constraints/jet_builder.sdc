@@ -1,0 +1,108 @@
+# Jet builder constraints, in ps and fF
+
+# JET_MODE selects func (scan_en low), shift (scan_en high, 10 ns clocks) or flow, which
+# leaves scan_en free so that placement and repair see the capture and the shift paths at once.
+set jet_mode func
+if {[info exists ::env(JET_MODE)]} {
+    set jet_mode $::env(JET_MODE)
+}
+if {$jet_mode ni {func shift flow}} {
+    error "JET_MODE must be func, shift or flow, not $jet_mode"
+}
+
+# Clocks
+set clk_period 943
+set ring_period 20000
+if {$jet_mode eq "shift"} {
+    set clk_period 10000
+    set ring_period 10000
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The register files come with a typical view alone, so they carry 10% either way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_128x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_128x64}]
+
+# Scan enable
+if {$jet_mode eq "func"} {
+    # Functional mode: scan_en is tied low by the chip, so only capture paths are timed.
+    set_case_analysis 0 [get_ports scan_en]
+} elseif {$jet_mode eq "shift"} {
+    # Shift mode: scan_en is held high by the tester, so only the chains are timed.
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# Port groups
+set lane_inputs [get_ports {lane_* pv_*}]
+set jet_outputs [get_ports {jet_*}]
+set ring_inputs [get_ports {ring_i_*}]
+set ring_outputs [get_ports {ring_o_*}]
+set clk_scan_names {}
+for {set chain 0} {$chain < 16} {incr chain} {
+    lappend clk_scan_names "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set clk_scan_inputs [get_ports [lsearch -all -inline $clk_scan_names scan_in*]]
+set clk_scan_outputs [get_ports [lsearch -all -inline $clk_scan_names scan_out*]]
+set ring_scan_inputs [get_ports {scan_in[16]}]
+set ring_scan_outputs [get_ports {scan_out[16]}]
+if {$jet_mode eq "flow"} {
+    set clk_scan_inputs [get_ports [concat [lsearch -all -inline $clk_scan_names scan_in*] scan_en]]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Resets
+# Both resets are asynchronous at the pin and enter two-flop synchronisers, so their paths
+# are bounded to one core period and need no hold check.
+set_max_delay -ignore_clock_latency 943 -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# Clock crossings
+# Between the ring and the core only synchronised requests, acknowledges and resets pass,
+# and data sets that the handshake holds still for many cycles, so every such path is
+# bounded to one core period and needs no hold check.
+set_max_delay -ignore_clock_latency 943 -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 943 -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# Port budgets against the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+
+# Candidate lanes and vertex: 380 ps outside, from the adjacent deserialisers
+set clk_outside [at_mean_arrival clk]
+set_input_delay {*}$clk_outside -max 380 $lane_inputs
+set_input_delay {*}$clk_outside -min 0 $lane_inputs
+
+# Jet lane: 470 ps outside, to the link logic across the die
+set_output_delay {*}$clk_outside -max 470 $jet_outputs
+set_output_delay {*}$clk_outside -min 0 $jet_outputs
+
+# Scan chains on clk: half the period outside
+set scan_budget [expr {0.5 * $clk_period}]
+set_input_delay {*}$clk_outside -max $scan_budget $clk_scan_inputs
+set_input_delay {*}$clk_outside -min 0 $clk_scan_inputs
+set_output_delay {*}$clk_outside -max $scan_budget $clk_scan_outputs
+set_output_delay {*}$clk_outside -min 0 $clk_scan_outputs
+
+# Register ring: 9 ns outside
+set ring_outside [at_mean_arrival ring_clk]
+set_input_delay {*}$ring_outside -max 9000 $ring_inputs
+set_input_delay {*}$ring_outside -min 0 $ring_inputs
+set_output_delay {*}$ring_outside -max 9000 $ring_outputs
+set_output_delay {*}$ring_outside -min 0 $ring_outputs
+set ring_scan_budget [expr {0.5 * $ring_period}]
+set_input_delay {*}$ring_outside -max $ring_scan_budget $ring_scan_inputs
+set_input_delay {*}$ring_outside -min 0 $ring_scan_inputs
+set_output_delay {*}$ring_outside -max $ring_scan_budget $ring_scan_outputs
+set_output_delay {*}$ring_outside -min 0 $ring_scan_outputs

@@ -1,0 +1,40 @@
+# Jet builder top level on ASAP7, with the eight tiles as hardened blocks
+
+TOP_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(TOP_DIR)/../..)
+
+export PLATFORM = asap7
+export DESIGN_NAME = jet_builder
+export DESIGN_NICKNAME = jet_builder
+
+# Synthesis: the netlist comes from the synthesis step outside the flow
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/top/synth/jet_builder.synth.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/jet_builder.sdc
+export JET_MODE = flow
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT RVT
+
+# Blocks: the tile's abstract and slow view, and the register files
+TILE_VIEWS ?= $(PROJECT_DIR)/build/tile/views
+export ADDITIONAL_LEFS = $(TILE_VIEWS)/jet_tile.lef \
+	$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(TILE_VIEWS)/jet_tile_slow.lib \
+	$(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(TOP_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 1 1
+export IO_CONSTRAINTS = $(TOP_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/tile/scan_swap.tcl
+export PDN_TCL = $(TOP_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SKIP_REPORT_METRICS = 1

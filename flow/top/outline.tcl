@@ -1,0 +1,47 @@
+# Top geometry from the tile's size, shared by the floorplan, macro and pin scripts.
+# The flow sources hooks inside a procedure, so the figures live in their own namespace.
+
+namespace eval ::outline {
+    set db [ord::get_db]
+    set tile_master [$db findMaster jet_tile]
+    if {$tile_master eq "NULL"} {
+        error "no jet_tile abstract among the LEFs"
+    }
+    variable dbu [[$db getTech] getDbUnitsPerMicron]
+    variable tile_width [expr {double([$tile_master getWidth]) / $dbu}]
+    variable tile_height [expr {double([$tile_master getHeight]) / $dbu}]
+
+    # Channels between tiles, margin to the die edge, and the spine between the rows. The
+    # spine is sized for a die twice as wide as tall, but never under 60 um, which two
+    # staggered 28 um banks beside the 25 um keep-out need.
+    variable channel 10.0
+    variable margin 5.0
+    variable row 0.270
+    variable site 0.054
+    variable die_width [expr {4 * $tile_width + 3 * $channel + 2 * $margin}]
+    set die_width [expr {ceil($die_width / $site) * $site}]
+    variable spine [expr {max(60.0, $die_width / 2 - 2 * $tile_height - 2 * $margin)}]
+    set spine [expr {ceil($spine / $row) * $row}]
+    variable die_height [expr {2 * $tile_height + $spine + 2 * $margin}]
+    set die_height [expr {ceil($die_height / $row) * $row}]
+
+    # Rows of tiles: north touches the spine from above, south from below
+    variable south_y $margin
+    variable spine_low [expr {$margin + $tile_height}]
+    variable spine_high [expr {$spine_low + $spine}]
+    variable north_y $spine_high
+    variable spine_middle [expr {($spine_low + $spine_high) / 2}]
+
+    # Keep-out for the process and thermal monitor: 25 um square in column 1 of the spine,
+    # at about 0.4 of the width, clear of that column's banks
+    variable keepout_size 25.0
+    variable keepout_x [expr {0.4 * $die_width - $keepout_size / 2}]
+    variable keepout_y [expr {$spine_middle - $keepout_size / 2}]
+
+    proc column_x {column} {
+        variable margin
+        variable tile_width
+        variable channel
+        expr {$margin + $column * ($tile_width + $channel)}
+    }
+}
