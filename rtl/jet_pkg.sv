@@ -13,6 +13,7 @@ package jet_pkg;
   localparam int PT_W = 16;
   localparam int COORD_W = 10;
   localparam int DIFF_W = 9;
+  localparam int MAGNITUDE_W = 8;
   localparam int DIFF_MAX = 255;
   localparam int R2_W = 17;
   localparam int LEAD_W = 4;
@@ -21,6 +22,7 @@ package jet_pkg;
   localparam int TILE_W = 3;
   localparam int INDEX_W = 3;
   localparam int SLOT_W = 5;
+  localparam int SLOT_INDEX_W = $clog2(SLOTS);
   localparam int LIST_W = 36;
   localparam int JET_W = 44;
 
