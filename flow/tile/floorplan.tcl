@@ -1,5 +1,8 @@
 # Tile outline, sized from the cell area as placed
 
+# The floorplan's timing repair would otherwise swap cells to RVT and the barred sizes.
+set_dont_use $::env(DONT_USE_CELLS)
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
