@@ -1,0 +1,103 @@
+# Tile targets: gatesyn synthesises, laypnr runs the ORFS stages, eqcheck proves, signoff judges
+
+TILE_BUILD := build/tile
+TILE_HOME := $(abspath $(TILE_BUILD))
+TILE_ORFS_HOME := $(TILE_HOME)/orfs
+TILE_RESULTS := $(TILE_ORFS_HOME)/results/asap7/jet_tile/base
+TILE_LOGS := $(TILE_ORFS_HOME)/logs/asap7/jet_tile/base
+TILE_NETLIST := $(TILE_BUILD)/synth/jet_tile.synth.v
+TILE_THREADS := 4
+TILE_RTL := rtl/jet_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/tile/*.sv))
+TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL* *_ASAP7_75t_R
+
+TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/tile/config.mk WORK_HOME=$(TILE_ORFS_HOME) \
+	OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(TILE_THREADS) \
+	SYNTH_NETLIST_FILES=$(abspath $(TILE_NETLIST)) DONT_USE_CELLS='$(TILE_DONT_USE)' \
+	-o $(TILE_RESULTS)/1_2_yosys.v -o $(TILE_RESULTS)/1_2_yosys.sdc
+
+LAYPNR = laypnr -threads $(TILE_THREADS) -exit -no_splash
+
+.PHONY: tile-synth tile-floorplan tile-place tile-ci tile-def tile-check tile-eqcheck \
+	tile-early tile-timing tile-picture tile-views tile-clean
+
+# Synthesis
+tile-synth: $(TILE_NETLIST)
+
+$(TILE_NETLIST): $(TILE_RTL) constraints/jet_tile.sdc tools/synth_tile.tcl
+	mkdir -p $(TILE_BUILD)/synth
+	JET_MODE=flow timeout 1800 gatesyn tools/synth_tile.tcl $(TILE_BUILD)/synth $(TILE_RTL) \
+		> $(TILE_BUILD)/synth/synth.log 2>&1 || (tail -20 $(TILE_BUILD)/synth/synth.log; exit 1)
+	tail -4 $(TILE_BUILD)/synth/synth.log
+
+# The flow starts from the synthesised netlist, copied in as its first result
+$(TILE_RESULTS)/1_2_yosys.v: $(TILE_NETLIST)
+	mkdir -p $(TILE_RESULTS)
+	cp $(TILE_NETLIST) $(TILE_RESULTS)/1_2_yosys.v
+	cp constraints/jet_tile.sdc $(TILE_RESULTS)/1_2_yosys.sdc
+
+# Floorplan, pins, grid and scan flops
+tile-floorplan: $(TILE_RESULTS)/1_2_yosys.v
+	timeout 1800 $(TILE_ORFS) floorplan
+
+# Placement and scan chains, through detailed placement
+tile-place: tile-floorplan
+	timeout 3600 $(TILE_ORFS) place
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) tile-def TILE_STAGE=3_place
+
+# CI: the flow through global placement, its checks, the proof and the early sign-off
+tile-ci: $(TILE_RESULTS)/1_2_yosys.v
+	timeout 1800 $(TILE_ORFS) floorplan $(TILE_RESULTS)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) tile-def TILE_STAGE=3_3_place_gp
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) tile-check TILE_STAGE=3_3_place_gp
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) tile-eqcheck TILE_STAGE=3_3_place_gp
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) tile-early TILE_STAGE=3_3_place_gp
+
+TILE_STAGE ?= 3_place
+TILE_DEF = $(TILE_BUILD)/jet_tile_$(TILE_STAGE).def
+
+# DEF and netlist of a stage, for sign-off, the proof and pictures
+tile-def:
+	ODB=$(TILE_RESULTS)/$(TILE_STAGE).odb DEF=$(TILE_DEF) VERILOG=$(TILE_BUILD)/jet_tile_$(TILE_STAGE).v \
+		$(LAYPNR) tools/write_def.tcl > $(TILE_BUILD)/write_def_$(TILE_STAGE).log 2>&1 \
+		|| (tail -20 $(TILE_BUILD)/write_def_$(TILE_STAGE).log; exit 1)
+
+tile-check:
+	TILE_DEF=$(TILE_DEF) TILE_CONFIG=flow/tile/config.mk \
+		openroad -exit -no_splash -threads $(TILE_THREADS) scripts/check_tile_floorplan.tcl
+
+# Placed timing at SS, in the functional constraints unless JET_MODE says otherwise
+JET_MODE ?= func
+tile-timing:
+	JET_MODE=$(JET_MODE) TILE_STAGE=$(TILE_STAGE) TILE_SDC=$(CURDIR)/constraints/jet_tile.sdc \
+		TILE_REPORT=$(TILE_HOME)/timing_$(TILE_STAGE)_$(JET_MODE).txt \
+		$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tile/report_timing.tcl RUN_LOG_NAME_STEM=timing_$(TILE_STAGE) \
+		> $(TILE_BUILD)/timing_$(TILE_STAGE).log 2>&1 || (tail -20 $(TILE_BUILD)/timing_$(TILE_STAGE).log; exit 1)
+	head -12 $(TILE_BUILD)/timing_$(TILE_STAGE)_$(JET_MODE).txt
+
+# Proof of the stage's netlist against the RTL
+tile-eqcheck:
+	timeout 1800 tools/eqcheck_tile.sh $(TILE_BUILD)/jet_tile_$(TILE_STAGE).v $(TILE_BUILD)/synth/stages
+
+# Views for the top: a Liberty model per corner, each in a session of its own, from
+# constraints without drivers, and the abstract
+TILE_CORNERS := WC:SS TC:TT BC:FF
+tile-views:
+	for pair in $(TILE_CORNERS); do \
+		JET_MODE=func JET_VIEW=1 TILE_STAGE=$(TILE_STAGE) TILE_SDC=$(CURDIR)/constraints/jet_tile.sdc \
+		TILE_VIEWS=$(TILE_HOME)/views TILE_CORNER=$${pair#*:} \
+		$(TILE_ORFS) run CORNER=$${pair%:*} RUN_SCRIPT=$(CURDIR)/flow/tile/views.tcl \
+			RUN_LOG_NAME_STEM=views_$${pair#*:} > $(TILE_BUILD)/views_$${pair#*:}.log 2>&1 \
+			|| { tail -20 $(TILE_BUILD)/views_$${pair#*:}.log; exit 1; }; \
+	done
+	ls -l $(TILE_BUILD)/views
+
+tile-early:
+	signoff run signoff/jet_tile.toml --early $(TILE_DEF)
+
+tile-picture:
+	QT_QPA_PLATFORM=offscreen TILE_DEF=$(TILE_DEF) TILE_IMAGE=$(TILE_BUILD)/jet_tile_$(TILE_STAGE).png \
+		openroad -exit -no_splash -threads $(TILE_THREADS) flow/tile/picture.tcl
+
+tile-clean:
+	rm -rf $(TILE_BUILD)
