@@ -1,4 +1,4 @@
-// Bank read port and list registers of one region
+// Bank read port and list valid of one region
 module jet_bank_reader
   import jet_pkg::*;
 (
@@ -19,24 +19,19 @@ module jet_bank_reader
   output list_word_t list_data
 );
 
-  logic data_valid;
-
   // beats beyond the event's words are not read
   assign read_enable = read_active && (COUNT_W'(read_beat) < event_count);
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      data_valid <= 1'b0;
       list_valid <= 1'b0;
     end else begin
-      data_valid <= read_enable;
-      list_valid <= data_valid;
+      list_valid <= read_enable;
     end
   end
 
-  // empty beats carry zero
-  always_ff @(posedge clk) begin
-    list_data <= data_valid ? read_data : '0;
-  end
+  // The bank's read data is held in the memory's own output register, so it goes to the
+  // tile without another flop. It changes only on a read, and empty beats keep the last word.
+  assign list_data = read_data;
 
 endmodule

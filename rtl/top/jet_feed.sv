@@ -53,6 +53,7 @@ module jet_feed
   logic run;
   logic [LANES-1:0] word_valid;
   logic [LANES-1:0][FIELD_W-1:0] word_fields;
+  logic in_event;
   logic first_word;
   logic event_open;
   logic event_end;
@@ -90,6 +91,7 @@ module jet_feed
     .run(run),
     .word_valid(word_valid),
     .word_fields(word_fields),
+    .in_event(in_event),
     .first_word(first_word),
     .event_open(event_open),
     .event_end(event_end),
@@ -105,6 +107,7 @@ module jet_feed
     .run(run),
     .pv_valid(pv_valid),
     .pv_z(pv_z),
+    .in_event(in_event),
     .first_word(first_word),
     .vertex(vertex),
     .missing_vertex(missing_vertex),

@@ -1,6 +1,7 @@
 // Load schedule and configuration apply of the feeder.
 // An accepted end on the bus starts the bank reads of its slot two cycles later, S beats
-// in lockstep for every region, and the start beat reaches the tiles four cycles after that.
+// in lockstep for every region, and each beat reaches the tiles from the bank's output one
+// cycle after its read.
 // A take loads the feeder's active set once no event is open and then waits for the next
 // accepted load, whose start beat carries list_cfg_apply, or for an idle block, where
 // list_cfg_apply goes out alone.
@@ -38,12 +39,9 @@ module jet_feed_control
   localparam int BEAT_W = $clog2(SLOTS);
   localparam int WINDOW = 8 * SLOTS + 4;
   localparam int BUSY_W = $clog2(WINDOW + 1);
-  localparam feed_cfg_t FEED_DEFAULT = feed_cfg_default();
 
   logic read_arm;
-  logic start_q;
-  logic [BEAT_W-1:0] beat_q;
-  logic issue_q;
+  logic start_read;
   logic feed_wait;
   logic tile_wait;
   logic load_apply;
@@ -82,18 +80,8 @@ module jet_feed_control
 
   assign read_slot = slot - 1'b1;
 
-  // beat pipeline, level with the read data
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      issue_q <= 1'b0;
-      start_q <= 1'b0;
-      beat_q <= '0;
-    end else begin
-      issue_q <= read_active;
-      start_q <= read_active && (read_beat == '0);
-      beat_q <= read_beat;
-    end
-  end
+  // the start beat is read now and at the tiles next cycle
+  assign start_read = read_active && (read_beat == '0);
 
   // feeder apply, held while an event is open
   assign feed_request = cfg_take || feed_wait;
@@ -116,15 +104,15 @@ module jet_feed_control
       tile_wait <= (tile_wait || feed_apply) && !load_take && !idle_apply;
       if (load_take) begin
         load_apply <= 1'b1;
-      end else if (start_q) begin
+      end else if (start_read) begin
         load_apply <= 1'b0;
       end
       if (event_accept) begin
         load_waiting <= 1'b1;
-      end else if (start_q) begin
+      end else if (start_read) begin
         load_waiting <= 1'b0;
       end
-      if (start_q) begin
+      if (start_read) begin
         busy <= BUSY_W'(WINDOW);
       end else if (busy != '0) begin
         busy <= busy - 1'b1;
@@ -141,13 +129,14 @@ module jet_feed_control
       list_slot <= '0;
       list_cfg_apply <= 1'b0;
     end else begin
-      list_start <= start_q;
-      list_slot <= issue_q ? SLOT_W'(beat_q) : '0;
-      list_cfg_apply <= (start_q && load_apply) || idle_apply;
+      list_start <= start_read;
+      list_slot <= read_active ? SLOT_W'(read_beat) : '0;
+      list_cfg_apply <= (start_read && load_apply) || idle_apply;
     end
   end
 
-  // active feeder set, loaded at reset and at an apply
+  // The active set is loaded from feed_pending in reset as well, which holds the default
+  // set for as long as the core reset is low.
   jet_clock_gate u_active_gate (
     .clk(clk),
     .enable(!core_rst_n || feed_apply),
@@ -156,7 +145,7 @@ module jet_feed_control
   );
 
   always_ff @(posedge active_clk) begin
-    feed_active <= core_rst_n ? feed_pending : FEED_DEFAULT;
+    feed_active <= feed_pending;
   end
 
 endmodule

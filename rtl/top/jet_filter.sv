@@ -17,8 +17,8 @@ module jet_filter
   coord_t phi;
   coord_t z0;
   logic charged;
-  logic signed [COORD_W:0] z_diff;
-  logic [COORD_W:0] z_distance;
+  logic signed [COORD_W+1:0] z_above;
+  logic signed [COORD_W+1:0] z_below;
   logic z_inside;
   logic kept;
 
@@ -29,10 +29,10 @@ module jet_filter
   assign z0 = fields[45:36];
   assign charged = fields[46];
 
-  // z window around the vertex
-  assign z_diff = (COORD_W+1)'(z0) - (COORD_W+1)'(signed'(vertex));
-  assign z_distance = z_diff[COORD_W] ? -z_diff : z_diff;
-  assign z_inside = z_distance <= (COORD_W+1)'(cfg.z_window);
+  // z window around the vertex, as two sign tests instead of a magnitude
+  assign z_above = signed'((COORD_W+2)'(cfg.z_window)) + (COORD_W+2)'(signed'(vertex)) - (COORD_W+2)'(z0);
+  assign z_below = signed'((COORD_W+2)'(cfg.z_window)) - (COORD_W+2)'(signed'(vertex)) + (COORD_W+2)'(z0);
+  assign z_inside = !z_above[COORD_W+1] && !z_below[COORD_W+1];
 
   // kept word
   assign kept = valid && (pt != '0) && (pt >= cfg.pt_threshold) && (!charged || z_inside);

@@ -24,6 +24,7 @@ module jet_lane_input
   output logic run,
   output logic [LANES-1:0] word_valid,
   output logic [LANES-1:0][FIELD_W-1:0] word_fields,
+  output logic in_event,
   output logic first_word,
   output logic event_open,
   output logic event_end,
@@ -43,7 +44,6 @@ module jet_lane_input
   logic [2:0] release_q;
   logic [LANES-1:0] framed;
   logic [LANES-1:0] ended;
-  logic in_event;
   logic [GAP_W-1:0] gap;
   logic [LANES-1:0] sampled;
   logic [LANES-1:0] take;

@@ -1,6 +1,7 @@
 // Vertex pin register with its pending and current vertex.
 // A vertex word waits as pending and becomes current at the next event's first word, which
-// is filtered against it, as is a vertex word that arrives in that same cycle.
+// is filtered against it, as is a vertex word that arrives in that same cycle. Between
+// events the filter already sees the vertex that the next event will take.
 module jet_vertex
   import jet_pkg::*;
 (
@@ -9,6 +10,7 @@ module jet_vertex
   input logic run,
   input logic pv_valid,
   input logic [COORD_W-1:0] pv_z,
+  input logic in_event,
   input logic first_word,
   output logic [COORD_W-1:0] vertex,
   output logic missing_vertex,
@@ -42,7 +44,7 @@ module jet_vertex
     end
   end
 
-  assign vertex = first_word ? next_vertex : current;
+  assign vertex = in_event ? current : next_vertex;
 
   // pending and current
   always_ff @(posedge clk) begin

@@ -41,12 +41,12 @@ module jet_write_queue
   logic [COLUMN_W-1:0] tail_col;
   logic [ROW_W-1:0] mark_row;
   logic [COLUMN_W-1:0] mark_col;
-  logic [COUNT_W-1:0] enter_count;
-  logic [COUNT_W-1:0] drain_index;
+  logic [COUNT_W-1:0] room;
+  logic [COUNT_W-1:0] queued;
   logic [COUNT_W-1:0] old_count;
+  logic [BEAT_W-1:0] drain_index;
 
   logic [LANES-1:0][COLUMN_W-1:0] rank;
-  logic [COUNT_W-1:0] room;
   logic [LANES-1:0] kept;
   logic [COLUMN_W:0] kept_count;
   logic [COLUMN_W:0] keep_count;
@@ -61,9 +61,10 @@ module jet_write_queue
   logic [COLUMN_W-1:0] head_col_after;
   logic [ROW_W-1:0] tail_row_after;
   logic [COLUMN_W-1:0] tail_col_after;
-  logic [COUNT_W-1:0] old_after;
-  logic [COUNT_W-1:0] index_after;
-  logic [COUNT_W-1:0] enter_after;
+  logic old_last;
+  logic [BEAT_W-1:0] index_after;
+  logic [COUNT_W-1:0] room_after;
+  logic [COUNT_W-1:0] queued_after;
   logic [COLUMN_W:0] tail_sum;
   logic [COLUMN_W:0] head_sum;
 
@@ -80,8 +81,6 @@ module jet_write_queue
       count = count + COLUMN_W'(lane_keep[j]);
     end
   end
-
-  assign room = COUNT_W'(SLOTS) - enter_count;
 
   always_comb begin
     kept_count = '0;
@@ -131,29 +130,24 @@ module jet_write_queue
 
   // drain, the previous event's words first
   assign old_pending = old_count != '0;
-  assign draining = old_pending || (enter_count != drain_index);
+  assign old_last = old_count == COUNT_W'(1);
+  assign draining = old_pending || (queued != '0);
   assign write_enable = draining;
   assign write_data = entry[head_row][head_col];
-  assign write_address = {old_pending ? slot - 1'b1 : slot, drain_index[BEAT_W-1:0]};
+  assign write_address = {old_pending ? slot - 1'b1 : slot, drain_index};
 
-  // pointers after this cycle's words and drain
+  // pointers and counts after this cycle's words and drain
   assign tail_sum = {1'b0, tail_col} + kept_count;
   assign tail_col_after = tail_sum[COLUMN_W-1:0];
   assign tail_row_after = tail_sum[COLUMN_W] ? next_row(tail_row) : tail_row;
   assign head_sum = {1'b0, head_col} + (COLUMN_W+1)'(draining);
   assign head_col_after = head_sum[COLUMN_W-1:0];
   assign head_row_after = head_sum[COLUMN_W] ? next_row(head_row) : head_row;
-  assign enter_after = enter_count + COUNT_W'(kept_count);
-  assign old_after = old_count - COUNT_W'(old_pending);
+  assign room_after = room - COUNT_W'(kept_count);
+  assign queued_after = queued + COUNT_W'(kept_count) - COUNT_W'(draining && !old_pending);
+  assign index_after = old_last ? '0 : drain_index + BEAT_W'(draining);
 
-  always_comb begin
-    index_after = drain_index + COUNT_W'(draining);
-    if (old_pending && old_after == '0) begin
-      index_after = '0;
-    end
-  end
-
-  // An accepted end hands the event's undrained words to the old count; the previous
+  // An accepted end hands the event's undrained words to the old count. The previous
   // accepted event has drained long before, because accepted ends are an interval apart.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -163,29 +157,33 @@ module jet_write_queue
       tail_col <= '0;
       mark_row <= '0;
       mark_col <= '0;
-      enter_count <= '0;
-      drain_index <= '0;
+      room <= COUNT_W'(SLOTS);
+      queued <= '0;
       old_count <= '0;
+      drain_index <= '0;
     end else begin
       head_row <= head_row_after;
       head_col <= head_col_after;
       tail_row <= tail_row_after;
       tail_col <= tail_col_after;
-      enter_count <= enter_after;
+      room <= room_after;
+      queued <= queued_after;
+      old_count <= old_count - COUNT_W'(old_pending);
       drain_index <= index_after;
-      old_count <= old_after;
       if (event_end && event_accept) begin
         mark_row <= tail_row_after;
         mark_col <= tail_col_after;
-        enter_count <= '0;
-        old_count <= enter_after - index_after;
-        if (enter_after == index_after) begin
+        room <= COUNT_W'(SLOTS);
+        queued <= '0;
+        old_count <= queued_after;
+        if (queued_after == '0) begin
           drain_index <= '0;
         end
       end
       if (event_end && !event_accept) begin
-        enter_count <= '0;
-        if (old_after != '0) begin
+        room <= COUNT_W'(SLOTS);
+        queued <= '0;
+        if (old_pending && !old_last) begin
           tail_row <= mark_row;
           tail_col <= mark_col;
         end else begin
@@ -202,7 +200,7 @@ module jet_write_queue
   // reader and counter outputs
   always_ff @(posedge clk) begin
     if (event_end && event_accept) begin
-      event_count <= enter_after;
+      event_count <= COUNT_W'(SLOTS) - room_after;
     end
   end
 
