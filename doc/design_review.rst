@@ -98,9 +98,8 @@ Bench runs are named by their bench and purpose.
        latency table.
      - medium
      - Jets leave the tile as they close, the last closes happen in the last
-       update stage, and the collection is budgeted at 12 cycles. The planned
-       schedule loads the 16th beat into the output register 8S + 73 = 201
-       cycles after the last input word, inside the 7S + 94 = 206 budget.
+       update stage, and the collection is budgeted at 12 cycles in the
+       latency table, inside the 7S + 94 = 206 budget.
      - top bench, directed: every tile closes two jets in its last iteration;
        top bench, workload: the latency figures
    * - OP-5

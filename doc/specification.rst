@@ -411,8 +411,8 @@ north   0
 ======  ======  ===============================================================
 
 At about 0.7 um a pin on the west edge, the lane pins need no more than one
-layer. The tile has 174 signal and clock pins, all on its south edge, about
-0.5 um apart on its 88 um width.
+layer. The tile has 174 signal and clock pins, all on its south edge on M5,
+about 0.5 um apart on its 88 um width.
 
 Layers and power
 ----------------
@@ -508,7 +508,8 @@ time, and a ring reset, which would clear them, is seen in the ``clk`` domain
 within two ``clk`` cycles and stops the take long before the ring's own
 synchroniser clears them. The snapshot is loaded only by a take and holds
 until the next one, and the ring side reads it only while the acknowledge is
-high. These paths need only a bounded delay in the constraints.
+high. The constraints give these paths a bounded delay, one ``clk`` period for
+those into the ``clk`` domain, and check no hold on them.
 
 The feeder applies its pending set as soon as no event is open, which is at
 once between events or in the cycle in which the open event ends. The tiles
