@@ -60,8 +60,9 @@ set_load 4 [all_outputs]
 # many cycles. The paths are bounded to one clk period and need no hold check.
 set_max_delay -ignore_clock_latency 943 -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-# tile_id is tied at the top and never changes, so its paths into the ring node need no hold check.
-set_max_delay -ignore_clock_latency 943 -from [get_ports tile_id*] -to [get_clocks ring_clk]
+# tile_id is tied at the top and never changes, so its paths into the ring node are bounded
+# to one ring_clk period, input budget included, and need no hold check.
+set_max_delay -ignore_clock_latency $ring_period -from [get_ports tile_id*] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_ports tile_id*] -to [get_clocks ring_clk]
 if {$jet_mode eq "flow"} {
     # In the flow scan_en is timed on clk, and it also reaches the ring_clk scan flops.
