@@ -15,7 +15,7 @@ report_worst_slack -max -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 foreach group {clk ring_clk} {
-    report_checks -path_delay max -to [get_clocks $group] -group_path_count 12 -endpoint_path_count 1 \
+    report_checks -path_delay max -path_group $group -group_path_count 12 -endpoint_path_count 1 \
         -fields {slew cap fanout input_pin} -digits 1 >> $report
 }
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
