@@ -188,7 +188,7 @@ presented at the lane ports to the cycle in which the 16th beat is presented at
 the jet ports. In register terms, the lane pin registers capture the last word
 at cycle 0 and the jet pin registers capture the 16th beat at cycle L - 1. L is
 the same for every event and at most 7S + 94 = 206, and the design's value is
-L = 8S + 40 = 168. The schedule that sets it is derived in the specification
+L = 8S + 39 = 167. The schedule that sets it is derived in the specification
 (Tolentino-JET specification, section Event schedule).
 
 Register ring
@@ -618,6 +618,8 @@ tile's input ports.
 * Beats 0 to S - 1 arrive in the consecutive cycles 0 to S - 1, with
   ``list_slot`` equal to the beat index. Valid beats are packed from beat 0,
   and beat 0 carries ``list_start`` even when the region is empty.
+  ``list_data`` has meaning only with ``list_valid`` and holds the last word
+  read on the other beats.
 * Every jet of the event has left the tile's output ports by cycle 8S + 4
   (132), at most one a cycle. The tile's schedule is fixed and does not depend
   on the data.

@@ -244,8 +244,9 @@ word with the upper bits zero.
 Bank reader k sends beats 0 to S - 1 to tile k in consecutive cycles, the
 same cycles for every tile, with ``list_start`` on beat 0 and ``list_slot``
 equal to the beat index. Beats below the event's word count carry
-``list_valid``, and the reader does not read the beats beyond it, which carry
-zero. The reads trail the writes. All of an event's words reach the queue by
+``list_valid``, and the reader does not read the beats beyond it. The list data
+comes straight from the bank's output register, which holds the last word read
+on those beats. The reads trail the writes. All of an event's words reach the queue by
 cycle 4, at most four a cycle, and the queue drains the words of an earlier
 event first, of which none are left by then, so word i is in the bank by cycle
 2 + i. The reader reads it at cycle 6 + i, four cycles later, and never on the
@@ -301,17 +302,17 @@ step                                                cycles   done at   S=16
 framing, filter and region mask                     1        1         1
 broadcast bus, two stages                           2        3         3
 write queue                                         1        4         4
-bank read and list registers, beat 0 at the tiles   3        7         7
-tile: S beats, S iterations, last jet at its port   8S + 4   8S + 11   139
-collection: last jet written into its memory        8        8S + 19   147
-last read, jet in its sorted list, first beat       4        8S + 23   151
-16 beats, the 16th in the jet pin registers         16       8S + 39   167
+bank read, beat 0 at the tiles                      2        6         6
+tile: S beats, S iterations, last jet at its port   8S + 4   8S + 10   138
+collection: last jet written into its memory        8        8S + 18   146
+last read, jet in its sorted list, first beat       4        8S + 22   150
+16 beats, the 16th in the jet pin registers         16       8S + 38   166
 ==================================================  =======  ========  =====
 
-Cycle 7 is the load, in which beat 0 is at every tile's list ports
+Cycle 6 is the load, in which beat 0 is at every tile's list ports
 (``load_start`` inside the top). The jet pin registers capture the 16th beat at
-cycle 8S + 39, and the latency as the interface defines it is one more,
-L = 8S + 40 = 168 cycles.
+cycle 8S + 38, and the latency as the interface defines it is one more,
+L = 8S + 39 = 167 cycles.
 
 Interval. Six builders share the 40 MHz crossings, so each must take an event
 every 6 x 1060 / 40 = 159 cycles, and the requirements set the interval to
@@ -327,10 +328,10 @@ close before its second iteration ends, about S + 15 cycles after its load.
 Latency budget. The budget is 7S + 94 = 206 cycles. The plan gave the front
 end up to 10 cycles to the load, the tile 8S + 4 and the back end up to 62,
 which puts the 16th beat into the pin registers by 8S + 76 = 204 at the
-latest. The design takes 7, 8S + 4 and 28, because each jet memory's reader
+latest. The design takes 6, 8S + 4 and 28, because each jet memory's reader
 moves a jet into its sorted list as soon as it is written, so that no batch
-read of the buffer is left after the last write. The latency of 168 cycles
-leaves 38 of the budget, and those spare cycles are the spine's to spend on
+read of the buffer is left after the last write. The latency of 167 cycles
+leaves 39 of the budget, and those spare cycles are the spine's to spend on
 pipeline stages during timing closure. Any stage added must be added for every
 event, so the latency stays the same for all.
 
