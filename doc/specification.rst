@@ -6,10 +6,10 @@ Tolentino-JET builds the jets of one collider event every 7S + 32 cycles (S
 candidate slots per region, 16 here) at 1.06 GHz on ASAP7. Four candidate lanes
 enter on the west edge. A feeder drops pile-up tracks and sorts every candidate
 into eight overlapping regions, a broadcast bus along the central spine fills
-eight region list banks, and eight clustering tiles, one a region, each build up
-to eight jets from their region's list. The jets are collected into a jet
-buffer of two memories, and a merge sends the 16 highest-pT jets of the event
-out on the east edge at a fixed number of cycles after its last word. A
+eight region list banks, and eight clustering tiles, one for each region, each
+build up to eight jets from their region's list. The jets are collected into a
+jet buffer of two memories, and a merge sends the 16 highest-pT jets of the
+event out on the east edge at a fixed number of cycles after its last word. A
 register ring on its own clock carries the configuration to the feeder and the
 tiles. The tile is hardened once as the partition ``jet_tile`` and placed eight
 times, in a north and a south row on either side of the spine, and the top
@@ -96,16 +96,17 @@ the framing logic decides which event it belongs to or drops it. The feeder
 tests it against the vertex, the z window and the pT threshold, and compares
 its eta and phi with the eight extended boxes, giving an 8-bit region mask. The
 four lanes then travel east along the spine on the broadcast bus, each lane as
-pT, eta, phi, the mask and a valid bit (about 45 wires). Write queue k takes the
-words whose mask bit k is set, keeps the first S of each event in arrival order
-(lane 0 first within a cycle) and writes them one a cycle into bank k at the
-event's slot. After the event has ended, bank reader k sends the S words to
-tile k, one beat a cycle, at the same cycle for all eight tiles. Each tile
-clusters its list in S iterations and sends its core jets as they close. The
-north tiles' jets run along one collection chain into the north jet memory and
-the south tiles' into the south one. Each memory's reader moves the jets into a
-sorted list as they are written, and at a fixed cycle the merge takes the two
-lists onto the jet lane.
+its 36-bit list word and its 8-bit mask, with two bits that mark an event's end
+and its acceptance (178 wires in all). Write queue k takes the words whose mask
+bit k is set, keeps the first S of each event in arrival order (lane 0 first
+within a cycle) and writes them one a cycle into bank k at the event's slot.
+After the event has ended, bank reader k sends the S words to tile k, one beat
+a cycle, at the same cycle for all eight tiles. Each tile clusters its list in
+S iterations and sends its core jets as they close. The north tiles' jets run
+along one collection chain into the north jet memory and the south tiles' into
+the south one. Each memory's reader moves the jets into a sorted list as they
+are written, and at a fixed cycle the merge takes the two lists onto the jet
+lane.
 
 Clustering
 ==========
@@ -173,20 +174,21 @@ would have been inside and merged.
 The tile loop
 -------------
 
-The tile holds S candidate slots and S distance units. Every iteration has
-seven stages, and the tile always runs S iterations, so the schedule is fixed
-and the ones with U empty do nothing. The open jet's axis is broadcast to the
-distance units, which form the saturated differences, then D, and then a key
-for the reduction tree. A free candidate inside R ranks above every other by
-its complemented distance, and any other free candidate ranks by its pt, so
-one maximum tree over the keys finds either the nearest neighbour inside R or
-the next seed, with ties to the lower slot. The update stages look up the
-weight, form the step (or the jump to the seed) and the new pT sum, and add
-the step to the axis. A seed closes the open jet in the last stage. The last
-iteration closes the remaining jet there too, or one cycle later when it
+The tile holds S candidate slots and S distance units, and every iteration has
+seven stages. Stage 1 broadcasts the open jet's axis and forms each free
+candidate's saturated differences, stage 2 its D, and stage 3 its key and the
+first level of the reduction tree. A free candidate inside R ranks above every
+other by its complemented distance, and any other free candidate ranks by its
+pt, so one maximum tree over the keys finds either the nearest neighbour inside
+R or the next seed, ties going to the lower slot. Stage 4 holds the tree's
+middle levels, stage 5 its last level and the weight lookup, stage 6 the step
+(or the jump to the seed) and the new pT sum, and stage 7 the new axis. A seed
+closes the open jet in stage 7. The tile always runs S iterations, so its
+schedule is fixed, and the iterations with U empty do nothing. The last
+iteration closes the remaining jet in stage 7 too, or one cycle later when it
 seeded, so a tile can close two jets in its last iteration. The core-box test
-and the jet output registers follow the update, and each kept jet leaves the
-tile as it closes, at most one a cycle.
+and the jet output registers follow, and each kept jet leaves the tile as it
+closes, at most one a cycle.
 
 Feeder and regions
 ==================
@@ -230,27 +232,26 @@ early end the queue moves its write pointer back to the position of the early
 event's first word, or to the read pointer if the drain has already passed it,
 so the early event's words that it still holds are discarded. Words of that
 event already drained into the bank lie in the slot that the next event takes,
-below that event's own word count or beyond it, and are never sent as valid
-beats.
+where that event's own words overwrite them or they lie beyond its word count,
+so they never reach a tile.
 
 Bank k is a 64x64 1R1W memory at address {slot[1:0], index[3:0]}. The slot is
-the number of accepted events since the core reset, mod 4, and the index is
-the word's arrival order in its region's list for that event (0 to S - 1). A
-slot is in use from its event's first word until its last read at cycle S + 5,
-which is less than two intervals, and it comes
-round again only after four accepted events. The bank stores the 36-bit list
-word with the upper bits zero.
+the number of accepted events since the core reset, mod 4, and the index is the
+word's arrival order in its region's list for that event (0 to S - 1). A slot
+is in use from its event's first word until its last read at cycle S + 5, which
+is less than two intervals, and it comes round again only after four accepted
+events. The bank stores the 36-bit list word with the upper bits zero.
 
-Bank reader k sends beats 0 to S - 1 to tile k in consecutive cycles, the
-same cycles for every tile, with ``list_start`` on beat 0 and ``list_slot``
-equal to the beat index. Beats below the event's word count carry
-``list_valid``, and the reader does not read the beats beyond it. The list data
-comes straight from the bank's output register, which holds the last word read
-on those beats. The reads trail the writes. All of an event's words reach the queue by
-cycle 4, at most four a cycle, and the queue drains the words of an earlier
-event first, of which none are left by then, so word i is in the bank by cycle
-2 + i. The reader reads it at cycle 6 + i, four cycles later, and never on the
-edge that writes it.
+Bank reader k sends beats 0 to S - 1 to tile k in consecutive cycles, the same
+cycles for every tile, with ``list_start`` on beat 0 and ``list_slot`` equal to
+the beat index. Beats below the event's word count carry ``list_valid``, and
+the reader does not read the beats beyond it. The list data comes straight from
+the bank's output register, which holds the last word read on those beats. The
+reads trail the writes. All of an event's words reach the queue by cycle 4, at
+most four a cycle, and the queue drains the words of an earlier event first, of
+which none are left by then, so word i is in the bank by cycle 2 + i. The
+reader reads it at cycle 6 + i, four cycles later, and never on the edge that
+writes it.
 
 Jet buffer and merge
 ====================
