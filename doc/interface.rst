@@ -329,17 +329,17 @@ from the pending set by an apply.
 When an accepted commit comes back to the top's return stage, the top raises a
 request into the ``clk`` domain. The ``clk`` side makes the take once it sees
 the request, sees no ring reset, and no earlier take is still waiting for its
-apply. The take is one ``clk`` cycle in which the feeder's pending set is copied
-from the top's committed set and the status counters are copied into a
+apply. The take is one ``clk`` cycle in which the feeder's pending set is
+copied from the top's committed set and the status counters are copied into a
 snapshot. In the next cycle ``cfg_take`` is at the feeder and at every tile
 (the same cycle at every tile), and each tile copies its own committed set into
-its pending set. The ``clk`` side acknowledges from the take on. The ring side takes
-the snapshot into the status registers when it sees the acknowledge and drops
-the request. The ``clk`` side drops the acknowledge when it sees the request
-low, and the commit stops being outstanding when the ring side sees the
+its pending set. The ``clk`` side acknowledges from the take on. The ring side
+takes the snapshot into the status registers when it sees the acknowledge and
+drops the request. The ``clk`` side drops the acknowledge when it sees the
+request low, and the commit stops being outstanding when the ring side sees the
 acknowledge low. The committed sets cannot change from the commit's acceptance
-until then, because every other commit is rejected and no take is made during
-a ring reset, so the take copies them safely across the clock boundary.
+until then, because every other commit is rejected and no take is made during a
+ring reset, so the take copies them safely across the clock boundary.
 
 The apply follows the take in one of two ways:
 
