@@ -233,6 +233,32 @@ foreach inst [$block getInsts] {
 }
 check {$enable_pins == $scan_flops + $gates} "scan_en reaches $enable_pins of [expr {$scan_flops + $gates}] scan flops and clock gates"
 
+# Scan enable tree of its own
+set buffers 0
+set widest 0
+set nets [list [[$block findBTerm scan_en] getNet]]
+while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set fanout 0
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} {
+            continue
+        }
+        incr fanout
+        set inst [$term getInst]
+        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            incr buffers
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal]} {
+                    lappend nets [$out getNet]
+                }
+            }
+        }
+    }
+    set widest [expr {max($widest, $fanout)}]
+}
+check {$buffers > 0 && $widest <= 64} "scan_en tree: $buffers buffers, fanout at most $widest (64)"
+
 if {$failures} {
     puts "check_tile_floorplan: $failures failed"
     exit 1
