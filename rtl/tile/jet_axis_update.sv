@@ -1,6 +1,6 @@
-// Open jet and its update from the tree's winner. Stage 5 looks up the merge weight,
-// stage 6 forms the weighted axis step of a merge (or fetches a seed's coordinates) and the
-// next pt sum, and stage 7 adds the step to the axis or loads the seed.
+// Open jet and its update from the tree's winner. Stage 5 looks up the merge weight, stage 6
+// multiplies it with each difference's magnitude (or fetches a seed's coordinates) and forms
+// the next pt sum, and stage 7 rounds the product into the axis in one adder or loads the seed.
 // Closed jets are presented for one cycle on close_*: a seed closes the open jet in stage 7,
 // and the last iteration closes the remaining jet there too, or one cycle later when it seeded.
 module jet_axis_update
@@ -51,10 +51,15 @@ module jet_axis_update
   coord_t pick_phi;
   logic [PT_W:0] sum_add;
   pt_t sum_merge;
-  coord_t move_eta;
-  coord_t move_phi;
-  coord_t move_eta_q;
-  coord_t move_phi_q;
+  localparam int PRODUCT_W = WEIGHT_W + MAGNITUDE_W;
+  localparam int MOVE_W = PRODUCT_W + 1;
+
+  logic [PRODUCT_W-1:0] product_eta;
+  logic [PRODUCT_W-1:0] product_phi;
+  logic [MOVE_W-1:0] move_eta;
+  logic [MOVE_W-1:0] move_phi;
+  logic [MOVE_W-1:0] move_eta_q;
+  logic [MOVE_W-1:0] move_phi_q;
   pt_t sum_next_q;
 
   pt_t sum;
@@ -66,18 +71,15 @@ module jet_axis_update
   logic close_last;
   logic second_q;
 
-  // The difference arrives as sign and magnitude. A negative product is complemented, and its
-  // missing +1 joins the rounding constant.
+  // The axis, shifted up by eight bits, takes the signed product and the rounding constant in
+  // one adder; the complement of a negative product gets its missing +1 there too.
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic coord_t merge_step(input logic [WEIGHT_W-1:0] w, input logic [DIFF_W-1:0] d);
-    logic [WEIGHT_W+MAGNITUDE_W-1:0] product;
-    logic [WEIGHT_W+MAGNITUDE_W:0] rounded;
+  function automatic coord_t merge_axis(input coord_t axis, input logic [MOVE_W-1:0] move);
     logic negative;
-    negative = d[DIFF_W-1];
-    product = w * d[MAGNITUDE_W-1:0];
-    rounded = ({1'b0, product} ^ {(WEIGHT_W + MAGNITUDE_W + 1){negative}})
-              + (negative ? (WEIGHT_W + MAGNITUDE_W + 1)'(129) : (WEIGHT_W + MAGNITUDE_W + 1)'(128));
-    return COORD_W'($signed(rounded) >>> 8);
+    logic [COORD_W+7:0] total;
+    negative = move[MOVE_W-1];
+    total = {axis, 7'b1000000, negative} + ({2'b0, move[PRODUCT_W-1:0]} ^ {(COORD_W + 8){negative}});
+    return total[COORD_W+7:8];
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -109,16 +111,19 @@ module jet_axis_update
     d_phi_q <= d_phi[win_slot];
   end
 
-  // stage 6: step and pt sum
+  // stage 6: product and pt sum
   assign pick_pt = slot_pt[slot_q];
   assign pick_eta = slot_eta[slot_q];
   assign pick_phi = slot_phi[slot_q];
   assign sum_add = {1'b0, sum} + {1'b0, pick_pt};
   assign sum_merge = sum_add[PT_W] ? '1 : sum_add[PT_W-1:0];
 
-  // for a seed the move holds its coordinates, not a step
-  assign move_eta = merge_q ? merge_step(weight_q, d_eta_q) : pick_eta;
-  assign move_phi = merge_q ? merge_step(weight_q, d_phi_q) : pick_phi;
+  assign product_eta = weight_q * d_eta_q[MAGNITUDE_W-1:0];
+  assign product_phi = weight_q * d_phi_q[MAGNITUDE_W-1:0];
+
+  // a merge moves by the signed product, a seed by its coordinates
+  assign move_eta = merge_q ? {d_eta_q[DIFF_W-1], product_eta} : MOVE_W'(unsigned'(pick_eta));
+  assign move_phi = merge_q ? {d_phi_q[DIFF_W-1], product_phi} : MOVE_W'(unsigned'(pick_phi));
 
   jet_clock_gate u_step_gate (
     .clk(clk),
@@ -139,8 +144,8 @@ module jet_axis_update
   end
 
   // stage 7: open jet
-  assign axis_eta_next = merge_q ? axis_eta + move_eta_q : move_eta_q;
-  assign axis_phi_next = merge_q ? axis_phi + move_phi_q : move_phi_q;
+  assign axis_eta_next = merge_q ? merge_axis(axis_eta, move_eta_q) : move_eta_q[COORD_W-1:0];
+  assign axis_phi_next = merge_q ? merge_axis(axis_phi, move_phi_q) : move_phi_q[COORD_W-1:0];
   assign count_next = merge_q ? count + COUNT_W'(1) : COUNT_W'(1);
 
   jet_clock_gate u_jet_gate (
