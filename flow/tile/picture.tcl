@@ -7,4 +7,4 @@ foreach vt {L SL R} {
 }
 read_def $::env(TILE_DEF)
 
-save_image -resolution 0.05 $::env(TILE_IMAGE)
+save_image -resolution 0.1 $::env(TILE_IMAGE)
