@@ -24,7 +24,8 @@ module jet_buffer
   logic [4:0] write_word;
   logic [31:0] write_bit;
   logic [31:0] valid_map;
-  logic [31:0] lowest_bit;
+  logic [5:0][31:0] node_any;
+  logic [5:0][31:0][4:0] node_word;
   logic [31:0] read_bit;
   logic [4:0] read_word;
   logic read_enable;
@@ -34,19 +35,39 @@ module jet_buffer
 
   // write address {slot, tile in the row, jet index}
   assign write_word = {write_data[TILE_LSB +: 2], write_index};
-  assign write_bit = 32'(write_valid) << write_word;
 
-  // lowest written word not yet read
-  assign lowest_bit = valid_map & (~valid_map + 32'd1);
-  assign read_enable = read_open & (|valid_map);
-  assign read_bit = read_enable ? lowest_bit : '0;
+  // The address is unknown in simulation while no jet is written, so each bit is qualified
+  // by the write itself rather than shifted, which would spread the unknown over the map.
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      write_bit[i] = write_valid && (write_word == 5'(i));
+    end
+  end
+
+  // Lowest written word not yet read, by a tree of five levels. Level l holds one node for
+  // every 2^l words, which names the lowest set word below it.
+  always_comb begin
+    node_any = '0;
+    node_word = '0;
+    node_any[0] = valid_map;
+    for (int l = 1; l <= 5; l++) begin
+      for (int j = 0; j < (32 >> l); j++) begin
+        node_any[l][j] = node_any[l-1][2*j] | node_any[l-1][2*j+1];
+        if (node_any[l-1][2*j]) begin
+          node_word[l][j] = node_word[l-1][2*j];
+        end else begin
+          node_word[l][j] = node_word[l-1][2*j+1] | 5'(1 << (l - 1));
+        end
+      end
+    end
+  end
+
+  assign read_word = node_word[5][0];
+  assign read_enable = read_open & node_any[5][0];
 
   always_comb begin
-    read_word = '0;
     for (int i = 0; i < 32; i++) begin
-      if (lowest_bit[i]) begin
-        read_word = read_word | 5'(i);
-      end
+      read_bit[i] = read_enable && (read_word == 5'(i));
     end
   end
 
