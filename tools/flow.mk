@@ -30,8 +30,10 @@ $(TILE_NETLIST): $(TILE_RTL) constraints/jet_tile.sdc tools/synth_tile.tcl
 		> $(TILE_BUILD)/synth/synth.log 2>&1 || (tail -20 $(TILE_BUILD)/synth/synth.log; exit 1)
 	tail -4 $(TILE_BUILD)/synth/synth.log
 
-# The flow starts from the synthesised netlist, copied in as its first result
-$(TILE_RESULTS)/1_2_yosys.v: $(TILE_NETLIST)
+# The flow starts from the synthesised netlist, copied in as its first result. make -o keeps
+# ORFS from synthesising again, and from seeing a new netlist, so every change starts afresh.
+$(TILE_RESULTS)/1_2_yosys.v: $(TILE_NETLIST) $(wildcard flow/tile/*.tcl) flow/tile/config.mk
+	rm -rf $(TILE_ORFS_HOME)
 	mkdir -p $(TILE_RESULTS)
 	cp $(TILE_NETLIST) $(TILE_RESULTS)/1_2_yosys.v
 	cp constraints/jet_tile.sdc $(TILE_RESULTS)/1_2_yosys.sdc
