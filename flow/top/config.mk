@@ -18,7 +18,7 @@ export ASAP7_USE_VT = LVT SLVT RVT
 TILE_VIEWS ?= $(PROJECT_DIR)/build/tile/views
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/jet_tile.lef \
 	$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
-export ADDITIONAL_LIBS = $(TILE_VIEWS)/jet_tile_slow.lib \
+export ADDITIONAL_LIBS = $(TILE_VIEWS)/jet_tile_SS.lib \
 	$(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
 # Floorplan

@@ -26,14 +26,14 @@ foreach inst [$block getInsts] {
     if {$master ne "fakeregfile_64x64"} {
         continue
     }
-    if {![regexp {region_g\[([0-7])\]} [$inst getName] -> region]} {
+    if {![regexp {region_g\\?\[([0-7])\\?\]} [$inst getName] -> region]} {
         error "region bank [$inst getName] has no region index in its name"
     }
     set column [expr {$region % 4}]
     set column_x [::outline::column_x $column]
     set bank_height [expr {double([[$inst getMaster] getHeight]) / [$block getDbUnitsPerMicron]}]
     if {$column == $keepout_column} {
-        set offsets {8.0 24.0}
+        set offsets {4.0 16.0}
     } else {
         set offsets [list [expr {0.25 * $tile_width}] [expr {0.45 * $tile_width}]]
     }
@@ -48,21 +48,25 @@ foreach inst [$block getInsts] {
 }
 
 # Jet buffer at the east end, the north chain's memory on the north side of the spine and
-# the south chain's on the south side, pins west towards the collection logic
-set buffer_x [expr {$die_width - $margin - 24.0}]
+# the south chain's on the south side, pins west towards the collection logic. The two are
+# staggered so that the merge's wires pass between them to the east pins.
+set north_buffer_x [expr {$die_width - $margin - 12.0}]
+set south_buffer_x [expr {$die_width - $margin - 28.0}]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
         continue
     }
     set buffer_height [expr {double([[$inst getMaster] getHeight]) / [$block getDbUnitsPerMicron]}]
     if {[string match *north* [$inst getName]]} {
+        set x $north_buffer_x
         set y [expr {$spine_high - $bank_gap - $buffer_height}]
     } elseif {[string match *south* [$inst getName]]} {
+        set x $south_buffer_x
         set y [expr {$spine_low + $bank_gap}]
     } else {
         error "jet buffer memory [$inst getName] is neither north nor south"
     }
-    place_macro -macro_name [$inst getName] -location [list $buffer_x $y] -orientation R0
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
 }
 
 # Keep-out for the process and thermal monitor: no cells, and no wires on M1 to M7

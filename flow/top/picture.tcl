@@ -1,0 +1,13 @@
+# Picture of a top stage (openroad, QT_QPA_PLATFORM=offscreen): TOP_DEF, TOP_IMAGE, TILE_LEF
+
+set platform $::env(FLOW_HOME)/platforms/asap7/lef
+read_lef $platform/asap7_tech_1x_201209.lef
+foreach vt {L SL R} {
+    read_lef $platform/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/fakeregfile_64x64.lef
+read_lef $platform/fakeregfile_128x64.lef
+read_lef $::env(TILE_LEF)
+read_def $::env(TOP_DEF)
+
+save_image -resolution 0.2 $::env(TOP_IMAGE)
