@@ -1,0 +1,61 @@
+# Top targets: gatesyn synthesises with the tiles as black boxes, laypnr runs the ORFS stages
+
+TOP_BUILD := build/top
+TOP_HOME := $(abspath $(TOP_BUILD))
+TOP_ORFS_HOME := $(TOP_HOME)/orfs
+TOP_RESULTS := $(TOP_ORFS_HOME)/results/asap7/jet_builder/base
+TOP_NETLIST := $(TOP_BUILD)/synth/jet_builder.synth.v
+TOP_THREADS := 4
+TOP_RTL := rtl/jet_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/tile/*.sv)) \
+	$(sort $(wildcard rtl/top/*.sv))
+TILE_VIEWS := $(TILE_HOME)/views
+TILE_SLOW_LIB := $(TILE_VIEWS)/jet_tile_SS.lib
+
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(TOP_ORFS_HOME) \
+	OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(TOP_THREADS) TILE_VIEWS=$(TILE_VIEWS) \
+	SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) DONT_USE_CELLS='$(TILE_DONT_USE)' \
+	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+
+.PHONY: top-synth top-floorplan top-place top-def top-early top-early-synth top-picture
+
+# Synthesis, timed against the tile's slow view
+top-synth: $(TOP_NETLIST)
+
+$(TOP_NETLIST): $(TOP_RTL) constraints/jet_builder.sdc tools/synth_top.tcl $(wildcard $(TILE_SLOW_LIB))
+	mkdir -p $(TOP_BUILD)/synth
+	JET_MODE=flow timeout 1800 gatesyn tools/synth_top.tcl $(TOP_BUILD)/synth $(wildcard $(TILE_SLOW_LIB)) \
+		> $(TOP_BUILD)/synth/synth.log 2>&1 || (tail -20 $(TOP_BUILD)/synth/synth.log; exit 1)
+	tail -4 $(TOP_BUILD)/synth/synth.log
+
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST)
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
+	cp constraints/jet_builder.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+
+# Floorplan with the tiles, banks, jet buffer and keep-out; placement through detailed placement
+top-floorplan: $(TOP_RESULTS)/1_2_yosys.v
+	timeout 1800 $(TOP_ORFS) floorplan
+
+top-place: top-floorplan
+	timeout 3600 $(TOP_ORFS) place
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-def TOP_STAGE=3_place
+
+TOP_STAGE ?= 3_place
+TOP_DEF = $(TOP_BUILD)/jet_builder_$(TOP_STAGE).def
+
+top-def:
+	ODB=$(TOP_RESULTS)/$(TOP_STAGE).odb DEF=$(TOP_DEF) VERILOG=$(TOP_BUILD)/jet_builder_$(TOP_STAGE).v \
+		laypnr -threads $(TOP_THREADS) -exit -no_splash tools/write_def.tcl \
+		> $(TOP_BUILD)/write_def_$(TOP_STAGE).log 2>&1 || (tail -20 $(TOP_BUILD)/write_def_$(TOP_STAGE).log; exit 1)
+
+# Early sign-off: on the placed DEF where there is one, else on the synthesised netlist
+top-early:
+	signoff run signoff/jet_builder.toml --early $(TOP_DEF)
+
+top-early-synth: $(TOP_NETLIST)
+	signoff run signoff/jet_builder.toml --early $(TOP_NETLIST)
+
+top-picture:
+	QT_QPA_PLATFORM=offscreen TOP_DEF=$(TOP_DEF) TOP_IMAGE=$(TOP_BUILD)/jet_builder_$(TOP_STAGE).png \
+		TILE_LEF=$(TILE_VIEWS)/jet_tile.lef openroad -exit -no_splash -threads $(TOP_THREADS) flow/top/picture.tcl
