@@ -27,7 +27,7 @@ module jet_builder
   output logic [16:0] scan_out
 );
 
-  localparam int OVERFLOW_W = 5;
+  localparam int OVERFLOW_W = 6;
   localparam int PROTOCOL_W = 3;
 
   logic core_rst_n;

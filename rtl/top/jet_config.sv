@@ -7,7 +7,7 @@
 module jet_config
   import jet_pkg::*;
 #(
-  parameter int OVERFLOW_W = 5,
+  parameter int OVERFLOW_W = 6,
   parameter int PROTOCOL_W = 3
 ) (
   input logic clk,
@@ -46,12 +46,14 @@ module jet_config
   input logic missing_vertex_inc
 );
 
-  // The take logic comes out of reset two cycles after the tiles' ports, so that the
-  // first cfg_take reaches a tile whose own reset pipeline has already released.
-  localparam int TAKE_RELEASE = 3;
+  // The take logic drops with the synchroniser but comes up with the feeder and the tiles'
+  // ports, so the first cfg_take finds both out of reset.
+  localparam int TAKE_RELEASE = 1;
 
-  // The top node starts three cycles after the ring synchroniser, two after the tiles'
-  // ports, so a packet is taken only once every node behind the entry runs.
+  // The top node and the ring side of the handshake drop with the synchroniser, so the
+  // request is down before a ring reset of the minimum length can be seen released in clk.
+  // They come up two cycles after the tiles' ports, so that the first packet taken finds
+  // every node behind the entry running.
   localparam int RING_RELEASE = 3;
 
   logic take_rst_n;

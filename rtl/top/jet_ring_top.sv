@@ -1,8 +1,8 @@
 // Top ring node: entry stage in front of the tiles and return stage behind them.
 // The ring_i pin registers feed a ring node for node 0, which holds the feeder's written
 // and committed sets, answers the status registers and rejects a commit while another is
-// outstanding. The return stage is the ring_o pin register, and it flags the accepted
-// commit (op commit, done clear) as it comes back from the last tile.
+// outstanding. The return stage registers the packet from the last tile and flags the
+// accepted commit (op commit, done clear) as it passes on to the ring_o pin registers.
 module jet_ring_top
   import jet_pkg::*;
 (
@@ -28,6 +28,8 @@ module jet_ring_top
   logic [RING_W-1:0] pin_data;
   logic [STATUS_REGS*RING_DATA_W-1:0] status_regs;
   logic [FEED_REGS*RING_DATA_W-1:0] committed_regs;
+  logic back_valid;
+  logic [RING_W-1:0] back_data;
   logic [1:0] back_op;
   logic back_done;
 
@@ -71,21 +73,34 @@ module jet_ring_top
 
   assign committed = feed_cfg_from_regs(committed_regs);
 
-  // return stage, the ring_o pin registers
-  assign back_op = tile_ring_o_data[RING_W-1 -: 2];
-  assign back_done = tile_ring_o_data[RING_DATA_W];
-  assign commit_return = tile_ring_o_valid && (back_op == OP_COMMIT) && !back_done;
-
+  // return stage
   always_ff @(posedge ring_clk) begin
     if (!return_rst_n) begin
-      ring_o_valid <= 1'b0;
+      back_valid <= 1'b0;
     end else begin
-      ring_o_valid <= tile_ring_o_valid;
+      back_valid <= tile_ring_o_valid;
     end
   end
 
   always_ff @(posedge ring_clk) begin
-    ring_o_data <= tile_ring_o_data;
+    back_data <= tile_ring_o_data;
+  end
+
+  assign back_op = back_data[RING_W-1 -: 2];
+  assign back_done = back_data[RING_DATA_W];
+  assign commit_return = back_valid && (back_op == OP_COMMIT) && !back_done;
+
+  // ring_o pin registers
+  always_ff @(posedge ring_clk) begin
+    if (!return_rst_n) begin
+      ring_o_valid <= 1'b0;
+    end else begin
+      ring_o_valid <= back_valid;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    ring_o_data <= back_data;
   end
 
 endmodule

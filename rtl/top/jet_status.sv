@@ -5,7 +5,7 @@
 module jet_status
   import jet_pkg::*;
 #(
-  parameter int OVERFLOW_W = 5,
+  parameter int OVERFLOW_W = 6,
   parameter int PROTOCOL_W = 3
 ) (
   input logic clk,
