@@ -25,7 +25,15 @@ for file in "${libs[@]}"; do
 done
 gatesyn ref --top jet_tile "${lib_args[@]}" --remove-port scan_out --findings "$work/in/findings.txt" \
     -o "$work/in/ref.v" "${rtl[@]}" > "$work/ref.log" 2>&1 || { tail -5 "$work/ref.log"; exit 5; }
-sed -e '/^    scan_out,$/d' -e 's/^ output \[2:0\] scan_out;/ wire [2:0] scan_out;/' "$netlist" > "$work/in/net.v"
+python3 - "$netlist" "$work/in/net.v" <<'EDIT'
+import re, sys
+text = open(sys.argv[1]).read()
+head, body = text.split(");", 1)
+ports = [port.strip() for port in head.split("(", 1)[1].split(",")]
+head = head.split("(", 1)[0] + "(" + ",\n    ".join(port for port in ports if port != "scan_out")
+body = re.sub(r"^(\s*)output (\[2:0\] )?scan_out;", r"\1wire \2scan_out;", body, count=1, flags=re.M)
+open(sys.argv[2], "w").write(head + ");" + body)
+EDIT
 cp -r "$stages" "$work/in/stages"
 
 quoted=$(printf "'%s', " "${libs[@]}")
