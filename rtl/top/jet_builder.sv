@@ -30,7 +30,8 @@ module jet_builder
   localparam int OVERFLOW_W = 6;
   localparam int PROTOCOL_W = 3;
 
-  logic core_rst_n;
+  logic feed_rst_n;
+  logic merge_rst_n;
   logic [REGIONS-1:0] tile_rst_n;
   logic [REGIONS-1:0] tile_ring_rst_n;
   logic [REGIONS-1:0] list_valid;
@@ -58,7 +59,7 @@ module jet_builder
   // feeder, banks and list readers
   jet_feed u_feed (
     .clk(clk),
-    .core_rst_n(core_rst_n),
+    .core_rst_n(feed_rst_n),
     .scan_en(scan_en),
     .lane_tvalid(lane_tvalid),
     .lane_tlast(lane_tlast),
@@ -97,7 +98,8 @@ module jet_builder
     .tile_ring_i_data(ring_hop_data[0]),
     .tile_ring_o_valid(ring_hop_valid[REGIONS]),
     .tile_ring_o_data(ring_hop_data[REGIONS]),
-    .core_rst_n(core_rst_n),
+    .feed_rst_n(feed_rst_n),
+    .merge_rst_n(merge_rst_n),
     .tile_rst_n(tile_rst_n),
     .tile_ring_rst_n(tile_ring_rst_n),
     .take_allowed(take_allowed),
@@ -114,7 +116,7 @@ module jet_builder
   // jet collection, buffer and merge
   jet_merge u_merge (
     .clk(clk),
-    .core_rst_n(core_rst_n),
+    .core_rst_n(merge_rst_n),
     .scan_en(scan_en),
     .tile_jet_valid(tile_jet_valid),
     .tile_jet_data(tile_jet_data),

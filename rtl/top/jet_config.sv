@@ -28,7 +28,8 @@ module jet_config
   input logic [RING_W-1:0] tile_ring_o_data,
 
   // resets
-  output logic core_rst_n,
+  output logic feed_rst_n,
+  output logic merge_rst_n,
   output logic [REGIONS-1:0] tile_rst_n,
   output logic [REGIONS-1:0] tile_ring_rst_n,
 
@@ -56,6 +57,7 @@ module jet_config
   // every node behind the entry running.
   localparam int RING_RELEASE = 3;
 
+  logic status_rst_n;
   logic take_rst_n;
   logic ring_block_n;
   logic ring_node_rst_n;
@@ -69,21 +71,23 @@ module jet_config
   logic [STATUS_REGS-1:0][15:0] snapshot;
   logic [STATUS_REGS-1:0][15:0] status;
 
-  // core reset
+  // core reset: feeder, merge and status counters
   jet_reset_sync #(
     .TILES(REGIONS),
+    .BLOCKS(3),
     .RELEASE(TAKE_RELEASE)
   ) u_core_reset (
     .clk(clk),
     .pin_n(rst_n),
-    .block_n(core_rst_n),
+    .block_n({status_rst_n, merge_rst_n, feed_rst_n}),
     .tile_n(tile_rst_n),
     .release_n(take_rst_n)
   );
 
-  // ring reset
+  // ring reset: return stage
   jet_reset_sync #(
     .TILES(REGIONS),
+    .BLOCKS(1),
     .RELEASE(RING_RELEASE)
   ) u_ring_reset (
     .clk(ring_clk),
@@ -149,7 +153,7 @@ module jet_config
     .PROTOCOL_W(PROTOCOL_W)
   ) u_status (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(status_rst_n),
     .take(take),
     .region_overflow_inc(region_overflow_inc),
     .jet_overflow(tile_jet_overflow),
