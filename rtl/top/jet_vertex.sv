@@ -33,13 +33,14 @@ module jet_vertex
 
   assign arrived = pv_valid_q && run;
 
-  // vertex for an event starting now
+  // Vertex for an event starting now. A word is taken only while run is high, so the
+  // vertex can leave run out and stay off the framing path.
   always_comb begin
     next_vertex = current;
     if (pending_valid) begin
       next_vertex = pending;
     end
-    if (arrived) begin
+    if (pv_valid_q) begin
       next_vertex = pv_z_q;
     end
   end

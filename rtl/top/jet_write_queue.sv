@@ -133,7 +133,18 @@ module jet_write_queue
   assign old_last = old_count == COUNT_W'(1);
   assign draining = old_pending || (queued != '0);
   assign write_enable = draining;
-  assign write_data = entry[head_row][head_col];
+
+  always_comb begin
+    write_data = '0;
+    for (int r = 0; r < ROWS; r++) begin
+      for (int c = 0; c < COLUMNS; c++) begin
+        if (head_row == ROW_W'(r) && head_col == COLUMN_W'(c)) begin
+          write_data = write_data | entry[r][c];
+        end
+      end
+    end
+  end
+
   assign write_address = {old_pending ? slot - 1'b1 : slot, drain_index};
 
   // pointers and counts after this cycle's words and drain
