@@ -114,6 +114,23 @@ foreach net [$block getNets] {
 }
 check {$high == 0} "$high signal wire shapes above M6"
 
+# A buffer or inverter has one signal input and one output
+proc is_buffer {inst} {
+    set inputs 0
+    set outputs 0
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        if {[$mterm getIoType] eq "INPUT"} {
+            incr inputs
+        } elseif {[$mterm getIoType] eq "OUTPUT"} {
+            incr outputs
+        }
+    }
+    expr {$inputs == 1 && $outputs == 1}
+}
+
 # Loads of a net, past buffers and inverters
 proc loads_through_buffers {net} {
     set found {}
@@ -125,7 +142,7 @@ proc loads_through_buffers {net} {
                 continue
             }
             set inst [$term getInst]
-            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            if {[is_buffer $inst]} {
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                         lappend nets [$out getNet]
@@ -246,7 +263,7 @@ while {[llength $nets]} {
         }
         incr fanout
         set inst [$term getInst]
-        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        if {[is_buffer $inst]} {
             incr buffers
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal]} {
