@@ -5,7 +5,9 @@
 // is never read. A load clears the map, so nothing of an older event in the memory is read.
 module jet_buffer
   import jet_pkg::*;
-(
+#(
+  parameter int DATA_W = JET_W - 1
+) (
   input logic clk,
   input logic core_rst_n,
   input logic scan_en,
@@ -13,13 +15,13 @@ module jet_buffer
   input logic event_clear,
   input logic read_open,
   input logic write_valid,
-  input logic [JET_W-1:0] write_data,
+  input logic [DATA_W-1:0] write_data,
   input logic [INDEX_W-1:0] write_index,
   output logic jet_valid,
-  output logic [JET_W-1:0] jet_data
+  output logic [DATA_W-1:0] jet_data
 );
 
-  localparam int TILE_LSB = JET_W - TILE_W;
+  localparam int TILE_LSB = DATA_W - 2;
 
   logic [4:0] write_word;
   logic [31:0] write_bit;
@@ -30,7 +32,7 @@ module jet_buffer
   logic [4:0] read_word;
   logic read_enable;
   logic read_issued;
-  logic [JET_W-1:0] ram_data;
+  logic [DATA_W-1:0] ram_data;
   logic data_clk;
 
   // write address {slot, tile in the row, jet index}
@@ -80,7 +82,9 @@ module jet_buffer
     end
   end
 
-  jet_buffer_ram u_ram (
+  jet_buffer_ram #(
+    .DATA_W(DATA_W)
+  ) u_ram (
     .clk(clk),
     .read_enable(read_enable),
     .read_address({event_slot, read_word}),

@@ -1,17 +1,19 @@
-// Jet buffer memory, 128 words of which the low 44 bits hold a jet word
+// Jet buffer memory, 128 words of which the low DATA_W bits are used
 module jet_buffer_ram
   import jet_pkg::*;
-(
+#(
+  parameter int DATA_W = JET_W - 1
+) (
   input logic clk,
   input logic read_enable,
   input logic [6:0] read_address,
-  output logic [JET_W-1:0] read_data,
+  output logic [DATA_W-1:0] read_data,
   input logic write_enable,
   input logic [6:0] write_address,
-  input logic [JET_W-1:0] write_data
+  input logic [DATA_W-1:0] write_data
 );
 
-  // bits 63:44 are never written and never read
+  // the bits above DATA_W are never written and never read
   /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0] ram_read_data;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -23,11 +25,11 @@ module jet_buffer_ram
     .wen_in(write_enable),
     .raddr_in(read_address),
     .waddr_in(write_address),
-    .wdata_in({{(64 - JET_W){1'b0}}, write_data}),
-    .wmask_in({{(64 - JET_W){1'b0}}, {JET_W{1'b1}}}),
+    .wdata_in({{(64 - DATA_W){1'b0}}, write_data}),
+    .wmask_in({{(64 - DATA_W){1'b0}}, {DATA_W{1'b1}}}),
     .rdata_out(ram_read_data)
   );
 
-  assign read_data = ram_read_data[JET_W-1:0];
+  assign read_data = ram_read_data[DATA_W-1:0];
 
 endmodule

@@ -5,23 +5,25 @@
 // most one jet an iteration, except for the two that close in its last iteration.
 module jet_collect_node
   import jet_pkg::*;
-(
+#(
+  parameter int DATA_W = JET_W - 1
+) (
   input logic clk,
   input logic core_rst_n,
   input logic scan_en,
   input logic tile_valid,
-  input logic [JET_W-1:0] tile_data,
+  input logic [DATA_W-1:0] tile_data,
   input logic [INDEX_W-1:0] tile_index,
   input logic up_valid,
-  input logic [JET_W-1:0] up_data,
+  input logic [DATA_W-1:0] up_data,
   input logic [INDEX_W-1:0] up_index,
   output logic chain_valid,
-  output logic [JET_W-1:0] chain_data,
+  output logic [DATA_W-1:0] chain_data,
   output logic [INDEX_W-1:0] chain_index
 );
 
   logic held_valid;
-  logic [JET_W-1:0] held_data;
+  logic [DATA_W-1:0] held_data;
   logic [INDEX_W-1:0] held_index;
   logic held_clk;
   logic chain_clk;

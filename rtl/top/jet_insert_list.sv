@@ -4,30 +4,32 @@
 // by one, and the last one falls out. A pop moves every entry up by one for the output merge.
 module jet_insert_list
   import jet_pkg::*;
-(
+#(
+  parameter int DATA_W = JET_W - 1
+) (
   input logic clk,
   input logic core_rst_n,
   input logic scan_en,
   input logic insert_valid,
-  input logic [JET_W-1:0] insert_data,
+  input logic [DATA_W-1:0] insert_data,
   input logic pop,
   input logic clear,
   output logic head_valid,
-  output logic [JET_W-1:0] head_data
+  output logic [DATA_W-1:0] head_data
 );
 
   localparam int ENTRIES = 16;
-  localparam int TILE_LSB = JET_W - TILE_W;
+  localparam int TILE_LSB = DATA_W - 2;
   localparam int KEY_W = PT_W + 2;
 
   logic [ENTRIES-1:0] entry_valid;
-  logic [ENTRIES-1:0][JET_W-1:0] entry_data;
+  logic [ENTRIES-1:0][DATA_W-1:0] entry_data;
   logic [ENTRIES-1:0] goes_before;
   logic [ENTRIES-1:0] above_before;
   logic [ENTRIES-1:0] above_valid;
-  logic [ENTRIES-1:0][JET_W-1:0] above_data;
+  logic [ENTRIES-1:0][DATA_W-1:0] above_data;
   logic [ENTRIES-1:0] below_valid;
-  logic [ENTRIES-1:0][JET_W-1:0] below_data;
+  logic [ENTRIES-1:0][DATA_W-1:0] below_data;
   logic [KEY_W-1:0] insert_key;
 
   // On an equal pT sum the lower tile goes first, by the inverted tile bits in the key. Two
@@ -46,7 +48,7 @@ module jet_insert_list
     logic [KEY_W-1:0] entry_key;
     logic entry_load;
     logic entry_clk;
-    logic [JET_W-1:0] stored;
+    logic [DATA_W-1:0] stored;
 
     assign entry_key = {entry_data[i][PT_W-1:0], ~entry_data[i][TILE_LSB +: 2]};
     assign goes_before[i] = ~entry_valid[i] | (insert_key > entry_key);

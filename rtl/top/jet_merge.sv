@@ -10,7 +10,10 @@ module jet_merge
   input logic core_rst_n,
   input logic scan_en,
   input logic [7:0] tile_jet_valid,
+  // bit 43 of each tile's jet word is its row
+  /* verilator lint_off UNUSEDSIGNAL */
   input logic [8*JET_W-1:0] tile_jet_data,
+  /* verilator lint_on UNUSEDSIGNAL */
   input logic [8*INDEX_W-1:0] tile_jet_index,
   input logic load_start,
   output logic jet_tvalid,
@@ -29,6 +32,10 @@ module jet_merge
   localparam logic [7:0] READ_CLOSE = 8'(LAST_READ - 2);
   localparam logic [7:0] MERGE_ARM = 8'(FIRST_POP - 3);
 
+  // The high bit of a jet's tile number is its row, which the chain it takes already tells, so
+  // the rows carry the jet word without it and the output merge puts it back.
+  localparam int ROW_W = JET_W - 1;
+
   logic load_seen;
   logic [1:0] event_slot;
   logic phase_run;
@@ -37,20 +44,22 @@ module jet_merge
   logic read_open;
   logic merge_start;
   logic merge_done;
+  logic [4*ROW_W-1:0] north_tile_data;
+  logic [4*ROW_W-1:0] south_tile_data;
   logic north_write_valid;
-  logic [JET_W-1:0] north_write_data;
+  logic [ROW_W-1:0] north_write_data;
   logic [INDEX_W-1:0] north_write_index;
   logic south_write_valid;
-  logic [JET_W-1:0] south_write_data;
+  logic [ROW_W-1:0] south_write_data;
   logic [INDEX_W-1:0] south_write_index;
   logic north_read_valid;
-  logic [JET_W-1:0] north_read_data;
+  logic [ROW_W-1:0] north_read_data;
   logic south_read_valid;
-  logic [JET_W-1:0] south_read_data;
+  logic [ROW_W-1:0] south_read_data;
   logic north_head_valid;
-  logic [JET_W-1:0] north_head_data;
+  logic [ROW_W-1:0] north_head_data;
   logic south_head_valid;
-  logic [JET_W-1:0] south_head_data;
+  logic [ROW_W-1:0] south_head_data;
   logic north_pop;
   logic south_pop;
 
@@ -82,20 +91,30 @@ module jet_merge
     end
   end
 
+  // row words
+  for (genvar k = 0; k < 4; k++) begin : g_row_word
+    assign north_tile_data[k*ROW_W +: ROW_W] = tile_jet_data[k*JET_W +: ROW_W];
+    assign south_tile_data[k*ROW_W +: ROW_W] = tile_jet_data[(k+4)*JET_W +: ROW_W];
+  end
+
   // north row
-  jet_collect u_north_collect (
+  jet_collect #(
+    .DATA_W(ROW_W)
+  ) u_north_collect (
     .clk(clk),
     .core_rst_n(core_rst_n),
     .scan_en(scan_en),
     .tile_valid(tile_jet_valid[3:0]),
-    .tile_data(tile_jet_data[4*JET_W-1:0]),
+    .tile_data(north_tile_data),
     .tile_index(tile_jet_index[4*INDEX_W-1:0]),
     .write_valid(north_write_valid),
     .write_data(north_write_data),
     .write_index(north_write_index)
   );
 
-  jet_buffer u_north_buffer (
+  jet_buffer #(
+    .DATA_W(ROW_W)
+  ) u_north_buffer (
     .clk(clk),
     .core_rst_n(core_rst_n),
     .scan_en(scan_en),
@@ -109,7 +128,9 @@ module jet_merge
     .jet_data(north_read_data)
   );
 
-  jet_insert_list u_north_list (
+  jet_insert_list #(
+    .DATA_W(ROW_W)
+  ) u_north_list (
     .clk(clk),
     .core_rst_n(core_rst_n),
     .scan_en(scan_en),
@@ -122,19 +143,23 @@ module jet_merge
   );
 
   // south row
-  jet_collect u_south_collect (
+  jet_collect #(
+    .DATA_W(ROW_W)
+  ) u_south_collect (
     .clk(clk),
     .core_rst_n(core_rst_n),
     .scan_en(scan_en),
     .tile_valid(tile_jet_valid[7:4]),
-    .tile_data(tile_jet_data[8*JET_W-1:4*JET_W]),
+    .tile_data(south_tile_data),
     .tile_index(tile_jet_index[8*INDEX_W-1:4*INDEX_W]),
     .write_valid(south_write_valid),
     .write_data(south_write_data),
     .write_index(south_write_index)
   );
 
-  jet_buffer u_south_buffer (
+  jet_buffer #(
+    .DATA_W(ROW_W)
+  ) u_south_buffer (
     .clk(clk),
     .core_rst_n(core_rst_n),
     .scan_en(scan_en),
@@ -148,7 +173,9 @@ module jet_merge
     .jet_data(south_read_data)
   );
 
-  jet_insert_list u_south_list (
+  jet_insert_list #(
+    .DATA_W(ROW_W)
+  ) u_south_list (
     .clk(clk),
     .core_rst_n(core_rst_n),
     .scan_en(scan_en),
@@ -161,7 +188,9 @@ module jet_merge
   );
 
   // jet lane
-  jet_output_merge u_output (
+  jet_output_merge #(
+    .DATA_W(ROW_W)
+  ) u_output (
     .clk(clk),
     .core_rst_n(core_rst_n),
     .scan_en(scan_en),

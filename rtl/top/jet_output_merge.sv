@@ -1,18 +1,21 @@
 // Output merge of the two row lists onto the jet lane, with the lane's pin registers.
 // From a start pulse it sends exactly 16 beats: each beat takes the higher of the two list
 // heads and pops that list, and a beat with both lists empty is an all-zero word. The north row
-// holds the lower tile numbers, so it wins an equal pT sum. The last beat clears both lists.
+// holds the lower tile numbers, so it wins an equal pT sum, and the list a beat comes from gives
+// the high bit of its tile number back. The last beat clears both lists.
 module jet_output_merge
   import jet_pkg::*;
-(
+#(
+  parameter int DATA_W = JET_W - 1
+) (
   input logic clk,
   input logic core_rst_n,
   input logic scan_en,
   input logic merge_start,
   input logic north_valid,
-  input logic [JET_W-1:0] north_data,
+  input logic [DATA_W-1:0] north_data,
   input logic south_valid,
-  input logic [JET_W-1:0] south_data,
+  input logic [DATA_W-1:0] south_data,
   output logic north_pop,
   output logic south_pop,
   output logic merge_done,
@@ -26,8 +29,9 @@ module jet_output_merge
   logic beat_live;
   logic last_beat;
   logic north_first;
-  logic [JET_W-1:0] beat_data;
-  logic [JET_W-1:0] lane_data;
+  logic [DATA_W-1:0] beat_data;
+  logic lane_row;
+  logic [DATA_W-1:0] lane_data;
   logic lane_load;
   logic lane_clk;
 
@@ -50,7 +54,7 @@ module jet_output_merge
   assign north_first = north_valid & (~south_valid | (north_data[PT_W-1:0] >= south_data[PT_W-1:0]));
   assign north_pop = beat_live & north_first;
   assign south_pop = beat_live & south_valid & ~north_first;
-  assign beat_data = ({JET_W{north_pop}} & north_data) | ({JET_W{south_pop}} & south_data);
+  assign beat_data = ({DATA_W{north_pop}} & north_data) | ({DATA_W{south_pop}} & south_data);
 
   // jet lane pin registers, all zero between bursts
   always_ff @(posedge clk) begin
@@ -73,9 +77,10 @@ module jet_output_merge
   );
 
   always_ff @(posedge lane_clk) begin
+    lane_row <= south_pop;
     lane_data <= beat_data;
   end
 
-  assign jet_tdata = {{(64 - JET_W){1'b0}}, lane_data};
+  assign jet_tdata = {{(63 - DATA_W){1'b0}}, lane_row, lane_data};
 
 endmodule
