@@ -10,7 +10,7 @@ export DESIGN_NICKNAME = jet_tile
 # Synthesis: the netlist comes from the synthesis step outside the flow
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/tile/synth/jet_tile.synth.v
 export SDC_FILE = $(PROJECT_DIR)/constraints/jet_tile.sdc
-export JET_MODE = flow
+export JET_MODE ?= flow
 export CORNER = WC
 # LVT first gives the flops and clock buffers; the RVT library serves the clock gate cell alone.
 export ASAP7_USE_VT = LVT SLVT RVT

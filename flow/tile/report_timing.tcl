@@ -8,7 +8,10 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
 set report $::env(TILE_REPORT)
-report_units > $report
+set file [open $report w]
+puts $file "constraints mode $::env(JET_MODE), stage $::env(TILE_STAGE)"
+close $file
+report_units >> $report
 report_tns -digits 1 >> $report
 report_wns -digits 1 >> $report
 report_worst_slack -max -digits 1 >> $report
