@@ -68,14 +68,15 @@ tile-check:
 	TILE_DEF=$(TILE_DEF) TILE_CONFIG=flow/tile/config.mk \
 		openroad -exit -no_splash -threads $(TILE_THREADS) scripts/check_tile_floorplan.tcl
 
-# Placed timing at SS, in the functional constraints unless JET_MODE says otherwise
-JET_MODE ?= func
+# Placed timing at SS, in the functional constraints unless TILE_MODE says otherwise
+TILE_MODE ?= func
 tile-timing:
-	JET_MODE=$(JET_MODE) TILE_STAGE=$(TILE_STAGE) TILE_SDC=$(CURDIR)/constraints/jet_tile.sdc \
-		TILE_REPORT=$(TILE_HOME)/timing_$(TILE_STAGE)_$(JET_MODE).txt \
-		$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tile/report_timing.tcl RUN_LOG_NAME_STEM=timing_$(TILE_STAGE) \
+	TILE_STAGE=$(TILE_STAGE) TILE_SDC=$(CURDIR)/constraints/jet_tile.sdc \
+		TILE_REPORT=$(TILE_HOME)/timing_$(TILE_STAGE)_$(TILE_MODE).txt \
+		$(TILE_ORFS) run JET_MODE=$(TILE_MODE) RUN_SCRIPT=$(CURDIR)/flow/tile/report_timing.tcl \
+		RUN_LOG_NAME_STEM=timing_$(TILE_STAGE) \
 		> $(TILE_BUILD)/timing_$(TILE_STAGE).log 2>&1 || (tail -20 $(TILE_BUILD)/timing_$(TILE_STAGE).log; exit 1)
-	head -12 $(TILE_BUILD)/timing_$(TILE_STAGE)_$(JET_MODE).txt
+	head -12 $(TILE_BUILD)/timing_$(TILE_STAGE)_$(TILE_MODE).txt
 
 # Proof of the stage's netlist against the RTL
 tile-eqcheck:
@@ -86,9 +87,9 @@ tile-eqcheck:
 TILE_CORNERS := WC:SS TC:TT BC:FF
 tile-views:
 	for pair in $(TILE_CORNERS); do \
-		JET_MODE=func JET_VIEW=1 TILE_STAGE=$(TILE_STAGE) TILE_SDC=$(CURDIR)/constraints/jet_tile.sdc \
+		JET_VIEW=1 TILE_STAGE=$(TILE_STAGE) TILE_SDC=$(CURDIR)/constraints/jet_tile.sdc \
 		TILE_VIEWS=$(TILE_HOME)/views TILE_CORNER=$${pair#*:} \
-		$(TILE_ORFS) run CORNER=$${pair%:*} RUN_SCRIPT=$(CURDIR)/flow/tile/views.tcl \
+		$(TILE_ORFS) run JET_MODE=func CORNER=$${pair%:*} RUN_SCRIPT=$(CURDIR)/flow/tile/views.tcl \
 			RUN_LOG_NAME_STEM=views_$${pair#*:} > $(TILE_BUILD)/views_$${pair#*:}.log 2>&1 \
 			|| { tail -20 $(TILE_BUILD)/views_$${pair#*:}.log; exit 1; }; \
 	done
