@@ -69,12 +69,18 @@ module jet_merge
       load_seen <= 1'b0;
       event_slot <= '0;
       phase_run <= 1'b0;
-      phase <= '0;
     end else begin
       load_seen <= load_start;
       event_slot <= event_slot + 2'(load_seen);
       phase_run <= load_seen | (phase_run & ~merge_start);
-      phase <= load_seen ? 8'd0 : phase + 8'(phase_run);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_seen) begin
+      phase <= '0;
+    end else if (phase_run) begin
+      phase <= phase + 8'd1;
     end
   end
 

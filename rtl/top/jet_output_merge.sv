@@ -39,11 +39,13 @@ module jet_output_merge
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       merging <= 1'b0;
-      beat <= '0;
     end else begin
       merging <= merge_start | (merging & ~last_beat);
-      beat <= merging ? beat + 4'd1 : 4'd0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    beat <= merging ? beat + 4'd1 : 4'd0;
   end
 
   assign beat_live = merging & core_rst_n;
