@@ -66,7 +66,7 @@ module jet_feed
   feed_cfg_t feed_active;
   bus_beat_t filter_beat;
   bus_beat_t stage0;
-  bus_beat_t stage1;
+  logic [BUS_W-1:0] stage1_inverted;
   bus_beat_t stage2;
   logic [1:0] slot;
   logic read_active;
@@ -140,19 +140,21 @@ module jet_feed
     .q(stage0)
   );
 
+  // The middle stage holds the beat inverted. The library's flops have an inverting output
+  // only, so stages of alternate polarity chain without an inverter between them.
   jet_bus_stage #(
     .WIDTH(BUS_W)
   ) u_bus_stage1 (
     .clk(clk),
-    .d(stage0),
-    .q(stage1)
+    .d(~stage0),
+    .q(stage1_inverted)
   );
 
   jet_bus_stage #(
     .WIDTH(BUS_W)
   ) u_bus_stage2 (
     .clk(clk),
-    .d(stage1),
+    .d(~stage1_inverted),
     .q(stage2)
   );
 
