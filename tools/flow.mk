@@ -96,7 +96,7 @@ tile-views:
 	ls -l $(TILE_BUILD)/views
 
 tile-early:
-	signoff run signoff/jet_tile.toml --early $(TILE_DEF)
+	signoff run -j $(TILE_THREADS) --out $(TILE_BUILD)/signoff_early signoff/jet_tile.toml --early $(TILE_DEF)
 
 tile-picture:
 	QT_QPA_PLATFORM=offscreen TILE_DEF=$(TILE_DEF) TILE_IMAGE=$(TILE_BUILD)/jet_tile_$(TILE_STAGE).png \
