@@ -22,14 +22,16 @@ module jet_buffer
 );
 
   localparam int TILE_LSB = DATA_W - 2;
+  localparam int WORD_BITS = 2 + INDEX_W;
+  localparam int WORDS = 4 * JETS_KEPT;
 
-  logic [4:0] write_word;
-  logic [31:0] write_bit;
-  logic [31:0] valid_map;
-  logic [5:0][31:0] node_any;
-  logic [5:0][31:0][4:0] node_word;
-  logic [31:0] read_bit;
-  logic [4:0] read_word;
+  logic [WORD_BITS-1:0] write_word;
+  logic [WORDS-1:0] write_bit;
+  logic [WORDS-1:0] valid_map;
+  logic [WORD_BITS:0][WORDS-1:0] node_any;
+  logic [WORD_BITS:0][WORDS-1:0][WORD_BITS-1:0] node_word;
+  logic [WORDS-1:0] read_bit;
+  logic [WORD_BITS-1:0] read_word;
   logic read_enable;
   logic read_issued;
   logic [DATA_W-1:0] ram_data;
@@ -41,35 +43,35 @@ module jet_buffer
   // The address is unknown in simulation while no jet is written, so each bit is qualified
   // by the write itself rather than shifted, which would spread the unknown over the map.
   always_comb begin
-    for (int i = 0; i < 32; i++) begin
-      write_bit[i] = write_valid && (write_word == 5'(i));
+    for (int i = 0; i < WORDS; i++) begin
+      write_bit[i] = write_valid && (write_word == WORD_BITS'(i));
     end
   end
 
-  // Lowest written word not yet read, by a tree of five levels. Level l holds one node for
-  // every 2^l words, which names the lowest set word below it.
+  // Lowest written word not yet read, by a binary tree. Level l holds one node for every 2^l
+  // words, which names the lowest set word below it.
   always_comb begin
     node_any = '0;
     node_word = '0;
     node_any[0] = valid_map;
-    for (int l = 1; l <= 5; l++) begin
-      for (int j = 0; j < (32 >> l); j++) begin
+    for (int l = 1; l <= WORD_BITS; l++) begin
+      for (int j = 0; j < (WORDS >> l); j++) begin
         node_any[l][j] = node_any[l-1][2*j] | node_any[l-1][2*j+1];
         if (node_any[l-1][2*j]) begin
           node_word[l][j] = node_word[l-1][2*j];
         end else begin
-          node_word[l][j] = node_word[l-1][2*j+1] | 5'(1 << (l - 1));
+          node_word[l][j] = node_word[l-1][2*j+1] | WORD_BITS'(1 << (l - 1));
         end
       end
     end
   end
 
-  assign read_word = node_word[5][0];
-  assign read_enable = read_open & node_any[5][0];
+  assign read_word = node_word[WORD_BITS][0];
+  assign read_enable = read_open & node_any[WORD_BITS][0];
 
   always_comb begin
-    for (int i = 0; i < 32; i++) begin
-      read_bit[i] = read_enable && (read_word == 5'(i));
+    for (int i = 0; i < WORDS; i++) begin
+      read_bit[i] = read_enable && (read_word == WORD_BITS'(i));
     end
   end
 
