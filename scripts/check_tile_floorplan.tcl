@@ -41,6 +41,8 @@ set core [$block getCoreArea]
 set core_width [expr {double([$core dx]) / $dbu}]
 set core_height [expr {double([$core dy]) / $dbu}]
 set cell_area 0.0
+set cells 0
+set slvt 0
 set macros 0
 set plain_flops 0
 foreach inst [$block getInsts] {
@@ -54,12 +56,18 @@ foreach inst [$block getInsts] {
     if {[$master getType] eq "CORE_WELLTAP" || [string match {FILLER*} [$master getName]] || [string match {DECAP*} [$master getName]]} {
         continue
     }
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+        incr slvt
+    }
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
 }
 set utilisation [expr {100.0 * $cell_area / ($core_width * $core_height)}]
 check {$utilisation >= 56.0 && $utilisation <= 62.0} [format "utilisation %.1f%% of the core (58%% at the start, 56 to 62 placed)" $utilisation]
 check {abs($core_width - $core_height - 30.0) < 0.5} [format "core %.2f x %.2f um, 30 um wider than tall" $core_width $core_height]
 check {$macros == 0} "$macros macros in the core (none)"
+set share [expr {100.0 * $slvt / $cells}]
+check {$share <= 28.0} [format "SLVT %.1f%% of %d cells (at most 28%%)" $share $cells]
 check {$plain_flops == 0} "$plain_flops flops without scan"
 
 # Pins: signals on the south edge within the routing layers, supplies on M7
