@@ -88,8 +88,11 @@ set_input_delay {*}$clk_outside -min 0 $lane_inputs
 set_output_delay {*}$clk_outside -max 470 $jet_outputs
 set_output_delay {*}$clk_outside -min 0 $jet_outputs
 
-# Scan chains on clk: half the period outside
-set scan_budget [expr {0.5 * $clk_period}]
+# Scan chains on clk: half the shift period outside. Outside shift the chains carry no data,
+# so their ports take a tenth of the period, which keeps the chain wires short without
+# letting them rule the capture paths.
+set scan_share [expr {$jet_mode eq "shift" ? 0.5 : 0.1}]
+set scan_budget [expr {$scan_share * $clk_period}]
 set_input_delay {*}$clk_outside -max $scan_budget $clk_scan_inputs
 set_input_delay {*}$clk_outside -min 0 $clk_scan_inputs
 set_output_delay {*}$clk_outside -max $scan_budget $clk_scan_outputs
@@ -101,7 +104,7 @@ set_input_delay {*}$ring_outside -max 9000 $ring_inputs
 set_input_delay {*}$ring_outside -min 0 $ring_inputs
 set_output_delay {*}$ring_outside -max 9000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
-set ring_scan_budget [expr {0.5 * $ring_period}]
+set ring_scan_budget [expr {$scan_share * $ring_period}]
 set_input_delay {*}$ring_outside -max $ring_scan_budget $ring_scan_inputs
 set_input_delay {*}$ring_outside -min 0 $ring_scan_inputs
 set_output_delay {*}$ring_outside -max $ring_scan_budget $ring_scan_outputs

@@ -69,19 +69,44 @@ foreach inst [$block getInsts] {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
 }
 
-# Keep-out for the process and thermal monitor: no cells, and no wires on M1 to M7
-set x1 $keepout_x
-set y1 $keepout_y
-set x2 [expr {$keepout_x + $keepout_size}]
-set y2 [expr {$keepout_y + $keepout_size}]
-create_blockage -region [list $x1 $y1 $x2 $y2]
+# Keep-out for the process and thermal monitor: no rows, no cells, and no wires on M1 to M7.
+# The rows under it are cut, because the tap cells would otherwise land inside it.
 set dbu [$block getDbUnitsPerMicron]
-foreach layer {M1 M2 M3 M4 M5 M6 M7} {
-    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
-        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
-        [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+set x1 [expr {round($keepout_x * $dbu)}]
+set y1 [expr {round($keepout_y * $dbu)}]
+set x2 [expr {round(($keepout_x + $keepout_size) * $dbu)}]
+set y2 [expr {round(($keepout_y + $keepout_size) * $dbu)}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y1 || [$box yMin] >= $y2 || [$box xMax] <= $x1 || [$box xMin] >= $x2} {
+        continue
+    }
+    set site [$row getSite]
+    set pitch [$row getSpacing]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set row_x [$box xMin]
+    set row_y [$box yMin]
+    set row_end [$box xMax]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($x1 - $row_x) / $pitch}]
+    set east_x [expr {$row_x + (($x2 - $row_x + $pitch - 1) / $pitch) * $pitch}]
+    set east_sites [expr {($row_end - $east_x) / $pitch}]
+    if {$west_sites > 0} {
+        odb::dbRow_create $block ${name}_west $site $row_x $row_y $orient HORIZONTAL $west_sites $pitch
+    }
+    if {$east_sites > 0} {
+        odb::dbRow_create $block ${name}_east $site $east_x $row_y $orient HORIZONTAL $east_sites $pitch
+    }
 }
-puts [format "Keep-out: %.2f %.2f to %.2f %.2f um, column %d" $x1 $y1 $x2 $y2 $keepout_column]
+create_blockage -region [list [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] \
+    [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}]]
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2
+}
+puts [format "Keep-out: %.2f %.2f to %.2f %.2f um, column %d" \
+    [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] \
+    [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}] $keepout_column]
 
 # Every macro stays where it is put
 foreach inst [$block getInsts] {
