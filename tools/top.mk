@@ -59,3 +59,13 @@ top-early-synth: $(TOP_NETLIST)
 top-picture:
 	QT_QPA_PLATFORM=offscreen TOP_DEF=$(TOP_DEF) TOP_IMAGE=$(TOP_BUILD)/jet_builder_$(TOP_STAGE).png \
 		TILE_LEF=$(TILE_VIEWS)/jet_tile.lef openroad -exit -no_splash -threads $(TOP_THREADS) flow/top/picture.tcl
+
+# Placed timing at SS, in the functional constraints unless TOP_MODE says otherwise
+TOP_MODE ?= func
+top-timing:
+	TILE_STAGE=$(TOP_STAGE) TILE_SDC=$(CURDIR)/constraints/jet_builder.sdc \
+		TILE_REPORT=$(TOP_HOME)/timing_$(TOP_STAGE)_$(TOP_MODE).txt \
+		$(TOP_ORFS) run JET_MODE=$(TOP_MODE) RUN_SCRIPT=$(CURDIR)/flow/tile/report_timing.tcl \
+		RUN_LOG_NAME_STEM=timing_$(TOP_STAGE) \
+		> $(TOP_BUILD)/timing_$(TOP_STAGE).log 2>&1 || (tail -20 $(TOP_BUILD)/timing_$(TOP_STAGE).log; exit 1)
+	head -12 $(TOP_BUILD)/timing_$(TOP_STAGE)_$(TOP_MODE).txt
