@@ -1,8 +1,9 @@
 // Collection chain stage of one tile: its jet input register and the chain register.
 // A jet waits in the input register while the chain brings a jet from further upstream, which
 // always goes first because a chain register cannot stall. The input register is the only
-// holding entry, so a tile's next jet must find it free; this holds because a tile sends at
-// most one jet an iteration, except for the two that close in its last iteration.
+// holding entry, so a tile's next jet must find it free. A tile sends at most one jet an
+// iteration except for the two of its last iteration, and the chain has passed on the four jets
+// of a row's iteration long before the next iteration closes, so it always does.
 module jet_collect_node
   import jet_pkg::*;
 #(
