@@ -20,7 +20,7 @@ module jet_lane_input
   input logic [LANES*WORD_W-1:0] lane_tdata,
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // framed words, in the cycle after the pin register
+  // framed words, in the cycle in which the pin registers hold them
   output logic run,
   output logic [LANES-1:0] word_valid,
   output logic [LANES-1:0][FIELD_W-1:0] word_fields,

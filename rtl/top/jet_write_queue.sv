@@ -92,7 +92,7 @@ module jet_write_queue
     end
   end
 
-  // The word of rank r goes to column tail + r, so each column takes at most one a cycle
+  // The word of rank r goes to column tail + r, so each column takes at most one a cycle.
   always_comb begin
     for (int c = 0; c < COLUMNS; c++) begin
       column_data[c] = '0;
