@@ -1,8 +1,7 @@
-// One distance unit: saturated differences to the axis in sign and magnitude, dR^2, and the
-// selection key.
-// The key ranks a free candidate inside R above every other by its complemented distance,
-// and otherwise by its pt, so that one maximum tree finds either the nearest neighbour or
-// the next seed. Ties go to the lower slot in the tree.
+// One distance unit: the candidate's saturated differences to the axis as sign and magnitude,
+// then dR^2, then its selection key. The key ranks a free candidate inside R above every
+// other by its complemented distance, and any other free candidate by its pt, so that one
+// maximum tree finds either the nearest neighbour or the next seed.
 module jet_distance_unit
   import jet_pkg::*;
 (
