@@ -1,0 +1,226 @@
+# Placed top against its floorplan targets (openroad: TOP_DEF, TOP_CONFIG, TILE_LEF)
+
+set failures 0
+proc check {condition text} {
+    global failures
+    if {[uplevel 1 [list expr $condition]]} {
+        puts "PASS  $text"
+    } else {
+        puts "FAIL  $text"
+        incr failures
+    }
+}
+
+# Flow settings
+set settings {}
+set config [open $::env(TOP_CONFIG)]
+foreach line [split [read $config] "\n"] {
+    if {[regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+        dict set settings $name $value
+    }
+}
+close $config
+check {[dict get $settings MAX_ROUTING_LAYER] eq "M7"} "flow routes signals up to [dict get $settings MAX_ROUTING_LAYER] (M7)"
+
+# Layout
+set platform $::env(FLOW_HOME)/platforms/asap7/lef
+read_lef $platform/asap7_tech_1x_201209.lef
+foreach vt {L SL R} {
+    read_lef $platform/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/fakeregfile_64x64.lef
+read_lef $platform/fakeregfile_128x64.lef
+read_lef $::env(TILE_LEF)
+read_def $::env(TOP_DEF)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tech [[ord::get_db] getTech]
+proc um {value} {
+    global dbu
+    expr {double($value) / $dbu}
+}
+
+# Outline: about twice as wide as tall
+set die [$block getDieArea]
+set ratio [expr {double([$die dx]) / [$die dy]}]
+check {$ratio >= 1.9 && $ratio <= 2.1} [format "die %.2f x %.2f um, %.2f to 1 (about 2)" [um [$die dx]] [um [$die dy]] $ratio]
+
+# Tiles: u_tile0..3 north west to east in R0, u_tile4..7 south in MX, touching the spine
+set tiles {}
+for {set index 0} {$index < 8} {incr index} {
+    set inst [$block findInst u_tile$index]
+    check {$inst ne "NULL" && [[$inst getMaster] getName] eq "jet_tile"} "u_tile$index is a jet_tile"
+    lappend tiles $inst
+}
+set north_low [[[lindex $tiles 0] getBBox] yMin]
+set south_high [[[lindex $tiles 4] getBBox] yMax]
+for {set index 0} {$index < 8} {incr index} {
+    set inst [lindex $tiles $index]
+    set box [$inst getBBox]
+    if {$index < 4} {
+        check {[$inst getOrient] eq "R0" && [$box yMin] == $north_low} "u_tile$index in the north row, [$inst getOrient] (R0)"
+    } else {
+        check {[$inst getOrient] eq "MX" && [$box yMax] == $south_high} "u_tile$index in the south row, [$inst getOrient] (MX)"
+    }
+    if {$index % 4} {
+        set west [[[lindex $tiles [expr {$index - 1}]] getBBox] xMax]
+        set channel [um [expr {[$box xMin] - $west}]]
+        check {$channel > 0 && $channel <= 12.0} [format "channel west of u_tile%d %.2f um (at most 12)" $index $channel]
+    }
+}
+set spine_low $south_high
+set spine_high $north_low
+
+# Keep-out: 25 x 25 um in the spine, west of centre, no cells, rows or wires on M1 to M7
+set keepout NULL
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[um [$box getDX]] >= 25.0 && [um [$box getDY]] >= 25.0} {
+        set keepout $box
+    }
+}
+check {$keepout ne "NULL"} "a placement blockage of at least 25 x 25 um"
+if {$keepout ne "NULL"} {
+    set centre [expr {([$keepout xMin] + [$keepout xMax]) / 2}]
+    check {$centre < ([$die xMin] + [$die xMax]) / 2} [format "keep-out centre at %.1f um, west of the die's centre" [um $centre]]
+    check {[$keepout yMin] >= $spine_low && [$keepout yMax] <= $spine_high} "keep-out inside the spine"
+    set layers {}
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[$box xMin] <= [$keepout xMin] && [$box xMax] >= [$keepout xMax] && [$box yMin] <= [$keepout yMin] && [$box yMax] >= [$keepout yMax]} {
+            lappend layers [[$box getTechLayer] getName]
+        }
+    }
+    foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+        check {$layer in $layers} "keep-out blocks wires on $layer"
+    }
+    set inside {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[$box xMax] > [$keepout xMin] && [$box xMin] < [$keepout xMax] && [$box yMax] > [$keepout yMin] && [$box yMin] < [$keepout yMax]} {
+            lappend inside [$inst getName]
+        }
+    }
+    check {![llength $inside]} "[llength $inside] instances inside the keep-out [lrange $inside 0 3]"
+    set rows 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMax] > [$keepout xMin] && [$box xMin] < [$keepout xMax] && [$box yMax] > [$keepout yMin] && [$box yMin] < [$keepout yMax]} {
+            incr rows
+        }
+    }
+    check {$rows == 0} "$rows rows under the keep-out"
+}
+
+# Region banks: in the spine under their tile's column, pins west, north and south staggered
+set banks {}
+set buffers {}
+foreach inst [$block getInsts] {
+    switch [[$inst getMaster] getName] {
+        fakeregfile_64x64 {
+            if {[regexp {region_g\\?\[([0-7])\\?\]} [$inst getName] -> region]} {
+                dict set banks $region $inst
+            }
+        }
+        fakeregfile_128x64 {
+            lappend buffers $inst
+        }
+    }
+}
+check {[dict size $banks] == 8} "[dict size $banks] region banks (8)"
+dict for {region inst} $banks {
+    set box [$inst getBBox]
+    set tile_box [[lindex $tiles $region] getBBox]
+    check {[$box xMin] >= [$tile_box xMin] && [$box xMax] <= [$tile_box xMax] && [$box yMin] >= $spine_low && [$box yMax] <= $spine_high} \
+        "bank $region in the spine within u_tile$region's column"
+    check {[$inst getOrient] eq "R0"} "bank $region [$inst getOrient] (R0, pins west)"
+    if {$keepout ne "NULL"} {
+        check {[$box xMax] <= [$keepout xMin] || [$box xMin] >= [$keepout xMax]} "bank $region clear of the keep-out's x range"
+    }
+    if {$region < 4 && [dict exists $banks [expr {$region + 4}]]} {
+        set other [[dict get $banks [expr {$region + 4}]] getBBox]
+        check {[$box xMax] <= [$other xMin] || [$box xMin] >= [$other xMax]} "banks $region and [expr {$region + 4}] staggered"
+    }
+}
+
+# Jet buffer: two memories in the spine's east eighth
+check {[llength $buffers] == 2} "[llength $buffers] jet buffer memories (2)"
+foreach inst $buffers {
+    set box [$inst getBBox]
+    check {[$box xMin] >= [$die xMax] - [$die dx] / 8 && [$box yMin] >= $spine_low && [$box yMax] <= $spine_high} "[$inst getName] at the spine's east end"
+}
+
+# Pins by edge: lanes, vertex, clock and reset west; jet lane east; ring and scan south
+set misplaced {}
+set counts {west 0 east 0 south 0}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$bterm getName]
+    switch -glob -- $name {
+        lane_* - pv_* - clk - rst_n { set edge west }
+        jet_* { set edge east }
+        default { set edge south }
+    }
+    foreach pin [$bterm getBPins] {
+        set box [lindex [$pin getBoxes] 0]
+        set ok [switch $edge {
+            west { expr {[$box xMin] == [$die xMin]} }
+            east { expr {[$box xMax] == [$die xMax]} }
+            south { expr {[$box yMin] == [$die yMin]} }
+        }]
+        if {$ok && [[$box getTechLayer] getRoutingLevel] <= [[$tech findLayer M7] getRoutingLevel]} {
+            dict incr counts $edge
+        } else {
+            lappend misplaced $name
+        }
+    }
+}
+check {![llength $misplaced]} "pins: [dict get $counts west] west, [dict get $counts east] east, [dict get $counts south] south, [llength $misplaced] misplaced [lrange $misplaced 0 4]"
+
+# Cells: scan flops only, SLVT at most 28%
+set cells 0
+set slvt 0
+set plain_flops 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" || [string match {FILLER*} [$master getName]] || [string match {DECAP*} [$master getName]]} {
+        continue
+    }
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+        incr slvt
+    }
+    if {[string match DFF* [$master getName]]} {
+        incr plain_flops
+    }
+}
+set share [expr {100.0 * $slvt / max(1, $cells)}]
+check {$share <= 28.0} [format "SLVT %.1f%% of %d cells (at most 28%%)" $share $cells]
+check {$plain_flops == 0} "$plain_flops flops without scan"
+
+# No signal wire above M7
+set top_level [[$tech findLayer M7] getRoutingLevel]
+set high 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    foreach shape [$wire getShapes] {
+        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+            incr high
+        }
+    }
+}
+check {$high == 0} "$high signal wire shapes above M7"
+
+if {$failures} {
+    puts "TOP FLOORPLAN CHECK FAILED: $failures"
+    exit 1
+}
+puts "TOP FLOORPLAN CHECK PASSED"
