@@ -69,3 +69,7 @@ top-timing:
 		RUN_LOG_NAME_STEM=timing_$(TOP_STAGE) \
 		> $(TOP_BUILD)/timing_$(TOP_STAGE).log 2>&1 || (tail -20 $(TOP_BUILD)/timing_$(TOP_STAGE).log; exit 1)
 	head -12 $(TOP_BUILD)/timing_$(TOP_STAGE)_$(TOP_MODE).txt
+
+top-check:
+	TOP_DEF=$(TOP_DEF) TOP_CONFIG=flow/top/config.mk TILE_LEF=$(TILE_VIEWS)/jet_tile.lef \
+		openroad -exit -no_splash -threads $(TOP_THREADS) scripts/check_top_floorplan.tcl
