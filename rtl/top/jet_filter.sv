@@ -17,6 +17,9 @@ module jet_filter
   coord_t phi;
   coord_t z0;
   logic charged;
+  logic signed [COORD_W+1:0] z_window;
+  logic signed [COORD_W+1:0] z_vertex;
+  logic signed [COORD_W+1:0] z_track;
   logic signed [COORD_W+1:0] z_above;
   logic signed [COORD_W+1:0] z_below;
   logic z_inside;
@@ -30,8 +33,11 @@ module jet_filter
   assign charged = fields[46];
 
   // z window around the vertex, as two sign tests instead of a magnitude
-  assign z_above = signed'((COORD_W+2)'(cfg.z_window)) + (COORD_W+2)'(signed'(vertex)) - (COORD_W+2)'(z0);
-  assign z_below = signed'((COORD_W+2)'(cfg.z_window)) - (COORD_W+2)'(signed'(vertex)) + (COORD_W+2)'(z0);
+  assign z_window = signed'((COORD_W+2)'(cfg.z_window));
+  assign z_vertex = (COORD_W+2)'(signed'(vertex));
+  assign z_track = (COORD_W+2)'(z0);
+  assign z_above = z_window + z_vertex - z_track;
+  assign z_below = z_window - z_vertex + z_track;
   assign z_inside = !z_above[COORD_W+1] && !z_below[COORD_W+1];
 
   // kept word
