@@ -85,7 +85,7 @@ tile-eqcheck:
 # Views for the top: a Liberty model per corner, each in a session of its own, from
 # constraints without drivers, and the abstract
 TILE_CORNERS := WC:SS TC:TT BC:FF
-tile-views:
+tile-views: tile-place
 	for pair in $(TILE_CORNERS); do \
 		JET_VIEW=1 TILE_STAGE=$(TILE_STAGE) TILE_SDC=$(CURDIR)/constraints/jet_tile.sdc \
 		TILE_VIEWS=$(TILE_HOME)/views TILE_CORNER=$${pair#*:} \
