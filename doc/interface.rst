@@ -200,10 +200,9 @@ passes the top's entry stage, the tiles in the order ``u_tile0``, ``u_tile1``,
 then the top's return stage, and leaves at ``ring_o``. Each node is one
 register stage. A cycle with ``ring_i_valid`` = 1 carries one packet, and the
 ring keeps the order of packets and neither drops nor adds one outside a ring
-reset. A packet is presented at ``ring_o`` 11 ``ring_clk`` cycles after the
+reset. A packet is presented at ``ring_o`` 12 ``ring_clk`` cycles after the
 cycle in which it is presented at ``ring_i`` (the ``ring_i`` pin register, the
-entry stage, eight tiles, and the return stage, which is the ``ring_o`` pin
-register). ``ring_o_data`` has meaning only while
+entry stage, eight tiles, the return stage and the ``ring_o`` pin register). ``ring_o_data`` has meaning only while
 ``ring_o_valid`` is high.
 
 Packet

@@ -462,14 +462,14 @@ Resets
 
 Each reset pin goes through a two-flop synchroniser (``jet_sync2``) in its own
 domain, so both its fall and its rise act synchronously, and then through a
-pipelined synchronous reset tree: one register stage to every tile and one to
-the top's blocks. No flop has an asynchronous reset, because the ASAP7 scan
-flops have no reset pin. The top's take logic leaves the core reset two cycles
-after the tiles' ports, so that the first ``cfg_take`` reaches tiles that have
-left reset, and the top's ring node leaves the ring reset two cycles after the
-tiles' ring ports, so that a packet is taken at the entry only when every node
-behind it runs. The raw ring reset also goes through its own synchroniser into
-the ``clk`` domain, where it holds off the take.
+pipelined synchronous reset tree. One register stage feeds every tile's port
+and each of the top's blocks (feeder, merge, counters, take logic), so that
+each register can be placed beside the logic it resets. No flop has an
+asynchronous reset, because the ASAP7 scan flops have no reset pin. The top's
+ring node leaves the ring reset two cycles after the tiles' ring ports, so that
+a packet is taken at the entry only when every node behind it runs. The raw
+ring reset also goes through its own synchroniser into the ``clk`` domain,
+where it holds off the take.
 
 Each reset clears only its own domain. The outcome of each reset alone and of
 both, their minimum lengths and the first accepted cycles are given in the
@@ -478,9 +478,9 @@ interface (Tolentino-JET interface, section Resets).
 Register ring and configuration take
 ====================================
 
-The ring runs from the pins through the top's entry stage, the north tiles west
-to east, the south tiles east to west and the top's return stage, which is the
-``ring_o`` pin register. It keeps order, so every write sent ahead of a commit
+The ring runs from the ``ring_i`` pin registers through the top's entry stage,
+the north tiles west to east, the south tiles east to west, the top's return
+stage and the ``ring_o`` pin registers. It keeps order, so every write sent ahead of a commit
 has landed when the commit passes a node, and a commit that has come back to
 the top has passed every node.
 
