@@ -65,8 +65,9 @@ module jet_feed
   logic extra_vertex;
   feed_cfg_t feed_active;
   bus_beat_t filter_beat;
-  bus_beat_t stage0;
-  logic [BUS_W-1:0] stage1_inverted;
+  logic [BUS_W-1:0] stage0_inverted;
+  logic [BUS_W-1:0] stage1;
+  logic [BUS_W-1:0] stage2_inverted;
   bus_beat_t stage2;
   logic [1:0] slot;
   logic read_active;
@@ -132,31 +133,34 @@ module jet_feed
   assign filter_beat.accept = event_accept;
 
   // filter register at the west end, then two bus stages along the spine
+  // The stages alternate in polarity, the first and the last holding the beat inverted. The
+  // library's flops have an inverting output only, so the pin registers, the three stages
+  // and the queues' entries then chain with no inverter on the bus.
   jet_bus_stage #(
     .WIDTH(BUS_W)
   ) u_filter_stage (
     .clk(clk),
-    .d(filter_beat),
-    .q(stage0)
+    .d(~filter_beat),
+    .q(stage0_inverted)
   );
 
-  // The middle stage holds the beat inverted. The library's flops have an inverting output
-  // only, so stages of alternate polarity chain without an inverter between them.
   jet_bus_stage #(
     .WIDTH(BUS_W)
   ) u_bus_stage1 (
     .clk(clk),
-    .d(~stage0),
-    .q(stage1_inverted)
+    .d(~stage0_inverted),
+    .q(stage1)
   );
 
   jet_bus_stage #(
     .WIDTH(BUS_W)
   ) u_bus_stage2 (
     .clk(clk),
-    .d(~stage1_inverted),
-    .q(stage2)
+    .d(~stage1),
+    .q(stage2_inverted)
   );
+
+  assign stage2 = ~stage2_inverted;
 
   // schedule and apply
   jet_feed_control u_control (

@@ -107,11 +107,12 @@ module jet_write_queue
     end
   end
 
-  // entries, one clock gate each
+  // Entries, one clock gate each. An entry holds its word inverted, so that the flops'
+  // inverting output feeds the drain without an inverter.
   for (genvar r = 0; r < ROWS; r++) begin : row_g
     for (genvar c = 0; c < COLUMNS; c++) begin : column_g
       logic entry_clk;
-      list_word_t value;
+      list_word_t value_inverted;
 
       jet_clock_gate u_gate (
         .clk(clk),
@@ -121,10 +122,10 @@ module jet_write_queue
       );
 
       always_ff @(posedge entry_clk) begin
-        value <= column_data[c];
+        value_inverted <= ~column_data[c];
       end
 
-      assign entry[r][c] = value;
+      assign entry[r][c] = ~value_inverted;
     end
   end
 
