@@ -1,0 +1,38 @@
+{
+  "top": "jet_builder",
+  "files": ["rtl/jet_pkg.sv", "rtl/common/*.sv", "rtl/tile/*.sv", "rtl/top/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.943, "target_ns": 0.943},
+    {"port": "ring_clk", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "jet_builder_tb",
+    "files": ["tb/models/fakeregfile_64x64.sv", "tb/models/fakeregfile_128x64.sv", "tb/jet_model_pkg.sv",
+              "tb/jet_builder_tb_pkg.sv", "tb/jet_builder_tb.sv"],
+    "inc": ["tb"],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=corners +seed=2",
+      "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=ring_reset +seed=4",
+      "+test=config +seed=5",
+      "+test=protocol +seed=6",
+      "+test=review +seed=7",
+      "+test=random +seed=8",
+      "+test=random +seed=9"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/jet_model_pkg.sv",
+  "macros": ["fakeregfile_64x64", "fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": null, "sdc": ["constraints/jet_builder.sdc"]},
+  "goal": {"figure": "bench_latency_max_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

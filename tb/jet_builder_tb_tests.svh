@@ -1,0 +1,944 @@
+// Test sequences of the jet_builder testbench, included in its module
+
+  // ------------------------------------------------------------------
+  // Shared pieces
+  // ------------------------------------------------------------------
+
+  function automatic longint directed(logic [63:0] list [$], int span, int vertex);
+    return send_spaced(layout(list, span, 1, 1'b1), vertex, 0, 0);
+  endfunction
+
+  // An event that ends late enough for a commit sent now to come back just behind it
+  task automatic send_ahead_of_commit(int span);
+    while (ring_queue.size() > 0)
+      @(negedge ring_clk);
+    plan_not_before = edge_count + longint'(real'(RING_LATENCY + 3) * clk_per_ring()) - span;
+    void'(send_realistic(span, 0));
+    plan_not_before = 0;
+  endtask
+
+  // Plan a commit so that it comes back at about clk edge target; writes queued previous_count go ahead of it
+  task automatic commit_back_near(longint target, output longint entry);
+    longint ahead;
+    longint steps;
+    while (ring_queue.size() > 0)
+      @(negedge ring_clk);
+    ahead = longint'(real'(RING_LATENCY + 2) * clk_per_ring());
+    wait_until(target - ahead);
+    @(negedge ring_clk);
+    steps = longint'(real'(target - edge_count) / clk_per_ring()) - (RING_LATENCY - 1);
+    if (steps < 2) begin
+      note($sformatf("commit planned late for edge %0d", target));
+      steps = 2;
+    end
+    entry = ring_edge + steps;
+    ring_plan[entry] = packet(OP_COMMIT, 0, 0, 1'b0, 18'd0);
+    ring_plan_force[entry] = 1'b0;
+  endtask
+
+  function automatic event_record event_by_first(longint first);
+    foreach (all_events[index])
+      if (all_events[index].first == first)
+        return all_events[index];
+    return null;
+  endfunction
+
+  // After the outputs are out: the event that starts at first used take index
+  task automatic expect_set(longint first, int take, string what);
+    event_record record;
+    drain_events();
+    record = event_by_first(first);
+    if (record == null)
+      fail($sformatf("%s: no event started at edge %0d", what, first));
+    else if (record.early)
+      fail($sformatf("%s: event at edge %0d was early", what, first));
+    else if (record.set_used != take)
+      fail($sformatf("%s: event at edge %0d used set %0d, expected %0d", what, first, record.set_used, take));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Sustained workload
+  // ------------------------------------------------------------------
+
+  task automatic test_workload();
+    int events;
+    int span;
+    int previous_count;
+    events = 110;
+    span = 19;
+    previous_count = accepted_total;
+    spacing_from_serial = event_serial;
+    for (int index = 0; index < events; index++) begin
+      if (plan_end > -NEVER)
+        wait_until(plan_end - 40);
+      void'(send_realistic(span, 0));
+      if (index % 6 == 3)
+        ring_read(urange(0, 8), urange(0, 4));
+    end
+    drain_events();
+    if (accepted_total - previous_count != events || early_total != 0)
+      fail($sformatf("workload: %0d of %0d events accepted, %0d early", accepted_total - previous_count, events, early_total));
+    if (judged_total - previous_count != events)
+      fail($sformatf("workload: %0d of %0d events came out", judged_total - previous_count, events));
+    check_counters();
+    $display("FIGURE slots %0d", S);
+    $display("FIGURE event_interval_cycles %0d", spacing_max);
+    if (spacing_min != spacing_max || spacing_max != INTERVAL)
+      fail($sformatf("workload: burst spacing %0d..%0d, driven at %0d", spacing_min, spacing_max, INTERVAL));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Directed corner cases
+  // ------------------------------------------------------------------
+
+  task automatic test_corners();
+    logic [63:0] list [$];
+    logic [7:0] mask;
+    int span;
+    int vertex;
+    int eta;
+    int phi;
+    stim_event event_plan;
+    longint first;
+    regset_t set;
+    span = 35;
+    vertex = 17;
+
+    // Ties: equal seeds, equal distances, and equal jets in every tile
+    list.delete();
+    for (int region = 0; region < 8; region++) begin
+      eta = centre_eta(region);
+      phi = centre_phi(region);
+      list.push_back(neutral(50, eta - 50, phi - 150));
+      list.push_back(neutral(50, eta - 50, phi));
+      list.push_back(neutral(50, eta - 50, phi + 150));
+      list.push_back(neutral(10, eta - 30, phi - 150));
+      list.push_back(neutral(10, eta - 70, phi - 150));
+    end
+    void'(directed(list, span, vertex));
+
+    // Saturations: pt sum, extreme coordinates and pt
+    list.delete();
+    for (int index = 0; index < 5; index++)
+      list.push_back(neutral(20000, centre_eta(2) + index, centre_phi(2) - index));
+    list.push_back(neutral(65535, 511, 511));
+    list.push_back(neutral(65535, -512, -512));
+    list.push_back(neutral(65535, -512, 0));
+    list.push_back(neutral(60000, centre_eta(6), centre_phi(6)));
+    list.push_back(neutral(1, centre_eta(6) + 50, centre_phi(6) + 60));
+    list.push_back(neutral(65535, centre_eta(7), centre_phi(7)));
+    list.push_back(neutral(65535, centre_eta(7) + 3, centre_phi(7) - 4));
+    void'(directed(list, span, vertex));
+
+    // Candidates on the corner of four regions
+    list.delete();
+    list.push_back(neutral(500, -256, 0));
+    list.push_back(neutral(400, 0, -1));
+    list.push_back(neutral(300, 256, 5));
+    foreach (list[index]) begin
+      mask = model_region_mask(list[index], vertex, feed_of(regset_default()));
+      if ($countones(mask) != 4)
+        fail($sformatf("bench: corner word %0d reaches %0d regions", index, $countones(mask)));
+    end
+    void'(directed(list, span, vertex));
+
+    // Exactly S words in region 6 and S + 1 in region 7
+    list.delete();
+    for (int index = 0; index < S; index++)
+      list.push_back(neutral(urange(4, 3000), centre_eta(6) + urange(-50, 50), centre_phi(6) + urange(-150, 150)));
+    for (int index = 0; index <= S; index++)
+      list.push_back(neutral(urange(4, 3000), centre_eta(7) + urange(-50, 50), centre_phi(7) + urange(-150, 150)));
+    void'(directed(list, span, vertex));
+
+    // Nine core jets in tile 5
+    list.delete();
+    for (int row = 0; row < 3; row++)
+      for (int column = 0; column < 3; column++)
+        list.push_back(neutral(900 - 100 * (3 * row + column), -228 + 100 * column, -400 + 144 * row));
+    void'(directed(list, span, vertex));
+
+    // Empty event, then one whose words all fail the filter
+    list.delete();
+    void'(directed(list, span, vertex));
+    list.delete();
+    for (int index = 0; index < 12; index++) begin
+      list.push_back(make_word(urange(1, 3), urange(-512, 511), urange(-512, 511), 0, 1'b0));
+      list.push_back(make_word(urange(100, 900), urange(-512, 511), urange(-512, 511), vertex + 65 + index, 1'b1));
+      list.push_back(make_word(urange(100, 900), urange(-512, 511), urange(-512, 511), vertex - 65 - index, 1'b1));
+    end
+    list.push_back(make_word(0, 0, 0, 0, 1'b0));
+    void'(directed(list, span, vertex));
+
+    // Every tile closes two jets in its last iteration
+    list.delete();
+    for (int region = 0; region < 8; region++) begin
+      for (int index = 0; index < S - 1; index++)
+        list.push_back(neutral(10 + 13 * index, centre_eta(region) + urange(-8, 8), centre_phi(region) + urange(-8, 8)));
+      list.push_back(neutral(4, centre_eta(region), centre_phi(region) + 150));
+    end
+    void'(directed(list, span, vertex));
+
+    // More than 16 jets, with equal pt in different tiles
+    list.delete();
+    for (int region = 0; region < 8; region++)
+      for (int jet = 0; jet < 3; jet++)
+        list.push_back(neutral((jet == 1) ? 700 : urange(100, 1500), centre_eta(region) + 40 * jet - 40,
+                               centre_phi(region) - 150 + 150 * jet));
+    void'(directed(list, span, vertex));
+
+    // The last S words of event n and the first S of n + 1 for region 0, four a cycle
+    event_plan = new;
+    event_plan.span = 143;
+    for (int index = 0; index < S; index++) begin
+      event_plan.word.push_back(neutral(urange(4, 2000), centre_eta(0) + urange(-50, 50), centre_phi(0) + urange(-150, 150)));
+      event_plan.lane.push_back(index % 4);
+      event_plan.offset.push_back(140 + index / 4);
+      event_plan.last.push_back(1'b0);
+    end
+    finish_lanes(event_plan);
+    void'(send_spaced(event_plan, vertex, 0, 0));
+    event_plan = new;
+    event_plan.span = 143;
+    for (int index = 0; index < S; index++) begin
+      event_plan.word.push_back(neutral(urange(4, 2000), centre_eta(0) + urange(-50, 50), centre_phi(0) + urange(-150, 150)));
+      event_plan.lane.push_back(index % 4);
+      event_plan.offset.push_back(index / 4);
+      event_plan.last.push_back(1'b0);
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      event_plan.word.push_back(pad_word());
+      event_plan.lane.push_back(lane);
+      event_plan.offset.push_back(143);
+      event_plan.last.push_back(1'b0);
+    end
+    finish_lanes(event_plan);
+    void'(send_spaced(event_plan, vertex, 0, 0));
+    check_counters();
+
+    // Saturated coordinate differences with the largest R^2, and the widest z window
+    set = set_with(regset_default(), 131071, 4, 1023);
+    write_set(set);
+    commit_settle();
+    list.delete();
+    for (int region = 0; region < 8; region++) begin
+      list.push_back(neutral(300, extended_bound(region, 0), extended_bound(region, 2)));
+      list.push_back(neutral(200, extended_bound(region, 1), extended_bound(region, 3)));
+      list.push_back(neutral(100, centre_eta(region), centre_phi(region)));
+    end
+    void'(directed(list, span, vertex));
+    list.delete();
+    list.push_back(make_word(800, centre_eta(1), centre_phi(1), 511, 1'b1));
+    list.push_back(make_word(700, centre_eta(2), centre_phi(2), 510, 1'b1));
+    list.push_back(make_word(600, centre_eta(5), centre_phi(5), -512, 1'b1));
+    void'(directed(list, span, -512));
+    set = set_with(set, 131071, 4, 1022);
+    write_set(set);
+    commit_settle();
+    void'(directed(list, span, -512));
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Protocol errors
+  // ------------------------------------------------------------------
+
+  task automatic test_protocol();
+    logic [63:0] list [$];
+    stim_event event_plan;
+    int span;
+    int vertex;
+    longint first;
+    longint accepted_end;
+    int errors_cycles;
+    span = 15;
+
+    // A word after tlast on lane 1, one of them with sof
+    vertex = 30;
+    realistic(vertex, 5, 20, list);
+    event_plan = layout(list, span, 0, 1'b0);
+    foreach (event_plan.word[index]) begin
+      if (event_plan.lane[index] == 1 && event_plan.offset[index] == 5)
+        event_plan.last[index] = 1'b1;
+      if (event_plan.lane[index] == 1 && event_plan.offset[index] > 5) begin
+        event_plan.last[index] = 1'b0;
+        event_plan.word[index] = neutral(urange(500, 900), urange(-400, 400), urange(-400, 400));
+        if (event_plan.offset[index] == 9)
+          event_plan.word[index][63] = 1'b1;
+      end
+    end
+    void'(send_spaced(event_plan, vertex, 0, 0));
+
+    // Missing vertex word: charged words near the previous vertex are kept
+    list.delete();
+    for (int index = 0; index < 10; index++) begin
+      list.push_back(make_word(urange(50, 500), urange(-400, 400), urange(-400, 400), vertex + urange(-30, 30), 1'b1));
+      list.push_back(make_word(urange(50, 500), urange(-400, 400), urange(-400, 400), -vertex + urange(-30, 30), 1'b1));
+    end
+    void'(send_spaced(layout(list, span, 1, 1'b0), 0, 0, 1));
+
+    // Two and three vertex words: the last wins
+    for (int words = 2; words <= 3; words++) begin
+      realistic(-150, 4, 10, list);
+      event_plan = layout(list, span, 2, 1'b0);
+      first = max2(edge_count + 12, plan_end + INTERVAL - span);
+      for (int index = 0; index < words; index++)
+        put_vertex(first - 2 * (words - index), (index == words - 1) ? -150 : 200 - 60 * index);
+      plan_first = first;
+      plan_end = send_event(event_plan, first);
+    end
+
+    // Vertex word of the next event while lane 2 still sends this one
+    list.delete();
+    event_plan = new;
+    event_plan.span = span;
+    for (int offset = 0; offset <= span; offset++)
+      for (int lane = 0; lane < 4; lane++) begin
+        if (lane != 2 && offset > 4)
+          continue;
+        event_plan.word.push_back(make_word(urange(40, 400), urange(-400, 400), urange(-400, 400),
+                                            -200 + urange(-40, 40), 1'b1));
+        event_plan.lane.push_back(lane);
+        event_plan.offset.push_back(offset);
+        event_plan.last.push_back(1'b0);
+      end
+    finish_lanes(event_plan);
+    first = send_spaced(event_plan, -200, 0, 0);
+    put_vertex(first + 8, 200);
+    list.delete();
+    for (int index = 0; index < 16; index++)
+      list.push_back(make_word(urange(40, 400), urange(-400, 400), urange(-400, 400),
+                               (index % 2) ? 200 + urange(-40, 40) : -200 + urange(-40, 40), 1'b1));
+    void'(send_spaced(layout(list, span, 0, 1'b0), 0, 0, 1));
+
+    // Skewed lanes
+    realistic(60, 5, 10, list);
+    while (list.size() > 24)
+      void'(list.pop_back());
+    event_plan = new;
+    event_plan.span = span;
+    foreach (list[index]) begin
+      event_plan.word.push_back(list[index]);
+      event_plan.lane.push_back(index % 4);
+      event_plan.offset.push_back(2 * (index % 4) + index / 4);
+      event_plan.last.push_back(1'b0);
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      event_plan.word.push_back(pad_word());
+      event_plan.lane.push_back(lane);
+      event_plan.offset.push_back(span - 3 + lane);
+      event_plan.last.push_back(1'b0);
+    end
+    finish_lanes(event_plan);
+    void'(send_spaced(event_plan, 60, 0, 0));
+
+    // A framed lane ignores sof in the middle of an event
+    realistic(10, 4, 10, list);
+    event_plan = layout(list, span, 0, 1'b0);
+    foreach (event_plan.word[index])
+      if (event_plan.offset[index] == 7)
+        event_plan.word[index][63] = 1'b1;
+    void'(send_spaced(event_plan, 10, 0, 0));
+
+    // An early event ending 100 after an accepted one, then one at exactly the interval
+    void'(send_realistic(span, 0));
+    accepted_end = plan_end;
+    realistic(0, 4, 10, list);
+    void'(send_event(layout(list, span, 1, 1'b0), accepted_end + 100 - span));
+    put_vertex(accepted_end + 100 - span, 0);
+    plan_first = accepted_end + 100 - span;
+    plan_end = accepted_end;
+    void'(send_realistic(span, 0));
+    check_counters();
+
+    // After a core reset the lanes drop words until sof
+    drain_events();
+    plan_core_reset(edge_count + 4, core_reset_min());
+    while (!core_in_reset)
+      @(negedge clk);
+    while (core_accept_from >= NEVER)
+      @(negedge clk);
+    realistic(-40, 4, 12, list);
+    event_plan = layout(list, span, 0, 1'b0);
+    first = core_accept_from + 4;
+    for (int lane = 0; lane < 4; lane++)
+      for (int offset = 0; offset < 3; offset++)
+        put_word(first + offset, lane, neutral(urange(100, 900), urange(-400, 400), urange(-400, 400)), lane == 1);
+    put_vertex(first + 3, -40);
+    plan_first = first + 3;
+    plan_end = send_event(event_plan, first + 3);
+    check_counters();
+
+    // Counter saturation: three ended lanes and a vertex word every cycle
+    errors_cycles = 16400;
+    first = max2(edge_count + 8, plan_end + INTERVAL);
+    for (int lane = 0; lane < 3; lane++)
+      put_word(first, lane, candidate(0, 0, 0, 0, 0, 1'b1, 16'd0), 1'b1);
+    put_word(first, 3, candidate(0, 0, 0, 0, 0, 1'b1, 16'd0), 1'b0);
+    put_vertex(first, 5);
+    for (int offset = 1; offset <= errors_cycles; offset++) begin
+      if (offset % 2000 == 0)
+        wait_until(first + offset - 1500);
+      for (int lane = 0; lane < 3; lane++)
+        put_word(first + offset, lane, neutral(urange(100, 900), urange(-400, 400), urange(-400, 400)), 1'b0);
+      put_vertex(first + offset, urange(-100, 100));
+    end
+    put_word(first + errors_cycles + 1, 3, pad_word(), 1'b1);
+    plan_first = first;
+    plan_end = first + errors_cycles + 1;
+    void'(send_realistic(span, 0));
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Resets
+  // ------------------------------------------------------------------
+
+  // An event whose first word lands on the first accepted edge after the core reset
+  task automatic event_at_core_accept();
+    logic [63:0] list [$];
+    stim_event event_plan;
+    while (!core_in_reset)
+      @(negedge clk);
+    while (core_accept_from >= NEVER)
+      @(negedge clk);
+    // Words one edge previous_count are ignored and frame nothing
+    for (int lane = 0; lane < 4; lane++)
+      put_word(core_accept_from - 1, lane, candidate(urange(100, 900), urange(-300, 300), urange(-300, 300), 0, 1'b0,
+                                                     1'b1, 16'd0), 1'b1);
+    realistic(25, 4, 10, list);
+    event_plan = layout(list, 11, 0, 1'b0);
+    put_vertex(core_accept_from, 25);
+    plan_first = core_accept_from;
+    plan_end = send_event(event_plan, core_accept_from);
+  endtask
+
+  // A packet one ring edge previous_count the first accepted one is lost, the next one is answered
+  task automatic packet_at_ring_accept();
+    while (!ring_in_reset)
+      @(negedge ring_clk);
+    while (ring_accept_from >= NEVER)
+      @(negedge ring_clk);
+    ring_plan[ring_accept_from - 1] = packet(OP_WRITE, 0, 1, 1'b0, 18'd99);
+    ring_plan_force[ring_accept_from - 1] = 1'b1;
+    ring_plan[ring_accept_from] = packet(OP_READ, 0, 1, 1'b0, 18'd0);
+    ring_plan_force[ring_accept_from] = 1'b0;
+    ring_drain();
+  endtask
+
+  task automatic stream(int events, int span);
+    for (int index = 0; index < events; index++) begin
+      if (plan_end > -NEVER)
+        wait_until(plan_end - 40);
+      void'(send_realistic(span, urange(0, 3) == 0 ? urange(0, 30) : 0));
+      if (chance(50))
+        ring_read(urange(0, 8), urange(0, 4));
+    end
+  endtask
+
+  task automatic ring_reads(int count_reads);
+    for (int index = 0; index < count_reads; index++)
+      ring_read(urange(0, 8), chance(50) ? urange(0, 4) : ADDR_COMMITTED + urange(0, 4));
+  endtask
+
+  task automatic test_resets();
+    regset_t set_b;
+    longint first;
+    longint reset_at;
+    longint entry;
+    int take_b;
+    int span;
+    span = 11;
+
+    // Both resets left a random start at their minimum lengths, with a word and a packet at the first accepted edges
+    stream(2, span);
+
+    // Set B for the traffic previous_count the core reset
+    set_b = set_with(regset_default(), 4000, 6, 40);
+    write_set(set_b);
+    commit_settle();
+    stream(3, span);
+
+    // Core reset alone in the middle of an event, ring traffic running through it
+    wait_until(plan_first + 3);
+    ring_reads(24);
+    reset_at = edge_count + 2;
+    plan_core_reset(reset_at, core_reset_min());
+    event_at_core_accept();
+    first = plan_first;
+    stream(2, span);
+    expect_set(first, 0, "first event after a core reset");
+    commit_settle();
+    stream(2, span);
+    expect_set(plan_first, 1, "event after the commit that follows a core reset");
+
+    // Ring reset alone in mid-traffic: the core keeps set B
+    take_b = 1;
+    stream(1, span);
+    ring_reads(20);
+    wait_ring(3);
+    plan_ring_reset(edge_count + 2, ring_reset_min());
+    packet_at_ring_accept();
+    stream(3, span);
+    expect_set(plan_first, take_b, "event after a ring reset alone");
+    read_every_register();
+    read_all_status();
+
+    // Both together in mid-traffic
+    stream(2, span);
+    wait_until(plan_first + 2);
+    ring_reads(10);
+    reset_at = edge_count + 2;
+    plan_core_reset(reset_at, core_reset_min());
+    plan_ring_reset(reset_at, ring_reset_min());
+    fork
+      packet_at_ring_accept();
+      event_at_core_accept();
+    join
+    stream(2, span);
+    expect_set(plan_first, 0, "event after both resets");
+
+    // A commit whose handshake is under way at a core reset takes after it: the reset falls just
+    // after the commit reaches the return stage, before the ring side can see the acknowledge
+    write_set(set_b);
+    ring_drain();
+    wait_ring(2);
+    entry = ring_edge + 2;
+    ring_plan[entry] = packet(OP_COMMIT, 0, 0, 1'b0, 18'd0);
+    ring_plan_force[entry] = 1'b0;
+    plan_core_reset(edge_count + longint'(real'(RING_LATENCY) * clk_per_ring()) + 4, core_reset_min());
+    event_at_core_accept();
+    stream(3, span);
+    expect_set(plan_first, 1, "event after a core reset that met a handshake");
+
+    // A commit that comes back while the core is in reset takes when the core leaves it
+    write_set(set_with(set_b, 5000, 5, 50));
+    ring_drain();
+    wait_ring(2);
+    entry = ring_edge + 2;
+    ring_plan[entry] = packet(OP_COMMIT, 0, 0, 1'b0, 18'd0);
+    ring_plan_force[entry] = 1'b0;
+    plan_core_reset(edge_count + longint'(8.0 * clk_per_ring()), core_reset_min() + longint'(6.0 * clk_per_ring()));
+    event_at_core_accept();
+    stream(3, span);
+    expect_set(plan_first, 1, "event after a core reset that held a returned commit");
+
+    // Longer resets from the middle of traffic, then a last check of the counters
+    stream(2, span);
+    plan_core_reset(edge_count + 5, core_reset_min() + urange(1, 40));
+    event_at_core_accept();
+    stream(3, span);
+    check_counters();
+  endtask
+
+  // Ring reset in each cycle between an event's first word and its load; the take made previous_count stays
+  task automatic test_ring_reset();
+    regset_t sets [2];
+    regset_t target;
+    regset_t old_set;
+    logic [63:0] list [$];
+    stim_event event_plan;
+    longint entry;
+    longint first;
+    int span;
+    int take;
+    int tries;
+    span = 11;
+    sets[0] = set_with(regset_default(), 3000, 6, 48);
+    sets[1] = set_with(regset_default(), 12000, 3, 90);
+    stream(1, span);
+    for (int offset = 0; offset <= span + LOAD_DELAY; offset++) begin
+      old_set = take_set[take_set.size() - 1];
+      target = sets[offset % 2];
+      write_set(target);
+
+      // An event ahead of the take keeps the block busy, the commit comes back behind it
+      send_ahead_of_commit(span);
+      commit_back_near(plan_end + 60, entry);
+      tries = 0;
+      do begin
+        pairs_everywhere(70, list);
+        event_plan = layout(list, span, 0, 1'b0);
+        tries++;
+      end while (!distinguishes(event_plan, 0, old_set, target) && tries < 50);
+      while (flight_packet.size() > 0 || ring_plan.size() > 0)
+        @(negedge clk);
+
+      // The event that applies the take, with the ring reset offset cycles after its first word
+      refresh_take_hi();
+      take = take_set.size() - 1;
+      first = max2(max2(plan_end + INTERVAL - span, plan_last_edge + 1), take_hi[take] + 4);
+      if (idle_after(take_lo[take]) <= take_hi[take])
+        note($sformatf("ring reset offset %0d: block may be idle during the take window %0d..%0d (idle from %0d)",
+                       offset, take_lo[take], take_hi[take], idle_after(take_lo[take])));
+      put_vertex(first, 0);
+      plan_first = first;
+      plan_end = send_event(event_plan, first);
+      plan_ring_reset(first_word_edge(first, event_plan) + offset, ring_reset_min());
+      packet_at_ring_accept();
+      stream(1, span);
+      expect_set(first, take, $sformatf("ring reset %0d cycles after the first word", offset));
+      expect_set(plan_first, take, "event after the ring reset");
+      ring_read(5, 0);
+      ring_read(5, ADDR_COMMITTED);
+      ring_read(0, 1);
+      ring_read(0, ADDR_COMMITTED + 1);
+      ring_drain();
+    end
+    read_every_register();
+    read_all_status();
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Configuration
+  // ------------------------------------------------------------------
+
+  task automatic test_config();
+    regset_t sets [2];
+    regset_t old_set;
+    regset_t set_c;
+    logic [63:0] list [$];
+    stim_event event_plan;
+    longint entry;
+    longint first;
+    longint commit_clk;
+    int span;
+    int take;
+    int previous_count;
+    int tries;
+    span = 11;
+
+    // Ring operations that pass, answer or are ignored
+    ring_queue.push_back(packet(OP_READ, 9, 3, 1'b0, 18'h155));
+    ring_queue.push_back(packet(OP_READ, 14, 0, 1'b0, 18'h0aa));
+    ring_queue.push_back(packet(OP_READ, 15, 0, 1'b0, 18'h3));
+    ring_queue.push_back(packet(OP_RESERVED, 3, 5, 1'b0, 18'h2a5a5));
+    ring_queue.push_back(packet(OP_RESERVED, 0, 1, 1'b1, 18'h1));
+    ring_queue.push_back(packet(OP_WRITE, 1, ADDR_COMMITTED, 1'b0, 18'd77));
+    ring_queue.push_back(packet(OP_WRITE, 0, 'h22, 1'b0, 18'd5));
+    ring_queue.push_back(packet(OP_WRITE, 12, 0, 1'b0, 18'd5));
+    ring_queue.push_back(packet(OP_WRITE, 15, 7, 1'b1, 18'd5));
+    ring_queue.push_back(packet(OP_WRITE, 2, 0, 1'b1, 18'h3ffff));
+    ring_queue.push_back(packet(OP_WRITE, 0, 3, 1'b0, 18'h3fe00));
+    ring_queue.push_back(packet(OP_READ, 0, 'h22, 1'b0, 18'd7));
+    ring_queue.push_back(packet(OP_READ, 3, 'h45, 1'b0, 18'd7));
+    ring_queue.push_back(packet(OP_READ, 0, 'h75, 1'b1, 18'd7));
+    ring_queue.push_back(packet(OP_COMMIT, 0, 0, 1'b1, 18'd9));
+    ring_drain();
+    read_every_register();
+    write_set(regset_default());
+    commit_settle();
+
+    // Write to the last tile on the ring just ahead of a commit, an event in every ring cycle of the handshake
+    sets[0] = regset_default();
+    sets[1] = regset_default();
+    sets[1].tile[4][0] = 18'd2500;
+    sets[1].top[1] = 18'd6;
+    stream(1, span);
+    for (int step = 0; step < RING_LATENCY + HANDSHAKE_RING + 2; step++) begin
+      old_set = sets[step % 2];
+      tries = 0;
+      do begin
+        tries++;
+        list.delete();
+        list.push_back(neutral(urange(100, 900), centre_eta(4), centre_phi(4)));
+        list.push_back(neutral(urange(30, 90), centre_eta(4) + 42, centre_phi(4) + 56));
+        list.push_back(neutral(5, centre_eta(5), centre_phi(5)));
+        for (int index = 0; index < 12; index++)
+          list.push_back(neutral(random_pt(), urange(-500, 500), urange(-500, 500)));
+        event_plan = layout(list, span, 0, 1'b0);
+      end while (!distinguishes(event_plan, 0, old_set, sets[(step + 1) % 2]) && tries < 50);
+      ring_drain();
+      wait_until(plan_end + INTERVAL - span - longint'(real'(step + 3) * clk_per_ring()) - 21);
+      @(negedge ring_clk);
+      entry = ring_edge + 4;
+      ring_plan[entry - 1] = packet(OP_WRITE, 5, 0, 1'b0, sets[(step + 1) % 2].tile[4][0]);
+      ring_plan_force[entry - 1] = 1'b0;
+      ring_plan[entry - 2] = packet(OP_WRITE, 0, 1, 1'b0, sets[(step + 1) % 2].top[1]);
+      ring_plan_force[entry - 2] = 1'b0;
+      ring_plan[entry] = packet(OP_COMMIT, 0, 0, 1'b0, 18'd0);
+      ring_plan_force[entry] = 1'b0;
+      commit_clk = edge_count + longint'(4.0 * clk_per_ring());
+      first = commit_clk + longint'(real'(step) * clk_per_ring()) + urange(0, 20);
+      first = max2(first, max2(plan_end + INTERVAL - span, plan_last_edge + 1));
+      put_vertex(first, 0);
+      plan_first = first;
+      plan_end = send_event(event_plan, first);
+      ring_drain();
+      wait_ring(HANDSHAKE_RING + 2);
+      stream(1, span);
+      expect_set(plan_first, take_set.size() - 1, "event after the handshake");
+    end
+
+    // Ring reset, then writes and a commit with no events: the idle take applies at once
+    drain_events();
+    plan_ring_reset(edge_count + 3, ring_reset_min());
+    wait_until(edge_count + ring_reset_min() + 6);
+    while (ring_accept_from >= NEVER)
+      @(negedge clk);
+    wait_ring(2);
+    set_c = random_set();
+    write_set(set_c);
+    commit_settle();
+    take = take_set.size() - 1;
+    stream(1, span);
+    expect_set(plan_first, take, "event after an idle take");
+
+    // Commit with the take behind an accepted event, then an early event, then normal events
+    old_set = take_set[take_set.size() - 1];
+    set_c = set_with(old_set, 2600, 7, 55);
+    write_set(set_c);
+    send_ahead_of_commit(span);
+    commit_back_near(plan_end + 60, entry);
+    ring_drain();
+    refresh_take_hi();
+    take = take_set.size() - 1;
+    if (idle_after(take_lo[take]) <= take_hi[take])
+      note("early-event apply: block was idle at the take");
+    realistic(0, 4, 10, list);
+    first = max2(take_hi[take] + 4, plan_last_edge + 1);
+    if (first + span >= plan_end + INTERVAL)
+      note("early-event apply: the early event is not early");
+    put_vertex(first, 0);
+    void'(send_event(layout(list, span, 1, 1'b0), first));
+    do begin
+      pairs_everywhere(70, list);
+      event_plan = layout(list, span, 1, 1'b0);
+    end while (!distinguishes(event_plan, 0, old_set, set_c) && chance(95));
+    first = send_spaced(event_plan, 0, 0, 0);
+    expect_set(first, take, "accepted event after an early one that met a take");
+    stream(2, span);
+    expect_set(plan_first, take, "normal event after that");
+
+    // A second commit while the first is outstanding is rejected
+    drain_events();
+    previous_count = commits_rejected;
+    write_set(random_set());
+    ring_commit();
+    ring_commit();
+    ring_drain();
+    wait_ring(1);
+    ring_commit();
+    ring_drain();
+    wait_ring(HANDSHAKE_RING + 4);
+    ring_commit();
+    ring_drain();
+    if (commits_rejected < previous_count + 1)
+      fail("second commit right behind the first was not rejected");
+    read_every_register();
+    stream(2, span);
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Second review's cases
+  // ------------------------------------------------------------------
+
+  task automatic test_review();
+    logic [63:0] list [$];
+    stim_event event_plan;
+    regset_t set_a;
+    regset_t set_b;
+    regset_t old_set;
+    longint first;
+    longint entry;
+    longint end_a;
+    int span;
+    int previous_count;
+    int take;
+    span = 23;
+
+    // Mixed event lengths padded to one offset, all accepted
+    previous_count = accepted_total;
+    for (int index = 0; index < 12; index++) begin
+      if (plan_end > -NEVER)
+        wait_until(plan_end - 40);
+      realistic(urange(-100, 100), urange(0, 9), urange(0, 40), list);
+      while (list.size() > 4 * span)
+        void'(list.pop_back());
+      if (index == 3)
+        list.delete();
+      void'(send_spaced(layout(list, span, urange(0, 2), 1'b0), 0, 0, 0));
+    end
+    drain_events();
+    if (accepted_total != previous_count + 12)
+      fail($sformatf("mixed lengths: %0d of 12 accepted", accepted_total - previous_count));
+
+    // Core reset released between the lanes' tlasts, framing back at the sof words
+    first = max2(edge_count + 10, plan_end + INTERVAL - span);
+    for (int lane = 0; lane < 4; lane++)
+      for (int offset = 0; offset <= ((lane < 2) ? 1 : 90); offset++)
+        put_word(first + offset, lane, neutral(urange(50, 600), urange(-400, 400), urange(-400, 400)) | (offset == 0 ? 64'h8000_0000_0000_0000 : 64'd0),
+                 (lane < 2) ? offset == 1 : offset == 90);
+    put_vertex(first, 0);
+    plan_core_reset(first + 3, core_reset_min());
+    realistic(0, 5, 10, list);
+    plan_first = first + 100;
+    plan_end = send_event(layout(list, span, 0, 1'b0), first + 100);
+    put_vertex(first + 100, 0);
+    drain_events();
+
+    // A commit while the tiles still cluster the previous event, the next first word around the idle moment
+    set_a = regset_default();
+    for (int step = 0; step < 17; step++) begin
+      old_set = take_set[take_set.size() - 1];
+      set_b = set_with(old_set, (step % 2) ? 8464 : 3000, (step % 2) ? 4 : 6, 64);
+      write_set(set_b);
+      send_ahead_of_commit(span);
+      end_a = plan_end;
+      commit_back_near(end_a + 60, entry);
+      do begin
+        pairs_everywhere(70, list);
+        event_plan = layout(list, (16 - step > 5) ? 16 - step : 5, 1, 1'b1);
+      end while (!distinguishes(event_plan, 0, old_set, set_b) && chance(95));
+      first = end_a + 128 + step;
+      if (first + event_plan.span < end_a + INTERVAL)
+        first = end_a + INTERVAL - event_plan.span;
+      wait_until(end_a + 60);
+      ring_drain();
+      refresh_take_hi();
+      take = take_set.size() - 1;
+      put_vertex(first, 0);
+      plan_first = first;
+      plan_end = send_event(event_plan, first);
+      if (take_hi[take] < first)
+        expect_set(first, take, $sformatf("first word %0d cycles after the end previous_count a waiting take", 128 + step));
+      drain_events();
+    end
+
+    // A second commit right behind the first is rejected, every tile runs the first one's set
+    drain_events();
+    set_a = set_with(regset_default(), 3000, 4, 64);
+    set_b = set_with(regset_default(), 12000, 4, 64);
+    write_set(set_a);
+    previous_count = commits_rejected;
+    ring_commit();
+    for (int addr = 0; addr < TILE_REGS; addr++)
+      ring_write(15, addr, int'(set_b.tile[0][addr]));
+    ring_commit();
+    ring_drain();
+    if (commits_rejected != previous_count + 1)
+      fail("commit right behind a commit was not rejected");
+    for (int tile = 1; tile <= 8; tile++)
+      ring_read(tile, ADDR_COMMITTED);
+    wait_ring(HANDSHAKE_RING + 2);
+    take = take_set.size() - 1;
+    do begin
+      pairs_everywhere(70, list);
+      event_plan = layout(list, span, 1, 1'b0);
+    end while (!tile_sensitive(event_plan, 0, take_set[take], set_b));
+    first = send_spaced(event_plan, 0, 0, 0);
+    expect_set(first, take, "event after a rejected second commit");
+
+    // Early event right after an event with a full region, then an accepted one
+    list.delete();
+    for (int index = 0; index < S + 4; index++)
+      list.push_back(neutral(urange(4, 2000), centre_eta(0) + urange(-50, 50), centre_phi(0) + urange(-150, 150)));
+    for (int index = 0; index < 10; index++)
+      list.push_back(neutral(urange(4, 2000), urange(-500, 500), urange(-500, 500)));
+    void'(directed(list, span, 0));
+    end_a = plan_end;
+    list.delete();
+    for (int index = 0; index < S + 2; index++)
+      list.push_back(neutral(urange(4, 2000), centre_eta(0) + urange(-50, 50), centre_phi(0) + urange(-150, 150)));
+    first = end_a + 60 - span;
+    put_vertex(first, 0);
+    void'(send_event(layout(list, span, 1, 1'b1), first));
+    plan_first = first;
+    list.delete();
+    for (int index = 0; index < S; index++)
+      list.push_back(neutral(urange(4, 2000), centre_eta(0) + urange(-50, 50), centre_phi(0) + urange(-150, 150)));
+    void'(directed(list, span, 0));
+
+    // Ends at 0, 100 and 159; at 0, 100 and 144; at 0, 143 and 144
+    for (int pattern = 0; pattern < 3; pattern++) begin
+      void'(send_realistic(span, 0));
+      end_a = plan_end;
+      realistic(0, 3, 5, list);
+      first = end_a + ((pattern == 2) ? 143 : 100) - span;
+      put_vertex(first, 0);
+      void'(send_event(layout(list, span, 1, 1'b0), first));
+      plan_first = first;
+      realistic(0, 3, 5, list);
+      if (pattern == 2) begin
+        event_plan = new;
+        event_plan.span = 0;
+        for (int lane = 0; lane < 4; lane++) begin
+          event_plan.word.push_back(list.size() > lane ? list[lane] : pad_word());
+          event_plan.lane.push_back(lane);
+          event_plan.offset.push_back(0);
+          event_plan.last.push_back(1'b0);
+        end
+        finish_lanes(event_plan);
+      end else begin
+        event_plan = layout(list, span, 1, 1'b0);
+      end
+      first = end_a + ((pattern == 0) ? 159 : 144) - event_plan.span;
+      put_vertex(first, 0);
+      plan_first = first;
+      plan_end = send_event(event_plan, first);
+      expect_set(first, take_set.size() - 1, $sformatf("third event of end pattern %0d", pattern));
+    end
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Random traffic with errors and configuration changes
+  // ------------------------------------------------------------------
+
+  task automatic test_random();
+    logic [63:0] list [$];
+    stim_event event_plan;
+    longint first;
+    int span;
+    int roll;
+    int vertex;
+    bit cut;
+    span = urange(8, 30);
+    for (int index = 0; index < 70; index++) begin
+      if (plan_end > -NEVER)
+        wait_until(plan_end - 40);
+      roll = urange(0, 99);
+      vertex = urange(-200, 200);
+      realistic(vertex, urange(0, 8), urange(0, 40), list);
+      while (list.size() > 4 * span)
+        void'(list.pop_back());
+      event_plan = layout(list, span, urange(0, 2), 1'b0);
+      if (roll < 6) begin
+        // early event
+        first = max2(plan_last_edge + 1, plan_end + urange(1, INTERVAL - 1) - span);
+        put_vertex(first, vertex);
+        void'(send_event(event_plan, first));
+        plan_first = first;
+      end else if (roll < 12) begin
+        // words after tlast on one lane
+        cut = 0;
+        foreach (event_plan.word[index_word])
+          if (event_plan.lane[index_word] == roll % 4 && event_plan.offset[index_word] == span / 2) begin
+            event_plan.last[index_word] = 1'b1;
+            cut = 1;
+          end
+        if (cut)
+          for (int index_word = 0; index_word < event_plan.word.size(); index_word++)
+            if (event_plan.lane[index_word] == roll % 4 && event_plan.offset[index_word] > span / 2)
+              event_plan.last[index_word] = 1'b0;
+        void'(send_spaced(event_plan, vertex, urange(0, 20), 0));
+      end else if (roll < 18) begin
+        // missing or extra vertex words
+        first = send_spaced(event_plan, vertex, urange(0, 20), roll % 2);
+        if (roll % 2 == 0)
+          put_vertex(first, urange(-200, 200));
+      end else begin
+        void'(send_spaced(event_plan, vertex, chance(30) ? urange(0, 60) : 0, 0));
+      end
+      if (chance(12)) begin
+        write_set(random_set());
+        ring_commit();
+        if (chance(30))
+          ring_commit();
+      end
+      if (chance(30))
+        ring_reads(urange(1, 4));
+    end
+    check_counters();
+  endtask
