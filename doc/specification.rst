@@ -351,9 +351,12 @@ W = 2H then gives w = h + (2s + 2m - 3c) / 4.
 For example, A = 3,000 um2, c = 10 um, m = 5 um and s = 70 um give
 w = h + 30 um and w h = 5,172 um2, so h = 58.5 um and w = 88.5 um, and the die
 is about 394 x 197 um. These figures are estimates until the first synthesis
-sets A, and the spine height is then set from the congestion map at the
-keep-out. The tile's floorplan script computes its outline from the cell area
-after synthesis in the same way.
+sets A. The tile's floorplan script sizes the tile core from its cell area as
+placed, with scan flops counted, so that w = h + 30 um. The top's outline script
+takes the tile's size from its abstract and sets the spine to W/2 - 2h - 2m, at
+least 60 um, which with these channels and margins gives s = 70 um and a die
+twice as wide as tall. The spine height can be raised later where the
+congestion map at the keep-out asks for it.
 
 Placement
 ---------
@@ -367,17 +370,22 @@ south tiles          ``u_tile4`` to ``u_tile7`` west to east, mirrored (MX), so
                      their pins face the spine from below
 feeder               west end of the spine, with the lane pin registers beside
                      the lane pins
-region bank k        spine edge next to tile k's list pins, north banks R0 and
-                     south banks MX so that every bank's pins face west, with
-                     room on the west side for the queue and hold buffers
-keep-out             25 x 25 um in column 1 at about 0.4 W, centred on the
-                     spine's height, a placement and routing blockage on M1 to
-                     M7
-jet buffer           east end of the spine, the north memory on the north side
-                     and the south memory on the south side
+region bank k        spine edge next to tile k's list pins, R0 with its pins
+                     facing west and room on the west side for the queue and
+                     hold buffers; north banks a quarter of the tile width
+                     from the column's west side, south banks at 0.45 of it,
+                     and in the keep-out's column at 4 and 16 um
+keep-out             25 x 25 um in column 1 at 0.4 W, centred on the spine's
+                     height, with the rows under it cut, a placement blockage
+                     and obstructions on M1 to M7
+jet buffer           east end of the spine, R0, the north memory on the north
+                     side 12 um from the east margin and the south memory on
+                     the south side 28 um from it, staggered so that the
+                     merge's wires pass between them
 merge                between the jet buffer and the east pins, with the jet
                      lane's pin registers
-ring node and scan   middle south channel, between ``u_tile5`` and ``u_tile6``
+ring node and scan   middle south channel, between ``u_tile5`` and ``u_tile6``,
+                     with the south pins within 30 um of it
 ===================  ==========================================================
 
 A bank is 8.36 x 28 um with its pins on its west edge, and a jet memory 8.36 x
@@ -412,17 +420,21 @@ south   103     ``ring_clk``, ``ring_rst_n``, ``ring_i_*`` (33), ``ring_o_*``
 north   0
 ======  ======  ===============================================================
 
-At about 0.7 um a pin on the west edge, the lane pins need no more than one
-layer. The tile has 174 signal and clock pins, all on its south edge on M5,
-about 0.5 um apart on its 88 um width.
+The west and east pins are spread over the spine's height on M4, next to the
+feeder and the merge. On the west edge that is 277 pins in 70 um, about
+0.25 um a pin or five M4 tracks. The south pins lie on M5 within 30 um either
+side of the middle south channel. The tile has 174 signal and clock pins, all
+on its south edge on M5, about 0.5 um apart on its 88 um width.
 
 Layers and power
 ----------------
 
 Tiles route signals on M1 to M6 and the top on M1 to M7. The tile's grid has
 M1 and M2 rails and M5 and M6 straps, and its power pins are M7 straps. The
-top has its own rails and straps in the spine and channels, and an M8 and M9
-mesh over the whole die that drops onto the tiles' M7 pins. The mesh is fed at
+top has its own M1 and M2 rails and M5, M6 and M7 straps in the spine and
+channels, and an M8 and M9 mesh (1.6 um straps at a 12.5 um pitch) over the
+whole die, which drops onto the tiles' M7 pins. The memories get M5 straps
+over their M4 supply pins, tied to the spine's M6 straps. The mesh is fed at
 the chip's bumps, one feed point a rail every 50 um on M9.
 
 The 3% static IR-drop limit is split 1% for the tile (from its M7 pins to its
