@@ -33,9 +33,9 @@ port              dir  width  clock           edge   budget outside (func)
 ``ring_i_data``   in   32     ``ring_clk``    south  input 9 ns
 ``ring_o_valid``  out  1      ``ring_clk``    south  output 9 ns
 ``ring_o_data``   out  32     ``ring_clk``    south  output 9 ns
-``scan_en``       in   1                      south  shift mode only
-``scan_in``       in   17                     south  shift mode only
-``scan_out``      out  17                     south  shift mode only
+``scan_en``       in   1                      south  static in each mode
+``scan_in``       in   17                     south  5 ns in shift
+``scan_out``      out  17                     south  5 ns in shift
 ================  ===  =====  ==============  =====  ========================
 
 Lane k uses ``lane_tvalid[k]``, ``lane_tlast[k]`` and

@@ -522,8 +522,8 @@ time, and a ring reset, which would clear them, is seen in the ``clk`` domain
 within two ``clk`` cycles and stops the take long before the ring's own
 synchroniser clears them. The snapshot is loaded only by a take and holds
 until the next one, and the ring side reads it only while the acknowledge is
-high. The constraints give these paths a bounded delay, one ``clk`` period for
-those into the ``clk`` domain, and check no hold on them.
+high. The constraints bound these paths to one ``clk`` period in both
+directions and check no hold on them.
 
 The feeder applies its pending set as soon as no event is open, which is at
 once between events or in the cycle in which the open event ends. The tiles
