@@ -48,7 +48,7 @@ ports                          edge   budget outside the block
 ``jet_*``                      east   470 ps output delay (the link logic is
                                       across the die)
 ``ring_i_*``, ``ring_o_*``     south  9 ns input and output delay
-``scan_in``, ``scan_out``     south  5 ns input and output delay in shift
+``scan_in``, ``scan_out``      south  5 ns input and output delay in shift
                                       mode (half the period)
 =============================  =====  ======================================
 
