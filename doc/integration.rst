@@ -4,8 +4,8 @@ Tolentino-JET integration notes
 
 ``jet_builder`` is one hard block for the correlator chip. It takes four
 candidate lanes and a vertex word on its west edge, sends 16 jets an event on
-its east edge, and takes its register ring, resets of the ring domain and scan
-on its south edge. Its outline is about twice as wide as tall, about 394 x
+its east edge, and has the register ring with its clock and reset, and the scan
+ports, on its south edge. Its outline is about twice as wide as tall, about 394 x
 197 um by the estimate in the specification, with power on M8 and M9. The
 Makefile builds the hand-off views of both levels: GDS, LEF, Liberty,
 netlist, SPEF and SDC. The ports, word formats and registers are given in the
@@ -99,7 +99,8 @@ Scan
 There are 17 chains: 16 on ``clk``, each running through a segment of the
 top's flops and then one tile chain, and one on ``ring_clk`` through the
 top's ring flops and every tile. ``scan_en`` selects shift mode and also holds
-every clock gate open. Both clocks shift at 10 ns.
+every clock gate open, and the chip must hold it low in function mode. Both
+clocks shift at 10 ns.
 
 Power
 =====
