@@ -111,13 +111,13 @@ unframed lane drops every word until a valid word with ``sof`` = 1, which frames
 the lane and is that lane's first word of an event. A framed lane ignores
 ``sof``. Words dropped on an unframed lane are not counted.
 
-An event's first word is the first valid word on any framed lane after the
-previous event end. On a framed lane, a word with ``lane_tvalid`` and
-``lane_tlast`` both high ends that lane's part of the event. The event ends in
-the cycle in which every lane has ended its part, that cycle's ``tlast`` words
-included. A lane's ``tlast`` counts only once the lane is framed, so an event
-ends only when all four lanes are framed. The end clears every lane's ended
-state, and the lanes stay framed.
+An event's first word is the first word taken on any lane after the previous
+event end, either a valid word on a framed lane or the word that frames a lane.
+On a framed lane, a word with ``lane_tvalid`` and ``lane_tlast`` both high ends
+that lane's part of the event. The event ends in the cycle in which every lane
+has ended its part, that cycle's ``tlast`` words included. A lane's ``tlast``
+counts only once the lane is framed, so an event ends only when all four lanes
+are framed. The end clears every lane's ended state, and the lanes stay framed.
 
 A word on a lane whose part has ended, sampled before the event end or in the
 cycle of the end itself, belongs to no event. It is dropped and counted as a
@@ -135,11 +135,10 @@ Vertex word
 -----------
 
 A cycle with ``pv_valid`` = 1 loads ``pv_z`` (signed, in the units of ``z0``)
-into a pending vertex. At an
-event's first word the pending vertex becomes the current one, provided a
-vertex word arrived after the previous event's first word. A vertex word in the
-same cycle as an event's first word applies to that event. The current vertex
-is 0 after a core reset.
+into a pending vertex. At an event's first word the pending vertex becomes the
+current one, provided a vertex word arrived after the previous event's first
+word. A vertex word in the same cycle as an event's first word applies to that
+event. The current vertex is 0 after a core reset.
 
 An event with no new vertex word keeps the previous current vertex and counts a
 missing vertex word. Where two or more vertex words arrive for one event, the
@@ -194,16 +193,15 @@ L = 8S + 39 = 167. The schedule that sets it is derived in the specification
 Register ring
 =============
 
-The ring is a chain of nodes on ``ring_clk``. A packet enters at ``ring_i``,
-passes the top's entry stage, the tiles in the order ``u_tile0``, ``u_tile1``,
-``u_tile2``, ``u_tile3``, ``u_tile7``, ``u_tile6``, ``u_tile5``, ``u_tile4``,
-then the top's return stage, and leaves at ``ring_o``. Each node is one
-register stage. A cycle with ``ring_i_valid`` = 1 carries one packet, and the
-ring keeps the order of packets and neither drops nor adds one outside a ring
-reset. A packet is presented at ``ring_o`` 12 ``ring_clk`` cycles after the
-cycle in which it is presented at ``ring_i`` (the ``ring_i`` pin register, the
-entry stage, eight tiles, the return stage and the ``ring_o`` pin register). ``ring_o_data`` has meaning only while
-``ring_o_valid`` is high.
+The ring is a chain of register stages on ``ring_clk``. A packet passes the
+``ring_i`` pin register, the top's entry stage (node 0), the tiles in the order
+``u_tile0``, ``u_tile1``, ``u_tile2``, ``u_tile3``, ``u_tile7``, ``u_tile6``,
+``u_tile5``, ``u_tile4`` (one stage each), the top's return stage and the
+``ring_o`` pin register. It is therefore presented at ``ring_o`` 12
+``ring_clk`` cycles after the cycle in which it is presented at ``ring_i``. A
+cycle with ``ring_i_valid`` = 1 carries one packet, and the ring keeps the
+order of packets and neither drops nor adds one outside a ring reset.
+``ring_o_data`` has meaning only while ``ring_o_valid`` is high.
 
 Packet
 ------
