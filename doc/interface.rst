@@ -404,8 +404,9 @@ wants.
 
 After a ring reset alone the core keeps running on its active set. The ring
 reset is seen in the ``clk`` domain within two ``clk`` cycles, long before the
-ring's own synchroniser clears the sets two ``ring_clk`` cycles later, and no
-take is made while it is seen, so no take copies a half-cleared set.
+ring's own synchroniser and reset registers clear the sets at least two
+``ring_clk`` cycles later, and no take is made while it is seen, so no take
+copies a half-cleared set.
 
 Reset timing
 ------------
@@ -426,8 +427,8 @@ number in the table moves up by one.
      - 16 ``clk`` cycles and 3 ``ring_clk`` cycles, whichever is longer
      - 4 ``ring_clk`` cycles
    * - outputs idle
-     - from edge 4 after the fall (``jet_tvalid`` = 0)
-     - from edge 4 after the fall (``ring_o_valid`` = 0)
+     - ``jet_tvalid`` low from the cycle after edge 4 of the fall
+     - ``ring_o_valid`` low from the cycle after edge 4 of the fall
    * - first accepted transfer
      - a lane or vertex word captured at edge 6 after the rise; words
        captured at edge 5 or earlier are ignored
