@@ -144,8 +144,8 @@ Bench runs are named by their bench and purpose.
      - high
      - The interval stays between event ends, and the source pads every event
        so that its last word comes at a fixed offset from its first.
-     - top bench, protocol errors: events padded to a fixed length at exactly
-       the interval, and one that ends a cycle early
+     - top bench, directed: events of mixed lengths padded to one offset,
+       all accepted
    * - R2-2
      - A core reset released after lanes 0 and 1 had sent their ``tlast`` but
        before lanes 2 and 3 had: lanes 2 and 3 then ended the old event while
@@ -153,8 +153,8 @@ Bench runs are named by their bench and purpose.
      - high
      - After a core reset every lane is unframed until a word with ``sof``
        (candidate bit 63), which frames it.
-     - top bench, resets: a core reset released between the lanes' ``tlast``
-       words
+     - top bench, directed: a core reset released between the lanes'
+       ``tlast`` words, with framing back at the ``sof`` words
    * - R2-3
      - A take in an input gap found the block idle and applied at once, which
        changed R^2 and the core boxes while the tiles were still clustering the
@@ -162,16 +162,16 @@ Bench runs are named by their bench and purpose.
      - high
      - The block counts as idle only when the tiles have also finished the
        last accepted event (8S + 4 cycles after its start beat).
-     - top bench, configuration: a commit whose take falls in the gap after
-       an event's last word, while the tiles still cluster it
+     - top bench, directed: a commit while the tiles still cluster the
+       previous event, with the next first word around the idle moment
    * - R2-4
      - A second commit accepted while the core was copying the committed sets
        changed them during the copy, across the clock boundary.
      - high
      - The top rejects every commit from one commit's acceptance until that
        commit's handshake has completed.
-     - top bench, configuration: commits sent back to back and during every
-       phase of the handshake
+     - top bench, directed: a second commit right behind the first is
+       rejected, and every tile runs the first one's set
    * - R2-5
      - An early event's words stayed in the write queue behind the accepted
        event's, so a following event could overflow the queue and lose
@@ -179,15 +179,15 @@ Bench runs are named by their bench and purpose.
      - high
      - At an early end the queues move their write pointers back to the
        event's start, and the next event reuses the bank slot.
-     - top bench, protocol errors: a full early event between two full
-       accepted events
+     - top bench, directed: an early event right after an event with a full
+       region, then an accepted one
    * - R2-6
      - It was open whether a dropped event restarts the early-event interval,
        and the two readings accept different events.
      - medium
      - The interval counts from the end of the last accepted event.
-     - top bench, protocol errors: an early event followed by an event one
-       interval after the last accepted one
+     - top bench, directed: event ends at 0, 100 and 159, at 0, 100 and 144,
+       and at 0, 143 and 144
 
 The first review found the following to hold by its own arithmetic: the
 schedule and interval for S from 12 to 16, the bank and jet-buffer addressing
