@@ -79,13 +79,19 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # Port budgets against the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 
-# Candidate lanes and vertex: 380 ps outside, from the adjacent deserialisers
+# Candidate lanes and vertex: 380 ps outside, from the adjacent deserialisers. Jet lane:
+# 470 ps outside, to the link logic across the die. In shift mode these carry no data and
+# take a tenth of the 10 ns period, as the other ports do.
+set lane_budget 380
+set jet_budget 470
+if {$jet_mode eq "shift"} {
+    set lane_budget [expr {0.1 * $clk_period}]
+    set jet_budget [expr {0.1 * $clk_period}]
+}
 set clk_outside [at_mean_arrival clk]
-set_input_delay {*}$clk_outside -max 380 $lane_inputs
+set_input_delay {*}$clk_outside -max $lane_budget $lane_inputs
 set_input_delay {*}$clk_outside -min 0 $lane_inputs
-
-# Jet lane: 470 ps outside, to the link logic across the die
-set_output_delay {*}$clk_outside -max 470 $jet_outputs
+set_output_delay {*}$clk_outside -max $jet_budget $jet_outputs
 set_output_delay {*}$clk_outside -min 0 $jet_outputs
 
 # Scan chains on clk: half the shift period outside. Outside shift the chains carry no data,
