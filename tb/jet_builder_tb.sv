@@ -8,9 +8,9 @@ module jet_builder_tb;
   localparam int CORE_RESET_CLK_MIN = 16;
   localparam int CORE_RESET_RING_MIN = 3;
   localparam int RING_RESET_RING_MIN = 4;
-  localparam int CORE_IDLE_EDGE = 5;
+  localparam int CORE_IDLE_EDGE = 4;
   localparam int CORE_ACCEPT_EDGE = 6;
-  localparam int RING_IDLE_EDGE = 5;
+  localparam int RING_IDLE_EDGE = 4;
   localparam int RING_ACCEPT_EDGE = 5;
   localparam int RING_LATENCY = 12;
 
