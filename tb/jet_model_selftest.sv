@@ -148,6 +148,8 @@ module jet_model_selftest;
     expect_int("W[14][15]", model_weight(14, 15), 85);
     expect_int("W[15][14]", model_weight(15, 14), 171);
     expect_int("W[9][15]", model_weight(9, 15), 4);
+    expect_int("W[5][4]", model_weight(5, 4), 171);
+    expect_int("W[4][5]", model_weight(4, 5), 85);
     for (int a = 0; a < 16; a++)
       expect_int($sformatf("W[%0d][%0d]", a, a), model_weight(a, a), 128);
 
@@ -158,6 +160,11 @@ module jet_model_selftest;
     check_cluster("moving axis", list, wide(400), 3, expected, 0);
     steps = '{4, 30};
     check_steps("moving axis", list, wide(400), steps);
+
+    // the same at phi 100 in tile 2's core, with pt 40, 40 and 20
+    list = '{cand(40, 100, 100), cand(40, 112, 100), cand(20, 84, 100)};
+    expected = '{jet(80, 106, 100, 2, 2), jet(20, 84, 100, 1, 2)};
+    check_cluster("moving axis in tile 2", list, box(400, 0, 255, 0, 511), 2, expected, 0);
 
     // rounding to nearest, ties up
     list = '{cand(100, 0, 0), cand(100, 1, 0)};
