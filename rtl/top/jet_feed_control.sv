@@ -41,6 +41,7 @@ module jet_feed_control
   localparam int BUSY_W = $clog2(WINDOW + 1);
 
   logic read_arm;
+  logic [BEAT_W-1:0] beat_out;
   logic start_read;
   logic feed_wait;
   logic tile_wait;
@@ -126,14 +127,16 @@ module jet_feed_control
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       list_start <= 1'b0;
-      list_slot <= '0;
+      beat_out <= '0;
       list_cfg_apply <= 1'b0;
     end else begin
       list_start <= start_read;
-      list_slot <= read_active ? SLOT_W'(read_beat) : '0;
+      beat_out <= read_active ? read_beat : '0;
       list_cfg_apply <= (start_read && load_apply) || idle_apply;
     end
   end
+
+  assign list_slot = SLOT_W'(beat_out);
 
   // The active set is loaded from feed_pending in reset as well, which holds the default
   // set for as long as the core reset is low.
