@@ -425,15 +425,18 @@ def main():
     for chain in chains:
         if not chain["complete"]:
             level_problems.append(f"chain {chain['index']} does not reach {chain['output']}")
+    # The interface's order: a segment of the top's own flops, then tile k's chain c on chain
+    # 2k + c, or every tile's ring_clk chain from u_tile0 to u_tile7 on chain 16
     if tiles:
         for chain in chains:
-            tile_segments = [segment for segment in chain["segments"] if not segment.startswith("flops:")]
+            order = [segment.rsplit(":", 1)[0] if not segment.startswith("flops:") else "flops"
+                     for segment in chain["segments"]]
             if chain["index"] < 16:
-                want = f"u_tile{chain['index'] // 2}:scan_in[{chain['index'] % 2}]"
-                if [segment.rsplit(":", 1)[0] for segment in tile_segments] != [want]:
-                    level_problems.append(f"chain {chain['index']} passes {tile_segments}, not {want} alone")
-            elif len(tile_segments) != 8:
-                level_problems.append(f"chain {chain['index']} passes {len(tile_segments)} tile chains, not 8")
+                want = ["flops", f"u_tile{chain['index'] // 2}:scan_in[{chain['index'] % 2}]"]
+            else:
+                want = ["flops"] + [f"u_tile{tile}:scan_in[2]" for tile in range(8)]
+            if order != want:
+                level_problems.append(f"chain {chain['index']} passes {' '.join(order)}, not {' '.join(want)}")
     report(module.name, chains, level_problems)
     problems += level_problems
     with open(os.path.join(arguments.work, "chains.json"), "w") as handle:
