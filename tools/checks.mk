@@ -10,6 +10,9 @@ CHECK_TILE_NETLIST ?= $(lastword $(wildcard build/tile/jet_tile_3_place.v build/
 CHECK_TOP_NETLIST ?= $(lastword $(wildcard build/top/jet_builder_3_place.v build/top/jet_builder_5_route.v \
 	build/top/jet_builder_6_final.v))
 
+CHECK_TILE_SYNTH ?= build/tile/synth/jet_tile.synth.v
+CHECK_TOP_SYNTH ?= build/top/synth/jet_builder.synth.v
+
 POPPY_SIM := timeout 3600 poppy sim --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS)
 
 # Cell models for gate-level runs: the platform's RVT models, with copies renamed for the
@@ -59,3 +62,56 @@ scan-top: $(CELL_MODELS)
 		--simulator '$(SCAN_SIM) -D JET_TOP' -- \
 		tb/scan/scan_shift_tb.sv tb/scan/scan_memories.sv -f $(CELL_MODELS) \
 		$(CHECK_TILE_NETLIST) $(SCAN_TOP_WORK)/netlist.v
+
+# Four-state reset
+# Each view runs from an unknown start in poppy. XCHECK_FAULT names a reset that
+# scripts/rtl_fault.py takes out of a scratch copy of the RTL; for a tile fault that copy is
+# also synthesised, on two cores, because the RTL's if statements can hide an unknown.
+XCHECK_FAULT ?=
+XCHECK_SIM = $(POPPY_SIM) --seed 1
+XCHECK_TILE_WORK = $(CHECKS_BUILD)/xcheck_tile$(if $(XCHECK_FAULT),_$(XCHECK_FAULT))
+XCHECK_TOP_WORK = $(CHECKS_BUILD)/xcheck_top$(if $(XCHECK_FAULT),_$(XCHECK_FAULT))
+XCHECK_TILE_RTL_HOME = $(if $(XCHECK_FAULT),$(XCHECK_TILE_WORK)/rtl,rtl)
+XCHECK_TOP_RTL_HOME = $(if $(XCHECK_FAULT),$(XCHECK_TOP_WORK)/rtl,rtl)
+XCHECK_TILE_SYNTH = $(if $(XCHECK_FAULT),$(XCHECK_TILE_WORK)/synth/jet_tile.synth.v,$(CHECK_TILE_SYNTH))
+TWO_CORES = taskset -c $$($(CHECKS_PYTHON) -c 'import os; print(",".join(map(str, sorted(os.sched_getaffinity(0))[:2])))')
+
+# run VIEW ARGS: one simulation, its lines, and its name added to passed or failed
+define XCHECK_RUN
+run() { view=$$1; shift; \
+	if $(XCHECK_SIM) +view=$$view "$$@" > $(WORK)/$$view.log 2>&1 && grep -q '^XCHECK PASS' $(WORK)/$$view.log; then \
+		passed="$$passed $$view"; else failed="$$failed $$view"; fi; \
+	grep '^XCHECK\|^xcheck' $(WORK)/$$view.log | sed 's/^/  /'; \
+	grep -q '^XCHECK' $(WORK)/$$view.log || tail -5 $(WORK)/$$view.log | sed 's/^/  /'; }
+endef
+
+xcheck-tile: WORK = $(XCHECK_TILE_WORK)
+xcheck-tile: $(CELL_MODELS)
+	@mkdir -p $(WORK)
+	$(if $(XCHECK_FAULT),$(CHECKS_PYTHON) scripts/rtl_fault.py --fault $(XCHECK_FAULT) --out $(WORK))
+	$(if $(XCHECK_FAULT),JET_MODE=flow timeout 1800 $(TWO_CORES) gatesyn tools/synth_tile.tcl $(WORK)/synth \
+		$(XCHECK_TILE_RTL_HOME)/jet_pkg.sv $(sort $(wildcard $(XCHECK_TILE_RTL_HOME)/common/*.sv)) \
+		$(sort $(wildcard $(XCHECK_TILE_RTL_HOME)/tile/*.sv)) > $(WORK)/synth.log 2>&1 || tail -5 $(WORK)/synth.log)
+	@passed=""; failed=""; $(XCHECK_RUN); \
+	run rtl --top jet_tile_xcheck_tb tb/xcheck/jet_tile_xcheck_tb.sv $(XCHECK_TILE_RTL_HOME)/jet_pkg.sv \
+		$(XCHECK_TILE_RTL_HOME)/common/*.sv $(XCHECK_TILE_RTL_HOME)/tile/*.sv tb/models/ICGx1_ASAP7_75t_R.sv; \
+	run synth -nospecify --top jet_tile_xcheck_tb tb/xcheck/jet_tile_xcheck_tb.sv -f $(CELL_MODELS) $(XCHECK_TILE_SYNTH); \
+	$(if $(XCHECK_FAULT),,run placed -nospecify --top jet_tile_xcheck_tb tb/xcheck/jet_tile_xcheck_tb.sv \
+		-f $(CELL_MODELS) $(or $(CHECK_TILE_NETLIST),build/tile/jet_tile_3_place.v);) \
+	if [ -n "$$failed" ]; then echo "XCHECK FAIL jet_tile:$$failed failed (passed:$${passed:- none})"; exit 1; fi; \
+	echo "XCHECK PASS jet_tile:$$passed"
+
+xcheck-top: WORK = $(XCHECK_TOP_WORK)
+xcheck-top: $(CELL_MODELS)
+	@mkdir -p $(WORK)
+	$(if $(XCHECK_FAULT),$(CHECKS_PYTHON) scripts/rtl_fault.py --fault $(XCHECK_FAULT) --out $(WORK))
+	@passed=""; failed=""; $(XCHECK_RUN); \
+	run rtl --top jet_builder_xcheck_tb tb/xcheck/jet_builder_xcheck_tb.sv $(XCHECK_TOP_RTL_HOME)/jet_pkg.sv \
+		$(XCHECK_TOP_RTL_HOME)/common/*.sv $(XCHECK_TOP_RTL_HOME)/tile/*.sv $(XCHECK_TOP_RTL_HOME)/top/*.sv tb/models/*.sv; \
+	$(if $(XCHECK_FAULT),,run synth -nospecify --top jet_builder_xcheck_tb tb/xcheck/jet_builder_xcheck_tb.sv \
+		-f $(CELL_MODELS) tb/models/fakeregfile_64x64.sv tb/models/fakeregfile_128x64.sv $(CHECK_TILE_SYNTH) $(CHECK_TOP_SYNTH); \
+	run placed -nospecify --top jet_builder_xcheck_tb tb/xcheck/jet_builder_xcheck_tb.sv -f $(CELL_MODELS) \
+		tb/models/fakeregfile_64x64.sv tb/models/fakeregfile_128x64.sv $(or $(CHECK_TILE_NETLIST),build/tile/jet_tile_3_place.v) \
+		$(or $(CHECK_TOP_NETLIST),build/top/jet_builder_3_place.v);) \
+	if [ -n "$$failed" ]; then echo "XCHECK FAIL jet_builder:$$failed failed (passed:$${passed:- none})"; exit 1; fi; \
+	echo "XCHECK PASS jet_builder:$$passed"
