@@ -30,7 +30,7 @@
   },
   "spec": "doc/interface.rst",
   "model": "tb/jet_model_pkg.sv",
-  "macros": ["fakeregfile_64x64", "fakeregfile_128x64"],
+  "macros": ["jet_tile", "fakeregfile_64x64", "fakeregfile_128x64"],
   "platform": "asap7",
   "flow": {"config": null, "sdc": ["constraints/jet_builder.sdc"]},
   "goal": {"figure": "bench_latency_max_cycles", "claimed": null},

@@ -1109,10 +1109,7 @@ module jet_builder_tb;
       if (chance(30))
         put_word(at, urange(0, 3), candidate(urange(1, 900), urange(-500, 500), urange(-500, 500), 0, 1'b0, 1'b1,
                                              16'd0), chance(50));
-    fork
-      packet_at_ring_accept();
-      event_at_core_accept();
-    join
+    accept_probes(1'b1, 1'b1);
   endtask
 
   // ------------------------------------------------------------------

@@ -17,7 +17,7 @@
     plan_not_before = 0;
   endtask
 
-  // Plan a commit so that it comes back at about clk edge target; writes queued previous_count go ahead of it
+  // Plan a commit so that it comes back at about clk edge target; writes queued before it go ahead of it
   task automatic commit_back_near(longint target, output longint entry);
     longint ahead;
     longint steps;
@@ -393,15 +393,11 @@
   // Resets
   // ------------------------------------------------------------------
 
-  // An event whose first word lands on the first accepted edge after the core reset
-  task automatic event_at_core_accept();
+  // An event whose first word lands on the first accepted edge after a core reset, lane words one
+  // edge earlier that must frame nothing
+  function automatic void plan_core_accept();
     logic [63:0] list [$];
     stim_event event_plan;
-    while (!core_in_reset)
-      @(negedge clk);
-    while (core_accept_from >= NEVER)
-      @(negedge clk);
-    // Words one edge previous_count are ignored and frame nothing
     for (int lane = 0; lane < 4; lane++)
       put_word(core_accept_from - 1, lane, candidate(urange(100, 900), urange(-300, 300), urange(-300, 300), 0, 1'b0,
                                                      1'b1, 16'd0), 1'b1);
@@ -410,19 +406,43 @@
     put_vertex(core_accept_from, 25);
     plan_first = core_accept_from;
     plan_end = send_event(event_plan, core_accept_from);
-  endtask
+  endfunction
 
-  // A packet one ring edge previous_count the first accepted one is lost, the next one is answered
-  task automatic packet_at_ring_accept();
-    while (!ring_in_reset)
-      @(negedge ring_clk);
-    while (ring_accept_from >= NEVER)
-      @(negedge ring_clk);
+  // A packet on the first accepted ring edge after a ring reset, and a write one edge earlier that is lost
+  function automatic void plan_ring_accept();
     ring_plan[ring_accept_from - 1] = packet(OP_WRITE, 0, 1, 1'b0, 18'd99);
     ring_plan_force[ring_accept_from - 1] = 1'b1;
     ring_plan[ring_accept_from] = packet(OP_READ, 0, 1, 1'b0, 18'd0);
     ring_plan_force[ring_accept_from] = 1'b0;
-    ring_drain();
+  endfunction
+
+  // Wait for the resets under way or planned to end, and probe the first accepted edge of each
+  task automatic accept_probes(bit core_side, bit ring_side);
+    bit core_done;
+    bit ring_done;
+    bit core_seen;
+    bit ring_seen;
+    core_done = !core_side;
+    ring_done = !ring_side;
+    core_seen = 0;
+    ring_seen = 0;
+    while (!core_done || !ring_done) begin
+      @(negedge clk);
+      if (core_in_reset)
+        core_seen = 1;
+      if (ring_in_reset)
+        ring_seen = 1;
+      if (!core_done && core_seen && core_accept_from < NEVER) begin
+        plan_core_accept();
+        core_done = 1;
+      end
+      if (!ring_done && ring_seen && ring_accept_from < NEVER) begin
+        plan_ring_accept();
+        ring_done = 1;
+      end
+    end
+    if (ring_side)
+      ring_drain();
   endtask
 
   task automatic stream(int events, int span);
@@ -463,7 +483,7 @@
     ring_reads(24);
     reset_at = edge_count + 2;
     plan_core_reset(reset_at, core_reset_min());
-    event_at_core_accept();
+    accept_probes(1'b1, 1'b0);
     first = plan_first;
     stream(2, span);
     expect_set(first, 0, "first event after a core reset");
@@ -477,7 +497,7 @@
     ring_reads(20);
     wait_ring(3);
     plan_ring_reset(edge_count + 2, ring_reset_min());
-    packet_at_ring_accept();
+    accept_probes(1'b0, 1'b1);
     stream(3, span);
     expect_set(plan_first, take_b, "event after a ring reset alone");
     read_every_register();
@@ -490,10 +510,7 @@
     reset_at = edge_count + 2;
     plan_core_reset(reset_at, core_reset_min());
     plan_ring_reset(reset_at, ring_reset_min());
-    fork
-      packet_at_ring_accept();
-      event_at_core_accept();
-    join
+    accept_probes(1'b1, 1'b1);
     stream(2, span);
     expect_set(plan_first, 0, "event after both resets");
 
@@ -506,7 +523,7 @@
     ring_plan[entry] = packet(OP_COMMIT, 0, 0, 1'b0, 18'd0);
     ring_plan_force[entry] = 1'b0;
     plan_core_reset(edge_count + longint'(real'(RING_LATENCY) * clk_per_ring()) + 4, core_reset_min());
-    event_at_core_accept();
+    accept_probes(1'b1, 1'b0);
     stream(3, span);
     expect_set(plan_first, 1, "event after a core reset that met a handshake");
 
@@ -518,14 +535,14 @@
     ring_plan[entry] = packet(OP_COMMIT, 0, 0, 1'b0, 18'd0);
     ring_plan_force[entry] = 1'b0;
     plan_core_reset(edge_count + longint'(8.0 * clk_per_ring()), core_reset_min() + longint'(6.0 * clk_per_ring()));
-    event_at_core_accept();
+    accept_probes(1'b1, 1'b0);
     stream(3, span);
     expect_set(plan_first, 1, "event after a core reset that held a returned commit");
 
     // Longer resets from the middle of traffic, then a last check of the counters
     stream(2, span);
     plan_core_reset(edge_count + 5, core_reset_min() + urange(1, 40));
-    event_at_core_accept();
+    accept_probes(1'b1, 1'b0);
     stream(3, span);
     check_counters();
   endtask
@@ -574,7 +591,7 @@
       plan_first = first;
       plan_end = send_event(event_plan, first);
       plan_ring_reset(first_word_edge(first, event_plan) + offset, ring_reset_min());
-      packet_at_ring_accept();
+      accept_probes(1'b0, 1'b1);
       stream(1, span);
       expect_set(first, take, $sformatf("ring reset %0d cycles after the first word", offset));
       expect_set(plan_first, take, "event after the ring reset");
@@ -746,6 +763,7 @@
     int span;
     int previous_count;
     int take;
+    int tries;
     span = 23;
 
     // Mixed event lengths padded to one offset, all accepted
@@ -823,10 +841,14 @@
       ring_read(tile, ADDR_COMMITTED);
     wait_ring(HANDSHAKE_RING + 2);
     take = take_set.size() - 1;
+    tries = 0;
     do begin
       pairs_everywhere(70, list);
       event_plan = layout(list, span, 1, 1'b0);
-    end while (!tile_sensitive(event_plan, 0, take_set[take], set_b));
+      tries++;
+    end while (!tile_sensitive(event_plan, 0, take_set[take], set_b) && tries < 50);
+    if (tries >= 50)
+      fail("rejected second commit: the set in use is not the first commit's");
     first = send_spaced(event_plan, 0, 0, 0);
     expect_set(first, take, "event after a rejected second commit");
 
