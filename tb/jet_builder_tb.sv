@@ -137,6 +137,8 @@ module jet_builder_tb;
   longint spacing_min = NEVER;
   longint spacing_max = -1;
   int judged_total = 0;
+  int window_events = 0;
+  int window_old = 0;
 
   bit carried_take = 0;
 
@@ -609,6 +611,11 @@ module jet_builder_tb;
     end
     record.set_used = found;
     set_floor = found;
+    if (high > low) begin
+      window_events++;
+      if (found < high)
+        window_old++;
+    end
     count(CNT_OVERFLOW, overflow, record.first, record.last + COUNT_DELAY);
     count(CNT_JETS_DROPPED, dropped, record.last, record.last + LOAD_DELAY + TILE_WINDOW + COUNT_DELAY);
   endfunction
@@ -1194,9 +1201,9 @@ module jet_builder_tb;
       $display("FIGURE latency_min_cycles %0d", latency_min);
       $display("FIGURE latency_max_cycles %0d", latency_max);
     end
-    $display("summary test=%s: %0d events accepted, %0d early, %0d lost to resets, %0d bursts judged, %0d ring packets, %0d commits accepted, %0d rejected, %0d status reads checked, %0d not decidable, %0d notes",
+    $display("summary test=%s: %0d events accepted, %0d early, %0d lost to resets, %0d bursts judged, %0d ring packets, %0d commits accepted, %0d rejected, %0d status reads checked, %0d not decidable, %0d events met a take (%0d on the older set), %0d notes",
              test_name, accepted_total, early_total, lost_total, judged_total, ring_returned, commits_accepted,
-             commits_rejected, status_checked, status_unknown, notes);
+             commits_rejected, status_checked, status_unknown, window_events, window_old, notes);
     if (judged_total == 0)
       fail("no event was judged");
     if (errors > 0)

@@ -623,6 +623,8 @@
     int take;
     int previous_count;
     int tries;
+    longint take_near;
+    longint steps;
     span = 11;
 
     // Ring operations that pass, answer or are ignored
@@ -685,6 +687,43 @@
       wait_ring(HANDSHAKE_RING + 2);
       stream(1, span);
       expect_set(plan_first, take_set.size() - 1, "event after the handshake");
+    end
+
+    // First words in every third clk cycle across the take itself
+    for (int step = 0; step < 24; step++) begin
+      old_set = take_set[take_set.size() - 1];
+      tries = 0;
+      do begin
+        tries++;
+        list.delete();
+        list.push_back(neutral(urange(100, 900), centre_eta(4), centre_phi(4)));
+        list.push_back(neutral(urange(30, 90), centre_eta(4) + 42, centre_phi(4) + 56));
+        list.push_back(neutral(5, centre_eta(5), centre_phi(5)));
+        for (int index = 0; index < 12; index++)
+          list.push_back(neutral(random_pt(), urange(-500, 500), urange(-500, 500)));
+        event_plan = layout(list, span, 0, 1'b0);
+      end while (!distinguishes(event_plan, 0, old_set, sets[(step + 1) % 2]) && tries < 50);
+      ring_drain();
+      take_near = max2(plan_end + INTERVAL - span + 40, edge_count + 420);
+      wait_until(take_near - longint'(real'(RING_LATENCY + 4) * clk_per_ring()));
+      @(negedge ring_clk);
+      steps = longint'(real'(take_near - edge_count) / clk_per_ring()) - (RING_LATENCY - 1);
+      entry = ring_edge + steps;
+      ring_plan[entry - 2] = packet(OP_WRITE, 0, 1, 1'b0, sets[(step + 1) % 2].top[1]);
+      ring_plan_force[entry - 2] = 1'b0;
+      ring_plan[entry - 1] = packet(OP_WRITE, 5, 0, 1'b0, sets[(step + 1) % 2].tile[4][0]);
+      ring_plan_force[entry - 1] = 1'b0;
+      ring_plan[entry] = packet(OP_COMMIT, 0, 0, 1'b0, 18'd0);
+      ring_plan_force[entry] = 1'b0;
+      take_near = edge_count + longint'(real'(steps + RING_LATENCY - 1) * clk_per_ring());
+      first = max2(take_near - 36 + 3 * step, max2(plan_end + INTERVAL - span, plan_last_edge + 1));
+      put_vertex(first, 0);
+      plan_first = first;
+      plan_end = send_event(event_plan, first);
+      ring_drain();
+      wait_ring(HANDSHAKE_RING + 2);
+      stream(1, span);
+      expect_set(plan_first, take_set.size() - 1, "event after a take met by a first word");
     end
 
     // Ring reset, then writes and a commit with no events: the idle take applies at once
