@@ -187,14 +187,18 @@ module jet_tile_tb;
       4: cfg.r2 = 0;
       default: cfg.r2 = urange(2000, 20000);
     endcase
-    case (urange(0, 3))
-      0: begin
+    case (urange(0, 8))
+      0, 1: begin
         cfg.eta_lo = -512;
         cfg.eta_hi = 511;
         cfg.phi_lo = -512;
         cfg.phi_hi = 511;
       end
-      1: ;
+      2, 3: ;
+      4: begin
+        cfg.eta_lo = urange(-100, 511);
+        cfg.eta_hi = cfg.eta_lo - urange(1, 50);
+      end
       default: begin
         a = urange(-512, 511);
         b = urange(-512, 511);
@@ -1163,6 +1167,34 @@ module jet_tile_tb;
     list_cfg_apply = 1'b0;
     random_list(active_ref, list);
     run_event("after earliest apply", list);
+
+    // take in the start cycle: the event keeps the old set
+    ring_program(random_cfg(), 0);
+    ring_commit();
+    random_list(active_ref, list);
+    fork
+      begin
+        @(negedge clk);
+        while (core_cycle < last_start + INTERVAL)
+          @(negedge clk);
+        take_now();
+      end
+      run_event("take with the start beat", list);
+    join
+    random_list(active_ref, list);
+    run_event("taken at the start beat", list);
+
+    // apply alone in the cycle before a start beat
+    @(negedge clk);
+    while (core_cycle < last_start + INTERVAL - 1)
+      @(negedge clk);
+    list_cfg_apply = 1'b1;
+    active_ref = pending_ref;
+    waiting_apply = 0;
+    random_list(active_ref, list);
+    @(negedge clk);
+    list_cfg_apply = 1'b0;
+    run_event_now("start after an apply", list);
 
     // takes at the minimum spacing
     ring_program(random_cfg(), 0);
