@@ -88,15 +88,18 @@ module jet_builder_tb;
     logic [9:0] pv_z;
   } beat_t;
 
+  // Lane and reset plan
   beat_t plan [longint];
   bit rst_plan [longint];
   bit ring_rst_plan [longint];
   longint plan_last_edge = 0;
 
+  // Spacing of planned events
   longint plan_end = -NEVER;
   longint plan_first = -NEVER;
   longint plan_not_before = 0;
 
+  // Ring host
   regset_t written;
   regset_t committed;
   bit ring_in_reset = 1'b0;
@@ -126,6 +129,7 @@ module jet_builder_tb;
   int status_checked = 0;
   int status_unknown = 0;
 
+  // Jet lane monitor
   longint jet_ignore_until = CORE_IDLE_EDGE;
   int beat_count = 0;
   logic [63:0] beats [16];
@@ -140,8 +144,7 @@ module jet_builder_tb;
   int window_events = 0;
   int window_old = 0;
 
-  bit carried_take = 0;
-
+  // Core reference
   bit core_in_reset = 1'b0;
   longint core_accept_from = NEVER;
   longint core_reset_edge = 0;
@@ -353,7 +356,6 @@ module jet_builder_tb;
       take_set.push_back(carried);
       take_lo.push_back(at);
       take_nominal_hi.push_back(NEVER);
-      carried_take = 1;
     end
     for (int lane = 0; lane < 4; lane++) begin
       framed[lane] = 0;
@@ -1134,7 +1136,6 @@ module jet_builder_tb;
   // ------------------------------------------------------------------
 
   initial begin
-    longint limit_edges;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
