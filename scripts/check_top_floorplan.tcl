@@ -75,7 +75,7 @@ set spine_high $north_low
 set keepout NULL
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
-    if {[um [$box getDX]] >= 25.0 && [um [$box getDY]] >= 25.0} {
+    if {[$blockage getMaxDensity] == 0 && [um [$box getDX]] >= 25.0 && [um [$box getDY]] >= 25.0} {
         set keepout $box
     }
 }
@@ -218,6 +218,178 @@ foreach net [$block getNets] {
     }
 }
 check {$high == 0} "$high signal wire shapes above M7"
+
+# Scan: 16 clk chains, each a top segment into its tile's chain, and one ring_clk chain through
+# the top's ring registers and every tile in turn; scan_en reaches its pins through buffers
+proc clock_root {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver NULL
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set input [$driver findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm A]
+        }
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# Chain ends on a net, through buffers and inverters: scan inputs of flops, tile scan inputs
+# and scan output ports
+proc chain_ends {net} {
+    set ends {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set next {}
+        foreach net $pending {
+            foreach bterm [$net getBTerms] {
+                if {[string match scan_out* [$bterm getName]]} {
+                    lappend ends [list port [$bterm getName]]
+                }
+            }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                set pin [[$iterm getMTerm] getName]
+                if {[string match SDFH* $master] && $pin eq "SI"} {
+                    lappend ends [list flop $inst]
+                } elseif {$master eq "jet_tile" && [string match scan_in* $pin]} {
+                    lappend ends [list tile "[$inst getName]/$pin"]
+                } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+                    set output [[$inst findITerm Y] getNet]
+                    if {$output ne "NULL"} {
+                        lappend next $output
+                    }
+                }
+            }
+        }
+        set pending $next
+    }
+    return $ends
+}
+
+# Follow one chain from a net until it leaves the top's flops; returns the flop count, the
+# clocks met and where it ended
+proc follow {net} {
+    set flops 0
+    set clocks {}
+    set last NULL
+    while 1 {
+        set ends [chain_ends $net]
+        if {[llength $ends] != 1} {
+            return [list $flops $clocks [list fork [llength $ends]]]
+        }
+        lassign [lindex $ends 0] kind target
+        if {$kind ne "flop"} {
+            if {$last ne "NULL" && [string match *meta_q* [$last getName]]} {
+                return [list $flops $clocks [list synchroniser [$last getName]]]
+            }
+            return [list $flops $clocks [lindex $ends 0]]
+        }
+        set last $target
+        incr flops
+        set clock [clock_root [$target findITerm CLK]]
+        if {$clock ni $clocks} {
+            lappend clocks $clock
+        }
+        if {$flops > 100000} {
+            return [list $flops $clocks loop]
+        }
+        set net [[$target findITerm QN] getNet]
+        if {$net eq "NULL"} {
+            return [list $flops $clocks open]
+        }
+    }
+}
+
+set chains 0
+for {set chain 0} {$chain < 17} {incr chain} {
+    set input [$block findBTerm "scan_in\[$chain\]"]
+    if {$input eq "NULL"} {
+        check 0 "scan_in\[$chain\] exists"
+        continue
+    }
+    if {$chain < 16} {
+        set tile u_tile[expr {$chain / 2}]
+        set tile_chain [expr {$chain % 2}]
+        set clock clk
+    } else {
+        set tile u_tile0
+        set tile_chain 2
+        set clock ring_clk
+    }
+    lassign [follow [$input getNet]] flops clocks end
+    set ok [expr {$flops > 0 && $clocks eq [list $clock] && $end eq [list tile "$tile/scan_in\[$tile_chain\]"]}]
+
+    # Through the tiles: a clk chain leaves its tile for its scan output, the ring_clk chain
+    # passes every tile from u_tile0 to u_tile7
+    set tiles [expr {$chain < 16 ? [list [string range $tile 6 end]] : {0 1 2 3 4 5 6 7}}]
+    foreach index $tiles {
+        set output [[$block findInst u_tile$index] findITerm "scan_out\[$tile_chain\]"]
+        set ends [chain_ends [$output getNet]]
+        if {$chain < 16 || $index == 7} {
+            set expected [list port "scan_out\[$chain\]"]
+        } else {
+            set expected [list tile "u_tile[expr {$index + 1}]/scan_in\[2\]"]
+        }
+        if {$ends ne [list $expected]} {
+            set ok 0
+            set end [list from u_tile$index/scan_out\[$tile_chain\] $ends]
+        }
+    }
+    check {$ok} "scan chain $chain: $flops top flops on [join $clocks ,], then [join $tiles ,] ($end)"
+    incr chains $ok
+}
+check {$chains == 17} "$chains scan chains of 17 (16 on clk, 1 on ring_clk)"
+
+set flop_count 0
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        incr flop_count
+    }
+}
+set reached 0
+set buffers 0
+set pending [list [[$block findBTerm scan_en] getNet]]
+set port_loads [llength [[[$block findBTerm scan_en] getNet] getITerms]]
+while {[llength $pending]} {
+    set next {}
+    foreach net $pending {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SE"} {
+                incr reached
+            } elseif {[regexp {^BUF} $master]} {
+                incr buffers
+                lappend next [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    set pending $next
+}
+check {$reached == $flop_count && $buffers > 0 && $port_loads <= 4} \
+    "scan_en reaches $reached of $flop_count scan enables through $buffers buffers, $port_loads loads at the port"
 
 if {$failures} {
     puts "TOP FLOORPLAN CHECK FAILED: $failures"

@@ -34,6 +34,7 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
 # Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/scan_stitch.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
