@@ -14,12 +14,18 @@ export JET_MODE = flow
 export CORNER = WC
 export ASAP7_USE_VT = LVT SLVT RVT
 
-# Blocks: the tile's abstract and slow view, and the register files
+# Blocks: the tile's abstract and views, and the register files
 TILE_VIEWS ?= $(PROJECT_DIR)/build/tile/views
+REGFILE_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/jet_tile.lef \
 	$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
-export ADDITIONAL_LIBS = $(TILE_VIEWS)/jet_tile_SS.lib \
-	$(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_LIBS = $(TILE_VIEWS)/jet_tile_SS.lib $(REGFILE_LIBS)
+
+# Corners: slow and fast, each with the tile's own view. The register files have a typical
+# view alone, which serves both corners under the constraints' 10% derate.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/jet_tile_SS.lib $(REGFILE_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/jet_tile_FF.lib $(REGFILE_LIBS)
 
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(TOP_DIR)/floorplan.tcl
@@ -39,3 +45,4 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
+
