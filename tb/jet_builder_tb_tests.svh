@@ -186,6 +186,26 @@
                                centre_phi(region) - 150 + 150 * jet));
     void'(directed(list, span, vertex));
 
+    // Eight equal jets in every tile, two tiles raised in turn so that each tile's order shows
+    for (int pair = 0; pair < 4; pair++) begin
+      list.delete();
+      for (int region = 0; region < 8; region++)
+        for (int jet = 0; jet < 8; jet++)
+          list.push_back(neutral((region / 2 == pair) ? 200 : 100, centre_eta(region) - 60 + 120 * (jet % 2),
+                                 centre_phi(region) - 190 + 127 * (jet / 2)));
+      void'(directed(list, span, vertex));
+    end
+
+    // S equal-pt words in every region, so that every seed is a tie
+    for (int round = 0; round < 2; round++) begin
+      list.delete();
+      for (int region = 0; region < 8; region++)
+        for (int index = 0; index < S; index++)
+          list.push_back(neutral(round ? urange(60, 64) : 80, centre_eta(region) + urange(-60, 60),
+                                 centre_phi(region) + urange(-190, 190)));
+      void'(directed(list, span, vertex));
+    end
+
     // The last S words of event n and the first S of n + 1 for region 0, four a cycle
     event_plan = new;
     event_plan.span = 143;
@@ -466,6 +486,7 @@
     longint reset_at;
     longint entry;
     int take_b;
+    int previous_lost;
     int span;
     span = 11;
 
@@ -491,11 +512,24 @@
     stream(2, span);
     expect_set(plan_first, 1, "event after the commit that follows a core reset");
 
-    // Ring reset alone in mid-traffic: the core keeps set B
-    take_b = 1;
+    // Core reset alone while a jet burst is on the lane: it stops by edge 4
     stream(1, span);
-    ring_reads(20);
-    wait_ring(3);
+    if (latency_first < 0)
+      fail("bench: no latency measured before the burst reset");
+    previous_lost = lost_total;
+    plan_core_reset(plan_end + latency_first - 12, core_reset_min());
+    accept_probes(1'b1, 1'b0);
+    if (lost_total == previous_lost)
+      fail("bench: the core reset met no jet burst");
+    stream(2, span);
+    commit_settle();
+    stream(1, span);
+
+    // Ring reset alone while packets come back: the core keeps set B
+    take_b = take_set.size() - 1;
+    stream(1, span);
+    ring_reads(40);
+    wait_ring(16);
     plan_ring_reset(edge_count + 2, ring_reset_min());
     accept_probes(1'b0, 1'b1);
     stream(3, span);
@@ -503,14 +537,17 @@
     read_every_register();
     read_all_status();
 
-    // Both together in mid-traffic
+    // Both together in mid-traffic, during a jet burst and while packets come back
     stream(2, span);
-    wait_until(plan_first + 2);
-    ring_reads(10);
-    reset_at = edge_count + 2;
+    reset_at = plan_end + latency_first - 10;
+    wait_until(reset_at - 300);
+    ring_reads(40);
+    previous_lost = lost_total;
     plan_core_reset(reset_at, core_reset_min());
     plan_ring_reset(reset_at, ring_reset_min());
     accept_probes(1'b1, 1'b1);
+    if (lost_total == previous_lost)
+      fail("bench: the resets met no jet burst");
     stream(2, span);
     expect_set(plan_first, 0, "event after both resets");
 
@@ -909,6 +946,30 @@
     list.delete();
     for (int index = 0; index < S; index++)
       list.push_back(neutral(urange(4, 2000), centre_eta(0) + urange(-50, 50), centre_phi(0) + urange(-150, 150)));
+    void'(directed(list, span, 0));
+
+    // The same with every region's queue still holding words of the early event at its end
+    void'(send_realistic(span, 0));
+    end_a = plan_end;
+    event_plan = new;
+    event_plan.span = span;
+    for (int region = 0; region < 8; region++)
+      for (int lane = 0; lane < 4; lane++) begin
+        event_plan.word.push_back(neutral(urange(4, 2000), centre_eta(region) + urange(-50, 50),
+                                          centre_phi(region) + urange(-150, 150)));
+        event_plan.lane.push_back(lane);
+        event_plan.offset.push_back(span - 7 + region);
+        event_plan.last.push_back(1'b0);
+      end
+    finish_lanes(event_plan);
+    first = end_a + 60 - span;
+    put_vertex(first, 0);
+    void'(send_event(event_plan, first));
+    plan_first = first;
+    list.delete();
+    for (int region = 0; region < 8; region++)
+      for (int index = 0; index < 6; index++)
+        list.push_back(neutral(urange(4, 2000), centre_eta(region) + urange(-50, 50), centre_phi(region) + urange(-150, 150)));
     void'(directed(list, span, 0));
 
     // Ends at 0, 100 and 159; at 0, 100 and 144; at 0, 143 and 144
