@@ -483,8 +483,10 @@ Where requests meet
      - An event's words are read only after they were written. Writes of the
        next event go to another slot.
    * - any memory, read and write at one address on one edge
-     - Never issued by the design. The real memory's outcome is undefined, and
-       the behavioural models stop with an error.
+     - Never issued by the schedule. The real memory's outcome is undefined,
+       and the behavioural models stop with an error. The bank wrapper drops
+       such a read, and the bank's output holds, because the random state
+       before the first core reset can issue one.
    * - commit and event boundary
      - The new sets apply from the first event whose first word is sampled
        after the take. Feeder and tiles of one event always use the sets of one
