@@ -17,7 +17,8 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) DONT_USE_CELLS='$(TILE_DONT_USE)' \
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
-.PHONY: top-synth top-floorplan top-place top-def top-early top-early-synth top-picture
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-def top-early \
+	top-early-synth top-picture top-timing top-check top-signoff-timing top-signoff
 
 # Synthesis, timed against the tile's slow view
 top-synth: $(TOP_NETLIST)
@@ -41,6 +42,24 @@ top-place: top-floorplan
 	timeout 3600 $(TOP_ORFS) place
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-def TOP_STAGE=3_place
 
+# Clock tree and timing repair; global routing with its repair; detailed routing; final
+# report and GDS. Each stage starts from the database that the one before it saved.
+top-cts:
+	timeout 2400 $(TOP_ORFS) cts
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-def TOP_STAGE=4_cts
+
+top-grt:
+	timeout 3600 $(TOP_ORFS) grt
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-def TOP_STAGE=5_1_grt
+
+top-route:
+	timeout 5400 $(TOP_ORFS) route
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-def TOP_STAGE=5_route
+
+top-final:
+	timeout 3600 $(TOP_ORFS) finish
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-def TOP_STAGE=6_final
+
 TOP_STAGE ?= 3_place
 TOP_DEF = $(TOP_BUILD)/jet_builder_$(TOP_STAGE).def
 
@@ -60,15 +79,22 @@ top-picture:
 	QT_QPA_PLATFORM=offscreen TOP_DEF=$(TOP_DEF) TOP_IMAGE=$(TOP_BUILD)/jet_builder_$(TOP_STAGE).png \
 		TILE_LEF=$(TILE_VIEWS)/jet_tile.lef openroad -exit -no_splash -threads $(TOP_THREADS) flow/top/picture.tcl
 
-# Placed timing at SS, in the functional constraints unless TOP_MODE says otherwise
+# Timing of a stage at both corners, in the functional constraints unless TOP_MODE says otherwise
 TOP_MODE ?= func
 top-timing:
-	TILE_STAGE=$(TOP_STAGE) TILE_SDC=$(CURDIR)/constraints/jet_builder.sdc \
-		TILE_REPORT=$(TOP_HOME)/timing_$(TOP_STAGE)_$(TOP_MODE).txt \
-		$(TOP_ORFS) run JET_MODE=$(TOP_MODE) RUN_SCRIPT=$(CURDIR)/flow/tile/report_timing.tcl \
+	TOP_STAGE=$(TOP_STAGE) TOP_SDC=$(CURDIR)/constraints/jet_builder.sdc \
+		TOP_REPORT=$(TOP_HOME)/timing_$(TOP_STAGE)_$(TOP_MODE).txt \
+		$(TOP_ORFS) run JET_MODE=$(TOP_MODE) RUN_SCRIPT=$(CURDIR)/flow/top/report_timing.tcl \
 		RUN_LOG_NAME_STEM=timing_$(TOP_STAGE) \
 		> $(TOP_BUILD)/timing_$(TOP_STAGE).log 2>&1 || (tail -20 $(TOP_BUILD)/timing_$(TOP_STAGE).log; exit 1)
-	head -12 $(TOP_BUILD)/timing_$(TOP_STAGE)_$(TOP_MODE).txt
+	head -3 $(TOP_BUILD)/timing_$(TOP_STAGE)_$(TOP_MODE).txt
+
+# Sign-off: timing and electrical checks between layouts, and the whole run on the final one
+top-signoff-timing:
+	signoff run -j $(TOP_THREADS) signoff/jet_builder.toml --only slack,electrical --out $(TOP_BUILD)/signoff_timing
+
+top-signoff:
+	signoff run -j $(TOP_THREADS) signoff/jet_builder.toml --out $(TOP_BUILD)/signoff
 
 top-check:
 	TOP_DEF=$(TOP_DEF) TOP_CONFIG=flow/top/config.mk TILE_LEF=$(TILE_VIEWS)/jet_tile.lef \
