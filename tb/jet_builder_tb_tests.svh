@@ -972,6 +972,40 @@
         list.push_back(neutral(urange(4, 2000), centre_eta(region) + urange(-50, 50), centre_phi(region) + urange(-150, 150)));
     void'(directed(list, span, 0));
 
+    // An early event that ends while the accepted event before it still drains from the queue
+    for (int region = 0; region < 8; region++) begin
+      event_plan = new;
+      event_plan.span = span;
+      for (int index = 0; index < S; index++) begin
+        event_plan.word.push_back(neutral(urange(4, 2000), centre_eta(region) + urange(-50, 50),
+                                          centre_phi(region) + urange(-150, 150)));
+        event_plan.lane.push_back(index % 4);
+        event_plan.offset.push_back(span - 3 + index / 4);
+        event_plan.last.push_back(1'b0);
+      end
+      finish_lanes(event_plan);
+      void'(send_spaced(event_plan, 0, 0, 0));
+      end_a = plan_end;
+      event_plan = new;
+      event_plan.span = 0;
+      for (int lane = 0; lane < 4; lane++) begin
+        event_plan.word.push_back(neutral(urange(4, 2000), centre_eta(region) + urange(-50, 50),
+                                          centre_phi(region) + urange(-150, 150)));
+        event_plan.lane.push_back(lane);
+        event_plan.offset.push_back(0);
+        event_plan.last.push_back(1'b0);
+      end
+      finish_lanes(event_plan);
+      first = end_a + 1 + region % 4;
+      put_vertex(first, 0);
+      void'(send_event(event_plan, first));
+      plan_first = first;
+      list.delete();
+      for (int index = 0; index < S; index++)
+        list.push_back(neutral(urange(4, 2000), centre_eta(region) + urange(-50, 50), centre_phi(region) + urange(-150, 150)));
+      void'(directed(list, span, 0));
+    end
+
     // Ends at 0, 100 and 159; at 0, 100 and 144; at 0, 143 and 144
     for (int pattern = 0; pattern < 3; pattern++) begin
       void'(send_realistic(span, 0));
