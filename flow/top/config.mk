@@ -46,3 +46,15 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
 
+# Clock tree: an own trunk on the spine, the tree builder below its taps. Timing is repaired
+# in the hook after the tree, once the constraints are read again, so that the port budgets
+# follow the tree.
+export PRE_CTS_TCL = $(TOP_DIR)/clock_trunk.tcl
+export POST_CTS_TCL = $(TOP_DIR)/clock_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export JET_TOP_SDC = $(PROJECT_DIR)/constraints/jet_builder.sdc
+export JET_TILE_LIB = $(TILE_VIEWS)/jet_tile_SS.lib
+# Hold is repaired 10 ps beyond the constraints at both corners: the tile is timed here by
+# its views alone, and flat timing reads hold across a block some 6 ps worse.
+export HOLD_SLACK_MARGIN = 10
+
