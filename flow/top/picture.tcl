@@ -10,4 +10,6 @@ read_lef $platform/fakeregfile_128x64.lef
 read_lef $::env(TILE_LEF)
 read_def $::env(TOP_DEF)
 
-save_image -resolution 0.2 $::env(TOP_IMAGE)
+# Supplies off, so that the tiles, banks, keep-out and cells show through the mesh
+save_image -resolution 0.2 \
+    -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} $::env(TOP_IMAGE)
