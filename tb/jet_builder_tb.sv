@@ -995,10 +995,6 @@ module jet_builder_tb;
     ring_queue.push_back(packet(OP_COMMIT, 0, 0, 1'b0, 18'd0));
   endfunction
 
-  task automatic wait_edges(int count_edges);
-    repeat (count_edges) @(negedge clk);
-  endtask
-
   task automatic wait_until(longint at);
     while (edge_count < at)
       @(negedge clk);

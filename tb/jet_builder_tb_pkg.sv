@@ -142,12 +142,6 @@ package jet_builder_tb_pkg;
     return 0;
   endfunction
 
-  function automatic int node_width(int node, int addr);
-    if (node == 0)
-      return top_width(addr);
-    return tile_width(addr);
-  endfunction
-
   function automatic logic [17:0] get_reg(regset_t set, int node, int addr);
     if (node == 0)
       return set.top[addr];
@@ -215,21 +209,6 @@ package jet_builder_tb_pkg;
     for (int tile = 0; tile < 8; tile++)
       tiles[tile] = tile_of(tile_set, tile);
     model_event(words, vertex, feed_of(feed_set), tiles, out, overflow, dropped);
-  endfunction
-
-  // Kept list of one region, as the feeder stores it
-  function automatic void region_list(input logic [63:0] words[$], input int vertex, input regset_t set,
-                                      input int region, output logic [35:0] list[$]);
-    /* verilator no_inline_task */
-    model_feed_cfg_t feed;
-    logic [7:0] mask;
-    feed = feed_of(set);
-    list.delete();
-    foreach (words[index]) begin
-      mask = model_region_mask(words[index], vertex, feed);
-      if (mask[region] && list.size() < S)
-        list.push_back(words[index][35:0]);
-    end
   endfunction
 
   function automatic bit same_output(logic [63:0] a[16], logic [63:0] b[16]);
