@@ -32,7 +32,7 @@
   "model": "tb/jet_model_pkg.sv",
   "macros": ["jet_tile", "fakeregfile_64x64", "fakeregfile_128x64"],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["constraints/jet_builder.sdc"]},
+  "flow": {"config": "flow/top/config.mk", "sdc": ["constraints/jet_builder.sdc"]},
   "goal": {"figure": "bench_latency_max_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
