@@ -7,4 +7,6 @@ foreach vt {L SL R} {
 }
 read_def $::env(TILE_DEF)
 
-save_image -resolution 0.1 $::env(TILE_IMAGE)
+# Supplies off, so that the cells and the pins show through the straps
+save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $::env(TILE_IMAGE)
