@@ -446,13 +446,18 @@ Clocks
 ------
 
 ``clk`` enters on the west edge and runs on a buffered trunk along the spine,
-about 15 um off its centre line so that it clears the keep-out, with one tap
-for each tile column. The tree is balanced to the tiles' own insertion delay,
-taken from their timing views, and the memories' clock pins join the register
-tree rather than a separate macro tree. ``ring_clk`` enters on the south edge
-at the ring node and has its own small tree to the top's ring flops and every
-tile. The two clocks are asynchronous, and only the crossings described under
-Configuration take join them.
+15 um north of its centre line so that it clears the keep-out, which reaches
+12.5 um either side of it. The trunk is a balanced fork: the root by the west
+pin drives the middle of the spine, which forks west and east to the centres
+of the outer channels, and each of these drives the taps of the two tile
+columns beside it. The tree builder builds the register trees below the trunk.
+The memories and the tiles take no macro tree of their own. Each of their clock
+pins gets a buffer, fed from the point in the register tree where the pin's
+arrival, with the tile's internal insertion delay from its timing view, meets
+the mean register arrival. ``ring_clk`` enters on the south edge at the ring
+node and has its own small tree to the top's ring flops and every tile. The two
+clocks are asynchronous, and only the crossings described under Configuration
+take join them.
 
 Scan and clock gating
 =====================
