@@ -5,11 +5,11 @@ Tolentino-JET integration notes
 ``jet_builder`` is one hard block for the correlator chip. It takes four
 candidate lanes and a vertex word on its west edge, sends 16 jets an event on
 its east edge, and has the register ring with its clock and reset, and the scan
-ports, on its south edge. Its outline is about twice as wide as tall, about 394 x
-197 um by the estimate in the specification, with power on M8 and M9. The
-Makefile builds the hand-off views of both levels: GDS, LEF, Liberty,
-netlist, SPEF and SDC. The ports, word formats and registers are given in the
-Tolentino-JET interface, and these notes cover what the chip must provide.
+ports, on its south edge. Its outline is about twice as wide as tall, 329.0 x
+165.0 um after the trial synthesis, with power on M8 and M9. The Makefile
+builds the hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and
+SDC. The ports, word formats and registers are given in the Tolentino-JET
+interface, and these notes cover what the chip must provide.
 
 Clocks
 ======

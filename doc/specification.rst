@@ -88,6 +88,13 @@ defaults and the weight table.
 64 words, so S is at most 16 here. The jet buffer holds 8 tiles x 8 jets x 4
 events = 256 words, which fills the two 128-word memories whatever S is.
 
+The trial synthesis at S = 16 sets the planned sizes: 10,573 cells a tile
+(1,963 of them flops) and about 33,000 cells of the top's own, about 118,000 in
+all. The tile is half the requirements' estimate of 22,000 and the top's own
+logic twice its 16,000, most of it the write queues' 8,064 entry flops. The
+total stays below the estimated 192,000 because S cannot grow past 16, and no
+logic is added to reach a size.
+
 Data flow
 =========
 
@@ -348,15 +355,17 @@ width w and height h, channels c of at most 12 um, an edge margin m and a
 spine height s, the die is W = 4w + 3c + 2m wide and H = 2h + s + 2m tall.
 W = 2H then gives w = h + (2s + 2m - 3c) / 4.
 
-For example, A = 3,000 um2, c = 10 um, m = 5 um and s = 70 um give
-w = h + 30 um and w h = 5,172 um2, so h = 58.5 um and w = 88.5 um, and the die
-is about 394 x 197 um. These figures are estimates until the first synthesis
-sets A. The tile's floorplan script sizes the tile core from its cell area as
-placed, with scan flops counted, so that w = h + 30 um. The top's outline script
-takes the tile's size from its abstract and sets the spine to W/2 - 2h - 2m, at
-least 60 um, which with these channels and margins gives s = 70 um and a die
-twice as wide as tall. The spine height can be raised later where the
-congestion map at the keep-out asks for it.
+For example, A = 3,000 um2, c = 10 um, m = 5 um and s = 70 um give w = h + 30
+um and w h = 5,172 um2, so h = 58.5 um and w = 88.5 um, and the die is about
+394 x 197 um. The trial synthesis then gave A = 1,660 um2, a tile of 72.3 x
+42.4 um with its margins, a spine of 69.9 um and a die of 329.0 x 165.0 um
+(1.99 to 1), with the keep-out at x = 119.1 to 144.1 um. The tile's floorplan
+script sizes the tile core from its cell area as placed, with scan flops
+counted, so that w = h + 30 um. The top's outline script takes the tile's size
+from its abstract and sets the spine to W/2 - 2h - 2m, at least 60 um, which
+with these channels and margins gives s = 70 um and a die twice as wide as
+tall. The spine height can be raised later where the congestion map at the
+keep-out asks for it.
 
 Placement
 ---------
