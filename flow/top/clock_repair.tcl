@@ -141,10 +141,13 @@ foreach group $groups {
     lassign $group inst pins clock x y leaf delay
     set name [$inst getName]
     set first $name/[lindex $pins 0]
+    # New names keep to plain characters, since escaped brackets in a net's name break the
+    # parasitics file
+    set plain [regsub -all {[^A-Za-z0-9_]+} $name _]
     set buffer [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L \
         -load_pins [get_pins [lmap pin $pins { string cat $name/$pin }]] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name ${name}_${clock}_driver -net_name ${name}_${clock}_net]
+        -buffer_name ${plain}_${clock}_driver -net_name ${plain}_${clock}_net]
     set buffer [$block findInst [get_full_name $buffer]]
     set input [$buffer findITerm A]
     estimate_parasitics -placement
