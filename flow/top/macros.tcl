@@ -71,11 +71,14 @@ foreach inst [$block getInsts] {
 
 # Keep-out for the process and thermal monitor: no rows, no cells, and no wires on M1 to M7.
 # The rows under it are cut, because the tap cells would otherwise land inside it.
+# Its edges are widened to the global router's grid: a gcell that the keep-out covers in part
+# keeps too few tracks for the wires that turn round its corners.
 set dbu [$block getDbUnitsPerMicron]
-set x1 [expr {round($keepout_x * $dbu)}]
-set y1 [expr {round($keepout_y * $dbu)}]
-set x2 [expr {round(($keepout_x + $keepout_size) * $dbu)}]
-set y2 [expr {round(($keepout_y + $keepout_size) * $dbu)}]
+set gcell [expr {round($::outline::gcell * $dbu)}]
+set x1 [expr {int(floor($keepout_x * $dbu / $gcell)) * $gcell}]
+set y1 [expr {int(floor($keepout_y * $dbu / $gcell)) * $gcell}]
+set x2 [expr {int(ceil(($keepout_x + $keepout_size) * $dbu / $gcell)) * $gcell}]
+set y2 [expr {int(ceil(($keepout_y + $keepout_size) * $dbu / $gcell)) * $gcell}]
 foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box yMax] <= $y1 || [$box yMin] >= $y2 || [$box xMax] <= $x1 || [$box xMin] >= $x2} {

@@ -18,6 +18,8 @@ namespace eval ::outline {
     variable margin 5.0
     variable row 0.270
     variable site 0.054
+    # Global router gcell on this platform
+    variable gcell 0.57
     variable die_width [expr {4 * $tile_width + 3 * $channel + 2 * $margin}]
     set die_width [expr {ceil($die_width / $site) * $site}]
     variable spine [expr {max(60.0, $die_width / 2 - 2 * $tile_height - 2 * $margin)}]
