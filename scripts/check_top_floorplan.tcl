@@ -200,23 +200,27 @@ set share [expr {100.0 * $slvt / max(1, $cells)}]
 check {$share <= 28.0} [format "SLVT %.1f%% of %d cells (at most 28%%)" $share $cells]
 check {$plain_flops == 0} "$plain_flops flops without scan"
 
-# No signal wire above M7
+# No signal wire above M7, read from the DEF's regular nets, where each routed segment
+# names its layer after ROUTED or NEW
 set top_level [[$tech findLayer M7] getRoutingLevel]
 set high 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        continue
-    }
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-            incr high
+set def [open $::env(TOP_DEF)]
+set in_nets 0
+while {[gets $def line] >= 0} {
+    if {[regexp {^NETS } $line]} {
+        set in_nets 1
+    } elseif {[regexp {^END NETS} $line]} {
+        break
+    } elseif {$in_nets} {
+        foreach {-> layer} [regexp -all -inline {(?:ROUTED|NEW) (\S+)} $line] {
+            set level [[$tech findLayer $layer] getRoutingLevel]
+            if {$level > $top_level} {
+                incr high
+            }
         }
     }
 }
+close $def
 check {$high == 0} "$high signal wire shapes above M7"
 
 # Scan: 16 clk chains, each a top segment into its tile's chain, and one ring_clk chain through
