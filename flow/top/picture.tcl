@@ -10,6 +10,8 @@ read_lef $platform/fakeregfile_128x64.lef
 read_lef $::env(TILE_LEF)
 read_def $::env(TOP_DEF)
 
-# Supplies off, so that the tiles, banks, keep-out and cells show through the mesh
-save_image -resolution 0.2 \
-    -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} $::env(TOP_IMAGE)
+# Supplies, fill and the lower signal layers off, so that the tiles, banks, keep-out and
+# cells show through the mesh and the wires
+set hidden {Nets/Power Nets/Ground {Instances/Physical/Fill cell} Layers/M2 Layers/M3 Layers/M4}
+save_image -resolution 0.2 {*}[concat {*}[lmap control $hidden { list -display_option [list $control false] }]] \
+    $::env(TOP_IMAGE)

@@ -54,6 +54,23 @@ foreach corner {slow fast} {
 close $file
 report_units >> $report
 report_design_area >> $report
+
+# Cells without taps, fill, decaps and macros
+set cells 0
+set area 0.0
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+        continue
+    }
+    incr cells
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set file [open $report a]
+puts $file [format "cells %d, cell area %.1f um2" $cells $area]
+close $file
 if {$built} {
     foreach corner {slow fast} {
         set file [open $report a]
