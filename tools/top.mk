@@ -17,7 +17,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) DONT_USE_CELLS='$(TILE_DONT_USE)' \
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-def top-early \
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-def top-early \
 	top-early-synth top-picture top-timing top-check top-signoff-timing top-signoff
 
 # Synthesis, timed against the tile's slow view
@@ -57,8 +57,14 @@ top-route:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-def TOP_STAGE=5_route
 
 top-final:
-	timeout 3600 $(TOP_ORFS) finish
+	timeout 3600 $(TOP_ORFS) do-finish
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-def TOP_STAGE=6_final
+
+# GDS of the final layout, merged with the cells' and the routed tile's
+TILE_GDS := $(TILE_HOME)/orfs/results/asap7/jet_tile/base/6_final.gds
+top-gds:
+	@test -f $(TILE_GDS) || { echo "no routed tile GDS at $(TILE_GDS)"; exit 1; }
+	timeout 3600 $(TOP_ORFS) do-gds
 
 TOP_STAGE ?= 3_place
 TOP_DEF = $(TOP_BUILD)/jet_builder_$(TOP_STAGE).def
