@@ -1166,7 +1166,7 @@ module jet_builder_tb;
   // Watchdog
   initial begin
     real limit_ns;
-    limit_ns = 400000.0;
+    limit_ns = 200000.0;
     void'($value$plusargs("limit_ns=%f", limit_ns));
     #(limit_ns);
     fail("watchdog: run did not finish in time");
