@@ -31,3 +31,23 @@ export PLACE_DENSITY = 0.68
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
+
+# Corners: setup is repaired at SS and hold at FF in the same session
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# Clock tree: BUFx12 cells on M5 wire values. Timing is repaired in the hook after the tree,
+# once the constraints are read again, so that the port budgets follow the tree.
+export PRE_CTS_TCL = $(TILE_DIR)/clock_tree.tcl
+export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_ASAP7_75t_L -max_slew 45 -max_skew 25
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TILE_DIR)/clock_repair.tcl
+export JET_TILE_SDC = $(PROJECT_DIR)/constraints/jet_tile.sdc
+# Hold is repaired 10 ps beyond the constraints, since flat timing at the top reads hold
+# inside the tile 4 to 6 ps worse than the tile alone.
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 5
+
+# Routing and the final report
+export POST_FINAL_REPORT_TCL = $(TILE_DIR)/final_timing.tcl
