@@ -19,7 +19,8 @@ TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 LAYPNR = laypnr -threads $(TILE_THREADS) -exit -no_splash
 
 .PHONY: tile-synth tile-floorplan tile-place tile-ci tile-def tile-check tile-eqcheck \
-	tile-early tile-timing tile-picture tile-views tile-clean
+	tile-early tile-timing tile-picture tile-views tile-clean tile-cts tile-grt tile-route \
+	tile-signoff-timing tile-signoff
 
 # Synthesis
 tile-synth: $(TILE_NETLIST)
@@ -46,6 +47,20 @@ tile-floorplan: $(TILE_RESULTS)/1_2_yosys.v
 tile-place: tile-floorplan
 	timeout 3600 $(TILE_ORFS) place
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) tile-def TILE_STAGE=3_place
+
+# Clock tree and the repair after it, then global route: each judged before the next
+tile-cts: tile-place
+	timeout 1800 $(TILE_ORFS) cts
+
+tile-grt: tile-cts
+	timeout 1800 $(TILE_ORFS) grt
+
+# Detailed route, fill, final report and GDS, from the global route as it stands. The routed
+# DEF and netlist are what sign-off reads.
+tile-route:
+	timeout 3600 $(TILE_ORFS) finish
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) tile-def TILE_STAGE=6_final
+	head -3 $(TILE_ORFS_HOME)/reports/asap7/jet_tile/base/6_final_timing.rpt
 
 # CI: the flow through global placement, its checks, the proof and the early sign-off
 tile-ci: $(TILE_RESULTS)/1_2_yosys.v
@@ -82,14 +97,16 @@ tile-timing:
 tile-eqcheck:
 	timeout 1800 tools/eqcheck_tile.sh $(TILE_BUILD)/jet_tile_$(TILE_STAGE).v $(TILE_BUILD)/synth/stages
 
-# Views for the top: a Liberty model per corner, each in a session of its own, from
-# constraints without drivers, and the abstract
+# Views for the top: a Liberty model per corner, each in a session of its own with that corner
+# alone, from constraints without drivers, and the abstract. They come from the routed tile
+# unless TILE_VIEW_STAGE names another stage.
 TILE_CORNERS := WC:SS TC:TT BC:FF
-tile-views: tile-place
+TILE_VIEW_STAGE ?= 6_final
+tile-views:
 	for pair in $(TILE_CORNERS); do \
-		JET_VIEW=1 TILE_STAGE=$(TILE_STAGE) TILE_SDC=$(CURDIR)/constraints/jet_tile.sdc \
+		JET_VIEW=1 TILE_STAGE=$(TILE_VIEW_STAGE) TILE_SDC=$(CURDIR)/constraints/jet_tile.sdc \
 		TILE_VIEWS=$(TILE_HOME)/views TILE_CORNER=$${pair#*:} \
-		$(TILE_ORFS) run JET_MODE=func CORNER=$${pair%:*} RUN_SCRIPT=$(CURDIR)/flow/tile/views.tcl \
+		$(TILE_ORFS) run JET_MODE=func CORNERS= CORNER=$${pair%:*} RUN_SCRIPT=$(CURDIR)/flow/tile/views.tcl \
 			RUN_LOG_NAME_STEM=views_$${pair#*:} > $(TILE_BUILD)/views_$${pair#*:}.log 2>&1 \
 			|| { tail -20 $(TILE_BUILD)/views_$${pair#*:}.log; exit 1; }; \
 	done
@@ -97,6 +114,14 @@ tile-views: tile-place
 
 tile-early:
 	signoff run -j $(TILE_THREADS) --out $(TILE_BUILD)/signoff_early signoff/jet_tile.toml --early $(TILE_DEF)
+
+# Sign-off of the routed tile: its timing groups alone, then every check
+tile-signoff-timing:
+	timeout 3600 signoff run -j $(TILE_THREADS) signoff/jet_tile.toml --only slack,electrical,clocks \
+		--out $(TILE_BUILD)/signoff_timing
+
+tile-signoff:
+	timeout 7200 signoff run -j $(TILE_THREADS) signoff/jet_tile.toml
 
 tile-picture:
 	QT_QPA_PLATFORM=offscreen TILE_DEF=$(TILE_DEF) TILE_IMAGE=$(TILE_BUILD)/jet_tile_$(TILE_STAGE).png \
