@@ -8,5 +8,10 @@ foreach vt {L SL R} {
 read_def $::env(TILE_DEF)
 
 # Supplies off, so that the cells and the pins show through the straps
-save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    $::env(TILE_IMAGE)
+set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
+
+# Routed: signal wires and fill off as well, so that the cells show under the clock nets
+if {[info exists ::env(TILE_ROUTED)] && $::env(TILE_ROUTED)} {
+    lappend options -display_option {Nets/Signal false} -display_option [list "Instances/Physical/Fill cell" false]
+}
+save_image -resolution 0.1 {*}$options $::env(TILE_IMAGE)
