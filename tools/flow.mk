@@ -125,6 +125,7 @@ tile-signoff:
 
 tile-picture:
 	QT_QPA_PLATFORM=offscreen TILE_DEF=$(TILE_DEF) TILE_IMAGE=$(TILE_BUILD)/jet_tile_$(TILE_STAGE).png \
+		TILE_ROUTED=$(if $(filter 6_%,$(TILE_STAGE)),1,0) \
 		openroad -exit -no_splash -threads $(TILE_THREADS) flow/tile/picture.tcl
 
 tile-clean:
