@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scratch copy of a placed netlist, with one scan fault put in to show that the scan check fails."""
+"""Scratch copy of a placed netlist with one scan fault, to show that the scan check fails."""
 
 import argparse
 import re
@@ -33,7 +33,7 @@ def set_pin(text, name, pin, value):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--fault", default="", choices=["", "cut", "swap", "enable"])
+    parser.add_argument("--fault", default="", choices=["", "cut", "swap", "enable", "clock"])
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
@@ -67,6 +67,12 @@ def main():
         victim = flops[len(flops) // 2]
         text = set_pin(text, victim, "SE", "1'b0")
         print(f"netlist_fault: chain {chain['index']}: {victim} has SE tied low")
+
+    elif arguments.fault == "clock":
+        victim = flops[len(flops) // 2]
+        other = "ring_clk" if "clk~0" in chain["clocks"] else "clk"
+        text = set_pin(text, victim, "CLK", other)
+        print(f"netlist_fault: chain {chain['index']}: {victim} clocked by {other}")
 
     with open(arguments.out, "w") as handle:
         handle.write(text)
