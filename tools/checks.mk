@@ -4,12 +4,14 @@ CHECKS_BUILD := build/checks
 CHECKS_THREADS := 2
 CHECKS_PYTHON := python3
 
-# Furthest stage of each level that has a netlist
-CHECK_TILE_NETLIST ?= $(lastword $(wildcard build/tile/jet_tile_3_place.v build/tile/jet_tile_5_route.v \
-	build/tile/jet_tile_6_final.v))
-CHECK_TOP_NETLIST ?= $(lastword $(wildcard build/top/jet_builder_3_place.v build/top/jet_builder_5_route.v \
-	build/top/jet_builder_6_final.v))
-
+# Furthest stage of each level that has a netlist and a DEF
+CHECK_STAGES := 3_place 4_cts 5_route 6_final
+CHECK_TILE_STAGE ?= $(lastword $(foreach stage,$(CHECK_STAGES),$(if $(and $(wildcard build/tile/jet_tile_$(stage).v),\
+	$(wildcard build/tile/jet_tile_$(stage).def)),$(stage))))
+CHECK_TOP_STAGE ?= $(lastword $(foreach stage,$(CHECK_STAGES),$(if $(and $(wildcard build/top/jet_builder_$(stage).v),\
+	$(wildcard build/top/jet_builder_$(stage).def)),$(stage))))
+CHECK_TILE_NETLIST ?= $(if $(CHECK_TILE_STAGE),build/tile/jet_tile_$(CHECK_TILE_STAGE).v)
+CHECK_TOP_NETLIST ?= $(if $(CHECK_TOP_STAGE),build/top/jet_builder_$(CHECK_TOP_STAGE).v)
 CHECK_TILE_SYNTH ?= build/tile/synth/jet_tile.synth.v
 CHECK_TOP_SYNTH ?= build/top/synth/jet_builder.synth.v
 
@@ -36,7 +38,7 @@ $(CELL_MODELS): $(CELL_MODEL_FILES)
 checks: scan-tile scan-top xcheck-tile xcheck-top flat-timing
 
 # Scan shift
-# SCAN_FAULT=cut, swap or enable shifts a scratch copy of the netlist with that fault.
+# SCAN_FAULT=cut, swap, enable or clock shifts a scratch copy of the netlist with that fault.
 SCAN_FAULT ?=
 SCAN_SIM = $(POPPY_SIM) -nospecify --top scan_shift_tb --seed 1
 SCAN_TILE_WORK = $(CHECKS_BUILD)/scan_tile$(if $(SCAN_FAULT),_$(SCAN_FAULT))
@@ -79,19 +81,19 @@ TWO_CORES = taskset -c $$($(CHECKS_PYTHON) -c 'import os; print(",".join(map(str
 # run VIEW ARGS: one simulation, its lines, and its name added to passed or failed
 define XCHECK_RUN
 run() { view=$$1; shift; \
-	if $(XCHECK_SIM) +view=$$view "$$@" > $(WORK)/$$view.log 2>&1 && grep -q '^XCHECK PASS' $(WORK)/$$view.log; then \
+	if $(XCHECK_SIM) +view=$$view "$$@" > $(XCHECK_DIR)/$$view.log 2>&1 && grep -q '^XCHECK PASS' $(XCHECK_DIR)/$$view.log; then \
 		passed="$$passed $$view"; else failed="$$failed $$view"; fi; \
-	grep '^XCHECK\|^xcheck' $(WORK)/$$view.log | sed 's/^/  /'; \
-	grep -q '^XCHECK' $(WORK)/$$view.log || tail -5 $(WORK)/$$view.log | sed 's/^/  /'; }
+	grep '^XCHECK\|^xcheck' $(XCHECK_DIR)/$$view.log | sed 's/^/  /'; \
+	grep -q '^XCHECK' $(XCHECK_DIR)/$$view.log || tail -5 $(XCHECK_DIR)/$$view.log | sed 's/^/  /'; }
 endef
 
-xcheck-tile: WORK = $(XCHECK_TILE_WORK)
+xcheck-tile: XCHECK_DIR = $(XCHECK_TILE_WORK)
 xcheck-tile: $(CELL_MODELS)
-	@mkdir -p $(WORK)
-	$(if $(XCHECK_FAULT),$(CHECKS_PYTHON) scripts/rtl_fault.py --fault $(XCHECK_FAULT) --out $(WORK))
-	$(if $(XCHECK_FAULT),JET_MODE=flow timeout 1800 $(TWO_CORES) gatesyn tools/synth_tile.tcl $(WORK)/synth \
+	@mkdir -p $(XCHECK_DIR)
+	$(if $(XCHECK_FAULT),$(CHECKS_PYTHON) scripts/rtl_fault.py --fault $(XCHECK_FAULT) --out $(XCHECK_DIR))
+	$(if $(XCHECK_FAULT),JET_MODE=flow timeout 1800 $(TWO_CORES) gatesyn tools/synth_tile.tcl $(XCHECK_DIR)/synth \
 		$(XCHECK_TILE_RTL_HOME)/jet_pkg.sv $(sort $(wildcard $(XCHECK_TILE_RTL_HOME)/common/*.sv)) \
-		$(sort $(wildcard $(XCHECK_TILE_RTL_HOME)/tile/*.sv)) > $(WORK)/synth.log 2>&1 || tail -5 $(WORK)/synth.log)
+		$(sort $(wildcard $(XCHECK_TILE_RTL_HOME)/tile/*.sv)) > $(XCHECK_DIR)/synth.log 2>&1 || tail -5 $(XCHECK_DIR)/synth.log)
 	@passed=""; failed=""; $(XCHECK_RUN); \
 	run rtl --top jet_tile_xcheck_tb tb/xcheck/jet_tile_xcheck_tb.sv $(XCHECK_TILE_RTL_HOME)/jet_pkg.sv \
 		$(XCHECK_TILE_RTL_HOME)/common/*.sv $(XCHECK_TILE_RTL_HOME)/tile/*.sv tb/models/ICGx1_ASAP7_75t_R.sv; \
@@ -101,10 +103,10 @@ xcheck-tile: $(CELL_MODELS)
 	if [ -n "$$failed" ]; then echo "XCHECK FAIL jet_tile:$$failed failed (passed:$${passed:- none})"; exit 1; fi; \
 	echo "XCHECK PASS jet_tile:$$passed"
 
-xcheck-top: WORK = $(XCHECK_TOP_WORK)
+xcheck-top: XCHECK_DIR = $(XCHECK_TOP_WORK)
 xcheck-top: $(CELL_MODELS)
-	@mkdir -p $(WORK)
-	$(if $(XCHECK_FAULT),$(CHECKS_PYTHON) scripts/rtl_fault.py --fault $(XCHECK_FAULT) --out $(WORK))
+	@mkdir -p $(XCHECK_DIR)
+	$(if $(XCHECK_FAULT),$(CHECKS_PYTHON) scripts/rtl_fault.py --fault $(XCHECK_FAULT) --out $(XCHECK_DIR))
 	@passed=""; failed=""; $(XCHECK_RUN); \
 	run rtl --top jet_builder_xcheck_tb tb/xcheck/jet_builder_xcheck_tb.sv $(XCHECK_TOP_RTL_HOME)/jet_pkg.sv \
 		$(XCHECK_TOP_RTL_HOME)/common/*.sv $(XCHECK_TOP_RTL_HOME)/tile/*.sv $(XCHECK_TOP_RTL_HOME)/top/*.sv tb/models/*.sv; \
@@ -115,3 +117,16 @@ xcheck-top: $(CELL_MODELS)
 		$(or $(CHECK_TOP_NETLIST),build/top/jet_builder_3_place.v);) \
 	if [ -n "$$failed" ]; then echo "XCHECK FAIL jet_builder:$$failed failed (passed:$${passed:- none})"; exit 1; fi; \
 	echo "XCHECK PASS jet_builder:$$passed"
+
+# Flat timing
+# sta times the top with each tile instance linked to the tile's netlist, and each level alone,
+# in both modes at SS and FF. A full sign-off run's extracted parasitics are taken where both
+# levels have them; until then openroad estimates them from the placed DEFs, and the check
+# reports those figures but fails.
+flat-timing:
+	@test -n "$(CHECK_TILE_STAGE)" -a -n "$(CHECK_TOP_STAGE)" || { echo "FLAT TIMING FAIL: no placed netlist and DEF"; exit 1; }
+	mkdir -p $(CHECKS_BUILD)/flat
+	$(CHECKS_PYTHON) scripts/flat_timing.py --threads $(CHECKS_THREADS) --work $(CHECKS_BUILD)/flat \
+		--tile-netlist build/tile/jet_tile_$(CHECK_TILE_STAGE).v --tile-def build/tile/jet_tile_$(CHECK_TILE_STAGE).def \
+		--top-netlist build/top/jet_builder_$(CHECK_TOP_STAGE).v --top-def build/top/jet_builder_$(CHECK_TOP_STAGE).def \
+		--tile-views build/tile/views --signoff build/signoff
