@@ -44,9 +44,9 @@ export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_ASAP7_75t_L -m
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_DIR)/clock_repair.tcl
 export JET_TILE_SDC = $(PROJECT_DIR)/constraints/jet_tile.sdc
-# Hold is repaired 10 ps beyond the constraints, since flat timing at the top reads hold
+# Hold is repaired 14 ps beyond the constraints, since flat timing at the top reads hold
 # inside the tile 4 to 6 ps worse than the tile alone.
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 14
 export SETUP_SLACK_MARGIN = 5
 
 # Routing and the final report
