@@ -386,7 +386,9 @@ region bank k        spine edge next to tile k's list pins, R0 with its pins
                      and in the keep-out's column at 4 and 16 um
 keep-out             25 x 25 um in column 1 at 0.4 W, centred on the spine's
                      height, with the rows under it cut, a placement blockage
-                     and obstructions on M1 to M7
+                     and obstructions on M1 to M7; its edges are widened to the
+                     global router's grid, because a gcell that it covers in
+                     part keeps too few tracks for the wires turning round it
 jet buffer           east end of the spine, R0, the north memory on the north
                      side 12 um from the east margin and the south memory on
                      the south side 28 um from it, staggered so that the
