@@ -9,14 +9,22 @@ include tools/checks.mk
 
 CI_BUILD := build/ci
 
-.PHONY: ci ci-function-tile ci-function-top
+.PHONY: ci ci-function-tile ci-function-top ci-top
 
 # Continuous integration: the model, each level's function checks, the tile through
-# global placement with its proof and early sign-off, and the top's early sign-off
-ci: model ci-function-tile ci-function-top tile-ci top-early-synth
+# global placement with its proof and early sign-off, and the top placed on that tile's
+# views with its floorplan check and early sign-off
+ci: model ci-function-tile ci-function-top tile-ci ci-top
 
 ci-function-tile:
 	signoff run signoff/jet_tile.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/tile_function
 
 ci-function-top:
 	signoff run signoff/jet_builder.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/top_function
+
+# Each step is its own make call, so that the top's synthesis finds the views just written.
+ci-top:
+	$(MAKE) --no-print-directory tile-views TILE_VIEW_STAGE=3_3_place_gp
+	$(MAKE) --no-print-directory top-place
+	$(MAKE) --no-print-directory top-check TOP_STAGE=3_place
+	$(MAKE) --no-print-directory top-early TOP_STAGE=3_place
