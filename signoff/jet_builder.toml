@@ -50,6 +50,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched after the first placement"
 
+# Word fields that the formats leave empty
+[[allow]]
+what = "constant_output"
+names = ["jet_tdata[44]", "jet_tdata[45]", "jet_tdata[46]", "jet_tdata[47]", "jet_tdata[48]", "jet_tdata[49]", "jet_tdata[50]", "jet_tdata[51]", "jet_tdata[52]", "jet_tdata[53]", "jet_tdata[54]", "jet_tdata[55]", "jet_tdata[56]", "jet_tdata[57]", "jet_tdata[58]", "jet_tdata[59]", "jet_tdata[60]", "jet_tdata[61]", "jet_tdata[62]", "jet_tdata[63]"]
+reason = "a jet word has 44 bits, and the jet lane carries bits 63 to 44 as zero"
+
+[[allow]]
+what = "unread_input"
+names = ["lane_tdata[47]", "lane_tdata[48]", "lane_tdata[49]", "lane_tdata[50]", "lane_tdata[51]", "lane_tdata[52]", "lane_tdata[53]", "lane_tdata[54]", "lane_tdata[55]", "lane_tdata[56]", "lane_tdata[57]", "lane_tdata[58]", "lane_tdata[59]", "lane_tdata[60]", "lane_tdata[61]", "lane_tdata[62]", "lane_tdata[111]", "lane_tdata[112]", "lane_tdata[113]", "lane_tdata[114]", "lane_tdata[115]", "lane_tdata[116]", "lane_tdata[117]", "lane_tdata[118]", "lane_tdata[119]", "lane_tdata[120]", "lane_tdata[121]", "lane_tdata[122]", "lane_tdata[123]", "lane_tdata[124]", "lane_tdata[125]", "lane_tdata[126]", "lane_tdata[175]", "lane_tdata[176]", "lane_tdata[177]", "lane_tdata[178]", "lane_tdata[179]", "lane_tdata[180]", "lane_tdata[181]", "lane_tdata[182]", "lane_tdata[183]", "lane_tdata[184]", "lane_tdata[185]", "lane_tdata[186]", "lane_tdata[187]", "lane_tdata[188]", "lane_tdata[189]", "lane_tdata[190]", "lane_tdata[239]", "lane_tdata[240]", "lane_tdata[241]", "lane_tdata[242]", "lane_tdata[243]", "lane_tdata[244]", "lane_tdata[245]", "lane_tdata[246]", "lane_tdata[247]", "lane_tdata[248]", "lane_tdata[249]", "lane_tdata[250]", "lane_tdata[251]", "lane_tdata[252]", "lane_tdata[253]", "lane_tdata[254]"]
+reason = "bits 62 to 47 of a candidate word are reserved and ignored"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
