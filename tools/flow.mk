@@ -115,13 +115,14 @@ tile-views:
 tile-early:
 	signoff run -j $(TILE_THREADS) --out $(TILE_BUILD)/signoff_early signoff/jet_tile.toml --early $(TILE_DEF)
 
-# Sign-off of the routed tile: its timing groups alone, then every check
+# Sign-off of the routed tile: its timing groups alone, then every check (TILE_SIGNOFF_ARGS=--record
+# renews the recorded figures)
 tile-signoff-timing:
 	timeout 3600 signoff run -j $(TILE_THREADS) signoff/jet_tile.toml --only slack,electrical,clocks \
 		--out $(TILE_BUILD)/signoff_timing
 
 tile-signoff:
-	timeout 7200 signoff run -j $(TILE_THREADS) signoff/jet_tile.toml
+	timeout 7200 signoff run -j $(TILE_THREADS) signoff/jet_tile.toml $(TILE_SIGNOFF_ARGS)
 
 tile-picture:
 	QT_QPA_PLATFORM=offscreen TILE_DEF=$(TILE_DEF) TILE_IMAGE=$(TILE_BUILD)/jet_tile_$(TILE_STAGE).png \
