@@ -76,10 +76,10 @@ top-def:
 
 # Early sign-off: on the placed DEF where there is one, else on the synthesised netlist
 top-early:
-	signoff run signoff/jet_builder.toml --early $(TOP_DEF)
+	signoff run -j $(TOP_THREADS) signoff/jet_builder.toml --early $(TOP_DEF) --out $(TOP_BUILD)/signoff_early
 
 top-early-synth: $(TOP_NETLIST)
-	signoff run signoff/jet_builder.toml --early $(TOP_NETLIST)
+	signoff run -j $(TOP_THREADS) signoff/jet_builder.toml --early $(TOP_NETLIST) --out $(TOP_BUILD)/signoff_early
 
 top-picture:
 	QT_QPA_PLATFORM=offscreen TOP_DEF=$(TOP_DEF) TOP_IMAGE=$(TOP_BUILD)/jet_builder_$(TOP_STAGE).png \
