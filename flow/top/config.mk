@@ -46,7 +46,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
 
-# Clock tree: an own trunk on the spine, the tree builder below its taps. Timing is repaired
+# Clock tree: an own trunk on the spine, the tree builder below it. Timing is repaired
 # in the hook after the tree, once the constraints are read again, so that the port budgets
 # follow the tree.
 export PRE_CTS_TCL = $(TOP_DIR)/clock_trunk.tcl
