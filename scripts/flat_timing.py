@@ -15,6 +15,12 @@ VIEWS = ["tile", "top", "flat"]
 FIGURES = ["setup", "hold", "into_setup", "into_hold", "out_setup", "out_hold"]
 
 
+# The tree builder names its buffers and nets clkbuf_ and clknet_
+def has_clock_tree(netlist):
+    with open(netlist) as handle:
+        return any("clknet_" in line or "clkbuf_" in line for line in handle)
+
+
 def stage_of(path):
     match = re.search(r"_(\d)_[a-z_]+\.(v|def)$", path)
     return int(match.group(1)) if match else 0
@@ -51,7 +57,7 @@ def run(command, log, timeout, environment=None):
 def level_parasitics(arguments, level, netlist, definition, lefs, libs):
     final, spefs = signoff_parasitics(arguments.signoff, level)
     if final:
-        return {"method": "sign-off", "netlist": final, "spefs": spefs, "stage": 6}, None
+        return {"method": "sign-off", "netlist": final, "spefs": spefs}, None
     copies = os.path.join(arguments.work, "inputs")
     os.makedirs(copies, exist_ok=True)
     paths = []
@@ -78,7 +84,7 @@ def level_parasitics(arguments, level, netlist, definition, lefs, libs):
         text = handle.read()
     with open(spef, "w") as handle:
         handle.write(text.replace("\\_", "_"))
-    return {"method": method, "netlist": paths[0], "spefs": {corner: spef for corner in CORNERS}, "stage": stage}, None
+    return {"method": method, "netlist": paths[0], "spefs": {corner: spef for corner in CORNERS}}, None
 
 
 def parse(line):
@@ -119,7 +125,7 @@ def main():
         top, other = level_parasitics(arguments, "jet_builder", arguments.top_netlist, arguments.top_def,
                                       [tile_lef] + regfile_lefs, [tile_libs["SS"]] + regfile_libs)
         problems += [item for item in (problem, other) if item]
-    propagated = bool(tile and top and min(tile["stage"], top["stage"]) >= 4)
+    propagated = bool(tile and top and has_clock_tree(tile["netlist"]) and has_clock_tree(top["netlist"]))
     if tile and top:
         print(f"flat timing: tile {tile['netlist']} ({tile['method']}), top {top['netlist']} ({top['method']}),"
               f" clocks {'propagated' if propagated else 'ideal'}")
