@@ -98,8 +98,8 @@ xcheck-tile: $(CELL_MODELS)
 	run rtl --top jet_tile_xcheck_tb tb/xcheck/jet_tile_xcheck_tb.sv $(XCHECK_TILE_RTL_HOME)/jet_pkg.sv \
 		$(XCHECK_TILE_RTL_HOME)/common/*.sv $(XCHECK_TILE_RTL_HOME)/tile/*.sv tb/models/ICGx1_ASAP7_75t_R.sv; \
 	run synth -nospecify --top jet_tile_xcheck_tb tb/xcheck/jet_tile_xcheck_tb.sv -f $(CELL_MODELS) $(XCHECK_TILE_SYNTH); \
-	$(if $(XCHECK_FAULT),,run placed -nospecify --top jet_tile_xcheck_tb tb/xcheck/jet_tile_xcheck_tb.sv \
-		-f $(CELL_MODELS) $(or $(CHECK_TILE_NETLIST),build/tile/jet_tile_3_place.v);) \
+	$(if $(XCHECK_FAULT),,run layout_$(or $(CHECK_TILE_STAGE),none) -nospecify --top jet_tile_xcheck_tb \
+		tb/xcheck/jet_tile_xcheck_tb.sv -f $(CELL_MODELS) $(or $(CHECK_TILE_NETLIST),no_tile_layout_netlist.v);) \
 	if [ -n "$$failed" ]; then echo "XCHECK FAIL jet_tile:$$failed failed (passed:$${passed:- none})"; exit 1; fi; \
 	echo "XCHECK PASS jet_tile:$$passed"
 
@@ -112,9 +112,9 @@ xcheck-top: $(CELL_MODELS)
 		$(XCHECK_TOP_RTL_HOME)/common/*.sv $(XCHECK_TOP_RTL_HOME)/tile/*.sv $(XCHECK_TOP_RTL_HOME)/top/*.sv tb/models/*.sv; \
 	$(if $(XCHECK_FAULT),,run synth -nospecify --top jet_builder_xcheck_tb tb/xcheck/jet_builder_xcheck_tb.sv \
 		-f $(CELL_MODELS) tb/models/fakeregfile_64x64.sv tb/models/fakeregfile_128x64.sv $(CHECK_TILE_SYNTH) $(CHECK_TOP_SYNTH); \
-	run placed -nospecify --top jet_builder_xcheck_tb tb/xcheck/jet_builder_xcheck_tb.sv -f $(CELL_MODELS) \
-		tb/models/fakeregfile_64x64.sv tb/models/fakeregfile_128x64.sv $(or $(CHECK_TILE_NETLIST),build/tile/jet_tile_3_place.v) \
-		$(or $(CHECK_TOP_NETLIST),build/top/jet_builder_3_place.v);) \
+	run layout_$(or $(CHECK_TOP_STAGE),none) -nospecify --top jet_builder_xcheck_tb tb/xcheck/jet_builder_xcheck_tb.sv -f $(CELL_MODELS) \
+		tb/models/fakeregfile_64x64.sv tb/models/fakeregfile_128x64.sv $(or $(CHECK_TILE_NETLIST),no_tile_layout_netlist.v) \
+		$(or $(CHECK_TOP_NETLIST),no_top_layout_netlist.v);) \
 	if [ -n "$$failed" ]; then echo "XCHECK FAIL jet_builder:$$failed failed (passed:$${passed:- none})"; exit 1; fi; \
 	echo "XCHECK PASS jet_builder:$$passed"
 
