@@ -49,7 +49,7 @@ proc read_parasitics {view tiles} {
 }
 
 # Constraints of the mode. Flat and top take the top's, the tile alone its own. Once a clock
-# tree is built the helper that the constraints source propagates the clocks.
+# tree is built the arrival script that the constraints source propagates the clocks.
 set ::env(JET_MODE) $mode
 if {[info exists ::env(FLAT_PROPAGATED)] && $::env(FLAT_PROPAGATED)} {
     set ::clock_tree_built 1
