@@ -362,7 +362,7 @@ def report(level, chains, problems):
         print(f"  problem: {problem}")
 
 
-def simulate(arguments, level, chains, work):
+def simulate(arguments, chains, work):
     plusargs = [f"+chains={len(chains)}"]
     for chain in chains:
         length = chain["length"] if chain["complete"] else -1
@@ -444,7 +444,7 @@ def main():
 
     simulated = False
     if arguments.simulator and chains:
-        simulated = simulate(arguments, module.name, chains, arguments.work)
+        simulated = simulate(arguments, chains, arguments.work)
     elif not arguments.simulator:
         problems.append("no simulator given")
 
