@@ -41,7 +41,8 @@ proc tree_nets {port} {
     return $nets
 }
 
-# Clock tree delay inside the tile, from its slow view
+# Clock tree delay inside the tile, from its slow view. A table is listed by the pin's
+# transition, and its fourth entry, at 20 ps, is about what the pin's own buffer gives.
 proc insertion_delay {lib pin} {
     set text [read [set file [open $lib]]]
     close $file
@@ -50,10 +51,14 @@ proc insertion_delay {lib pin} {
         set start [string first "pin($pin)" $text]
     }
     set block [string range $text $start [expr {$start + 20000}]]
-    if {[regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.eE+-]+)"\)} $block -> value]} {
-        return $value
+    if {![regexp {max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([^"]+)"\)} $block -> values]} {
+        return 0.0
     }
-    return 0.0
+    set values [split $values ,]
+    if {[llength $values] == 1} {
+        return [lindex $values 0]
+    }
+    return [lindex $values 3]
 }
 
 # Driver's place of a tree entry, and how far it lies from a point
