@@ -255,9 +255,9 @@ the beat index. Beats below the event's word count carry ``list_valid``, and
 the reader does not read the beats beyond it. The list data comes straight from
 the bank's output register, which holds the last word read on those beats. The
 reads trail the writes. All of an event's words reach the queue by cycle 4, at
-most four a cycle, and the queue drains the words of an earlier event first, of
-which none are left by then, so word i is in the bank by cycle 2 + i. The
-reader reads it at cycle 6 + i, four cycles later, and never on the edge that
+most four a cycle, and the queue drains one word a cycle, so word i is in the
+bank by cycle 5 + i even when word 0 is among the last to arrive. The reader
+reads it at cycle 6 + i, at least one cycle later, and never on the edge that
 writes it.
 
 Jet buffer and merge
