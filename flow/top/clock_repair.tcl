@@ -167,23 +167,30 @@ foreach group $groups {
         }
         # A micron of wire to the buffer is taken as half a picosecond.
         set arrival [pin_arrival [[[lindex $entry 1] getInst] getName]/Y]
-        lappend ranked [list [expr {abs($arrival + $stage - $goal) + 0.5 * [distance $entry $x $y] / $dbu}] [lindex $entry 0]]
+        lappend ranked [list [expr {abs($arrival + $stage - $goal) + 0.5 * [distance $entry $x $y] / $dbu}] [lindex $entry 0] [lindex $entry 1]]
     }
+    # The buffer stands beside the driver of the net that feeds it and drives the long wire
+    # to the pin itself, so that the balanced tree above it sees one short branch more.
     set best [lindex $leaf 0]
+    set best_place [$buffer getLocation]
     set miss 1e12
     foreach candidate [lrange [lsort -real -index 0 $ranked] 0 9] {
-        set net [lindex $candidate 1]
+        lassign $candidate score net driver
         $input disconnect
         $input connect $net
+        set driver_box [[$driver getInst] getBBox]
+        $buffer setLocation [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}] [$driver_box yMax]
         estimate_parasitics -placement
         set error [expr {abs([pin_arrival $first] - $goal)}]
         if {$error < $miss} {
             set miss $error
             set best $net
+            set best_place [$buffer getLocation]
         }
     }
     $input disconnect
     $input connect $best
+    $buffer setLocation {*}$best_place
     estimate_parasitics -placement
     puts [format "%s %s by %s from %s: %.1f ps at the pin, %.1f ps inside, register mean %.1f ps" \
         $name $pins [$buffer getName] [$best getName] [pin_arrival $first] $delay [dict get $means $clock]]
