@@ -28,3 +28,24 @@ ci-top:
 	$(MAKE) --no-print-directory top-place
 	$(MAKE) --no-print-directory top-check TOP_STAGE=3_place
 	$(MAKE) --no-print-directory top-early TOP_STAGE=3_place
+
+.PHONY: signoff
+
+# The whole hand-off from a clean checkout: each level to GDS, its sign-off, and the
+# project's own checks. A failing sign-off or check still lets the rest run, and fails
+# the target at the end.
+signoff:
+	$(MAKE) --no-print-directory tile-grt
+	$(MAKE) --no-print-directory tile-route
+	$(MAKE) --no-print-directory tile-views
+	status=0; \
+	$(MAKE) --no-print-directory tile-signoff || status=1; \
+	$(MAKE) --no-print-directory top-place && \
+	$(MAKE) --no-print-directory top-cts && \
+	$(MAKE) --no-print-directory top-grt && \
+	$(MAKE) --no-print-directory top-route && \
+	$(MAKE) --no-print-directory top-final && \
+	$(MAKE) --no-print-directory top-gds || exit 1; \
+	$(MAKE) --no-print-directory top-signoff || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	exit $$status

@@ -1,0 +1,31 @@
+Runs
+====
+
+Each row is a run that decided something. Setup is at SS, hold at FF, in the functional
+constraints; placed rows use ideal clocks and placement parasitics. Area is the standard
+cells' area, macros aside. The records beside this file give the paths, the report lines
+and what followed.
+
+===========  ===========  =============  ==========  =====  =========  ========  ===  ==========  ========================
+run          level        stage reached  WNS (ps)    TNS    hold (ps)  overflow  DRC  area um2    record
+===========  ===========  =============  ==========  =====  =========  ========  ===  ==========  ========================
+trial-synth  both         synthesis      \-          \-     \-         \-        \-   1,517 tile  ``trial_synthesis.rst``
+top-p1       jet_builder  placement      -69.5       -69.5  +11.1      \-        \-   7,983       ``trial_synthesis.rst``
+top-p1, SDC  jet_builder  placement      +34.6       0      +11.1      \-        \-   7,983       ``trial_synthesis.rst``
+tile-p1      jet_tile     placement      +78.8       0      +7.9       \-        \-   1,707       ``jet_tile_signoff.txt``
+tile-r1      jet_tile     sign-off       \-          0      +6.4       0         0    1,803       ``jet_tile_signoff.txt``
+tile-r2      jet_tile     sign-off PASS  +27.3       0      +10.0      0         0    1,803       ``jet_tile_signoff.txt``
+top-r1       jet_builder  routed         +113.0      0      +2.8       0         0    9,309       ``jet_builder.rst``
+top-r2       jet_builder  sign-off       see record                                   9,511       ``jet_builder.rst``
+===========  ===========  =============  ==========  =====  =========  ========  ===  ==========  ========================
+
+tile-r1 routed with a 10 ps hold margin and signed off with 6.4 ps of hold at FF, which
+leaves too little for flat timing across the hierarchy, where hold inside a block reads 4
+to 6 ps worse; tile-r2 repaired with 14 ps. top-r1 was routed against the placed tile's
+views, whose clock pins carry no tree, and failed pulse width at the tiles' clock pins and
+flat hold into the tiles; top-r2 was routed again from synthesis against the routed tile's
+views.
+
+The project's own checks on the routed levels are in ``scan_reset_flat_checks.rst``, the
+top floorplan check's output in ``jet_builder_checks.txt``, and ``signoff.csv`` holds the
+figures that the sign-off's record check compares.
