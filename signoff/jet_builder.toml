@@ -41,8 +41,8 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 
 # Feed points at the chip's bumps: one a rail every 50 um, on the M9 straps
 [power]
-sources.VDD = [["M9", 16.58, 32.5], ["M9", 16.58, 82.5], ["M9", 16.58, 132.5], ["M9", 66.58, 32.5], ["M9", 66.58, 82.5], ["M9", 66.58, 132.5], ["M9", 116.58, 32.5], ["M9", 116.58, 82.5], ["M9", 116.58, 132.5], ["M9", 166.58, 32.5], ["M9", 166.58, 82.5], ["M9", 166.58, 132.5], ["M9", 216.58, 32.5], ["M9", 216.58, 82.5], ["M9", 216.58, 132.5], ["M9", 266.58, 32.5], ["M9", 266.58, 82.5], ["M9", 266.58, 132.5], ["M9", 316.58, 32.5], ["M9", 316.58, 82.5], ["M9", 316.58, 132.5]]
-sources.VSS = [["M9", 19.18, 32.5], ["M9", 19.18, 82.5], ["M9", 19.18, 132.5], ["M9", 69.18, 32.5], ["M9", 69.18, 82.5], ["M9", 69.18, 132.5], ["M9", 119.18, 32.5], ["M9", 119.18, 82.5], ["M9", 119.18, 132.5], ["M9", 169.18, 32.5], ["M9", 169.18, 82.5], ["M9", 169.18, 132.5], ["M9", 219.18, 32.5], ["M9", 219.18, 82.5], ["M9", 219.18, 132.5], ["M9", 269.18, 32.5], ["M9", 269.18, 82.5], ["M9", 269.18, 132.5], ["M9", 319.18, 32.5], ["M9", 319.18, 82.5], ["M9", 319.18, 132.5]]
+sources.VDD = [["M9", 19.18, 32.5], ["M9", 19.18, 82.5], ["M9", 19.18, 132.5], ["M9", 69.18, 32.5], ["M9", 69.18, 82.5], ["M9", 69.18, 132.5], ["M9", 119.18, 32.5], ["M9", 119.18, 82.5], ["M9", 119.18, 132.5], ["M9", 169.18, 32.5], ["M9", 169.18, 82.5], ["M9", 169.18, 132.5], ["M9", 219.18, 32.5], ["M9", 219.18, 82.5], ["M9", 219.18, 132.5], ["M9", 269.18, 32.5], ["M9", 269.18, 82.5], ["M9", 269.18, 132.5], ["M9", 319.18, 32.5], ["M9", 319.18, 82.5], ["M9", 319.18, 132.5]]
+sources.VSS = [["M9", 16.58, 32.5], ["M9", 16.58, 82.5], ["M9", 16.58, 132.5], ["M9", 66.58, 32.5], ["M9", 66.58, 82.5], ["M9", 66.58, 132.5], ["M9", 116.58, 32.5], ["M9", 116.58, 82.5], ["M9", 116.58, 132.5], ["M9", 166.58, 32.5], ["M9", 166.58, 82.5], ["M9", 166.58, 132.5], ["M9", 216.58, 32.5], ["M9", 216.58, 82.5], ["M9", 216.58, 132.5], ["M9", 266.58, 32.5], ["M9", 266.58, 82.5], ["M9", 266.58, 132.5], ["M9", 316.58, 32.5], ["M9", 316.58, 82.5], ["M9", 316.58, 132.5]]
 
 [[inserted]]
 hold = { scan_en = 0 }
