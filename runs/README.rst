@@ -16,7 +16,7 @@ tile-p1      jet_tile     placement      +78.8       0      +7.9       \-       
 tile-r1      jet_tile     sign-off       \-          0      +6.4       0         0    1,803       ``jet_tile_signoff.txt``
 tile-r2      jet_tile     sign-off PASS  +27.3       0      +10.0      0         0    1,803       ``jet_tile_signoff.txt``
 top-r1       jet_builder  routed         +113.0      0      +2.8       0         0    9,309       ``jet_builder.rst``
-top-r2       jet_builder  sign-off       see record                                   9,511       ``jet_builder.rst``
+top-r2       jet_builder  sign-off FAIL  +79.8       0      +8.0       2 edges   0    9,511       ``jet_builder_signoff.txt``
 ===========  ===========  =============  ==========  =====  =========  ========  ===  ==========  ========================
 
 tile-r1 routed with a 10 ps hold margin and signed off with 6.4 ps of hold at FF, which
@@ -25,6 +25,10 @@ to 6 ps worse; tile-r2 repaired with 14 ps. top-r1 was routed against the placed
 views, whose clock pins carry no tree, and failed pulse width at the tiles' clock pins and
 flat hold into the tiles; top-r2 was routed again from synthesis against the routed tile's
 views.
+
+The RTL froze at commit ``d0964f3``: every layout above from tile-r2 and top-r2 is built
+from it. At the tile's 58% starting utilization the tile is 72.738 x 42.930 um, and the
+top's die 330.966 x 165.780 um (54,868 um2) with 9.5 um channels.
 
 The project's own checks on the routed levels are in ``scan_reset_flat_checks.rst``, the
 top floorplan check's output in ``jet_builder_checks.txt``, and ``signoff.csv`` holds the

@@ -120,3 +120,11 @@ The scan shift runs with both clocks in phase, so it shows nothing about hold be
 chains of different clocks. The reset run takes one ``ring_clk`` phase and both resets
 together, not each reset alone. Flat timing uses openroad's extraction, not sign-off's
 own, until a full sign-off run of both levels leaves its parasitics in ``build/signoff``.
+
+Flat timing on the final layouts
+--------------------------------
+
+After the top was routed again against the routed tile's views, ``make flat-timing`` on
+``jet_tile_6_final`` and ``jet_builder_6_final`` passed: worst flat setup +27.3 ps and hold
++7.7 ps over both modes at SS and FF, the tile's parasitics from its sign-off run and the
+top's from extraction. The earlier hold miss into ``u_tile5/cfg_take`` is gone.
