@@ -117,8 +117,10 @@ The whole run on the final layout (``runs/jet_builder_signoff.txt``) passed 25 c
 drc, lvs, routing and levels among them, with 79.8 ps of setup at SS and 8.0 ps of hold at
 FF. The clock figures are 362 ps of mean latency, 29 ps of skew, 8.8 ps of port skew and
 25.7 ps of clock slew at TT. It failed on ir, since the feed points in the configuration
-lay on the other supply's straps of the present mesh; they were moved onto the straps.
-Three checks are open, each with a row in ``signoff/pending``:
+lay on the other supply's straps of the present mesh. With them moved onto the straps the
+drop is 3.45% on VDD and 5.59% on VSS, against the top's 2%, worst at the region 7 bank,
+whose supply pins reach the mesh only through the M5 straps over it. That miss is listed
+in ``signoff/pending`` and is the next work on the grid. Three checks are open as well:
 
 ============  ==========================================================================
 check         cause
