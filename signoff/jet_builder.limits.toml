@@ -1,10 +1,10 @@
 # Tolentino-JET jet builder top level: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 32000                    # ceiling: twice the planned 16,000 of the top's own
+cells = 66000                    # ceiling: twice the top's own 33,098 cells synthesised at RTL freeze (SLOTS = 16)
 
 [limits]
-ir_drop_pct = 2.0                # the top's share of the 3% per rail
+ir_drop_pct = 2.5                # the top's share of the 3% per rail; the tile keeps 0.5%
 
 [routing]
 top_layer = "M7"
@@ -80,6 +80,10 @@ max = 0
 figure = "latency_spread_cycles"
 value = "bench_latency_max_cycles - bench_latency_min_cycles"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 54868                      # outline at RTL freeze: 330.966 x 165.780 um
 
 [[goal]]
 figure = "bench_slots"

@@ -1,10 +1,10 @@
 # Tolentino-JET clustering tile: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 44000                    # ceiling: twice the planned 22,000
+cells = 22000                    # ceiling: twice the tile's 10,573 cells synthesised at RTL freeze (SLOTS = 16)
 
 [limits]
-ir_drop_pct = 1.0                # the tile's share of the 3% per rail
+ir_drop_pct = 0.5                # the tile's share of the 3% per rail; the top takes 2.5%
 
 [routing]
 top_layer = "M6"
@@ -36,3 +36,7 @@ uncertainty_ns = [0.008, 0.028]
 [[goal]]
 figure = "bench_merge_iteration_cycles"
 max = 7
+
+[[goal]]
+figure = "die_area_um2"
+max = 3123                       # outline at RTL freeze: 72.738 x 42.930 um, 58% starting utilization
