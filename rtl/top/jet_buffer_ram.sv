@@ -17,11 +17,16 @@ module jet_buffer_ram
   /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0] ram_read_data;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic ram_read_enable;
+
+  // A read of the word that is being written is dropped. The merge never issues one, but
+  // the state before the first core reset can, and the memory's result is then undefined.
+  assign ram_read_enable = read_enable && !(write_enable && (read_address == write_address));
 
   fakeregfile_128x64 u_ram (
     .rclk(clk),
     .wclk(clk),
-    .ren_in(read_enable),
+    .ren_in(ram_read_enable),
     .wen_in(write_enable),
     .raddr_in(read_address),
     .waddr_in(write_address),
