@@ -13,7 +13,7 @@ event out on the east edge at a fixed number of cycles after its last word. A
 register ring on its own clock carries the configuration to the feeder and the
 tiles. The tile is hardened once as the partition ``jet_tile`` and placed eight
 times, in a north and a south row on either side of the spine, and the top
-level ``jet_builder`` holds everything else, about 192,000 cells in all. What
+level ``jet_builder`` holds everything else, 117,636 cells synthesised in all. What
 is seen at the ports and registers is given in the Tolentino-JET interface.
 
 Targets
@@ -44,10 +44,12 @@ channels between tiles             at most 12 um wide
 keep-out                           25 x 25 um in the spine, west of centre
 routing layers                     tile M1 to M6, top M1 to M7; M8 and M9 power
 Vt mix                             SLVT at most 28% of cells at each level
-static IR drop                     at most 3% a rail: 1% tile, 2% top
+static IR drop                     at most 3% a rail: 0.5% tile, 2.5% top
 SRAM power for IR                  1.2 mW per 64x64, 1.6 mW per 128x64
-cells                              tile about 22,000, top about 16,000 of its
-                                   own (estimates, set by the first synthesis)
+cells                              at most twice the counts synthesised at RTL
+                                   freeze: tile 22,000, top 66,000 of its own
+die area                           at most the frozen outlines: tile 3,123 um2,
+                                   top 54,868 um2
 =================================  ==============================================
 
 Units
@@ -88,12 +90,14 @@ defaults and the weight table.
 64 words, so S is at most 16 here. The jet buffer holds 8 tiles x 8 jets x 4
 events = 256 words, which fills the two 128-word memories whatever S is.
 
-The trial synthesis at S = 16 sets the planned sizes: 10,573 cells a tile
-(1,963 of them flops) and about 33,000 cells of the top's own, about 118,000 in
-all. The tile is half the requirements' estimate of 22,000 and the top's own
-logic twice its 16,000, most of it the write queues' 8,064 entry flops. The
-total stays below the estimated 192,000 because S cannot grow past 16, and no
-logic is added to reach a size.
+The synthesis at RTL freeze (S = 16) sets the sizes: 10,573 cells a tile (1,963
+of them flops) and 33,098 of the top's own, 117,636 synthesised in all. Most of the
+top's own logic is the write queues' 8,064 entry flops. The requirements estimated
+about 22,000 a tile and 192,000 in all. We stay below that because ``SLOTS`` = 16 is
+the most that a bank of four events in 64 words allows, and no logic is added to
+reach a size. The cell ceilings are twice the frozen counts. The placed and routed
+totals, with the tree, hold and repair buffers, are given in the Tolentino-JET
+integration notes.
 
 Data flow
 =========
@@ -448,10 +452,14 @@ whole die, which drops onto the tiles' M7 pins. The memories get M5 straps
 over their M4 supply pins, tied to the spine's M6 straps. The mesh is fed at
 the chip's bumps, one feed point a rail every 50 um on M9.
 
-The 3% static IR-drop limit is split 1% for the tile (from its M7 pins to its
-cells) and 2% for the top (from the bumps to the tiles' pins and the top's own
-cells), because the two drops add. The top's analysis takes 1.2 mW for each
-of the eight banks and 1.6 mW for each jet memory, 12.8 mW in all.
+The 3% static IR-drop limit a rail is split 0.5% for the tile (from its M7 pins to
+its cells) and 2.5% for the top (from the bumps to the tiles' pins and the top's own
+cells), because the two drops add at every tile cell. The tile's own drop is small,
+since its M5 to M7 grid carries only its own 1.3 mW over 3,123 um2, and it read 0.22%
+in run tile-r2. Its share of 0.5% leaves twice that for a busier workload. The top's
+mesh carries the whole die's current from bumps 50 um apart on thin M9 straps, so it
+takes the rest. The top's analysis takes 1.2 mW for each of the eight banks and 1.6 mW
+for each jet memory, 12.8 mW in all.
 
 Clocks
 ------
