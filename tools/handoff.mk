@@ -1,0 +1,152 @@
+# Hand-off views of both levels: laypnr writes them from the final databases, KLayout checks the GDS
+
+HANDOFF_DIR := build/handoff
+HANDOFF_SCRATCH := build/h_handoff
+HANDOFF_THREADS := 2
+HANDOFF_PYTHON := $(or $(PYTHON_EXE),python3)
+
+# Final databases and the runs that made them. HANDOFF_TOP_BUILD=build/top_r2 takes a copy.
+HANDOFF_TILE_BUILD ?= build/tile
+HANDOFF_TOP_BUILD ?= build/top
+HANDOFF_TILE_SIGNOFF ?= build/signoff/jet_tile
+HANDOFF_TOP_SIGNOFF ?= $(HANDOFF_TOP_BUILD)/signoff
+HANDOFF_TILE_RUN ?= tile-r2
+HANDOFF_TOP_RUN ?= top-r3
+
+HANDOFF_TILE_RESULTS = $(abspath $(HANDOFF_TILE_BUILD))/orfs/results/asap7/jet_tile/base
+HANDOFF_TOP_RESULTS = $(abspath $(HANDOFF_TOP_BUILD))/orfs/results/asap7/jet_builder/base
+HANDOFF_TILE_VIEWS = $(abspath $(HANDOFF_TILE_BUILD))/views
+HANDOFF_TILE_OUT = $(abspath $(HANDOFF_DIR))/jet_tile
+HANDOFF_TOP_OUT = $(abspath $(HANDOFF_DIR))/jet_builder
+
+# Sessions run the flow's own set-up in a scratch work folder, so that nothing is written
+# beside the databases. CORNERS and the lists are expanded by the flow's make.
+HANDOFF_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=/usr/local/bin/laypnr \
+	NUM_CORES=$(HANDOFF_THREADS)
+HANDOFF_TILE_ORFS = $(HANDOFF_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/tile/config.mk \
+	WORK_HOME=$(abspath $(HANDOFF_SCRATCH))/tile
+HANDOFF_TOP_ORFS = $(HANDOFF_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
+	WORK_HOME=$(abspath $(HANDOFF_SCRATCH))/top TILE_VIEWS=$(HANDOFF_TILE_VIEWS)
+HANDOFF_TILE_CORNERS = CORNERS='SS TT FF' SS_LIB_FILES='$$(WC_NLDM_LIB_FILES)' \
+	TT_LIB_FILES='$$(TC_NLDM_LIB_FILES)' FF_LIB_FILES='$$(BC_NLDM_LIB_FILES)'
+HANDOFF_TOP_CORNERS = CORNERS='SS TT FF' \
+	SS_LIB_FILES='$$(WC_NLDM_LIB_FILES) $(HANDOFF_TILE_VIEWS)/jet_tile_SS.lib $$(REGFILE_LIBS)' \
+	TT_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(HANDOFF_TILE_VIEWS)/jet_tile_TT.lib $$(REGFILE_LIBS)' \
+	FF_LIB_FILES='$$(BC_NLDM_LIB_FILES) $(HANDOFF_TILE_VIEWS)/jet_tile_FF.lib $$(REGFILE_LIBS)'
+HANDOFF_MODES := func shift
+
+.PHONY: handoff-tile handoff-top handoff-manifest handoff-clean
+
+handoff-tile:
+	@for file in 6_final.odb 6_final.gds; do test -f $(HANDOFF_TILE_RESULTS)/$$file \
+		|| { echo "HANDOFF FAIL jet_tile: no $(HANDOFF_TILE_RESULTS)/$$file"; exit 1; }; done
+	@for corner in SS TT FF; do test -f $(HANDOFF_TILE_SIGNOFF)/parasitics/$$corner.spef \
+		|| { echo "HANDOFF FAIL jet_tile: no sign-off extraction $(HANDOFF_TILE_SIGNOFF)/parasitics/$$corner.spef"; exit 1; }; \
+		test -f $(HANDOFF_TILE_VIEWS)/jet_tile_$$corner.lib \
+		|| { echo "HANDOFF FAIL jet_tile: no view $(HANDOFF_TILE_VIEWS)/jet_tile_$$corner.lib (make tile-views)"; exit 1; }; done
+	rm -rf $(HANDOFF_TILE_OUT) $(HANDOFF_SCRATCH)/tile
+	mkdir -p $(HANDOFF_TILE_OUT)/gds $(HANDOFF_TILE_OUT)/lef $(HANDOFF_TILE_OUT)/lib $(HANDOFF_TILE_OUT)/netlist \
+		$(HANDOFF_TILE_OUT)/spef $(HANDOFF_TILE_OUT)/sdc $(HANDOFF_SCRATCH)/tile
+
+	# Layout, abstract and timing views as the tile's own targets wrote them
+	cp $(HANDOFF_TILE_RESULTS)/6_final.gds $(HANDOFF_TILE_OUT)/gds/jet_tile.gds
+	cp $(HANDOFF_TILE_VIEWS)/jet_tile.lef $(HANDOFF_TILE_OUT)/lef/jet_tile.lef
+	for corner in SS TT FF; do \
+		cp $(HANDOFF_TILE_VIEWS)/jet_tile_$$corner.lib $(HANDOFF_TILE_OUT)/lib/jet_tile_$$corner.lib; \
+		cp $(HANDOFF_TILE_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF_TILE_OUT)/spef/jet_tile_$$corner.spef; \
+	done
+
+	# Netlists, and the abstract against them
+	HANDOFF_ODB=$(HANDOFF_TILE_RESULTS)/6_final.odb HANDOFF_NETLIST=$(HANDOFF_TILE_OUT)/netlist/jet_tile \
+		$(HANDOFF_TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/handoff_netlist.tcl RUN_LOG_NAME_STEM=netlist \
+		> $(HANDOFF_SCRATCH)/tile/netlist.log 2>&1 || { tail -20 $(HANDOFF_SCRATCH)/tile/netlist.log; exit 1; }
+	$(HANDOFF_PYTHON) scripts/handoff_lef.py --lef $(HANDOFF_TILE_OUT)/lef/jet_tile.lef --macro jet_tile \
+		--netlist $(HANDOFF_TILE_OUT)/netlist/jet_tile.v --supply-layer M7 > $(HANDOFF_SCRATCH)/tile/lef.txt \
+		|| { cat $(HANDOFF_SCRATCH)/tile/lef.txt; exit 1; }
+	grep -v '^  ' $(HANDOFF_SCRATCH)/tile/lef.txt
+
+	# Constraints of each mode, evaluated on the routed tile and read back alone
+	for mode in $(HANDOFF_MODES); do \
+		HANDOFF_ODB=$(HANDOFF_TILE_RESULTS)/6_final.odb HANDOFF_SPEF_DIR=$(abspath $(HANDOFF_TILE_SIGNOFF))/parasitics \
+		HANDOFF_SDC_IN=$(CURDIR)/constraints/jet_tile.sdc HANDOFF_SDC=$(HANDOFF_TILE_OUT)/sdc/jet_tile_$$mode.sdc \
+		HANDOFF_SLACK=$(abspath $(HANDOFF_SCRATCH))/tile/slack_$$mode.txt \
+		$(HANDOFF_TILE_ORFS) run JET_MODE=$$mode $(HANDOFF_TILE_CORNERS) RUN_SCRIPT=$(CURDIR)/scripts/handoff_sdc.tcl \
+			RUN_LOG_NAME_STEM=sdc_$$mode > $(HANDOFF_SCRATCH)/tile/sdc_$$mode.log 2>&1 \
+			|| { tail -20 $(HANDOFF_SCRATCH)/tile/sdc_$$mode.log; exit 1; }; \
+		HANDOFF_ODB=$(HANDOFF_TILE_RESULTS)/6_final.odb HANDOFF_SPEF_DIR=$(abspath $(HANDOFF_TILE_SIGNOFF))/parasitics \
+		HANDOFF_SDC=$(HANDOFF_TILE_OUT)/sdc/jet_tile_$$mode.sdc \
+		HANDOFF_SLACK=$(abspath $(HANDOFF_SCRATCH))/tile/slack_$$mode.txt \
+		$(HANDOFF_TILE_ORFS) run JET_MODE=$$mode $(HANDOFF_TILE_CORNERS) RUN_SCRIPT=$(CURDIR)/scripts/handoff_sdc_check.tcl \
+			RUN_LOG_NAME_STEM=sdc_check_$$mode > $(HANDOFF_SCRATCH)/tile/sdc_check_$$mode.log 2>&1 \
+			|| { tail -20 $(HANDOFF_SCRATCH)/tile/sdc_check_$$mode.log; exit 1; }; \
+		grep '^SDC ' $(HANDOFF_SCRATCH)/tile/sdc_check_$$mode.log; \
+	done
+
+handoff-top:
+	@for file in 6_final.odb 6_final.gds; do test -f $(HANDOFF_TOP_RESULTS)/$$file \
+		|| { echo "HANDOFF FAIL jet_builder: no $(HANDOFF_TOP_RESULTS)/$$file"; exit 1; }; done
+	@for corner in SS TT FF; do test -f $(HANDOFF_TOP_SIGNOFF)/parasitics/$$corner.spef \
+		|| { echo "HANDOFF FAIL jet_builder: no sign-off extraction $(HANDOFF_TOP_SIGNOFF)/parasitics/$$corner.spef"; exit 1; }; done
+	rm -rf $(HANDOFF_TOP_OUT) $(HANDOFF_SCRATCH)/top
+	mkdir -p $(HANDOFF_TOP_OUT)/gds $(HANDOFF_TOP_OUT)/lef $(HANDOFF_TOP_OUT)/lib $(HANDOFF_TOP_OUT)/netlist \
+		$(HANDOFF_TOP_OUT)/spef $(HANDOFF_TOP_OUT)/sdc $(HANDOFF_SCRATCH)/top
+
+	# Merged layout, checked for the routed tile inside it, and the extraction
+	cp $(HANDOFF_TOP_RESULTS)/6_final.gds $(HANDOFF_TOP_OUT)/gds/jet_builder.gds
+	$(HANDOFF_PYTHON) scripts/handoff_gds.py --top $(HANDOFF_TOP_OUT)/gds/jet_builder.gds \
+		--tile $(HANDOFF_TILE_RESULTS)/6_final.gds > $(HANDOFF_SCRATCH)/top/gds.txt \
+		|| { cat $(HANDOFF_SCRATCH)/top/gds.txt; exit 1; }
+	cat $(HANDOFF_SCRATCH)/top/gds.txt
+	for corner in SS TT FF; do \
+		cp $(HANDOFF_TOP_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF_TOP_OUT)/spef/jet_builder_$$corner.spef; \
+	done
+
+	# Timing views, one corner a session, and the abstract
+	for pair in WC:SS TC:TT BC:FF; do \
+		corner=$${pair#*:}; \
+		JET_VIEW=1 HANDOFF_ODB=$(HANDOFF_TOP_RESULTS)/6_final.odb \
+		HANDOFF_SPEF=$(abspath $(HANDOFF_TOP_SIGNOFF))/parasitics/$$corner.spef \
+		HANDOFF_SDC_IN=$(CURDIR)/constraints/jet_builder.sdc HANDOFF_VIEWS=$(HANDOFF_TOP_OUT) HANDOFF_CORNER=$$corner \
+		HANDOFF_KEEPOUT=$(abspath $(HANDOFF_SCRATCH))/top/keepout.txt \
+		$(HANDOFF_TOP_ORFS) run JET_MODE=func CORNERS= CORNER=$${pair%:*} \
+			ADDITIONAL_LIBS='$(HANDOFF_TILE_VIEWS)/jet_tile_'$$corner'.lib $$(REGFILE_LIBS)' \
+			RUN_SCRIPT=$(CURDIR)/flow/top/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+			> $(HANDOFF_SCRATCH)/top/views_$$corner.log 2>&1 \
+			|| { tail -20 $(HANDOFF_SCRATCH)/top/views_$$corner.log; exit 1; }; \
+	done
+
+	# Netlists, and the abstract against them and the keep-out
+	HANDOFF_ODB=$(HANDOFF_TOP_RESULTS)/6_final.odb HANDOFF_NETLIST=$(HANDOFF_TOP_OUT)/netlist/jet_builder \
+		$(HANDOFF_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/handoff_netlist.tcl RUN_LOG_NAME_STEM=netlist \
+		> $(HANDOFF_SCRATCH)/top/netlist.log 2>&1 || { tail -20 $(HANDOFF_SCRATCH)/top/netlist.log; exit 1; }
+	$(HANDOFF_PYTHON) scripts/handoff_lef.py --lef $(HANDOFF_TOP_OUT)/lef/jet_builder.lef --macro jet_builder \
+		--netlist $(HANDOFF_TOP_OUT)/netlist/jet_builder.v --supply-layer M9 \
+		--keepout $(HANDOFF_SCRATCH)/top/keepout.txt > $(HANDOFF_SCRATCH)/top/lef.txt \
+		|| { cat $(HANDOFF_SCRATCH)/top/lef.txt; exit 1; }
+	grep -v '^  ' $(HANDOFF_SCRATCH)/top/lef.txt
+
+	# Constraints of each mode, evaluated on the routed top and read back alone
+	for mode in $(HANDOFF_MODES); do \
+		HANDOFF_ODB=$(HANDOFF_TOP_RESULTS)/6_final.odb HANDOFF_SPEF_DIR=$(abspath $(HANDOFF_TOP_SIGNOFF))/parasitics \
+		HANDOFF_SDC_IN=$(CURDIR)/constraints/jet_builder.sdc HANDOFF_SDC=$(HANDOFF_TOP_OUT)/sdc/jet_builder_$$mode.sdc \
+		HANDOFF_SLACK=$(abspath $(HANDOFF_SCRATCH))/top/slack_$$mode.txt \
+		$(HANDOFF_TOP_ORFS) run JET_MODE=$$mode $(HANDOFF_TOP_CORNERS) RUN_SCRIPT=$(CURDIR)/scripts/handoff_sdc.tcl \
+			RUN_LOG_NAME_STEM=sdc_$$mode > $(HANDOFF_SCRATCH)/top/sdc_$$mode.log 2>&1 \
+			|| { tail -20 $(HANDOFF_SCRATCH)/top/sdc_$$mode.log; exit 1; }; \
+		HANDOFF_ODB=$(HANDOFF_TOP_RESULTS)/6_final.odb HANDOFF_SPEF_DIR=$(abspath $(HANDOFF_TOP_SIGNOFF))/parasitics \
+		HANDOFF_SDC=$(HANDOFF_TOP_OUT)/sdc/jet_builder_$$mode.sdc \
+		HANDOFF_SLACK=$(abspath $(HANDOFF_SCRATCH))/top/slack_$$mode.txt \
+		$(HANDOFF_TOP_ORFS) run JET_MODE=$$mode $(HANDOFF_TOP_CORNERS) RUN_SCRIPT=$(CURDIR)/scripts/handoff_sdc_check.tcl \
+			RUN_LOG_NAME_STEM=sdc_check_$$mode > $(HANDOFF_SCRATCH)/top/sdc_check_$$mode.log 2>&1 \
+			|| { tail -20 $(HANDOFF_SCRATCH)/top/sdc_check_$$mode.log; exit 1; }; \
+		grep '^SDC ' $(HANDOFF_SCRATCH)/top/sdc_check_$$mode.log; \
+	done
+
+# Manifest: each file with its origin, the run and the commit
+handoff-manifest:
+	$(HANDOFF_PYTHON) scripts/handoff_manifest.py --out $(HANDOFF_DIR) \
+		--level jet_tile=$(HANDOFF_TILE_BUILD),$(HANDOFF_TILE_SIGNOFF),$(HANDOFF_TILE_RUN) \
+		--level jet_builder=$(HANDOFF_TOP_BUILD),$(HANDOFF_TOP_SIGNOFF),$(HANDOFF_TOP_RUN)
+
+handoff-clean:
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_SCRATCH)
