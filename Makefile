@@ -6,6 +6,7 @@ include tools/sim.mk
 include tools/flow.mk
 include tools/top.mk
 include tools/checks.mk
+include tools/handoff.mk
 
 CI_BUILD := build/ci
 
@@ -49,3 +50,11 @@ signoff:
 	$(MAKE) --no-print-directory top-signoff || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
+
+.PHONY: handoff
+
+# Hand-off views of both levels from their final databases, into build/handoff
+handoff:
+	$(MAKE) --no-print-directory handoff-tile
+	$(MAKE) --no-print-directory handoff-top
+	$(MAKE) --no-print-directory handoff-manifest

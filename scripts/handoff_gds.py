@@ -1,0 +1,82 @@
+"""Check that the merged top GDS holds the routed tile and the kit's register files as given."""
+
+import argparse
+import sys
+
+import klayout.db as db
+
+REGFILES = ("fakeregfile_64x64", "fakeregfile_128x64")
+
+
+def shape_count(cell):
+    return sum(cell.shapes(layer).size() for layer in cell.layout().layer_indexes())
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--tile", required=True)
+    args = parser.parse_args()
+
+    top = db.Layout()
+    top.read(args.top)
+    tile = db.Layout()
+    tile.read(args.tile)
+    faults = []
+
+    top_cell = top.top_cell()
+    print(f"top cell {top_cell.name}, {top_cell.dbbox()}")
+    if top_cell.name != "jet_builder":
+        faults.append(f"top cell is {top_cell.name}, not jet_builder")
+
+    # Routed tile: the same cells and geometry as its own GDS, eight times. The geometry is
+    # compared merged, because the flow's merge reads a cell that both GDS files hold twice.
+    merged = top.cell("jet_tile")
+    if merged is None:
+        faults.append("no jet_tile cell")
+    else:
+        own = tile.cell("jet_tile")
+        placed = sum(1 for instance in top_cell.each_inst() if instance.cell.name == "jet_tile")
+        print(f"jet_tile: {merged.dbbox()}, {merged.child_instances()} instances, {placed} placed")
+        if merged.dbbox() != own.dbbox():
+            faults.append(f"jet_tile box {merged.dbbox()} against {own.dbbox()}")
+        if merged.child_instances() != own.child_instances():
+            faults.append(f"jet_tile has {merged.child_instances()} instances, its own GDS {own.child_instances()}")
+        if placed != 8:
+            faults.append(f"{placed} jet_tile instances, not 8")
+        doubled = 0
+        for index in [own.cell_index()] + list(own.called_cells()):
+            name = tile.cell(index).name
+            other = top.cell(name)
+            if other is None:
+                faults.append(f"{name} missing below jet_tile")
+                continue
+            if shape_count(other) != shape_count(tile.cell(index)):
+                doubled += 1
+            for layer in tile.layer_indexes():
+                info = tile.get_info(layer)
+                expected = db.Region(tile.cell(index).shapes(layer))
+                found = db.Region(other.shapes(top.layer(info)))
+                if not (expected ^ found).is_empty():
+                    faults.append(f"{name} differs on {info}")
+        print(f"jet_tile cells: {len(list(own.called_cells())) + 1}, geometry equal, {doubled} with repeated shapes")
+
+    # The kit gives the register files no layout, so they stay empty cells.
+    for name in REGFILES:
+        cell = top.cell(name)
+        placed = sum(1 for instance in top_cell.each_inst() if instance.cell.name == name)
+        shapes = "absent" if cell is None else f"{shape_count(cell)} shapes"
+        print(f"{name}: {placed} placed, {shapes}")
+        if placed == 0:
+            faults.append(f"no {name} placed")
+
+    for fault in faults:
+        print(f"GDS FAIL: {fault}")
+    if faults:
+        return 1
+    print("GDS PASS jet_builder.gds")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

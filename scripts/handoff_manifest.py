@@ -1,0 +1,104 @@
+"""Write the hand-off manifest: every view file, the make target and run behind it, and the commit."""
+
+import argparse
+import datetime
+import hashlib
+import json
+import pathlib
+import subprocess
+import sys
+
+# (pattern under the level's folder, make target that wrote it, what it was written from)
+ORIGINS = {
+    "jet_tile": [
+        ("gds/*.gds", "tile-route", "the flow's GDS of the routed tile ({build}/orfs/results/asap7/jet_tile/base/6_final.gds)"),
+        ("lef/*.lef", "tile-views", "the routed tile's abstract ({build}/views)"),
+        ("lib/*.lib", "tile-views", "the routed tile, one corner a session, the flow's extraction, no drivers ({build}/views)"),
+        ("netlist/*.v", "handoff", "the routed tile's database (6_final.odb)"),
+        ("spef/*.spef", "tile-signoff", "sign-off's extraction ({signoff}/parasitics)"),
+        ("sdc/*.sdc", "handoff", "constraints/jet_tile.sdc on 6_final.odb with sign-off's extraction"),
+    ],
+    "jet_builder": [
+        ("gds/*.gds", "top-gds", "the flow's merge of the routed top, the routed tile and the kit's cells ({build}/orfs/results/asap7/jet_builder/base/6_final.gds)"),
+        ("lef/*.lef", "handoff", "the routed top's database (6_final.odb)"),
+        ("lib/*.lib", "handoff", "6_final.odb with sign-off's extraction and the tile's views, one corner a session, no drivers, the register files' typical view at every corner"),
+        ("netlist/*.v", "handoff", "the routed top's database (6_final.odb)"),
+        ("spef/*.spef", "top-signoff", "sign-off's extraction of the top's own nets ({signoff}/parasitics)"),
+        ("sdc/*.sdc", "handoff", "constraints/jet_builder.sdc on 6_final.odb with sign-off's extraction"),
+    ],
+}
+
+
+def git(*args):
+    return subprocess.run(["git", *args], capture_output=True, text=True, check=True).stdout.rstrip("\n")
+
+
+def digest(path):
+    hasher = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            hasher.update(block)
+    return hasher.hexdigest()
+
+
+def verdict(signoff):
+    report = pathlib.Path(signoff) / "report.json"
+    if not report.exists():
+        return "no sign-off report"
+    data = json.loads(report.read_text())
+    stamp = datetime.datetime.fromtimestamp(report.stat().st_mtime, datetime.timezone.utc)
+    return f"SIGNOFF {data.get('verdict', '?')} ({report}, {stamp:%Y-%m-%d %H:%M} UTC)"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--level", action="append", required=True, help="NAME=BUILD,SIGNOFF,RUN")
+    args = parser.parse_args()
+    out = pathlib.Path(args.out)
+
+    commit = git("rev-parse", "--short=12", "HEAD")
+    changed = git("status", "--porcelain", "--untracked-files=no")
+    lines = ["Tolentino-JET hand-off views", "", f"commit {commit}"]
+    if changed:
+        lines.append("working tree differs from it in: " + ", ".join(line[3:] for line in changed.splitlines()))
+    lines.append("")
+
+    faults = []
+    for entry in args.level:
+        name, fields = entry.split("=", 1)
+        build, signoff, run = fields.split(",")
+        database = pathlib.Path(build) / "orfs/results/asap7" / name / "base/6_final.odb"
+        stamp = "missing"
+        if database.exists():
+            stamp = f"{datetime.datetime.fromtimestamp(database.stat().st_mtime, datetime.timezone.utc):%Y-%m-%d %H:%M} UTC"
+        lines += [f"{name}: run {run}, database {database} ({stamp})", f"  sign-off: {verdict(signoff)}"]
+        listed = set()
+        for pattern, target, source in ORIGINS[name]:
+            files = sorted((out / name).glob(pattern))
+            if not files:
+                faults.append(f"{name}/{pattern}: no file")
+            digests = set()
+            for path in files:
+                listed.add(path)
+                size = path.stat().st_size
+                digests.add(digest(path))
+                lines.append(f"  {path.relative_to(out)}  {size} bytes  sha256 {digest(path)[:16]}")
+                lines.append(f"      make {target}, run {run}, from {source.format(build=build, signoff=signoff)}")
+            if pattern.startswith("spef") and len(files) > 1 and len(digests) == 1:
+                lines.append("      the corners' files are one extraction: sign-off extracts once and times every corner on it")
+        for path in sorted((out / name).rglob("*")):
+            if path.is_file() and path not in listed:
+                faults.append(f"{path.relative_to(out)}: not listed")
+        lines.append("")
+
+    lines.append("make handoff writes or copies every file here, and none of them is committed.")
+    (out / "MANIFEST.txt").write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    for fault in faults:
+        print(f"MANIFEST FAIL {fault}")
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
