@@ -65,7 +65,7 @@ handoff-tile:
 		|| { cat $(HANDOFF_SCRATCH)/tile/lef.txt; exit 1; }
 	grep -v '^  ' $(HANDOFF_SCRATCH)/tile/lef.txt
 
-	# Constraints of each mode, evaluated on the routed tile and read back alone
+	# Constraints of each mode, evaluated on the routed tile and read back on the netlist alone
 	for mode in $(HANDOFF_MODES); do \
 		HANDOFF_ODB=$(HANDOFF_TILE_RESULTS)/6_final.odb HANDOFF_SPEF_DIR=$(abspath $(HANDOFF_TILE_SIGNOFF))/parasitics \
 		HANDOFF_SDC_IN=$(CURDIR)/constraints/jet_tile.sdc HANDOFF_SDC=$(HANDOFF_TILE_OUT)/sdc/jet_tile_$$mode.sdc \
@@ -73,8 +73,8 @@ handoff-tile:
 		$(HANDOFF_TILE_ORFS) run JET_MODE=$$mode $(HANDOFF_TILE_CORNERS) RUN_SCRIPT=$(CURDIR)/scripts/handoff_sdc.tcl \
 			RUN_LOG_NAME_STEM=sdc_$$mode > $(HANDOFF_SCRATCH)/tile/sdc_$$mode.log 2>&1 \
 			|| { tail -20 $(HANDOFF_SCRATCH)/tile/sdc_$$mode.log; exit 1; }; \
-		HANDOFF_ODB=$(HANDOFF_TILE_RESULTS)/6_final.odb HANDOFF_SPEF_DIR=$(abspath $(HANDOFF_TILE_SIGNOFF))/parasitics \
-		HANDOFF_SDC=$(HANDOFF_TILE_OUT)/sdc/jet_tile_$$mode.sdc \
+		HANDOFF_NETLIST=$(HANDOFF_TILE_OUT)/netlist/jet_tile.v HANDOFF_TOP=jet_tile \
+		HANDOFF_SPEF_DIR=$(abspath $(HANDOFF_TILE_SIGNOFF))/parasitics HANDOFF_SDC=$(HANDOFF_TILE_OUT)/sdc/jet_tile_$$mode.sdc \
 		HANDOFF_SLACK=$(abspath $(HANDOFF_SCRATCH))/tile/slack_$$mode.txt \
 		$(HANDOFF_TILE_ORFS) run JET_MODE=$$mode $(HANDOFF_TILE_CORNERS) RUN_SCRIPT=$(CURDIR)/scripts/handoff_sdc_check.tcl \
 			RUN_LOG_NAME_STEM=sdc_check_$$mode > $(HANDOFF_SCRATCH)/tile/sdc_check_$$mode.log 2>&1 \
@@ -125,7 +125,7 @@ handoff-top:
 		|| { cat $(HANDOFF_SCRATCH)/top/lef.txt; exit 1; }
 	grep -v '^  ' $(HANDOFF_SCRATCH)/top/lef.txt
 
-	# Constraints of each mode, evaluated on the routed top and read back alone
+	# Constraints of each mode, evaluated on the routed top and read back on the netlist alone
 	for mode in $(HANDOFF_MODES); do \
 		HANDOFF_ODB=$(HANDOFF_TOP_RESULTS)/6_final.odb HANDOFF_SPEF_DIR=$(abspath $(HANDOFF_TOP_SIGNOFF))/parasitics \
 		HANDOFF_SDC_IN=$(CURDIR)/constraints/jet_builder.sdc HANDOFF_SDC=$(HANDOFF_TOP_OUT)/sdc/jet_builder_$$mode.sdc \
@@ -133,8 +133,8 @@ handoff-top:
 		$(HANDOFF_TOP_ORFS) run JET_MODE=$$mode $(HANDOFF_TOP_CORNERS) RUN_SCRIPT=$(CURDIR)/scripts/handoff_sdc.tcl \
 			RUN_LOG_NAME_STEM=sdc_$$mode > $(HANDOFF_SCRATCH)/top/sdc_$$mode.log 2>&1 \
 			|| { tail -20 $(HANDOFF_SCRATCH)/top/sdc_$$mode.log; exit 1; }; \
-		HANDOFF_ODB=$(HANDOFF_TOP_RESULTS)/6_final.odb HANDOFF_SPEF_DIR=$(abspath $(HANDOFF_TOP_SIGNOFF))/parasitics \
-		HANDOFF_SDC=$(HANDOFF_TOP_OUT)/sdc/jet_builder_$$mode.sdc \
+		HANDOFF_NETLIST=$(HANDOFF_TOP_OUT)/netlist/jet_builder.v HANDOFF_TOP=jet_builder \
+		HANDOFF_SPEF_DIR=$(abspath $(HANDOFF_TOP_SIGNOFF))/parasitics HANDOFF_SDC=$(HANDOFF_TOP_OUT)/sdc/jet_builder_$$mode.sdc \
 		HANDOFF_SLACK=$(abspath $(HANDOFF_SCRATCH))/top/slack_$$mode.txt \
 		$(HANDOFF_TOP_ORFS) run JET_MODE=$$mode $(HANDOFF_TOP_CORNERS) RUN_SCRIPT=$(CURDIR)/scripts/handoff_sdc_check.tcl \
 			RUN_LOG_NAME_STEM=sdc_check_$$mode > $(HANDOFF_SCRATCH)/top/sdc_check_$$mode.log 2>&1 \
