@@ -35,6 +35,11 @@ puts $out "setup [format %.4f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
 puts $out "hold [format %.4f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
 puts $out "setup_tns [format %.4f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
 puts $out "hold_tns [format %.4f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]"
+foreach port [concat [all_inputs] [all_outputs]] {
+    foreach side {max min} {
+        puts $out "$side:[get_full_name $port] [get_property $port slack_$side]"
+    }
+}
 close $out
 report_worst_slack -max -digits 2
 report_worst_slack -min -digits 2

@@ -1,8 +1,9 @@
-# Read-back of a written mode's constraints in a session of its own: HANDOFF_ODB, HANDOFF_SPEF_DIR, HANDOFF_SDC, HANDOFF_SLACK
+# Read-back of a written mode's constraints on the hand-off netlist and extraction: HANDOFF_NETLIST, HANDOFF_TOP, HANDOFF_SPEF_DIR, HANDOFF_SDC, HANDOFF_SLACK
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(HANDOFF_ODB)
+read_verilog $::env(HANDOFF_NETLIST)
+link_design $::env(HANDOFF_TOP)
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(HANDOFF_SPEF_DIR)/$corner.spef
 }
@@ -41,11 +42,27 @@ set measured [dict create \
     hold [format %.4f [sta::time_sta_ui [sta::worst_slack_cmd min]]] \
     setup_tns [format %.4f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] \
     hold_tns [format %.4f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]]
+foreach port [concat [all_inputs] [all_outputs]] {
+    foreach side {max min} {
+        dict set measured $side:[get_full_name $port] [get_property $port slack_$side]
+    }
+}
+set differ 0
 dict for {key value} $expected {
+    if {![dict exists $measured $key]} {
+        lappend faults "no $key in this session"
+        continue
+    }
     set got [dict get $measured $key]
-    if {abs($got - $value) > 0.05} {
+    if {$got eq $value || (![catch {expr {abs($got - $value) <= 0.05}} close] && $close)} {
+        continue
+    }
+    if {[incr differ] <= 10} {
         lappend faults "$key $got ps, against $value ps where the helper was evaluated"
     }
+}
+if {$differ > 10} {
+    lappend faults "[expr {$differ - 10}] more slacks differ"
 }
 
 set name [file tail $::env(HANDOFF_SDC)]
@@ -55,4 +72,4 @@ if {[llength $faults]} {
     }
     exit 1
 }
-puts "SDC PASS $name: setup [dict get $measured setup] ps, hold [dict get $measured hold] ps, as evaluated"
+puts "SDC PASS $name: setup [dict get $measured setup] ps, hold [dict get $measured hold] ps, and the slack at all [llength [concat [all_inputs] [all_outputs]]] ports, as evaluated"
