@@ -5,7 +5,7 @@ import sys
 
 import klayout.db as db
 
-REGFILES = ("fakeregfile_64x64", "fakeregfile_128x64")
+REGFILES = {"fakeregfile_64x64": 8, "fakeregfile_128x64": 2}
 
 
 def shape_count(cell):
@@ -62,13 +62,13 @@ def main():
         print(f"jet_tile cells: {len(list(own.called_cells())) + 1}, geometry equal, {doubled} with repeated shapes")
 
     # The kit gives the register files no layout, so they stay empty cells.
-    for name in REGFILES:
+    for name, expected in REGFILES.items():
         cell = top.cell(name)
         placed = sum(1 for instance in top_cell.each_inst() if instance.cell.name == name)
         shapes = "absent" if cell is None else f"{shape_count(cell)} shapes"
         print(f"{name}: {placed} placed, {shapes}")
-        if placed == 0:
-            faults.append(f"no {name} placed")
+        if placed != expected:
+            faults.append(f"{placed} {name} placed, not {expected}")
 
     for fault in faults:
         print(f"GDS FAIL: {fault}")
