@@ -1,4 +1,5 @@
-# Hand-off views of both levels: laypnr writes them from the final databases, KLayout checks the GDS
+# Hand-off views of both levels: laypnr writes them from the final databases, KLayout checks the
+# GDS and openroad reads the abstracts with the timing views
 
 HANDOFF_DIR := build/handoff
 HANDOFF_SCRATCH := build/h_handoff
@@ -34,6 +35,8 @@ HANDOFF_TOP_CORNERS = CORNERS='SS TT FF' \
 	TT_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(HANDOFF_TILE_VIEWS)/jet_tile_TT.lib $$(REGFILE_LIBS)' \
 	FF_LIB_FILES='$$(BC_NLDM_LIB_FILES) $(HANDOFF_TILE_VIEWS)/jet_tile_FF.lib $$(REGFILE_LIBS)'
 HANDOFF_MODES := func shift
+HANDOFF_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+HANDOFF_VIEWS_CHECK = openroad -exit -no_splash -threads $(HANDOFF_THREADS) scripts/handoff_views_check.tcl
 
 .PHONY: handoff-tile handoff-top handoff-manifest handoff-clean
 
@@ -64,6 +67,10 @@ handoff-tile:
 		--netlist $(HANDOFF_TILE_OUT)/netlist/jet_tile.v --supply-layer M7 > $(HANDOFF_SCRATCH)/tile/lef.txt \
 		|| { cat $(HANDOFF_SCRATCH)/tile/lef.txt; exit 1; }
 	grep -v '^  ' $(HANDOFF_SCRATCH)/tile/lef.txt
+	HANDOFF_TECH_LEF=$(HANDOFF_TECH_LEF) HANDOFF_LEF=$(HANDOFF_TILE_OUT)/lef/jet_tile.lef HANDOFF_MACRO=jet_tile \
+		HANDOFF_LIBS="$(foreach corner,SS TT FF,$(HANDOFF_TILE_OUT)/lib/jet_tile_$(corner).lib)" \
+		$(HANDOFF_VIEWS_CHECK) > $(HANDOFF_SCRATCH)/tile/views.log 2>&1 || { tail -20 $(HANDOFF_SCRATCH)/tile/views.log; exit 1; }
+	grep '^VIEWS ' $(HANDOFF_SCRATCH)/tile/views.log
 
 	# Constraints of each mode, evaluated on the routed tile and read back on the netlist alone
 	for mode in $(HANDOFF_MODES); do \
@@ -124,6 +131,10 @@ handoff-top:
 		--keepout $(HANDOFF_SCRATCH)/top/keepout.txt > $(HANDOFF_SCRATCH)/top/lef.txt \
 		|| { cat $(HANDOFF_SCRATCH)/top/lef.txt; exit 1; }
 	grep -v '^  ' $(HANDOFF_SCRATCH)/top/lef.txt
+	HANDOFF_TECH_LEF=$(HANDOFF_TECH_LEF) HANDOFF_LEF=$(HANDOFF_TOP_OUT)/lef/jet_builder.lef HANDOFF_MACRO=jet_builder \
+		HANDOFF_LIBS="$(foreach corner,SS TT FF,$(HANDOFF_TOP_OUT)/lib/jet_builder_$(corner).lib)" \
+		$(HANDOFF_VIEWS_CHECK) > $(HANDOFF_SCRATCH)/top/views.log 2>&1 || { tail -20 $(HANDOFF_SCRATCH)/top/views.log; exit 1; }
+	grep '^VIEWS ' $(HANDOFF_SCRATCH)/top/views.log
 
 	# Constraints of each mode, evaluated on the routed top and read back on the netlist alone
 	for mode in $(HANDOFF_MODES); do \
