@@ -152,7 +152,9 @@ tile clk      127 to 156 ps    94 to 114 ps     75 to 91 ps
 tile ring     44 to 50 ps      34 to 38 ps      28 to 31 ps
 ============  ===============  ===============  ===============
 
-The views set the source latency to 0, so the chip adds its own.
+The views set the source latency to 0, so the chip adds its own. As a cross-check, the
+top's SS view gives ``clk`` a minimum period of 868.5 ps, which is the 943 ps period less
+the worst setup slack of 74.5 ps read when its constraints were written out.
 
 Port budgets
 ============
@@ -376,6 +378,8 @@ GDS                       the top cell and its outline, eight ``jet_tile`` place
                           same instances and merged geometry as the tile's own GDS, and 8 banks and 2 jet memories
 LEF                       the macro name, VDD and VSS as power and ground on the supply layer alone, one
                           pin for every port of the netlist, and nothing of the block inside the keep-out
+views                     the abstract and the three timing views read together in a fresh session of the
+                          open tools, with the same signal pins and directions in each
 SDC                       no file, environment variable or helper named in the text, and a read in a
                           fresh session on the hand-off netlist and SPEF, in which reading any other file
                           stops it, that gives the same worst setup and hold, and the same slack at every
@@ -384,7 +388,8 @@ SDC                       no file, environment variable or helper named in the t
 
 Each check was seen to fail on a bad input: the GDS check on the tile's GDS given as
 the top's, the LEF check on an abstract that still held the keep-out's obstructions
-(181 shapes inside), and the SDC check on the project's own constraints (it sources the
+(181 shapes inside), the views check on the tile's timing views given for the top's,
+and the SDC check on the project's own constraints (it sources the
 sign-off installation) and on a written tile file with one output budget changed from
 518.65 to 400 ps (``jet_data[0]`` setup 384.6 ps against 265.9 ps).
 
