@@ -21,5 +21,15 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "physical-only masters: [llength $physical], instances: $used"
 
+# The top's grid has no supply pins of its own, so VDD and VSS become ports here, as in its
+# abstract, for the netlist with supplies.
+foreach name {VDD VSS} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set bterm [odb::dbBTerm_create $net $name]
+        $bterm setSigType [$net getSigType]
+        $bterm setIoType INOUT
+    }
+}
 write_verilog -include_pwr_gnd $::env(HANDOFF_NETLIST)_physical.v
 write_verilog -remove_cells $physical $::env(HANDOFF_NETLIST).v
