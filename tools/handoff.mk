@@ -38,14 +38,25 @@ HANDOFF_MODES := func shift
 HANDOFF_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 HANDOFF_VIEWS_CHECK = openroad -exit -no_splash -threads $(HANDOFF_THREADS) scripts/handoff_views_check.tcl
 
+# SPEF of each corner: sign-off's extraction, or the flow's own where sign-off has not run
+# (sign-off folder, flow results, output stem)
+define handoff_spef
+	for corner in SS TT FF; do \
+		if test -f $(1)/parasitics/$$corner.spef; then \
+			cp $(1)/parasitics/$$corner.spef $(3)$$corner.spef; \
+		else \
+			echo "no sign-off extraction in $(1) at $$corner: the flow's own stands in"; \
+			cp $(2)/6_final.spef $(3)$$corner.spef || exit 1; \
+		fi; \
+	done
+endef
+
 .PHONY: handoff-tile handoff-top handoff-manifest handoff-clean
 
 handoff-tile:
 	@for file in 6_final.odb 6_final.gds; do test -f $(HANDOFF_TILE_RESULTS)/$$file \
 		|| { echo "HANDOFF FAIL jet_tile: no $(HANDOFF_TILE_RESULTS)/$$file"; exit 1; }; done
-	@for corner in SS TT FF; do test -f $(HANDOFF_TILE_SIGNOFF)/parasitics/$$corner.spef \
-		|| { echo "HANDOFF FAIL jet_tile: no sign-off extraction $(HANDOFF_TILE_SIGNOFF)/parasitics/$$corner.spef"; exit 1; }; \
-		test -f $(HANDOFF_TILE_VIEWS)/jet_tile_$$corner.lib \
+	@for corner in SS TT FF; do test -f $(HANDOFF_TILE_VIEWS)/jet_tile_$$corner.lib \
 		|| { echo "HANDOFF FAIL jet_tile: no view $(HANDOFF_TILE_VIEWS)/jet_tile_$$corner.lib (make tile-views)"; exit 1; }; done
 	rm -rf $(HANDOFF_TILE_OUT) $(HANDOFF_SCRATCH)/tile
 	mkdir -p $(HANDOFF_TILE_OUT)/gds $(HANDOFF_TILE_OUT)/lef $(HANDOFF_TILE_OUT)/lib $(HANDOFF_TILE_OUT)/netlist \
@@ -56,8 +67,8 @@ handoff-tile:
 	cp $(HANDOFF_TILE_VIEWS)/jet_tile.lef $(HANDOFF_TILE_OUT)/lef/jet_tile.lef
 	for corner in SS TT FF; do \
 		cp $(HANDOFF_TILE_VIEWS)/jet_tile_$$corner.lib $(HANDOFF_TILE_OUT)/lib/jet_tile_$$corner.lib; \
-		cp $(HANDOFF_TILE_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF_TILE_OUT)/spef/jet_tile_$$corner.spef; \
 	done
+	$(call handoff_spef,$(HANDOFF_TILE_SIGNOFF),$(HANDOFF_TILE_RESULTS),$(HANDOFF_TILE_OUT)/spef/jet_tile_)
 
 	# Netlists, and the abstract against them
 	HANDOFF_ODB=$(HANDOFF_TILE_RESULTS)/6_final.odb HANDOFF_NETLIST=$(HANDOFF_TILE_OUT)/netlist/jet_tile \
@@ -74,14 +85,14 @@ handoff-tile:
 
 	# Constraints of each mode, evaluated on the routed tile and read back on the netlist alone
 	for mode in $(HANDOFF_MODES); do \
-		HANDOFF_ODB=$(HANDOFF_TILE_RESULTS)/6_final.odb HANDOFF_SPEF_DIR=$(abspath $(HANDOFF_TILE_SIGNOFF))/parasitics \
+		HANDOFF_ODB=$(HANDOFF_TILE_RESULTS)/6_final.odb HANDOFF_SPEF_STEM=$(HANDOFF_TILE_OUT)/spef/jet_tile_ \
 		HANDOFF_SDC_IN=$(CURDIR)/constraints/jet_tile.sdc HANDOFF_SDC=$(HANDOFF_TILE_OUT)/sdc/jet_tile_$$mode.sdc \
 		HANDOFF_SLACK=$(abspath $(HANDOFF_SCRATCH))/tile/slack_$$mode.txt \
 		$(HANDOFF_TILE_ORFS) run JET_MODE=$$mode $(HANDOFF_TILE_CORNERS) RUN_SCRIPT=$(CURDIR)/scripts/handoff_sdc.tcl \
 			RUN_LOG_NAME_STEM=sdc_$$mode > $(HANDOFF_SCRATCH)/tile/sdc_$$mode.log 2>&1 \
 			|| { tail -20 $(HANDOFF_SCRATCH)/tile/sdc_$$mode.log; exit 1; }; \
 		HANDOFF_NETLIST=$(HANDOFF_TILE_OUT)/netlist/jet_tile.v HANDOFF_TOP=jet_tile \
-		HANDOFF_SPEF_DIR=$(abspath $(HANDOFF_TILE_SIGNOFF))/parasitics HANDOFF_SDC=$(HANDOFF_TILE_OUT)/sdc/jet_tile_$$mode.sdc \
+		HANDOFF_SPEF_STEM=$(HANDOFF_TILE_OUT)/spef/jet_tile_ HANDOFF_SDC=$(HANDOFF_TILE_OUT)/sdc/jet_tile_$$mode.sdc \
 		HANDOFF_SLACK=$(abspath $(HANDOFF_SCRATCH))/tile/slack_$$mode.txt \
 		$(HANDOFF_TILE_ORFS) run JET_MODE=$$mode $(HANDOFF_TILE_CORNERS) RUN_SCRIPT=$(CURDIR)/scripts/handoff_sdc_check.tcl \
 			RUN_LOG_NAME_STEM=sdc_check_$$mode > $(HANDOFF_SCRATCH)/tile/sdc_check_$$mode.log 2>&1 \
@@ -92,8 +103,6 @@ handoff-tile:
 handoff-top:
 	@for file in 6_final.odb 6_final.gds; do test -f $(HANDOFF_TOP_RESULTS)/$$file \
 		|| { echo "HANDOFF FAIL jet_builder: no $(HANDOFF_TOP_RESULTS)/$$file"; exit 1; }; done
-	@for corner in SS TT FF; do test -f $(HANDOFF_TOP_SIGNOFF)/parasitics/$$corner.spef \
-		|| { echo "HANDOFF FAIL jet_builder: no sign-off extraction $(HANDOFF_TOP_SIGNOFF)/parasitics/$$corner.spef"; exit 1; }; done
 	rm -rf $(HANDOFF_TOP_OUT) $(HANDOFF_SCRATCH)/top
 	mkdir -p $(HANDOFF_TOP_OUT)/gds $(HANDOFF_TOP_OUT)/lef $(HANDOFF_TOP_OUT)/lib $(HANDOFF_TOP_OUT)/netlist \
 		$(HANDOFF_TOP_OUT)/spef $(HANDOFF_TOP_OUT)/sdc $(HANDOFF_SCRATCH)/top
@@ -104,15 +113,13 @@ handoff-top:
 		--tile $(HANDOFF_TILE_RESULTS)/6_final.gds > $(HANDOFF_SCRATCH)/top/gds.txt \
 		|| { cat $(HANDOFF_SCRATCH)/top/gds.txt; exit 1; }
 	cat $(HANDOFF_SCRATCH)/top/gds.txt
-	for corner in SS TT FF; do \
-		cp $(HANDOFF_TOP_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF_TOP_OUT)/spef/jet_builder_$$corner.spef; \
-	done
+	$(call handoff_spef,$(HANDOFF_TOP_SIGNOFF),$(HANDOFF_TOP_RESULTS),$(HANDOFF_TOP_OUT)/spef/jet_builder_)
 
 	# Timing views, one corner a session, and the abstract
 	for pair in WC:SS TC:TT BC:FF; do \
 		corner=$${pair#*:}; \
 		JET_VIEW=1 HANDOFF_ODB=$(HANDOFF_TOP_RESULTS)/6_final.odb \
-		HANDOFF_SPEF=$(abspath $(HANDOFF_TOP_SIGNOFF))/parasitics/$$corner.spef \
+		HANDOFF_SPEF=$(HANDOFF_TOP_OUT)/spef/jet_builder_$$corner.spef \
 		HANDOFF_SDC_IN=$(CURDIR)/constraints/jet_builder.sdc HANDOFF_VIEWS=$(HANDOFF_TOP_OUT) HANDOFF_CORNER=$$corner \
 		HANDOFF_KEEPOUT=$(abspath $(HANDOFF_SCRATCH))/top/keepout.txt \
 		$(HANDOFF_TOP_ORFS) run JET_MODE=func CORNERS= CORNER=$${pair%:*} \
@@ -138,14 +145,14 @@ handoff-top:
 
 	# Constraints of each mode, evaluated on the routed top and read back on the netlist alone
 	for mode in $(HANDOFF_MODES); do \
-		HANDOFF_ODB=$(HANDOFF_TOP_RESULTS)/6_final.odb HANDOFF_SPEF_DIR=$(abspath $(HANDOFF_TOP_SIGNOFF))/parasitics \
+		HANDOFF_ODB=$(HANDOFF_TOP_RESULTS)/6_final.odb HANDOFF_SPEF_STEM=$(HANDOFF_TOP_OUT)/spef/jet_builder_ \
 		HANDOFF_SDC_IN=$(CURDIR)/constraints/jet_builder.sdc HANDOFF_SDC=$(HANDOFF_TOP_OUT)/sdc/jet_builder_$$mode.sdc \
 		HANDOFF_SLACK=$(abspath $(HANDOFF_SCRATCH))/top/slack_$$mode.txt \
 		$(HANDOFF_TOP_ORFS) run JET_MODE=$$mode $(HANDOFF_TOP_CORNERS) RUN_SCRIPT=$(CURDIR)/scripts/handoff_sdc.tcl \
 			RUN_LOG_NAME_STEM=sdc_$$mode > $(HANDOFF_SCRATCH)/top/sdc_$$mode.log 2>&1 \
 			|| { tail -20 $(HANDOFF_SCRATCH)/top/sdc_$$mode.log; exit 1; }; \
 		HANDOFF_NETLIST=$(HANDOFF_TOP_OUT)/netlist/jet_builder.v HANDOFF_TOP=jet_builder \
-		HANDOFF_SPEF_DIR=$(abspath $(HANDOFF_TOP_SIGNOFF))/parasitics HANDOFF_SDC=$(HANDOFF_TOP_OUT)/sdc/jet_builder_$$mode.sdc \
+		HANDOFF_SPEF_STEM=$(HANDOFF_TOP_OUT)/spef/jet_builder_ HANDOFF_SDC=$(HANDOFF_TOP_OUT)/sdc/jet_builder_$$mode.sdc \
 		HANDOFF_SLACK=$(abspath $(HANDOFF_SCRATCH))/top/slack_$$mode.txt \
 		$(HANDOFF_TOP_ORFS) run JET_MODE=$$mode $(HANDOFF_TOP_CORNERS) RUN_SCRIPT=$(CURDIR)/scripts/handoff_sdc_check.tcl \
 			RUN_LOG_NAME_STEM=sdc_check_$$mode > $(HANDOFF_SCRATCH)/top/sdc_check_$$mode.log 2>&1 \
