@@ -351,7 +351,9 @@ netlist    ``netlist/LEVEL.v``,                         the final database, the 
            ``netlist/LEVEL_physical.v``                 decaps, the second with them and the supply pins
 SPEF       ``spef/LEVEL_SS.spef``, ``_TT``, ``_FF``     sign-off's extraction of the final layout, one
                                                         extraction for all three corners, the top's holding
-                                                        the top's own nets only
+                                                        the top's own nets only (the flow's own extraction
+                                                        stands in where sign-off has not run, and the
+                                                        manifest says which)
 SDC        ``sdc/LEVEL_func.sdc``, ``_shift``           the constraints, evaluated on the final database with
                                                         sign-off's extraction at all three corners and
                                                         written out, with the mean register arrivals in the
@@ -380,7 +382,7 @@ LEF                       the macro name, VDD and VSS as power and ground on the
                           pin for every port of the netlist, and nothing of the block inside the keep-out
 views                     the abstract and the three timing views read together in a fresh session of the
                           open tools, with the same signal pins and directions in each
-SDC                       no file, environment variable or helper named in the text, and a read in a
+SDC                       no absolute path, environment variable or helper in the text, and a read in a
                           fresh session on the hand-off netlist and SPEF, in which reading any other file
                           stops it, that gives the same worst setup and hold, and the same slack at every
                           port, as the session that evaluated the helper
@@ -414,7 +416,9 @@ keep-out                           Not yet at its final place (F).
 register files                     Typical view only and no layout (see Register files).
 top current                        The 91.68 mW counts the memories twice (see Current).
 tile Liberty                       Timed on the flow's own extraction, while the SPEF handed over is
-                                   sign-off's.
+                                   sign-off's. On the flow's extraction the tile reads 20.2 ps of setup
+                                   slack against 25.6 ps on sign-off's (``make handoff`` on tile-r2), so
+                                   the views err on the safe side.
 top Liberty                        The model leaves out path exceptions given with ``-to`` (the clock
                                    crossings' bounds), so it may be tighter than sign-off.
 merged GDS                         In the top's GDS, 132 of the 134 cells under ``jet_tile`` hold each

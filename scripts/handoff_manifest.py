@@ -15,7 +15,7 @@ ORIGINS = {
         ("lef/*.lef", "tile-views", "the routed tile's abstract ({build}/views)"),
         ("lib/*.lib", "tile-views", "the routed tile, one corner a session, the flow's extraction, no drivers ({build}/views)"),
         ("netlist/*.v", "handoff", "the routed tile's database (6_final.odb)"),
-        ("spef/*.spef", "tile-signoff", "sign-off's extraction ({signoff}/parasitics)"),
+        ("spef/*.spef", "tile-signoff", None),
         ("sdc/*.sdc", "handoff", "constraints/jet_tile.sdc on 6_final.odb with sign-off's extraction"),
     ],
     "jet_builder": [
@@ -23,7 +23,7 @@ ORIGINS = {
         ("lef/*.lef", "handoff", "the routed top's database (6_final.odb)"),
         ("lib/*.lib", "handoff", "6_final.odb with sign-off's extraction and the tile's views, one corner a session, no drivers, the register files' typical view at every corner"),
         ("netlist/*.v", "handoff", "the routed top's database (6_final.odb)"),
-        ("spef/*.spef", "top-signoff", "sign-off's extraction of the top's own nets ({signoff}/parasitics)"),
+        ("spef/*.spef", "top-signoff", None),
         ("sdc/*.sdc", "handoff", "constraints/jet_builder.sdc on 6_final.odb with sign-off's extraction"),
     ],
 }
@@ -39,6 +39,19 @@ def digest(path):
         for block in iter(lambda: handle.read(1 << 20), b""):
             hasher.update(block)
     return hasher.hexdigest()
+
+
+def spef_origin(path, found, name, build, signoff):
+    """Which extraction a hand-off SPEF is: sign-off's where it exists, else the flow's own."""
+    corner = path.stem.rsplit("_", 1)[1]
+    own = pathlib.Path(signoff) / "parasitics" / f"{corner}.spef"
+    flow = pathlib.Path(build) / "orfs/results/asap7" / name / "base/6_final.spef"
+    scope = ", the top's own nets" if name == "jet_builder" else ""
+    if own.exists() and digest(own) == found:
+        return ("tile-signoff" if name == "jet_tile" else "top-signoff"), f"sign-off's extraction ({own}{scope})"
+    if flow.exists() and digest(flow) == found:
+        return ("tile-route" if name == "jet_tile" else "top-final"), f"the flow's own extraction, no sign-off extraction found ({flow}{scope})"
+    return "handoff", "an extraction that matches neither sign-off's nor the flow's"
 
 
 def verdict(signoff):
@@ -82,9 +95,14 @@ def main():
             for path in files:
                 listed.add(path)
                 size = path.stat().st_size
-                digests.add(digest(path))
-                lines.append(f"  {path.relative_to(out)}  {size} bytes  sha256 {digest(path)[:16]}")
-                lines.append(f"      make {target}, run {run}, from {source.format(build=build, signoff=signoff)}")
+                found = digest(path)
+                digests.add(found)
+                lines.append(f"  {path.relative_to(out)}  {size} bytes  sha256 {found[:16]}")
+                if source is None:
+                    target, source_text = spef_origin(path, found, name, build, signoff)
+                else:
+                    source_text = source.format(build=build, signoff=signoff)
+                lines.append(f"      make {target}, run {run}, from {source_text}")
             if pattern.startswith("spef") and len(files) > 1 and len(digests) == 1:
                 lines.append("      the corners' files are one extraction: sign-off extracts once and times every corner on it")
         for path in sorted((out / name).rglob("*")):

@@ -1,10 +1,10 @@
-# Constraints of one mode written out on the final layout: HANDOFF_ODB, HANDOFF_SPEF_DIR, HANDOFF_SDC_IN, HANDOFF_SDC, HANDOFF_SLACK
+# Constraints of one mode written out on the final layout: HANDOFF_ODB, HANDOFF_SPEF_STEM, HANDOFF_SDC_IN, HANDOFF_SDC, HANDOFF_SLACK
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(HANDOFF_ODB)
 foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(HANDOFF_SPEF_DIR)/$corner.spef
+    read_spef -corner $corner $::env(HANDOFF_SPEF_STEM)$corner.spef
 }
 
 # The port budgets follow the built tree, and the helper that the constraints source picks

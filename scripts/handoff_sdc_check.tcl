@@ -1,11 +1,11 @@
-# Read-back of a written mode's constraints on the hand-off netlist and extraction: HANDOFF_NETLIST, HANDOFF_TOP, HANDOFF_SPEF_DIR, HANDOFF_SDC, HANDOFF_SLACK
+# Read-back of a written mode's constraints on the hand-off netlist and extraction: HANDOFF_NETLIST, HANDOFF_TOP, HANDOFF_SPEF_STEM, HANDOFF_SDC, HANDOFF_SLACK
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_verilog $::env(HANDOFF_NETLIST)
 link_design $::env(HANDOFF_TOP)
 foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(HANDOFF_SPEF_DIR)/$corner.spef
+    read_spef -corner $corner $::env(HANDOFF_SPEF_STEM)$corner.spef
 }
 
 # Text: no file, environment or helper outside the constraints themselves
@@ -13,7 +13,7 @@ set file [open $::env(HANDOFF_SDC)]
 set text [read $file]
 close $file
 set faults {}
-foreach pattern {{^\s*source\M} {/opt/} {::env} {\mmean_clock_arrival\M} {\mat_mean_arrival\M} {\m(open|exec|file)\s}} {
+foreach pattern {{^\s*source\M} {(^|[\s\{\["])/[A-Za-z_]} {::env} {\mmean_clock_arrival\M} {\mat_mean_arrival\M} {\m(open|exec|file)\s}} {
     if {[regexp -line -- $pattern $text]} {
         lappend faults "matches $pattern"
     }
