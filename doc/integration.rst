@@ -418,7 +418,7 @@ top current                        The 91.68 mW counts the memories twice (see C
 tile Liberty                       Timed on the flow's own extraction, while the SPEF handed over is
                                    sign-off's. On the flow's extraction the tile reads 20.2 ps of setup
                                    slack against 25.6 ps on sign-off's (``make handoff`` on tile-r2), so
-                                   the views err on the safe side.
+                                   the views read the tile a little slower than sign-off does.
 top Liberty                        The model leaves out path exceptions given with ``-to`` (the clock
                                    crossings' bounds), so it may be tighter than sign-off.
 merged GDS                         In the top's GDS, 132 of the 134 cells under ``jet_tile`` hold each
