@@ -26,7 +26,7 @@ area               3,123 um2            54,868 um2                     goals of 
                                                                        um2
 cells synthesised  10,573               33,098 of its own              ceilings of 22,000 and
                                                                        66,000, twice these
-cells placed       11,927 (tile-r2)     61,115 of its own (top-r2)
+cells placed       11,927 (tile-r2)     61,115 of its own (top-r2, F)
 signal routing     M1 to M6             M1 to M7                       M8 and M9 carry power
 =================  ===================  =============================  ==========================
 
@@ -143,18 +143,18 @@ sign-off's ``clock_arrival`` figures. The Liberty views carry the tree as the cl
 pin's minimum and maximum clock tree path, which read as follows at an input slew of 0
 and grow a little with a slower edge at the pin.
 
-============  ===============  ===============  ===============
-clock         SS               TT               FF
-============  ===============  ===============  ===============
-``clk``       303 to 371 ps    231 to 285 ps    189 to 240 ps
-``ring_clk``  132 to 206 ps    104 to 156 ps    88 to 129 ps
-tile clk      127 to 156 ps    94 to 114 ps     75 to 91 ps
-tile ring     44 to 50 ps      34 to 38 ps      28 to 31 ps
-============  ===============  ===============  ===============
+================  ===============  ===============  ===============
+clock             SS               TT               FF
+================  ===============  ===============  ===============
+``clk`` (F)       303 to 371 ps    231 to 285 ps    189 to 240 ps
+``ring_clk`` (F)  132 to 206 ps    104 to 156 ps    88 to 129 ps
+tile clk          127 to 156 ps    94 to 114 ps     75 to 91 ps
+tile ring         44 to 50 ps      34 to 38 ps      28 to 31 ps
+================  ===============  ===============  ===============
 
 The views set the source latency to 0, so the chip adds its own. As a cross-check, the
 top's SS view gives ``clk`` a minimum period of 868.5 ps, which is the 943 ps period less
-the worst setup slack of 74.5 ps read when its constraints were written out.
+the worst setup slack of 74.5 ps read when its constraints were written out (F).
 
 Port budgets
 ============
@@ -187,7 +187,7 @@ the lanes and the jet lane carry no data and take a tenth of the 10 ns period. T
 55% of each period outside the tile (518.65 ps of 943 ps), measured against the tile's
 own mean register arrival, and flat timing across the hierarchy checks the split. On
 tile-r2 and top-r2 it passed with a worst flat setup slack of 27.3 ps and hold slack of
-7.7 ps (``make flat-timing``).
+7.7 ps (``make flat-timing``, F).
 
 Resets
 ======
@@ -279,7 +279,7 @@ hold it low in function mode. Sign-off times both modes with ``scan_en`` held co
 so no edge of it is signed off. The layout was repaired with ``scan_en`` timed as a
 ``clk`` input 94.3 ps after the mean register arrival. Timed that way on top-r2's
 database at SS, it reaches its farthest load, a clock gate's enable, 497 ps after the
-pin, with 106 ps to spare within 943 ps. The chip should change ``scan_en`` with both
+pin, with 106 ps to spare within 943 ps (F). The chip should change ``scan_en`` with both
 clocks stopped, or at least one shift period ahead of the next clock edge.
 
 Monitor keep-out
@@ -294,12 +294,12 @@ inside it on those layers.
 item                value
 ==================  ===============================================================
 window              x 119.700 to 145.350 um, y 70.110 to 95.760 um (F, top-r2)
-size                25 x 25 um asked; 25.65 x 25.65 um as laid, since its edges
-                    are widened to the global router's grid
+size                25 x 25 um asked, and 25.65 x 25.65 um as laid, since its
+                    edges are widened to the global router's grid
 blocked             placement, and routing on M1 to M7
 above it            the M8 and M9 mesh, which the monitor must not use
-final place         moving (F); the first power map put it at x 132.3 to 157.3 um,
-                    and its final place comes from a map taken without it
+final place         moving (F), since the first power map put it at x 132.3 to
+                    157.3 um, and its final place comes from a map taken without it
 ==================  ===============================================================
 
 Register files
@@ -359,6 +359,11 @@ SDC        ``sdc/LEVEL_func.sdc``, ``_shift``           the constraints, evaluat
                                                         written out, with the mean register arrivals in the
                                                         header
 =========  ===========================================  ========================================================
+
+The sessions that write the views time top-r2 with 74.5 ps of setup slack and 8.0 ps of
+hold slack, against sign-off's 79.8 and 8.0 ps (F), and tile-r2 with 25.6 and 10.2 ps,
+against 27.3 and 10.0 ps. They apply the derates without removing clock reconvergence
+pessimism, which accounts for part of the difference.
 
 The written constraints stand alone. They source no file and call no procedure. They
 keep the constraints' driving cell (``BUFx2_ASAP7_75t_L``) and 4 fF loads, which the
