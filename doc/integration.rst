@@ -382,7 +382,8 @@ It fails where a check below fails.
 check                     what it compares
 ========================  ===============================================================================
 GDS                       the top cell and its outline, eight ``jet_tile`` placements whose cell has the
-                          same instances and merged geometry as the tile's own GDS, and 8 banks and 2 jet memories
+                          same instances and merged geometry as the tile's own GDS, and eight banks and
+                          two jet memories
 LEF                       the macro name, VDD and VSS as power and ground on the supply layer alone, one
                           pin for every port of the netlist, and nothing of the block inside the keep-out
 views                     the abstract and the three timing views read together in a fresh session of the
@@ -393,12 +394,12 @@ SDC                       no absolute path, environment variable or helper in th
                           port, as the session that evaluated the helper
 ========================  ===============================================================================
 
-Each check was seen to fail on a bad input: the GDS check on the tile's GDS given as
-the top's, the LEF check on an abstract that still held the keep-out's obstructions
-(181 shapes inside), the views check on the tile's timing views given for the top's,
-and the SDC check on the project's own constraints (it sources the
-sign-off installation) and on a written tile file with one output budget changed from
-518.65 to 400 ps (``jet_data[0]`` setup 384.6 ps against 265.9 ps).
+Each check was seen to fail on a bad input. The GDS check failed on the tile's GDS given
+as the top's, the LEF check on an abstract that still held the keep-out's obstructions
+(181 shapes inside), and the views check on the tile's timing views given for the top's.
+The SDC check failed on the project's own constraints, which source the sign-off
+installation, and on a written tile file with one output budget changed from 518.65 to
+400 ps (``jet_data[0]`` setup 384.6 ps against 265.9 ps).
 
 Open items
 ==========
