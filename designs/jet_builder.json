@@ -25,7 +25,9 @@
       "+test=protocol +seed=6",
       "+test=review +seed=7",
       "+test=random +seed=8",
-      "+test=random +seed=9"
+      "+test=random +seed=9",
+      "+test=handshake_core +seed=10",
+      "+test=handshake_ring +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

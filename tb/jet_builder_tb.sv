@@ -1152,6 +1152,8 @@ module jet_builder_tb;
       "corners": test_corners();
       "resets": test_resets();
       "ring_reset": test_ring_reset();
+      "handshake_core": test_handshake(1'b0);
+      "handshake_ring": test_handshake(1'b1);
       "config": test_config();
       "protocol": test_protocol();
       "review": test_review();

@@ -493,7 +493,7 @@
     // Both resets left a random start at their minimum lengths, with a word and a packet at the first accepted edges
     stream(2, span);
 
-    // Set B for the traffic previous_count the core reset
+    // Set B for the traffic before the core reset
     set_b = set_with(regset_default(), 4000, 6, 40);
     write_set(set_b);
     commit_settle();
@@ -584,7 +584,7 @@
     check_counters();
   endtask
 
-  // Ring reset in each cycle between an event's first word and its load; the take made previous_count stays
+  // Ring reset in each cycle between an event's first word and its load; the take made before it stays
   task automatic test_ring_reset();
     regset_t sets [2];
     regset_t target;
@@ -641,6 +641,178 @@
     read_every_register();
     read_all_status();
     check_counters();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Resets in each cycle of the configuration handshake
+  // ------------------------------------------------------------------
+
+  // Falls from just before the commit's return on ring_o (ring edge back, when the request
+  // rises) to just after the acknowledge falls, three ring cycles and a few clk cycles later
+  localparam int HANDSHAKE_FIRST = -3;
+  localparam int HANDSHAKE_LAST = 70;
+
+  regset_t handshake_in_use;
+  int handshake_applied = 0;
+  int handshake_kept = 0;
+  int handshake_open = 0;
+  longint handshake_free = 0;
+
+  // Event of the last case, judged while the next commit goes round
+  longint judge_first = -1;
+  regset_t judge_expected;
+  regset_t judge_other;
+  bit judge_open;
+  bit judge_applied;
+  string judge_what;
+
+  // The event's output under the two sets differs
+  function automatic bit sets_differ(stim_event event_plan, regset_t one, regset_t other);
+    logic [63:0] words [$];
+    logic [63:0] out_one [16];
+    logic [63:0] out_other [16];
+    int overflow;
+    int dropped;
+    arrival_words(event_plan, words);
+    event_output(words, 0, one, out_one, overflow, dropped);
+    event_output(words, 0, other, out_other, overflow, dropped);
+    return !same_output(out_one, out_other);
+  endfunction
+
+  task automatic handshake_judge();
+    event_record record;
+    regset_t used;
+    if (judge_first < 0)
+      return;
+    wait_until(judge_first + 11 + LATENCY_LIMIT + 20);
+    record = event_by_first(judge_first);
+    judge_first = -1;
+    if (record == null || record.early || record.set_used < 0) begin
+      fail($sformatf("%s: its event was not judged", judge_what));
+      return;
+    end
+    used = take_set[record.set_used];
+    handshake_in_use = used;
+    if (judge_open) begin
+      handshake_open++;
+      if (used != judge_expected && used != judge_other)
+        fail($sformatf("%s: the event ran on neither outcome's set", judge_what));
+    end else if (used != judge_expected) begin
+      fail($sformatf("%s: the event ran on the %s set", judge_what, judge_applied ? "old" : "new"));
+    end else if (judge_applied) begin
+      handshake_applied++;
+    end else begin
+      handshake_kept++;
+    end
+  endtask
+
+  // One reset at its minimum length falling offset clk cycles after the return. Its event starts
+  // on the first accepted edge (core) or just after the take (ring).
+  task automatic handshake_case(bit ring_side, int offset, regset_t new_set);
+    logic [63:0] list [$];
+    stim_event event_plan;
+    longint entry;
+    longint back;
+    longint fall;
+    longint first;
+    longint boundary;
+    int accepted_before;
+    int tries;
+    int span;
+    span = 11;
+
+    // New set ahead of the commit, the tiles' R^2 in one broadcast write
+    ring_write(15, 0, int'(new_set.tile[0][0]));
+    ring_write(0, 0, int'(new_set.top[0]));
+    ring_write(0, 1, int'(new_set.top[1]));
+    while (ring_queue.size() > 0 || ring_edge < handshake_free)
+      @(negedge ring_clk);
+    accepted_before = commits_accepted;
+    entry = ring_edge + 2;
+    ring_plan[entry] = packet(OP_COMMIT, 0, 0, 1'b0, 18'd0);
+    ring_plan_force[entry] = 1'b0;
+    back = entry + RING_LATENCY - 1;
+    fall = edge_count + longint'((real'(back - ring_edge) - 0.5) * clk_per_ring()) + offset;
+    if (ring_side)
+      plan_ring_reset(fall, ring_reset_min());
+    else
+      plan_core_reset(fall, core_reset_min());
+    handshake_judge();
+    while (ring_edge < back + 2 || edge_count < fall + 1)
+      @(negedge clk);
+
+    // Core: the sets apply after the reset when edge 3 of the fall comes before ring edge back + 1.
+    // Ring: the take is made when ring_rst_n is still high at the first clk edge after ring edge back.
+    if (ring_side) begin
+      boundary = clk_at_ring[back] + 2;
+      judge_applied = fall >= boundary;
+      judge_open = fall >= boundary - 1 && fall <= boundary;
+      judge_expected = judge_applied ? new_set : handshake_in_use;
+      judge_other = judge_applied ? handshake_in_use : new_set;
+      judge_what = $sformatf("ring reset %0d cycles after the return, %0d after the take's edge", offset, fall - boundary);
+    end else begin
+      boundary = clk_at_ring[back + 1] - 2;
+      judge_applied = fall <= boundary;
+      judge_open = fall >= boundary && fall <= boundary + 1;
+      judge_expected = judge_applied ? new_set : regset_default();
+      judge_other = judge_applied ? regset_default() : new_set;
+      judge_what = $sformatf("core reset %0d cycles after the return, %0d after the ring's sample", offset, fall - boundary);
+      if (commits_accepted != accepted_before + 1)
+        fail($sformatf("%s: the commit was rejected, so the one before it never completed", judge_what));
+    end
+
+    // An event that tells the two outcomes apart
+    tries = 0;
+    do begin
+      pairs_everywhere((tries % 2) ? 100 : 70, list);
+      event_plan = layout(list, span, 0, 1'b0);
+      tries++;
+    end while (!sets_differ(event_plan, judge_expected, judge_other) && tries < 40);
+    if (tries >= 40)
+      fail($sformatf("bench: no event tells the outcomes of the %s apart", judge_what));
+    if (ring_side) begin
+      first = max2(max2(edge_count + 6, plan_last_edge + 1), max2(clk_at_ring[back] + 30, plan_end + INTERVAL - span));
+    end else begin
+      while (core_in_reset || core_accept_from >= NEVER)
+        @(negedge clk);
+      first = core_accept_from;
+      for (int lane = 0; lane < 4; lane++)
+        put_word(first - 1, lane, candidate(urange(100, 900), urange(-300, 300), urange(-300, 300), 0, 1'b0,
+                                            1'b1, 16'd0), 1'b1);
+    end
+    put_vertex(first, 0);
+    plan_first = first;
+    plan_end = send_event(event_plan, first);
+    judge_first = first;
+
+    // The handshake taken again after a core reset ends before the next commit
+    if (!ring_side)
+      handshake_free = ring_edge + 7;
+    if (ring_side) begin
+      while (ring_in_reset || ring_edge < ring_accept_from)
+        @(negedge ring_clk);
+      if (commits_accepted != accepted_before + 1 && fall > clk_at_ring[back] + 1)
+        fail($sformatf("%s: the commit was rejected with none outstanding", judge_what));
+    end
+  endtask
+
+  task automatic test_handshake(bit ring_side);
+    regset_t sets [2];
+    stream(1, 11);
+    sets[0] = set_with(regset_default(), 3000, 6, 48);
+    sets[1] = set_with(regset_default(), 12000, 3, 90);
+    handshake_in_use = regset_default();
+    for (int offset = HANDSHAKE_FIRST; offset <= HANDSHAKE_LAST; offset++) begin
+      handshake_case(ring_side, offset, (handshake_in_use == sets[0]) ? sets[1] : sets[0]);
+      if (ring_side || offset == HANDSHAKE_LAST)
+        handshake_judge();
+    end
+    $display("handshake: %0d resets with the sets applied, %0d without, %0d on the boundary", handshake_applied,
+             handshake_kept, handshake_open);
+    if (handshake_applied == 0 || handshake_kept == 0)
+      fail("handshake: the resets did not reach both sides of the boundary");
+    read_every_register();
+    read_all_status();
   endtask
 
   // ------------------------------------------------------------------
@@ -896,7 +1068,7 @@
       plan_first = first;
       plan_end = send_event(event_plan, first);
       if (take_hi[take] < first)
-        expect_set(first, take, $sformatf("first word %0d cycles after the end previous_count a waiting take", 128 + step));
+        expect_set(first, take, $sformatf("first word %0d cycles after the end before a waiting take", 128 + step));
       drain_events();
     end
 
