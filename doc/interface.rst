@@ -397,10 +397,9 @@ commits again, because the committed sets may hold settings that differ from
 the defaults. An event in flight at a core reset is lost, and a jet burst can
 stop short of its ``jet_tlast``. A receiver must drop a burst that ends
 without ``jet_tlast``. A commit whose handshake was under way at the core
-reset still completes. If the ring side had not yet seen the acknowledge, the
-``clk`` side takes that commit's sets once more after the reset, and they
-apply. Either way the host's new commit after the reset gives the sets it
-wants.
+reset still completes, and whether its sets apply after the reset is given
+under Resets during a take below. Either way the host's new commit after the
+reset gives the sets it wants.
 
 After a ring reset alone the core keeps running on its active set. The ring
 reset is seen in the ``clk`` domain within two ``clk`` cycles, long before the
@@ -447,6 +446,48 @@ frame a lane, so the first event after a core reset must start at or after that
 edge with ``sof`` set on every lane. A ring packet captured before its first
 accepted edge is lost. While ``rst_n`` is low the ring ports keep working,
 and while ``ring_rst_n`` is low the lanes and the jet lane keep working.
+
+Resets during a take
+--------------------
+
+The handshake of a commit starts at the ``ring_clk`` edge R that presents the
+returning commit on ``ring_o_valid``, which is the edge that raises the
+request. When no ring reset is seen and no take waits for its apply, the
+``clk`` side makes the take in the cycle after ``clk`` edge 2 after R and
+raises the acknowledge at edge 3. The ring side samples the acknowledge at
+``ring_clk`` edge R + 1 and drops the request at edge R + 3, and the
+``clk`` side drops the acknowledge two or three ``clk`` cycles later, about 67
+``clk`` cycles after R in all. A reset of either domain at its minimum length
+whose fall comes in this time has the outcome below. Edges of a reset are
+counted as in Reset timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - reset
+     - outcome
+   * - ``rst_n``, edge 3 of the fall before ``ring_clk`` edge R + 1
+     - The ring side never sees the acknowledge, and the commit stays
+       outstanding through the reset. After the reset the ``clk`` side makes
+       the take, again if it had made it before, and the sets apply to the
+       first accepted event, also to one whose first word is captured at the
+       first accepted edge. The commit then ends as usual.
+   * - ``rst_n``, edge 3 of the fall after ``ring_clk`` edge R + 1
+     - The commit ends while the core is in reset, and the core runs on the
+       default sets after it.
+   * - ``ring_rst_n``, low at the first ``clk`` edge after R
+     - No take is made. The core keeps its active set, the commit is lost,
+       and after the ring reset no commit is outstanding.
+   * - ``ring_rst_n``, still high at the first ``clk`` edge after R
+     - The take is made before the ring reset is seen, and its sets apply as
+       for any take. The written and committed sets and the status registers
+       are cleared by the ring reset as usual.
+
+A reset whose edge comes within one ``clk`` cycle of the boundary in the table
+can have either outcome, because a synchroniser may see a change one edge later.
+After a core reset in either case, a commit that enters the ring 10 ``ring_clk``
+cycles or more after ``rst_n`` rises is accepted.
 
 Where requests meet
 ===================
