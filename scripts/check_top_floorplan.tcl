@@ -84,6 +84,37 @@ if {$keepout ne "NULL"} {
     set centre [expr {([$keepout xMin] + [$keepout xMax]) / 2}]
     check {$centre < ([$die xMin] + [$die xMax]) / 2} [format "keep-out centre at %.1f um, west of the die's centre" [um $centre]]
     check {[$keepout yMin] >= $spine_low && [$keepout yMax] <= $spine_high} "keep-out inside the spine"
+
+    # Place from the power map: east edge in the middle of the channel east of column 0,
+    # centred on the spine's height, both within a gcell of the global router
+    set gcell 0.57
+    set channel_middle [expr {([[[lindex $tiles 0] getBBox] xMax] + [[[lindex $tiles 1] getBBox] xMin]) / 2}]
+    set offset [um [expr {[$keepout xMax] - $channel_middle}]]
+    check {abs($offset) <= $gcell} [format "keep-out east edge at %.2f um, %.2f um from the channel middle east of column 0 (at most %.2f)" \
+        [um [$keepout xMax]] $offset $gcell]
+    set height_offset [um [expr {([$keepout yMin] + [$keepout yMax] - $spine_low - $spine_high) / 2}]]
+    check {abs($height_offset) <= $gcell} [format "keep-out %.2f um off the spine's centre line (at most %.2f)" $height_offset $gcell]
+
+    # The clock trunk runs 15 um north of the spine's centre line. Its buffers come in with the
+    # clock tree, so a placed layout is held to the trunk's row alone.
+    set trunk_y [expr {($spine_low + $spine_high) / 2 + 15.0 * $dbu}]
+    check {[$keepout yMax] + $dbu <= $trunk_y} [format "keep-out top %.2f um, at least 1 um below the clock trunk's row at %.2f um" \
+        [um [$keepout yMax]] [um $trunk_y]]
+    set trunk_cells 0
+    set trunk_inside {}
+    foreach inst [$block getInsts] {
+        if {![string match clk_trunk_* [$inst getName]] && ![string match clk_tap_* [$inst getName]]} {
+            continue
+        }
+        incr trunk_cells
+        set box [$inst getBBox]
+        if {[$box xMax] > [$keepout xMin] && [$box xMin] < [$keepout xMax] && [$box yMax] > [$keepout yMin] - $dbu && [$box yMin] < [$keepout yMax] + $dbu} {
+            lappend trunk_inside [$inst getName]
+        }
+    }
+    if {$trunk_cells} {
+        check {$trunk_cells == 9 && ![llength $trunk_inside]} "$trunk_cells clock trunk buffers (9), [llength $trunk_inside] within 1 um of the keep-out $trunk_inside"
+    }
     set layers {}
     foreach obstruction [$block getObstructions] {
         set box [$obstruction getBBox]

@@ -5,6 +5,8 @@ import argparse
 import re
 import sys
 
+MACRO_SIZES = {"fakeregfile_64x64": (8.36, 28.0), "fakeregfile_128x64": (8.36, 33.6)}
+
 
 def read_power(path):
     power = {}
@@ -19,8 +21,8 @@ def read_power(path):
 
 
 def read_def(path):
-    """Placed instances (x, y in um), die size, and the macros' boxes by master."""
-    places = {}
+    """Placed standard cells (x, y in um), the register files, and the die size."""
+    cells = {}
     macros = []
     units = 1000.0
     die = None
@@ -39,10 +41,11 @@ def read_def(path):
                     master = match.group(2)
                     x = int(match.group(3)) / units
                     y = int(match.group(4)) / units
-                    places[name] = (x, y)
-                    if master.startswith("fakeregfile"):
+                    if master in MACRO_SIZES:
                         macros.append((name, master, x, y))
-    return places, macros, die
+                    elif master != "jet_tile":
+                        cells[name] = (x, y)
+    return cells, macros, die
 
 
 def main():
@@ -50,50 +53,58 @@ def main():
     parser.add_argument("--power", required=True)
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--spine", nargs=2, type=float, required=True, help="spine's low and high y in um")
+    parser.add_argument("--trunk", type=float, required=True, help="y in um of the clock trunk's row")
     parser.add_argument("--size", type=float, default=25.0)
     parser.add_argument("--step", type=float, default=2.5)
-    parser.add_argument("--column", nargs=2, type=float, help="x range in um that the window must lie in")
+    parser.add_argument("--y-step", type=float, help="also step the window's height by this much")
+    parser.add_argument("--halo", type=float, default=1.0, help="clearance to a bank and to the trunk row")
     args = parser.parse_args()
 
     power = read_power(args.power)
-    places, macros, die = read_def(args.layout)
+    cells, macros, die = read_def(args.layout)
     if die is None or not macros:
         print("HOT WINDOW FAIL: no die area or no register files in the DEF")
         return 1
 
-    # Register file outlines, so that a window clear of the banks' x range can be told
-    sizes = {"fakeregfile_64x64": (8.36, 28.0), "fakeregfile_128x64": (8.36, 33.6)}
-    banks = [(x, x + sizes[master][0]) for _, master, x, _ in macros]
+    # x ranges of the register files, widened by the halo
+    banks = [(x - args.halo, x + MACRO_SIZES[master][0] + args.halo) for _, master, x, _ in macros]
 
-    # Power of the standard cells by place
-    cells = []
-    for name, (x, y) in places.items():
-        if name in power and power[name] > 0:
-            cells.append((x, y, power[name]))
-    if not cells:
+    heated = [(x, y, power[name]) for name, (x, y) in cells.items() if power.get(name, 0) > 0]
+    if not heated:
         print("HOT WINDOW FAIL: no instance of the power table is placed in the DEF")
         return 1
+    unplaced = sum(1 for name in power if power[name] > 0 and name not in cells)
 
+    # Window heights: centred on the spine, or stepped over it below and above the trunk row
     low, high = args.spine
-    y = (low + high) / 2 - args.size / 2
-    results = []
-    x, end = (args.column[0], args.column[1]) if args.column else (0.0, die[0])
-    while x + args.size <= min(end, die[0] / 2):
-        clear = all(x + args.size <= west or x >= east for west, east in banks)
-        total = sum(p for cx, cy, p in cells if x <= cx < x + args.size and y <= cy < y + args.size)
-        results.append((x, total, clear))
-        x += args.step
+    heights = [(low + high) / 2 - args.size / 2]
+    if args.y_step:
+        y = low
+        while y + args.size <= high:
+            heights.append(y)
+            y += args.y_step
 
-    print("window west edge (um)  power (mW)  clear of the banks")
-    for x, total, clear in results:
-        print(f"{x:8.1f}  {total * 1e3:8.3f}  {'yes' if clear else 'no'}")
-    candidates = [entry for entry in results if entry[2]]
+    results = []
+    for y in heights:
+        trunk_clear = y + args.size + args.halo <= args.trunk or y >= args.trunk + args.halo
+        x = 0.0
+        while x + args.size <= die[0] / 2:
+            bank_clear = all(x + args.size <= west or x >= east for west, east in banks)
+            total = sum(p for cx, cy, p in heated if x <= cx < x + args.size and y <= cy < y + args.size)
+            results.append((x, y, total, bank_clear, trunk_clear))
+            x += args.step
+
+    print(f"standard cells with power: {len(heated)} placed, {unplaced} not in the DEF")
+    print("window x (um)  window y (um)  power (mW)  clear of banks  clear of trunk")
+    for x, y, total, bank_clear, trunk_clear in results:
+        print(f"{x:8.1f}  {y:8.2f}  {total * 1e3:8.3f}  {'yes' if bank_clear else 'no':>3}  {'yes' if trunk_clear else 'no':>3}")
+    candidates = [entry for entry in results if entry[3] and entry[4]]
     if not candidates:
-        print("HOT WINDOW FAIL: no window west of centre is clear of the banks")
+        print("HOT WINDOW FAIL: no window west of centre is clear of the banks and the trunk")
         return 1
-    best = max(candidates, key=lambda entry: entry[1])
-    print(f"HOT WINDOW: x {best[0]:.1f} to {best[0] + args.size:.1f} um, y {y:.1f} to {y + args.size:.1f} um, "
-          f"{best[1] * 1e3:.3f} mW")
+    best = max(candidates, key=lambda entry: entry[2])
+    print(f"HOT WINDOW: x {best[0]:.1f} to {best[0] + args.size:.1f} um, y {best[1]:.2f} to {best[1] + args.size:.2f} um, "
+          f"{best[2] * 1e3:.3f} mW")
     return 0
 
 

@@ -1,7 +1,8 @@
 # Core clock trunk along the spine, with a tap for each tile column, ahead of the tree builder
 
 source [file join [file dirname [info script]] outline.tcl]
-namespace upvar ::outline spine_middle spine_middle tile_width tile_width channel channel
+namespace upvar ::outline spine_middle spine_middle tile_width tile_width channel channel \
+    keepout_x keepout_x keepout_size keepout_size
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -38,6 +39,16 @@ for {set column 0} {$column < 3} {incr column} {
     lappend boundaries [expr {[::outline::column_x $column] + $tile_width + $channel / 2}]
 }
 lassign $boundaries west_fork middle east_fork
+
+# A fork buffer over the keep-out's x range takes tracks from the wires that turn round its
+# corners, where the global route overflowed, so such a fork moves to 2 um east of it.
+set keepout_east [expr {$keepout_x + $keepout_size + $::outline::gcell}]
+foreach name {west_fork middle east_fork} {
+    set x [set $name]
+    if {$x + 4.0 > $keepout_x && $x < $keepout_east + 2.0} {
+        set $name [expr {$keepout_east + 2.0}]
+    }
+}
 
 proc place_buffer {name x y} {
     set block [ord::get_db_block]

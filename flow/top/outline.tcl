@@ -34,11 +34,15 @@ namespace eval ::outline {
     variable north_y $spine_high
     variable spine_middle [expr {($spine_low + $spine_high) / 2}]
 
-    # Keep-out for the process and thermal monitor: 25 um square in column 1 of the spine,
-    # at about 0.4 of the width, clear of that column's banks
+    # Keep-out for the process and thermal monitor: 25 um square, centred on the spine's height,
+    # with its east edge in the middle of the channel east of column 0. That is the hottest
+    # window of the spine west of centre clear of the banks and the clock trunk.
     variable keepout_size 25.0
-    variable keepout_x [expr {0.4 * $die_width - $keepout_size / 2}]
+    variable keepout_x [expr {$margin + $tile_width + $channel / 2 - $keepout_size}]
     variable keepout_y [expr {$spine_middle - $keepout_size / 2}]
+
+    # JET_KEEPOUT=off leaves the keep-out out, for a power map of the spine without it
+    variable keepout_on [expr {![info exists ::env(JET_KEEPOUT)] || $::env(JET_KEEPOUT) ne "off"}]
 
     proc column_x {column} {
         variable margin
