@@ -110,6 +110,10 @@ foreach inst [list $root $repeater $centre $west $east] {
     set_dont_touch [$inst getName]
 }
 
+# The trunk buffers join the supplies here, because the flow runs global_connect again only
+# at its final report, and sign-off's drop analysis of an earlier stage found them on no net.
+global_connect
+
 # Each sink moves to the tap of the column it lies in, by the place of its clock pin
 set counts {0 0 0 0}
 foreach iterm $sinks {
