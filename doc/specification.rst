@@ -382,13 +382,14 @@ feeder               west end of the spine, with the lane pin registers beside
 region bank k        spine edge next to tile k's list pins, R0 with its pins
                      facing west and room on the west side for the queue and
                      hold buffers; north banks a quarter of the tile width
-                     from the column's west side, south banks at 0.45 of it,
-                     and in the keep-out's column at 4 and 16 um
-keep-out             25 x 25 um in column 1 at 0.4 W, centred on the spine's
-                     height, with the rows under it cut, a placement blockage
-                     and obstructions on M1 to M7; its edges are widened to the
-                     global router's grid, because a gcell that it covers in
-                     part keeps too few tracks for the wires turning round it
+                     from the column's west side, south banks at 0.45 of it
+keep-out             25 x 25 um, centred on the spine's height, with its east
+                     edge in the middle of the channel east of column 0
+                     (x = 57.7 to 82.7 um), with the rows under it cut, a
+                     placement blockage and obstructions on M1 to M7; its
+                     edges are widened to the global router's grid, because a
+                     gcell that it covers in part keeps too few tracks for the
+                     wires turning round it
 jet buffer           east end of the spine, R0, the north memory on the north
                      side 12 um from the east margin and the south memory on
                      the south side 28 um from it, staggered so that the
@@ -403,11 +404,15 @@ A bank is 8.36 x 28 um with its pins on its west edge, and a jet memory 8.36 x
 33.6 um. The north and south banks of a column are staggered in x, so that no
 x position of the spine has two obstructions. A bank beside the keep-out would
 leave 22.5 um on each side of a centred 25 um block in a 70 um spine, less
-than a bank's 28 um, so column 1's banks sit on the column's west side, clear
-of the keep-out's x range. The keep-out's final place is the hottest 25 um
-window west of the centre in the first full pass's power map, searched only
-among slots clear of the banks, because the chip's process and thermal monitor
-goes where the builder runs hottest.
+than a bank's 28 um, so the keep-out shares no x position with a bank, with 1
+um to spare. The chip's process and thermal monitor goes where the builder
+runs hottest, so the keep-out sits in the hottest 25 um window of the spine
+west of the centre that is clear of the banks and of the clock trunk's row.
+That window comes from the per-instance power of the sustained workload on a
+routed layout without the keep-out. The window lies over the east end of
+column 0, where the feeder's filter and broadcast bus stages sit, and reaches
+into the channel east of it. Column 0's banks stay at their usual offsets west
+of it.
 
 Spine wiring
 ------------
