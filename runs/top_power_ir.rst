@@ -87,22 +87,22 @@ valid candidates a list                  10.0        4.4
 ``jet_valid`` high                       1.29%       0.78%
 =======================================  ==========  ==============
 
-A list every 146 cycles keeps the tile busy 130 of every 146 cycles, against 130 of 144
-in the top's steady state, and the bench's lists carry twice the candidates. So the
+A list every 146 cycles keeps the tile busy 130 of every 146 cycles, against 130 of 144 in
+the top's steady state, and the bench's lists carry more than twice the candidates. So the
 tile's own figure is kept, and the configuration gives no macro power for ``jet_tile``.
 
 Cause
 -----
 
 Every bank and jet buffer memory draws about 10 mA. On the old grid that current went up
-three M5 straps of 0.12 um a net, through single V4 cuts, into the spine's M6 straps, and
-sideways to M7 straps that stood outside the macro, since the M7 pitch (10.8 um) exceeds
-the bank's width (8.36 um). From M7 it went through M8 straps at a 12.5 um pitch and along
-thin M9 (0.4 ohm a square) to a feed point up to 30 um away. All ten worst points were
-register files.
+three M5 straps of 0.12 um a net into the spine's M6 straps, and sideways to the spine's
+M7 straps. Their pitch (10.8 um) exceeds a bank's width (8.36 um), so a bank has at most
+one M7 strap a net over it, and bank 7 has none. From M7 it went through M8 straps at a
+12.5 um pitch and along thin M9 (0.4 ohm a square) to a feed point up to 30 um away. All
+ten worst points were register files.
 
-VSS read 10 to 15 mV worse than VDD everywhere, even over the tiles far from any bank (12
-to 18 mV there against 2 to 3 mV on VDD). Each VDD feed point sat over a VDD M8 strap
+VSS read 10 to 15 mV worse than VDD everywhere, even over the tiles far from any bank (11
+to 18 mV there against 2 to 4 mV on VDD). Each VDD feed point sat over a VDD M8 strap
 (centres at y 31.68, 81.68 and 131.68 um), but each VSS point lay 1.8 um clear of the
 nearest VSS M8 strap (y 29.08 and 41.58 um in the first row), so the whole VSS current
 of 131 mA entered thin M9 first. Moving the 21 VSS points 3.42 um south onto the VSS M8
@@ -118,7 +118,7 @@ rises straight to the mesh above it:
 layer  before                      now
 =====  ==========================  ==================================
 M5     0.12 um, pitch 2.7 um       0.312 um, pitch 1.35 um (6 a net)
-M6     spine's 0.288 um, 5.4 um    0.544 um, pitch 2.7 um (10 a net)
+M6     spine's 0.288 um, 5.4 um    0.544 um, pitch 2.7 um (10 or 11)
 M7     spine's, outside the bank   0.544 um, pitch 2.7 um (3 a net)
 M8     1.6 um, pitch 12.5 um       1.6 um, pitch 6.25 um (die)
 M9     1.6 um, pitch 12.5 um       1.6 um, pitch 6.25 um (die)
@@ -195,8 +195,8 @@ VSS  ``u_merge.u_south_buffer.u_ram.u_ram``              302.1, 65.6  5.46  0.78
 VSS  ``u_feed.region_g[6].u_bank.u_ram``                 207.4, 63.0  5.24  0.75%
 ===  ==================================================  ===========  ====  =====
 
-The worst VDD place has moved to the spine's west end beside bank 0, where the nearest
-VDD pads stand 25 to 30 um away. The tile's own drop (0.22% in its sign-off run, limit
+The worst VDD place has moved to the spine's west end beside bank 0, where the nearest VDD
+pad centres stand about 31 um away. The tile's own drop (0.22% in its sign-off run, limit
 0.5%) is unchanged, because the tile was not rebuilt.
 
 Routing
@@ -216,11 +216,13 @@ detailed route         0 violations                     0 violations
 
 \(a) over the router's reserve, with free tracks on every edge.
 
-Sign-off's ``grid`` and ``drc`` checks pass on top-ir1 (``signoff run COPY.toml --only
-drc,grid -j 4 --out build/ir1/signoff_drc`` after ``make top-gds``). The deck ran on 116
-of the die's 578 windows, some of them over register files, and every marker it left lies
-in a rule that stock blocks break too. The via rules among those (V4 to V7) gained about
-41,000 markers with the extra cuts (94,325 against 53,043 in top-r2). Sign-off's ``routing`` check was not run.
+Sign-off's ``grid``, ``drc`` and ``routing`` checks pass on top-ir1 (``signoff run COPY.toml
+--only drc,grid -j 4 --out build/ir1/signoff_drc`` after ``make top-gds``, and ``--only
+routing`` into ``build/ir1/signoff_routing``). The routing check found no rule violation,
+open or short. The deck ran on 116 of the die's 578 windows, some of them over register
+files, and every marker it left lies in a rule that stock blocks break too. The via rules
+among those (V4 to V7) gained about 41,000 markers with the extra cuts (94,325 against
+53,043 in top-r2).
 
 The flow's timing report of top-ir1's final stage reads +115.9 ps of setup at SS and
 +4.8 ps of hold at FF (top-r2: +64.7 and +8.0 ps).
