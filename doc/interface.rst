@@ -44,12 +44,29 @@ the pin, and each is synchronised inside the block before use. ``clk`` runs at
 943 ps and ``ring_clk`` at 20 ns, asynchronous to each other. In shift mode
 (``scan_en`` = 1) both run at 10 ns.
 
-Scan chains 0 to 15 are ``clk`` chains, two for each tile
-(``scan_in[2k+c]`` feeds chain c of ``u_tile``\ k, c = 0, 1), and each starts
-with a segment of the top's own flops. Chain 16 is the ``ring_clk`` chain, which
-runs through the top's ring flops and then through every tile in the order
-``u_tile0`` to ``u_tile7``. In the RTL the tiles tie their ``scan_out`` low, so
-``scan_out`` reads 0 until the chains are stitched in the netlist.
+The block has 17 scan chains. Chains 0 to 15 are ``clk`` chains, two for each
+tile: ``scan_in[2k+c]`` feeds chain c of ``u_tile``\ k (c = 0, 1) directly, as
+in the RTL, and the tile's ``scan_out[c]`` continues into a segment of the top's
+own flops, whose last flop drives ``scan_out[2k+c]``. Chain 16 is the
+``ring_clk`` chain. ``scan_in[16]`` feeds ``u_tile0``, the chain passes every
+tile in the order ``u_tile0`` to ``u_tile7``, and the top's ring flops follow
+``u_tile7`` up to ``scan_out[16]``.
+
+===============  ============  =================================================  =====
+chain            clock         order from ``scan_in``                             flops
+===============  ============  =================================================  =====
+0 to 5, 7 to 15  ``clk``       tile chain (908), then top segment (782)           1690
+6                ``clk``       tile chain (908), then top segment (783)           1691
+16               ``ring_clk``  ring chain of each tile (8 x 147), then top (924)  2100
+===============  ============  =================================================  =====
+
+Every scan flop passes its bit on inverted, so a chain with an odd number of
+flops (chain 6) gives its pattern back inverted. The order of the top's flops
+within a segment is chosen in the layout, where it follows the clock tree, so
+shift patterns are built from the netlist's chain trace and not from the RTL.
+No segment ends on the first stage of a synchroniser. In the RTL the tiles tie
+their ``scan_out`` low, so ``scan_out`` reads 0 until the chains are stitched in
+the netlist. The lengths above are those of run top-scan-hold.
 
 Word formats
 ============

@@ -425,16 +425,16 @@ def main():
     for chain in chains:
         if not chain["complete"]:
             level_problems.append(f"chain {chain['index']} does not reach {chain['output']}")
-    # The interface's order: a segment of the top's own flops, then tile k's chain c on chain
-    # 2k + c, or every tile's ring_clk chain from u_tile0 to u_tile7 on chain 16
+    # The interface's order: tile k's chain c on chain 2k + c, or every tile's ring_clk chain
+    # from u_tile0 to u_tile7 on chain 16, then a segment of the top's own flops
     if tiles:
         for chain in chains:
             order = [segment.rsplit(":", 1)[0] if not segment.startswith("flops:") else "flops"
                      for segment in chain["segments"]]
             if chain["index"] < 16:
-                want = ["flops", f"u_tile{chain['index'] // 2}:scan_in[{chain['index'] % 2}]"]
+                want = [f"u_tile{chain['index'] // 2}:scan_in[{chain['index'] % 2}]", "flops"]
             else:
-                want = ["flops"] + [f"u_tile{tile}:scan_in[2]" for tile in range(8)]
+                want = [f"u_tile{tile}:scan_in[2]" for tile in range(8)] + ["flops"]
             if order != want:
                 level_problems.append(f"chain {chain['index']} passes {' '.join(order)}, not {' '.join(want)}")
     report(module.name, chains, level_problems)

@@ -1,4 +1,4 @@
-# Top scan segments by clock and place, cut in ahead of the tiles' chains after the first
+# Top scan segments by clock and place, cut in behind the tiles' chains after the first
 # global placement
 
 set block [ord::get_db_block]
@@ -65,7 +65,7 @@ proc data_source {inst} {
 }
 
 # A synchroniser's first stage takes a port or another clock's register, and must never end
-# a segment, because its output would then leave for the tile as well as its second stage.
+# a segment, because its output would then leave for the scan port as well as its second stage.
 proc can_end {inst clock} {
     if {[string match *meta_q* [$inst getName]]} {
         return 0
@@ -94,8 +94,8 @@ foreach inst [$block getInsts] {
     dict lappend flops $root [list $inst $x $y]
 }
 
-# Serpentine through bands of eight rows towards the tile's pins: upwards for a north tile,
-# whose pins face the spine from above, downwards for a south tile
+# Serpentine through bands of eight rows away from the tile's pins: downwards for a north
+# tile, whose pins face the spine from above, upwards for a south tile
 set band [expr {8 * 270 * $dbu / 1000}]
 proc serpentine {entries band rising} {
     set keyed {}
@@ -131,16 +131,18 @@ for {set column 0} {$column < 4} {incr column} {
         lassign [halves [lsort -integer -index 1 $share]] west east
         foreach chain {0 1} part [list $west $east] {
             dict set segments [expr {2 * $tile + $chain}] \
-                [list clk u_tile$tile $chain [serpentine $part $band [expr {$tile < 4}]]]
+                [list clk u_tile$tile $chain [serpentine $part $band [expr {$tile >= 4}]]]
         }
     }
 }
 
-# ring_clk segment: every ring register of the top, towards u_tile0, which starts the chain
+# ring_clk segment: every ring register of the top, behind u_tile7, which ends the chain
 # through the tiles
-dict set segments 16 [list ring_clk u_tile0 2 [serpentine [dict get $flops ring_clk] $band 1]]
+dict set segments 16 [list ring_clk u_tile7 2 [serpentine [dict get $flops ring_clk] $band 0]]
 
-# Cut each segment in between its scan input and the tile's chain
+# Cut each segment in between the tile's scan output and the scan port. The port moves to the
+# last flop's output net, and the net that the tile drives keeps only the first flop's scan
+# input, under a plain name.
 dict for {index segment} $segments {
     lassign $segment clock tile_name tile_chain chain
     set last [llength $chain]
@@ -153,14 +155,15 @@ dict for {index segment} $segments {
     set chain [concat [lrange $chain 0 $last-2] [lrange $chain $last end] [list [lindex $chain $last-1]]]
 
     set tile [$block findInst $tile_name]
-    set tile_input [$tile findITerm "scan_in\[$tile_chain\]"]
-    set port_net [[$block findBTerm "scan_in\[$index\]"] getNet]
-    if {[$tile_input getNet] ne $port_net} {
-        error "scan_in\[$index\] does not reach $tile_name/scan_in\[$tile_chain\]"
+    set tile_output [$tile findITerm "scan_out\[$tile_chain\]"]
+    set port [$block findBTerm "scan_out\[$index\]"]
+    set net [$port getNet]
+    if {[$tile_output getNet] ne $net} {
+        error "$tile_name/scan_out\[$tile_chain\] does not reach scan_out\[$index\]"
     }
-    $tile_input disconnect
+    $port disconnect
+    $net rename "scan_tile_out_$index"
 
-    set net $port_net
     foreach inst $chain {
         [$inst findITerm SI] connect $net
         set output [$inst findITerm QN]
@@ -170,7 +173,7 @@ dict for {index segment} $segments {
             $output connect $net
         }
     }
-    $tile_input connect $net
+    $port connect $net
 
-    puts "Scan segment $index ($clock): [llength $chain] flops, [[lindex $chain 0] getName] to [[lindex $chain end] getName], into $tile_name/scan_in\[$tile_chain\]"
+    puts "Scan segment $index ($clock): [llength $chain] flops behind $tile_name/scan_out\[$tile_chain\], [[lindex $chain 0] getName] to [[lindex $chain end] getName]"
 }
