@@ -199,8 +199,295 @@ estimate_parasitics -placement
 report_clock_skew -digits 1
 report_clock_latency -digits 1
 
+# Scan segments along the tree
+# Each segment behind a tile's chain is stitched again so that consecutive flops share a leaf
+# of the tree, and the leaves follow the tree depth first, the nearest branch first. A scan
+# link then sees little of the skew between leaves or of the derates on branches of its own,
+# which in the placed order took a hold buffer on nearly every functional output. The last
+# flop stays last, because the first stitch chose it as one that may drive the scan port.
+proc scan_loads {net port} {
+    set found {}
+    set pending [list [list $net {}]]
+    while {[llength $pending]} {
+        set next {}
+        foreach entry $pending {
+            lassign $entry net entry_term
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getName] eq $port} {
+                    lappend found [list port $bterm [expr {$entry_term eq {} ? $bterm : $entry_term}] {}]
+                }
+            }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                set pin [[$iterm getMTerm] getName]
+                if {[string match SDFH* $master] && $pin eq "SI"} {
+                    lappend found [list flop $iterm [expr {$entry_term eq {} ? $iterm : $entry_term}] $inst]
+                } elseif {[regexp {^(BUF|HB)} $master]} {
+                    set output [$inst findITerm Y]
+                    if {[$output getNet] ne "NULL"} {
+                        lappend next [list [$output getNet] [expr {$entry_term eq {} ? $iterm : $entry_term}]]
+                    }
+                }
+            }
+        }
+        set pending $next
+    }
+    return $found
+}
+
+# Net of the tree that drives a tree net, through buffers, inverters and clock gates
+proc tree_parent {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set input [$inst findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm A]
+        }
+        if {$input ne "NULL"} {
+            return [$input getNet]
+        }
+    }
+    return NULL
+}
+
+proc manhattan {first second} {
+    lassign $first first_x first_y
+    lassign $second second_x second_y
+    expr {abs($first_x - $second_x) + abs($first_y - $second_y)}
+}
+
+# A leaf's path from a start, with crossings taken out by reversing parts of it
+proc untangle {start path} {
+    set places [list $start]
+    foreach member $path {
+        lappend places [lindex $member 1]
+    }
+    set last [expr {[llength $places] - 1}]
+    for {set pass 0} {$pass < 20} {incr pass} {
+        set better 0
+        for {set first 1} {$first < $last} {incr first} {
+            for {set second [expr {$first + 1}]} {$second <= $last} {incr second} {
+                set before [manhattan [lindex $places $first-1] [lindex $places $first]]
+                set after [manhattan [lindex $places $first-1] [lindex $places $second]]
+                if {$second < $last} {
+                    set before [expr {$before + [manhattan [lindex $places $second] [lindex $places $second+1]]}]
+                    set after [expr {$after + [manhattan [lindex $places $first] [lindex $places $second+1]]}]
+                }
+                if {$after < $before} {
+                    set places [concat [lrange $places 0 $first-1] [lreverse [lrange $places $first $second]] \
+                        [lrange $places $second+1 end]]
+                    set path [concat [lrange $path 0 $first-2] [lreverse [lrange $path $first-1 $second-1]] \
+                        [lrange $path $second end]]
+                    set better 1
+                }
+            }
+        }
+        if {!$better} {
+            break
+        }
+    }
+    return $path
+}
+
+# Flops below a tree net, depth first from a place, each branch taken nearest first
+proc tree_walk {node here} {
+    global tree_children tree_members
+    set order {}
+    set start $here
+    set members [expr {[info exists tree_members($node)] ? $tree_members($node) : {}}]
+    while {[llength $members]} {
+        set best 0
+        set nearest 1e18
+        set position 0
+        foreach member $members {
+            set distance [manhattan [lindex $member 1] $here]
+            if {$distance < $nearest} {
+                set nearest $distance
+                set best $position
+            }
+            incr position
+        }
+        set member [lindex $members $best]
+        set members [lreplace $members $best $best]
+        lappend path $member
+        set here [lindex $member 1]
+    }
+    if {[info exists path]} {
+        set path [untangle $start $path]
+        foreach member $path {
+            lappend order [lindex $member 0]
+        }
+        set here [lindex $path end 1]
+    }
+    set children [expr {[info exists tree_children($node)] ? $tree_children($node) : {}}]
+    while {[llength $children]} {
+        set best 0
+        set nearest 1e18
+        set position 0
+        foreach child $children {
+            foreach place [tree_places $child] {
+                set distance [manhattan $place $here]
+                if {$distance < $nearest} {
+                    set nearest $distance
+                    set best $position
+                }
+            }
+            incr position
+        }
+        set child [lindex $children $best]
+        set children [lreplace $children $best $best]
+        lassign [tree_walk $child $here] part here
+        lappend order {*}$part
+    }
+    list $order $here
+}
+
+proc tree_places {node} {
+    global tree_children tree_members tree_places_cache
+    if {[info exists tree_places_cache($node)]} {
+        return $tree_places_cache($node)
+    }
+    set places {}
+    if {[info exists tree_members($node)]} {
+        foreach member $tree_members($node) {
+            lappend places [lindex $member 1]
+        }
+    }
+    if {[info exists tree_children($node)]} {
+        foreach child $tree_children($node) {
+            lappend places {*}[tree_places $child]
+        }
+    }
+    set tree_places_cache($node) $places
+}
+
+set scan_heads {}
+for {set tile 0} {$tile < 8} {incr tile} {
+    lappend scan_heads [expr {2 * $tile}] u_tile$tile 0 [expr {2 * $tile + 1}] u_tile$tile 1
+}
+lappend scan_heads 16 u_tile7 2
+set scan_leaf_changes [dict create placed 0 tree 0]
+foreach {index tile_name tile_chain} $scan_heads {
+    set port "scan_out\[$index\]"
+    set head [[[$block findInst $tile_name] findITerm "scan_out\[$tile_chain\]"] getNet]
+
+    # Segment as stitched, with the buffers that placement put on its links
+    set chain {}
+    set net $head
+    while 1 {
+        set loads [scan_loads $net $port]
+        if {[llength $loads] != 1} {
+            error "scan segment $index forks or ends after [llength $chain] flops at [$net getName]"
+        }
+        lassign [lindex $loads 0] kind term entry inst
+        if {$kind eq "port"} {
+            break
+        }
+        lappend chain [list $inst $term $entry]
+        set net [[$inst findITerm QN] getNet]
+    }
+
+    # The segment's part of the tree. The hook runs inside a proc, so the tables that the
+    # walk reads are global.
+    array unset ::tree_children
+    array unset ::tree_members
+    array unset ::tree_places_cache
+    set roots {}
+    foreach link [lrange $chain 0 end-1] {
+        set inst [lindex $link 0]
+        set node [[$inst findITerm CLK] getNet]
+        lappend ::tree_members($node) [list $link [$inst getLocation]]
+        while 1 {
+            set parent [tree_parent $node]
+            if {$parent eq "NULL"} {
+                lappend roots $node
+                break
+            }
+            set known [info exists ::tree_children($parent)]
+            if {!$known || $node ni $::tree_children($parent)} {
+                lappend ::tree_children($parent) $node
+            }
+            if {$known} {
+                break
+            }
+            set node $parent
+        }
+    }
+
+    # Tree order from the tile's scan output
+    set here [[lindex $chain 0 0] getLocation]
+    set order {}
+    foreach root [lsort -unique $roots] {
+        lassign [tree_walk $root $here] part here
+        lappend order {*}$part
+    }
+    lappend order [lindex $chain end]
+    if {[llength $order] != [llength $chain]} {
+        error "scan segment $index: [llength $chain] flops stitched, [llength $order] found on the tree"
+    }
+
+    # Stitch again, each scan input straight on the output net before it
+    set spare {}
+    set driver $head
+    foreach link $order {
+        lassign $link inst term entry
+        if {$entry ne $term} {
+            lappend spare [$entry getInst]
+        }
+        $term disconnect
+        $term connect $driver
+        set driver [[$inst findITerm QN] getNet]
+    }
+    foreach kind {placed tree} links [list $chain $order] {
+        set previous NULL
+        foreach link $links {
+            set leaf [[[lindex $link 0] findITerm CLK] getNet]
+            dict incr scan_leaf_changes $kind [expr {$leaf ne $previous}]
+            set previous $leaf
+        }
+    }
+
+    # Buffers left without a load
+    while {[llength $spare]} {
+        set next {}
+        foreach inst [lsort -unique $spare] {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL" && ([$output getITermCount] > 1 || [$output getBTermCount])} {
+                continue
+            }
+            set input [[$inst findITerm A] getNet]
+            odb::dbInst_destroy $inst
+            if {$output ne "NULL"} {
+                odb::dbNet_destroy $output
+            }
+            foreach iterm [$input getITerms] {
+                if {[$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+                    lappend next [$iterm getInst]
+                }
+            }
+        }
+        set spare $next
+    }
+    puts "Scan segment $index: [llength $order] flops, [[lindex $order 0 0] getName] to [[lindex $order end 0] getName]"
+}
+puts "Scan links into a new leaf: [dict get $scan_leaf_changes placed] as placed, [dict get $scan_leaf_changes tree] along the tree"
+estimate_parasitics -placement
+
 # Timing repair and legal places
+# Hold repair here may take the kit's hold buffers (HB1xp67 to HB4xp67), which give about
+# twice a plain buffer's delay for the same area, so fewer cells hang on the functional
+# outputs that the scan links share.
+set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
+unset_dont_use $hold_cells
 repair_timing_helper
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
