@@ -481,13 +481,7 @@ puts "Scan links into a new leaf: [dict get $scan_leaf_changes placed] as placed
 estimate_parasitics -placement
 
 # Timing repair and legal places
-# Hold repair here may take the kit's hold buffers (HB1xp67 to HB4xp67), which give about
-# twice a plain buffer's delay for the same area, so fewer cells hang on the functional
-# outputs that the scan links share.
-set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
-unset_dont_use $hold_cells
 repair_timing_helper
-set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
