@@ -481,14 +481,7 @@ puts "Scan links into a new leaf: [dict get $scan_leaf_changes placed] as placed
 estimate_parasitics -placement
 
 # Timing repair and legal places
-# Hold repair here may take the kit's hold buffers (HB1xp67 to HB4xp67), which give about
-# twice a plain buffer's delay for the same area. The ends that it pads are aimed 3 ps past
-# the margin, because the lanes' input paths read about 8 ps worse in flat timing, and with
-# the hold buffers alone two of them missed flat hold by 0.1 ps.
-set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
-unset_dont_use $hold_cells
-repair_timing_helper -hold_beyond 3
-set_dont_use $hold_cells
+repair_timing_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
