@@ -254,8 +254,9 @@ while {[gets $def line] >= 0} {
 close $def
 check {$high == 0} "$high signal wire shapes above M7"
 
-# Scan: 16 clk chains, each a top segment into its tile's chain, and one ring_clk chain through
-# the top's ring registers and every tile in turn; scan_en reaches its pins through buffers
+# Scan: 16 clk chains, each a tile's chain and then a top segment, and one ring_clk chain
+# through every tile in turn and then the top's ring registers; scan_en reaches its pins
+# through buffers
 proc clock_root {iterm} {
     set net [$iterm getNet]
     while {$net ne "NULL"} {
@@ -370,26 +371,28 @@ for {set chain 0} {$chain < 17} {incr chain} {
         set tile_chain 2
         set clock ring_clk
     }
-    lassign [follow [$input getNet]] flops clocks end
-    set ok [expr {$flops > 0 && $clocks eq [list $clock] && $end eq [list tile "$tile/scan_in\[$tile_chain\]"]}]
+    set end [chain_ends [$input getNet]]
+    set ok [expr {$end eq [list [list tile "$tile/scan_in\[$tile_chain\]"]]}]
 
-    # Through the tiles: a clk chain leaves its tile for its scan output, the ring_clk chain
-    # passes every tile from u_tile0 to u_tile7
+    # Through the tiles: a clk chain leaves its tile for the top segment, the ring_clk chain
+    # passes every tile from u_tile0 to u_tile7 before it
     set tiles [expr {$chain < 16 ? [list [string range $tile 6 end]] : {0 1 2 3 4 5 6 7}}]
+    set flops 0
+    set clocks {}
     foreach index $tiles {
         set output [[$block findInst u_tile$index] findITerm "scan_out\[$tile_chain\]"]
-        set ends [chain_ends [$output getNet]]
         if {$chain < 16 || $index == 7} {
-            set expected [list port "scan_out\[$chain\]"]
+            lassign [follow [$output getNet]] flops clocks end
+            set ok [expr {$ok && $flops > 0 && $clocks eq [list $clock] && $end eq [list port "scan_out\[$chain\]"]}]
         } else {
-            set expected [list tile "u_tile[expr {$index + 1}]/scan_in\[2\]"]
-        }
-        if {$ends ne [list $expected]} {
-            set ok 0
-            set end [list from u_tile$index/scan_out\[$tile_chain\] $ends]
+            set ends [chain_ends [$output getNet]]
+            if {$ends ne [list [list tile "u_tile[expr {$index + 1}]/scan_in\[2\]"]]} {
+                set ok 0
+                set end [list from u_tile$index/scan_out\[$tile_chain\] $ends]
+            }
         }
     }
-    check {$ok} "scan chain $chain: $flops top flops on [join $clocks ,], then [join $tiles ,] ($end)"
+    check {$ok} "scan chain $chain: tiles [join $tiles ,], then $flops top flops on [join $clocks ,] ($end)"
     incr chains $ok
 }
 check {$chains == 17} "$chains scan chains of 17 (16 on clk, 1 on ring_clk)"
