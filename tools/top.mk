@@ -29,7 +29,9 @@ $(TOP_NETLIST): $(TOP_RTL) constraints/jet_builder.sdc tools/synth_top.tcl $(wil
 		> $(TOP_BUILD)/synth/synth.log 2>&1 || (tail -20 $(TOP_BUILD)/synth/synth.log; exit 1)
 	tail -4 $(TOP_BUILD)/synth/synth.log
 
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST)
+# As for the tile, a new netlist or flow script starts the flow afresh
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(wildcard flow/top/*.tcl) flow/top/config.mk flow/tile/scan_swap.tcl
+	rm -rf $(TOP_ORFS_HOME)
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
 	cp constraints/jet_builder.sdc $(TOP_RESULTS)/1_2_yosys.sdc
