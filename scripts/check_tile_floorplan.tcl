@@ -1,4 +1,4 @@
-# Placed tile against its floorplan and scan targets (openroad: TILE_DEF, TILE_CONFIG)
+# Placed or routed tile against its floorplan and scan targets (openroad: TILE_DEF, TILE_CONFIG)
 
 set failures 0
 proc check {condition text} {
@@ -63,9 +63,16 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
 }
 set utilisation [expr {100.0 * $cell_area / ($core_width * $core_height)}]
-check {$utilisation >= 56.0 && $utilisation <= 62.0} [format "utilisation %.1f%% of the core (58%% at the start, 56 to 62 placed)" $utilisation]
 check {abs($core_width - $core_height - 30.0) < 0.5} [format "core %.2f x %.2f um, 30 um wider than tall" $core_width $core_height]
 check {$macros == 0} "$macros macros in the core (none)"
+set short_rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] != [$core xMin] || [$box xMax] != [$core xMax]} {
+        lappend short_rows [$row getName]
+    }
+}
+check {![llength $short_rows]} "[llength $short_rows] of [llength [$block getRows]] rows short of the core's width [lrange $short_rows 0 4]"
 set share [expr {100.0 * $slvt / $cells}]
 check {$share <= 28.0} [format "SLVT %.1f%% of %d cells (at most 28%%)" $share $cells]
 check {$plain_flops == 0} "$plain_flops flops without scan"
@@ -101,26 +108,37 @@ foreach supply {VDD VSS} {
     check {$net ne "NULL" && [llength [$net getBTerms]]} "$supply has block pins"
 }
 
-# No signal wire above M6
+# Signal wires, read from the DEF's regular nets, where each routed segment names its layer
+# after ROUTED or NEW: none above M6
+set segments 0
 set high 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        continue
-    }
-    foreach shape [$wire getShapes] {
-        if {[$shape isVia]} {
-            continue
-        }
-        if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
-            incr high
+set def [open $::env(TILE_DEF)]
+set in_nets 0
+while {[gets $def line] >= 0} {
+    if {[regexp {^NETS } $line]} {
+        set in_nets 1
+    } elseif {[regexp {^END NETS} $line]} {
+        break
+    } elseif {$in_nets} {
+        foreach {-> layer} [regexp -all -inline {(?:ROUTED|NEW) (\S+)} $line] {
+            incr segments
+            if {[[$tech findLayer $layer] getRoutingLevel] > $top_level} {
+                incr high
+            }
         }
     }
 }
-check {$high == 0} "$high signal wire shapes above M6"
+close $def
+set routed [expr {$segments > 0}]
+check {$high == 0} "$high of $segments signal wire segments above M6"
+
+# Utilisation: 58% at the start, 56 to 62% once placed. The tree and the repairs add cells
+# after placement, so a routed tile is held to the lower bound alone.
+if {$routed} {
+    check {$utilisation >= 56.0} [format "utilisation %.1f%% of the core, routed (58%% at the start, at least 56)" $utilisation]
+} else {
+    check {$utilisation >= 56.0 && $utilisation <= 62.0} [format "utilisation %.1f%% of the core (58%% at the start, 56 to 62 placed)" $utilisation]
+}
 
 # A buffer or inverter has one signal input and one output
 proc is_buffer {inst} {
