@@ -31,9 +31,9 @@ ci-top:
 
 .PHONY: signoff
 
-# The whole hand-off from a clean checkout: each level to GDS, its sign-off, and the
-# project's own checks. A failing sign-off or check still lets the rest run, and fails
-# the target at the end.
+# The whole hand-off from a clean checkout: each level to GDS, the top's timing ECO on its
+# final database, each level's sign-off, and the project's own checks. A failing sign-off or
+# check still lets the rest run, and fails the target at the end.
 signoff:
 	$(MAKE) --no-print-directory tile-grt
 	$(MAKE) --no-print-directory tile-route
@@ -45,7 +45,8 @@ signoff:
 	$(MAKE) --no-print-directory top-grt && \
 	$(MAKE) --no-print-directory top-route && \
 	$(MAKE) --no-print-directory top-final && \
-	$(MAKE) --no-print-directory top-gds || exit 1; \
+	$(MAKE) --no-print-directory top-gds && \
+	$(MAKE) --no-print-directory top-eco || exit 1; \
 	$(MAKE) --no-print-directory top-signoff || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
