@@ -18,7 +18,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-def top-early \
-	top-early-synth top-picture top-timing top-check top-signoff-timing top-signoff
+	top-early-synth top-picture top-timing top-check top-signoff-timing top-signoff top-eco
 
 # Synthesis, timed against the tile's slow view
 top-synth: $(TOP_NETLIST)
@@ -65,6 +65,25 @@ TILE_GDS := $(TILE_HOME)/orfs/results/asap7/jet_tile/base/6_final.gds
 top-gds:
 	@test -f $(TILE_GDS) || { echo "no routed tile GDS at $(TILE_GDS)"; exit 1; }
 	timeout 3600 $(TOP_ORFS) do-gds
+
+# Timing ECO on the final database, after the GDS: laypnr repairs and reroutes the touched
+# nets, and the merge of the ECO variant makes its GDS. Sign-off reads its DEF and GDS.
+# laypnr's hold repair also pads ends that already meet the margin; -hold_missed_only keeps
+# the ECO to the ends that miss it, and -skip_last_gasp leaves the clock trees alone.
+TOP_ECO_RESULTS := $(TOP_ORFS_HOME)/results/asap7/jet_builder/eco
+TOP_ECO_SETUP_ARGS := -skip_last_gasp
+TOP_ECO_HOLD_ARGS := -hold_missed_only
+top-eco:
+	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ORFS_HOME)/logs/asap7/jet_builder/eco
+	ECO_RESULTS=$(TOP_ECO_RESULTS) ECO_LOG=$(TOP_HOME)/eco.log ECO_CHANGES=$(TOP_HOME)/eco_changes.txt \
+		ECO_SIGNOFF=$(TOP_HOME)/signoff ECO_START_DEF=$(TOP_HOME)/jet_builder_6_final.def \
+		ECO_DEF=$(TOP_HOME)/jet_builder_7_eco.def ECO_VERILOG=$(TOP_HOME)/jet_builder_7_eco.v \
+		ECO_SETUP_ARGS='$(TOP_ECO_SETUP_ARGS)' ECO_HOLD_ARGS='$(TOP_ECO_HOLD_ARGS)' \
+		timeout 3600 $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=7_eco \
+		> $(TOP_BUILD)/eco_run.log 2>&1 || (tail -20 $(TOP_BUILD)/eco_run.log; exit 1)
+	timeout 3600 $(TOP_ORFS) FLOW_VARIANT=eco do-gds > $(TOP_BUILD)/eco_gds.log 2>&1 \
+		|| (tail -20 $(TOP_BUILD)/eco_gds.log; exit 1)
+	cat $(TOP_BUILD)/eco.log
 
 TOP_STAGE ?= 3_place
 TOP_DEF = $(TOP_BUILD)/jet_builder_$(TOP_STAGE).def
