@@ -3,7 +3,6 @@
 set view $::env(FLAT_VIEW)
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
-set result_file $::env(FLAT_RESULT)
 
 # Libraries of the corner; the register files have a typical view alone
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -48,20 +47,16 @@ proc read_parasitics {view tiles} {
     }
 }
 
-# Constraints of the mode. Flat and top take the top's, the tile alone its own. Once a clock
-# tree is built the arrival script that the constraints source propagates the clocks.
+# Constraints of the mode, with the routed trees propagated. Flat and top take the top's, the
+# tile alone its own.
 set ::env(JET_MODE) $mode
-if {[info exists ::env(FLAT_PROPAGATED)] && $::env(FLAT_PROPAGATED)} {
-    set ::clock_tree_built 1
-}
+set ::clock_tree_built 1
 if {$view eq "tile"} {
     read_sdc constraints/jet_tile.sdc
 } else {
     read_sdc constraints/jet_builder.sdc
 }
-if {[info exists ::clock_tree_built]} {
-    set_propagated_clock [all_clocks]
-}
+set_propagated_clock [all_clocks]
 read_parasitics $view $tiles
 
 # Worst slack of the paths that match, in ps, or "none"
@@ -146,9 +141,6 @@ set out_hold [worst min {*}$out_of]
 set line "view=$view mode=$mode corner=$corner unannotated=$unannotated setup=$setup tns=$tns setup_failing=$setup_failing hold=$hold\
  hold_failing=$hold_failing into_setup=$into_setup into_hold=$into_hold out_setup=$out_setup out_hold=$out_hold"
 puts "flat timing: $line"
-set handle [open $result_file a]
-puts $handle $line
-close $handle
 
 # Worst paths overall and across the boundary, for the record
 foreach {label delay selection} [list all max {} all min {} into max $into into min $into out_of max $out_of \
