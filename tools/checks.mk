@@ -120,13 +120,10 @@ xcheck-top: $(CELL_MODELS)
 
 # Flat timing
 # sta times the top with each tile instance linked to the tile's netlist, and each level alone,
-# in both modes at SS and FF. A full sign-off run's extracted parasitics are taken where both
-# levels have them; until then openroad estimates them from the placed DEFs, and the check
-# reports those figures but fails.
+# in both modes at SS and FF, on the netlists and parasitics of each level's whole sign-off run.
+FLAT_TILE_SIGNOFF ?= build/signoff/jet_tile
+FLAT_TOP_SIGNOFF ?= build/top/signoff
 flat-timing:
-	@test -n "$(CHECK_TILE_STAGE)" -a -n "$(CHECK_TOP_STAGE)" || { echo "FLAT TIMING FAIL: no placed netlist and DEF"; exit 1; }
 	mkdir -p $(CHECKS_BUILD)/flat
-	$(CHECKS_PYTHON) scripts/flat_timing.py --threads $(CHECKS_THREADS) --work $(CHECKS_BUILD)/flat \
-		--tile-netlist build/tile/jet_tile_$(CHECK_TILE_STAGE).v --tile-def build/tile/jet_tile_$(CHECK_TILE_STAGE).def \
-		--top-netlist build/top/jet_builder_$(CHECK_TOP_STAGE).v --top-def build/top/jet_builder_$(CHECK_TOP_STAGE).def \
-		--tile-views build/tile/views --signoff build/signoff
+	$(CHECKS_PYTHON) scripts/flat_timing.py --jobs $(CHECKS_THREADS) --work $(CHECKS_BUILD)/flat \
+		--tile-signoff $(FLAT_TILE_SIGNOFF) --top-signoff $(FLAT_TOP_SIGNOFF) --tile-views build/tile/views
