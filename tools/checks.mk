@@ -5,7 +5,7 @@ CHECKS_THREADS := 2
 CHECKS_PYTHON := python3
 
 # Furthest stage of each level that has a netlist and a DEF
-CHECK_STAGES := 3_place 4_cts 5_route 6_final
+CHECK_STAGES := 3_place 4_cts 5_route 6_final 7_eco
 CHECK_TILE_STAGE ?= $(lastword $(foreach stage,$(CHECK_STAGES),$(if $(and $(wildcard build/tile/jet_tile_$(stage).v),\
 	$(wildcard build/tile/jet_tile_$(stage).def)),$(stage))))
 CHECK_TOP_STAGE ?= $(lastword $(foreach stage,$(CHECK_STAGES),$(if $(and $(wildcard build/top/jet_builder_$(stage).v),\
