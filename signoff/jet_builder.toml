@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/top/synth/jet_builder.synth.v"
-def = "build/top/jet_builder_6_final.def"
-gds = "build/top/orfs/results/asap7/jet_builder/base/6_final.gds"
+def = "build/top/jet_builder_7_eco.def"
+gds = "build/top/orfs/results/asap7/jet_builder/eco/6_final.gds"
 
 [[mode]]
 name = "func"
