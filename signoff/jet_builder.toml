@@ -7,6 +7,12 @@ synth = "build/top/synth/jet_builder.synth.v"
 def = "build/top/jet_builder_7_eco.def"
 gds = "build/top/orfs/results/asap7/jet_builder/eco/6_final.gds"
 
+# The ECO stage may add and resize buffers and refill, and must leave the rest of the final
+# layout as it was
+[frozen]
+start = "build/top/jet_builder_6_final.def"
+keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/jet_builder.sdc"]
