@@ -506,6 +506,15 @@ can have either outcome, because a synchroniser may see a change one edge later.
 After a core reset in either case, a commit that enters the ring 10 ``ring_clk``
 cycles or more after ``rst_n`` rises is accepted.
 
+Where the commit stayed outstanding through the core reset, the ``clk`` side
+makes its take in the cycle after edge 4 of the rise and raises the
+acknowledge at edge 5, one edge before the first accepted lane word. Let S be
+the first ``ring_clk`` edge after that edge 5. The ring side samples the
+acknowledge at S, and the commit ends so that a commit captured at ``ring_i``
+at edge S + 4 or earlier is rejected and one captured at S + 5 is accepted.
+One ``clk`` cycle earlier or later at edge 5 can therefore move the commit's
+end by a whole ``ring_clk`` cycle.
+
 Where requests meet
 ===================
 

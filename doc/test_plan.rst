@@ -68,7 +68,8 @@ top, 16 ``clk`` cycles for ``rst_n`` at the tile, and 4 ``ring_clk`` cycles for
        both resets, then traffic and each reset again
    * - core reset in each cycle of the configuration handshake
      - ``test=handshake_core``: 74 falls, one in each ``clk`` cycle from just
-       before the request rises to just after the acknowledge falls
+       before the request rises to just after the acknowledge falls, and
+       the ring edge at which a commit held through the reset ends
      - covered at the top (the tile has no handshake of its own)
    * - ring reset in each cycle of the configuration handshake
      - ``test=handshake_ring``: 74 falls, as for the core reset
@@ -80,12 +81,23 @@ outcomes that the interface allows (Tolentino-JET interface, section Resets
 during a take). The bench asserts the one outcome the interface gives for that
 edge, and either outcome only within one ``clk`` cycle of the boundary. After
 a core reset it also asserts that the next commit is accepted, and after a
-ring reset that no commit is outstanding. In the run
+ring reset that no commit is outstanding.
+
+The release of a core reset is checked to the cycle. Every run asserts the
+first accepted lane edge. In ``test=handshake_core``, after each reset that
+leaves the commit outstanding, the bench finds the first ``ring_clk`` edge S
+after ``clk`` edge 5 of the rise and sends a commit at every ring edge from
+S + 2 to S + 9. It asserts that the one at S + 5 is the first accepted, as the
+interface gives. Because the ring clock is about 21.2 ``clk`` cycles long, the
+22 such resets of the run put edge 5 of the rise at every ``clk`` phase of the
+ring clock, so a release one ``clk`` cycle early or late moves S in at least
+one of them. In the run
 ``test=handshake_core,seed=10`` the sets applied after 22 resets and not after
 50, and 2 fell on the boundary. In ``test=handshake_ring,seed=11`` the take was
-made before 68 resets and not before 4, and 2 fell on the boundary. The two
-runs take 1.8 s and 2.0 s in sign-off's bench check, which brings the top
-bench's eleven runs to 12.8 s.
+made before 68 resets and not before 4, and 2 fell on the boundary. In the
+core run all 22 resets that held the commit gave the first accepted commit at
+S + 5. Sign-off's bench check timed the top bench's eleven runs at 18.4 s
+on a shared machine, with 2.5 s to 3.7 s for each handshake run.
 
 What the reset tests leave out
 ==============================
@@ -102,65 +114,79 @@ What the reset tests leave out
 * At the tile, resets are tested against the take strobes that the top
   would send, not against a handshake, which the tile does not have.
 
-Mutants that no test catches
-============================
+Mutant survivors
+================
 
-Sign-off's mutant check left these survivors in top-r2 and tile-r2, and again
-in a run of the bench, coverage and mutant checks alone on each level with the
-handshake runs in the top bench (28 of 30 caught over all modules at both
-levels, 18 of 20 in control logic at the top and 20 of 20 at the tile). Each
-changes nothing that any port shows under inputs that the interface allows, so
-no bench test can catch it. Both levels meet the mutant bars with them.
+A first run of sign-off's mutant check left six survivors, four at the top
+and two at the tile. Two of them now fail a top run. The other four change
+nothing that a port shows under any input, for the reasons in the table. The
+outcomes are from one run of the bench, coverage and mutant checks alone on
+each level with the benches as they stand. The top caught 29 of 30 mutants
+over all modules and 19 of 20 in control logic, and the tile 28 of 30 and 20
+of 20, so both levels meet the mutant bars.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 8 34 50
+   :widths: 8 8 30 54
 
    * - level
      - number
      - mutant
-     - why no port shows it
-   * - top
-     - 10
-     - ``u_tile3`` slot 12's clock gate gets an inverted clock
-     - The slot's registers load half a cycle early with the same data. They
-       are written only in the load window and read only from the first
-       iteration on, and the next ``list_start`` never comes before 7S + 32
-       cycles, so no read sees the early value.
+     - outcome
    * - top
      - 15
      - ``u_tile1``'s ``jet_index`` bit 0 stuck at 0
-     - The jet memory's reader is open while the jets arrive and takes each
-       word one cycle after its write, so at most one word of a row waits at a
-       time. Two jets of a tile sharing an address therefore never meet. The
-       reads close only after the last jet of an event and open again before
-       the next event's first jet can arrive.
-   * - top
-     - 99
-     - bit 2 of ``u_tile2``'s load counter increment inverted
-     - From 1, the counter then runs 1, 6, 3, 0, 5, 2, 7, 12, 9, 14, 11, 8,
-       13, 10, 15 and reaches 15 after 14 increments, as the true count does,
-       and it is read only by that compare.
+     - Caught by ``test=corners,seed=2``. Jets 6 and 7 of tile 1 then share
+       a jet memory word. When tile 1 alone closes two core jets in its last
+       iteration, after six others, they are written on consecutive cycles,
+       and the read of jet 6 meets the write of jet 7 to the same word. The
+       memory wrapper drops such a read, so the burst repeats an older word
+       in place of jet 6. The run's earlier case, in which every tile closes
+       two jets in its last iteration, did not catch it.
    * - top
      - 100
      - core reset synchroniser's release delay stuck at 1
-     - The take logic leaves reset one ``clk`` cycle earlier. Its first take
-       still reaches the feeder and the tiles after they have left reset, and
-       before the first accepted lane word. The only effect is the
-       acknowledge one ``clk`` cycle earlier, which the interface does not fix
-       to the cycle.
+     - Caught by ``test=handshake_core,seed=10``. The take logic leaves reset
+       one ``clk`` cycle early, so a commit held through the reset is taken
+       and acknowledged one cycle early. In 3 of the run's 22 resets that
+       held a commit, a ``ring_clk`` edge falls in that cycle, and the first
+       accepted commit entered at S + 4 instead of S + 5.
+   * - top
+     - 99
+     - bit 2 of ``u_tile2``'s load counter increment inverted
+     - No port can show it. From 1 the counter then runs 1, 6, 3, 0, 5, 2,
+       7, 12, 9, 14, 11, 8, 13, 10, 15, so it reaches 15 after 14 increments
+       as the true count does, and meets no 15 on the way. It is read only by
+       that compare, it restarts at 1 on every ``list_start``, and it is
+       not counted while the window is closed, so the load window ends in
+       the same cycle for every sequence of list starts and resets. Sign-off
+       left it undecided at the top.
+   * - top
+     - 10
+     - ``u_tile3`` slot 12's clock gate gets an inverted clock
+     - No port can show it. The slot's pT, coordinates and leading bit load
+       at the falling edge of the cycle in which beat 12 is on the list
+       port, with the value that the rising edge would take. They are read
+       only by the distance units, the select tree and the axis update,
+       whose registers load in iteration stages, and the first iteration
+       starts after beat 15. The bank reader writes the slots in beat
+       order, and the next ``list_start`` comes 7S + 32 cycles or more
+       later. All eleven runs pass with it, among them events at the
+       minimum interval, events and takes on the first accepted edge after
+       a reset, takes applied at a load, and ring resets in every cycle from
+       an event's first word to its load.
    * - tile
      - 2
      - ``unit_g[13]`` difference clock gate's test enable stuck at 1
-     - The difference registers then load in every cycle. Between a broadcast
-       and the step that reads them neither the slot nor the axis changes, and
-       a unit that is not free, or has no open jet, is never read. It costs
-       power only.
+     - No port can show it. The difference registers then load in every
+       cycle. Between a broadcast and the square stage that reads them
+       neither the slot nor the axis changes, and a unit that is not free,
+       or has no open jet, is never read, so it costs power only.
    * - tile
      - 22
      - ``unit_g[4]`` difference clock gate's enable stuck at 1
      - As for mutant 2.
 
-An assertion on the gated clock would catch the tile's two mutants, but the
-bench would then reach inside the design, which sign-off does not allow and
-which the netlist runs could not compile.
+An assertion on a gated clock would catch the two tile mutants and mutant 10,
+but the bench would then reach inside the design, which sign-off does not
+allow and which the netlist runs could not compile.

@@ -120,6 +120,7 @@ module jet_builder_tb;
   longint last_commit_ret = -NEVER;
   int commits_accepted = 0;
   int commits_rejected = 0;
+  longint commit_accepted_entry = -1;
 
   // Status snapshots in order: the take they hold (-1 for zeros) and when they may land
   longint snap_lo [$];
@@ -896,10 +897,12 @@ module jet_builder_tb;
         if (!sent[18]) begin
           judge_commit(entry, at, !got[18]);
           want[18] = got[18];
-          if (!got[18])
+          if (!got[18]) begin
+            commit_accepted_entry = entry;
             accept_commit(at);
-          else
+          end else begin
             commits_rejected++;
+          end
         end
       end
       default: begin

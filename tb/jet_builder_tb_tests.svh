@@ -178,6 +178,16 @@
     end
     void'(directed(list, span, vertex));
 
+    // Tile 1 alone closes two core jets in its last iteration, at jet indices 6 and 7
+    list.delete();
+    for (int index = 0; index < 3; index++)
+      list.push_back(neutral(3000 - 100 * index, -250 + 110 * index, -50));
+    for (int index = 0; index < 5; index++)
+      list.push_back(neutral(2500 - 100 * index, 40, 70 + 110 * index));
+    for (int index = 0; index < 8; index++)
+      list.push_back(neutral(1500 - 100 * index, (index % 2) ? -110 : -220, 60 + 110 * (index / 2)));
+    void'(directed(list, span, vertex));
+
     // More than 16 jets, with equal pt in different tiles
     list.delete();
     for (int region = 0; region < 8; region++)
@@ -651,6 +661,14 @@
   // rises) to just after the acknowledge falls, three ring cycles and a few clk cycles later
   localparam int HANDSHAKE_FIRST = -3;
   localparam int HANDSHAKE_LAST = 70;
+  // A commit held through a core reset is acknowledged at clk edge 5 of the rise, one edge
+  // before the first accepted lane word. The first commit accepted after it enters at ring
+  // edge S + 5, S being the first ring edge after that clk edge.
+  localparam int ACK_BEFORE_ACCEPT = 1;
+  localparam int PROBE_FIRST = 2;
+  localparam int PROBE_ACCEPT = 5;
+  localparam int PROBE_LAST = 9;
+  int probes_judged = 0;
 
   regset_t handshake_in_use;
   int handshake_applied = 0;
@@ -788,12 +806,37 @@
     // The handshake taken again after a core reset ends before the next commit
     if (!ring_side)
       handshake_free = ring_edge + 7;
+    if (!ring_side && judge_applied && !judge_open)
+      release_probes();
     if (ring_side) begin
       while (ring_in_reset || ring_edge < ring_accept_from)
         @(negedge ring_clk);
       if (commits_accepted != accepted_before + 1 && fall > clk_at_ring[back] + 1)
         fail($sformatf("%s: the commit was rejected with none outstanding", judge_what));
     end
+  endtask
+
+  // Commits entering at every ring edge from S + 2 to S + 9 after a core reset that held a
+  // commit, of which exactly the one at S + 5 must be the first accepted
+  task automatic release_probes();
+    longint ack_edge;
+    longint sampled;
+    ack_edge = core_accept_from - ACK_BEFORE_ACCEPT;
+    while (ring_edge < 1 || clk_at_ring[ring_edge] < ack_edge)
+      @(negedge ring_clk);
+    sampled = ring_edge;
+    for (int step = PROBE_FIRST; step <= PROBE_LAST; step++) begin
+      ring_plan[sampled + step] = packet(OP_COMMIT, 0, 0, 1'b0, 18'd0);
+      ring_plan_force[sampled + step] = 1'b0;
+    end
+    commit_accepted_entry = -1;
+    while (ring_edge < sampled + PROBE_LAST + RING_LATENCY)
+      @(negedge ring_clk);
+    if (commit_accepted_entry != sampled + PROBE_ACCEPT)
+      fail($sformatf("%s: the first commit accepted after the reset entered at S + %0d, expected S + %0d", judge_what,
+                     (commit_accepted_entry < 0) ? -1 : commit_accepted_entry - sampled, PROBE_ACCEPT));
+    probes_judged++;
+    handshake_free = ring_edge + HANDSHAKE_RING + 4;
   endtask
 
   task automatic test_handshake(bit ring_side);
@@ -809,6 +852,10 @@
     end
     $display("handshake: %0d resets with the sets applied, %0d without, %0d on the boundary", handshake_applied,
              handshake_kept, handshake_open);
+    if (!ring_side)
+      $display("handshake: %0d resets with the commit's end after the reset checked to the ring edge", probes_judged);
+    if (!ring_side && probes_judged == 0)
+      fail("handshake: no reset kept the commit outstanding");
     if (handshake_applied == 0 || handshake_kept == 0)
       fail("handshake: the resets did not reach both sides of the boundary");
     read_every_register();
