@@ -363,7 +363,7 @@ For example, A = 3,000 um2, c = 10 um, m = 5 um and s = 70 um give w = h + 30
 um and w h = 5,172 um2, so h = 58.5 um and w = 88.5 um, and the die is about
 394 x 197 um. The trial synthesis then gave A = 1,660 um2, a tile of 72.3 x
 42.4 um with its margins, a spine of 69.9 um and a die of 329.0 x 165.0 um
-(1.99 to 1), with the keep-out at x = 119.1 to 144.1 um. The tile's floorplan
+(1.99 to 1). The tile's floorplan
 script sizes the tile core from its cell area as placed, with scan flops
 counted, so that w = h + 30 um. The top's outline script takes the tile's size
 from its abstract and sets the spine to W/2 - 2h - 2m, at least 60 um, which
@@ -452,17 +452,20 @@ Layers and power
 Tiles route signals on M1 to M6 and the top on M1 to M7. The tile's grid has
 M1 and M2 rails and M5 and M6 straps, and its power pins are M7 straps. The
 top has its own M1 and M2 rails and M5, M6 and M7 straps in the spine and
-channels, and an M8 and M9 mesh (1.6 um straps at a 12.5 um pitch) over the
-whole die, which drops onto the tiles' M7 pins. The memories get M5 straps
-over their M4 supply pins, tied to the spine's M6 straps. The mesh is fed at
-the chip's bumps, one feed point a rail every 50 um on M9.
+channels, and an M8 and M9 mesh (1.6 um straps at a 6.25 um pitch, the two
+rails alternating) over the whole die, which drops onto the tiles' M7 pins. Each
+memory has its own strap stack over its M4 supply pins (M5 at a 1.35 um pitch, M6
+and M7 at 2.7 um), which carries its current straight up to the mesh's M8 straps
+above it. The mesh is fed at the chip's bumps: a 16 um pad a rail every 50 um on
+three rows, the VDD and VSS pads 25 um apart, each pad feeding the M9 straps of
+its rail under it.
 
 The 3% static IR-drop limit a rail is split 0.5% for the tile (from its M7 pins to
 its cells) and 2.5% for the top (from the bumps to the tiles' pins and the top's own
 cells), because the two drops add at every tile cell. The tile's own drop is small,
 since its M5 to M7 grid carries only its own 1.3 mW over 3,123 um2, and it read 0.22%
 in run tile-r2. Its share of 0.5% leaves twice that for a busier workload. The top's
-mesh carries the whole die's current from bumps 50 um apart on thin M9 straps, so it
+mesh carries the whole die's current from pads 50 um apart on thin M9 straps, so it
 takes the rest. The top's analysis takes 1.2 mW for each of the eight banks and 1.6 mW
 for each jet memory, 12.8 mW in all.
 
@@ -474,7 +477,9 @@ Clocks
 12.5 um either side of it. The trunk is a balanced fork: the root by the west
 pin drives the middle of the spine, which forks west and east to the centres
 of the outer channels, and each of these drives the taps of the two tile
-columns beside it. The tree builder builds the register trees below the trunk.
+columns beside it. The west fork would stand over the keep-out's north-east
+corner, where the wires turning round it crowd, so it is moved 2.6 um east of
+the channel's centre. The tree builder builds the register trees below the trunk.
 The memories and the tiles take no macro tree of their own. Each of their clock
 pins gets a buffer, fed from the point in the register tree where the pin's
 arrival, with the tile's internal insertion delay from its timing view, meets
