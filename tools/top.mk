@@ -120,8 +120,11 @@ top-timing:
 top-signoff-timing:
 	signoff run -j $(TOP_THREADS) signoff/jet_builder.toml --only slack,electrical --out $(TOP_BUILD)/signoff_timing
 
+# TOP_SIGNOFF_ARGS=--record renews the recorded figures
+TOP_SIGNOFF_THREADS ?= $(TOP_THREADS)
 top-signoff:
-	signoff run -j $(TOP_THREADS) signoff/jet_builder.toml --out $(TOP_BUILD)/signoff
+	timeout 10800 signoff run -j $(TOP_SIGNOFF_THREADS) signoff/jet_builder.toml --out $(TOP_BUILD)/signoff \
+		$(TOP_SIGNOFF_ARGS)
 
 top-check:
 	TOP_DEF=$(TOP_DEF) TOP_CONFIG=flow/top/config.mk TILE_LEF=$(TILE_VIEWS)/jet_tile.lef \
