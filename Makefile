@@ -34,7 +34,12 @@ ci-top:
 
 # The whole hand-off from a clean checkout: each level to GDS, the top's timing ECO on its
 # final database, each level's sign-off, and the project's own checks. A failing sign-off or
-# check still lets the rest run, and fails the target at the end.
+# check still lets the rest run, and fails the target at the end. SIGNOFF_ARGS goes to both
+# sign-off runs (--release, --record).
+SIGNOFF_ARGS ?=
+TILE_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+TOP_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+
 signoff:
 	$(MAKE) --no-print-directory tile-grt
 	$(MAKE) --no-print-directory tile-route
