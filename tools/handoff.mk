@@ -6,7 +6,8 @@ HANDOFF_SCRATCH := build/h_handoff
 HANDOFF_THREADS := 2
 HANDOFF_PYTHON := $(or $(PYTHON_EXE),python3)
 
-# Final databases and the runs that made them. HANDOFF_TOP_BUILD=build/top_r2 takes a copy.
+# Final databases and the runs that made them: the top's is the ECO stage's. HANDOFF_TOP_BUILD takes
+# another build folder.
 HANDOFF_TILE_BUILD ?= build/tile
 HANDOFF_TOP_BUILD ?= build/top
 HANDOFF_TILE_SIGNOFF ?= build/signoff/jet_tile
@@ -15,7 +16,7 @@ HANDOFF_TILE_RUN ?= tile-r2
 HANDOFF_TOP_RUN ?= top-r3
 
 HANDOFF_TILE_RESULTS = $(abspath $(HANDOFF_TILE_BUILD))/orfs/results/asap7/jet_tile/base
-HANDOFF_TOP_RESULTS = $(abspath $(HANDOFF_TOP_BUILD))/orfs/results/asap7/jet_builder/base
+HANDOFF_TOP_RESULTS = $(abspath $(HANDOFF_TOP_BUILD))/orfs/results/asap7/jet_builder/eco
 HANDOFF_TILE_VIEWS = $(abspath $(HANDOFF_TILE_BUILD))/views
 HANDOFF_TILE_OUT = $(abspath $(HANDOFF_DIR))/jet_tile
 HANDOFF_TOP_OUT = $(abspath $(HANDOFF_DIR))/jet_builder
