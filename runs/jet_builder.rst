@@ -62,6 +62,9 @@ each on one clock, and failed on a layout with one scan input moved
 (``runs/jet_builder_checks.txt``). ``scan_en`` reaches every scan enable through a
 buffer tree (1,828 buffers in the final layout).
 
+This was the order of top-r2. From top-r3 on, each top segment follows its tile's chain and
+is stitched again along the clock tree after the tree is built (``top_scan_hold.rst``).
+
 Clock tree
 ----------
 

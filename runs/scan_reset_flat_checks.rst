@@ -128,3 +128,6 @@ After the top was routed again against the routed tile's views, ``make flat-timi
 ``jet_tile_6_final`` and ``jet_builder_6_final`` passed: worst flat setup +27.3 ps and hold
 +7.7 ps over both modes at SS and FF, the tile's parasitics from its sign-off run and the
 top's from extraction. The earlier hold miss into ``u_tile5/cfg_take`` is gone.
+
+Flat timing has since been changed to read only each level's whole sign-off output, its
+netlist and SPEF, and fails without them (``final_checks.rst``).
