@@ -488,15 +488,27 @@ node and has its own small tree to the top's ring flops and every tile. The two
 clocks are asynchronous, and only the crossings described under Configuration
 take join them.
 
+As built (run top-r3), the ``clk`` registers see the clock a mean 371.7 ps after
+the pin at SS, 280.7 ps at TT and 229.0 ps at FF, with 33 ps of skew, and the
+tiles' own trees add 161.8 ps inside each tile at SS. ``ring_clk`` arrives a
+mean 206.4 ps after its pin at SS. Every port budget counts from the mean
+register arrival of its clock, so a lane input with 380 ps outside the block
+leaves 563 ps from the pin to its register, measured against a clock that
+reaches the register 371.7 ps after the pin.
+
 Scan and clock gating
 =====================
 
 Scan is full, and no chain mixes clocks. A tile has two ``clk`` chains and one
-``ring_clk`` chain. The top has 16 ``clk`` chains, each a segment of the top's
-own flops in front of one tile chain, and one ``ring_clk`` chain through the
-top's ring flops and every tile. The flow swaps the flops for scan flops after
-the floorplan and stitches the chains by location after the first global
-placement. Both clocks shift at 10 ns.
+``ring_clk`` chain. The top has 16 ``clk`` chains, each one tile chain followed
+by a segment of 782 or 783 of the top's own flops, and one ``ring_clk`` chain
+through every tile and then the top's 924 ring flops, so that every tile's scan
+input stays on its scan port as in the RTL. The flow swaps the flops for scan
+flops after the floorplan, cuts the segments by location after the first global
+placement, and stitches each segment again along the clock tree's leaves once
+the tree is built. A link between flops on one leaf meets hold without a
+buffer, and the second stitch takes the links that cross leaves from 10,010 to
+1,518, which cut the hold buffers to about a third. Both clocks shift at 10 ns.
 
 Clock gates are ICG cells behind the ``jet_clock_gate`` wrapper, with their
 test enable on ``scan_en`` so that every gated flop shifts. They gate the
@@ -581,4 +593,14 @@ and prints ``FIGURE slots``, ``FIGURE event_interval_cycles``,
 ``FIGURE latency_min_cycles`` and ``FIGURE latency_max_cycles``. The tile
 testbench prints ``FIGURE merge_iteration_cycles``, which must be 7 or fewer.
 The interval must not exceed 7S + 32, the latency must not exceed 7S + 94, and
-its minimum and maximum must be equal.
+its minimum and maximum must be equal. At ``SLOTS`` = 16 the sustained run of
+release 1.0 measures the following.
+
+===========================  ===========  ========
+figure                       limit        measured
+===========================  ===========  ========
+event interval (cycles)      144 to 159   144
+latency, minimum (cycles)    206          167
+latency, maximum (cycles)    206          167
+merge iteration (cycles)     7            7
+===========================  ===========  ========
