@@ -9,11 +9,13 @@ south edge. Inside it sit eight copies of the hardened clustering tile
 ``jet_tile``. The ports, word formats and registers are given in the Tolentino-JET
 interface.
 
-The figures come from the routed tile of run tile-r2, which signed off (SIGNOFF PASS),
-and the routed top of run top-r2, which has not (SIGNOFF FAIL, see Open items). Where
-a figure was measured while writing the hand-off views, it names ``make handoff`` on
-that run. Figures marked (F) will change with the top's final run, because the
-keep-out is moving and the top's power grid and scan order are being reworked.
+The layouts are the routed tile of run tile-r2 and the final top of run top-r3, which
+is the routed top after its ECO stage. Run release-1.0 built both levels again from a
+clean checkout of the same commit, with every DEF the same byte for byte and GDS of the
+same geometry, and its whole sign-off gives SIGNOFF PASS at both levels. Sign-off's
+figures below are release-1.0's, and figures of the layout itself name the layout's
+run. Where a figure was measured while writing the hand-off views, it names ``make
+handoff`` on that run.
 
 Outline and size
 ================
@@ -24,28 +26,28 @@ item               ``jet_tile``         ``jet_builder``                specifica
 outline            72.738 x 42.930 um   330.966 x 165.780 um           the outlines at RTL freeze
 area               3,123 um2            54,868 um2                     goals of 3,123 and 54,868
                                                                        um2
-cells synthesised  10,573               33,098 of its own              ceilings of 22,000 and
+cells synthesised  10,573               33,024 of its own (top-r3)     ceilings of 22,000 and
                                                                        66,000, twice these
-cells placed       11,927 (tile-r2)     61,115 of its own (top-r2, F)
+cells placed       11,927 (tile-r2)     50,948 of its own (top-r3)
 signal routing     M1 to M6             M1 to M7                       M8 and M9 carry power
 =================  ===================  =============================  ==========================
 
-The whole design synthesised to 117,636 cells at RTL freeze. The tiles sit in a north
-row (``u_tile0`` to ``u_tile3``, R0) and a south row (``u_tile4`` to ``u_tile7``,
-mirrored MX) on either side of a central spine, with their pins facing it.
+Sign-off counts 117,562 synthesised cells over both levels (release-1.0). The tiles sit
+in a north row (``u_tile0`` to ``u_tile3``, R0) and a south row (``u_tile4`` to
+``u_tile7``, mirrored MX) on either side of a central spine, with their pins facing it.
 
 Pins
 ----
 
-Pins of ``jet_builder``, read from the hand-off abstract of top-r2:
+Pins of ``jet_builder``, read from the hand-off abstract of top-r3:
 
 ======  ======  =====  ====================  =================================================
 edge    pins    layer  span                  ports
 ======  ======  =====  ====================  =================================================
-west    277     M4     y 48.1 to 117.5 um    ``clk``, ``rst_n``, ``lane_tvalid[3:0]``,
+west    277     M4     y 48.0 to 117.5 um    ``clk``, ``rst_n``, ``lane_tvalid[3:0]``,
                                              ``lane_tlast[3:0]``, ``lane_tdata[255:0]``,
                                              ``pv_valid``, ``pv_z[9:0]``
-east    66      M4     y 78.3 to 100.5 um    ``jet_tvalid``, ``jet_tlast``, ``jet_tdata[63:0]``
+east    66      M4     y 79.8 to 100.9 um    ``jet_tvalid``, ``jet_tlast``, ``jet_tdata[63:0]``
 south   103     M5     x 135.6 to 195.5 um   ``ring_clk``, ``ring_rst_n``, ``ring_i_valid``,
                                              ``ring_i_data[31:0]``, ``ring_o_valid``,
                                              ``ring_o_data[31:0]``, ``scan_en``,
@@ -70,29 +72,37 @@ which the top's M8 straps drop.
 =========  ======  ======  =====================================  ========  ==========  ===================
 level      net     layer   straps                                 width     pitch       length
 =========  ======  ======  =====================================  ========  ==========  ===================
-top (F)    VSS     M9      27, west edges at x = 3.28 + 12.5 k    1.6 um    12.5 um     y 3.280 to 163.796
-top (F)    VDD     M9      26, west edges at x = 5.88 + 12.5 k    1.6 um    12.5 um     y 1.436 to 162.436
+top        VSS     M9      53, west edges at x = 3.28 + 6.25 k    1.6 um    6.25 um     y 3.280 to 161.130
+top        VDD     M9      52, west edges at x = 5.88 + 6.25 k    1.6 um    6.25 um     y 1.436 to 163.730
 tile       VSS     M7      7, west edges at x = 3.508 + 10.8 k    0.544 um  10.8 um     y 1.071 to 41.859
 tile       VDD     M7      7, west edges at x = 4.18 + 10.8 k     0.544 um  10.8 um     y 1.071 to 41.859
 =========  ======  ======  =====================================  ========  ==========  ===================
 
-Coordinates are in um from the lower left corner of each level's outline, with k
-counting from 0. Each VDD strap lies 1.0 um east of a VSS strap. Under the M9 straps
-the top has M8 straps of the same width and pitch running east to west.
+The top's straps are those of top-r3's abstract. Coordinates are in um from the lower
+left corner of each level's outline, with k counting from 0. Each VDD strap lies 1.0 um
+east of a VSS strap. Under the M9 straps the top has M8 straps of the same width and
+pitch running east to west.
 
 Feed points and drop
 --------------------
 
-The static IR-drop analysis feeds the mesh at the chip's bumps, one feed point a rail
-every 50 um in both directions, on the M9 straps. The chip's bumps must stand at these
-places, or the drop figures below no longer hold.
+The static IR-drop analysis feeds the mesh at the chip's bumps, which it takes as
+square pads of 16 um on three rows across the block. Each rail has a pad every 50 um
+along a row, and VDD and VSS pads alternate about 25 um apart, so pads of the two nets
+never overlap. A pad feeds each of the three M9 straps of its net that it covers at five
+points 3.2 um apart. The chip's bumps must stand at these places, or the drop figures
+below no longer hold.
 
-=========  ===============================  ======================  ======
-rail       x (um)                           y (um)                  points
-=========  ===============================  ======================  ======
-VDD (F)    19.18 + 50 k, k = 0 to 6         32.5, 82.5 and 132.5    21
-VSS (F)    16.58 + 50 k, k = 0 to 6         32.5, 82.5 and 132.5    21
-=========  ===============================  ======================  ======
+=====  ================  ===============================  ====  ======
+rail   row y (um)        pad centres x (um)               pads  points
+=====  ================  ===============================  ====  ======
+VDD    32.5 and 132.5    19.18 + 50 k, k = 0 to 6         14    210
+VDD    82.5              44.18 + 50 k, k = 0 to 5         6     90
+VSS    32.5 and 132.5    41.58 + 50 k, k = 0 to 5         12    180
+VSS    82.5              16.58 + 50 k, k = 0 to 6         7     105
+=====  ================  ===============================  ====  ======
+
+That gives 20 VDD pads with 300 points and 19 VSS pads with 285 points, all on M9.
 
 The specification allows 3% of static drop a rail, measured from the bumps, and
 splits it 0.5% inside the tile and 2.5% in the top, because the two drops add at every
@@ -101,26 +111,30 @@ tile cell. The chip's own drop up to the bumps is outside this budget.
 ======================  ========================  =====  ================================
 level                   drop                      limit  run
 ======================  ========================  =====  ================================
-tile                    0.22% (1.5 mV)            0.5%   tile-r2 sign-off
-top, VDD (F)            3.45% (24.1 mV)           2.5%   top-r2, ir check alone
-top, VSS (F)            5.59% (39.1 mV)           2.5%   top-r2, ir check alone
+tile                    0.22% (1.5 mV)            0.5%   release-1.0 sign-off
+top, VDD                0.89% (6.26 mV)           2.5%   release-1.0 sign-off
+top, VSS                0.97% (6.80 mV)           2.5%   release-1.0 sign-off
 ======================  ========================  =====  ================================
 
-The worst drop of top-r2 lies at region bank 7 (290.1, 63.0 um), whose supply pins
-reach the mesh only through the memory grid's M5 straps and the spine's M6 straps, and
-the top's grid is being changed there.
+In top-r3 the worst VDD drop lies at a clock buffer at the spine's west end
+(``clkbuf_leaf_7_clk_tap_0_net`` at 9.4, 76.4 um), and the worst VSS drop at region
+bank 7 (290.1, 63.0 um). Both figures take the register files' power as sign-off counts
+it, which is about 58 mW too high (see Current).
 
 Current
 -------
 
-Sign-off's power check reads 91.68 mW for the block at TT (0.70 V) on the testbench's
-sustained workload (17.2 us), which is 131 mA a rail (F, top-r2). One tile draws 1.301
-mW (1.9 mA) on its own run (tile-r2). Note that the memories weigh heavily in the top's
-figure and rest on estimates. Their typical Liberty gives 5.83 mW each (58.29 mW for
-the ten), and sign-off's macro figure of 81.50 mW equals that plus the tiles' 10.41 mW
-plus the 12.80 mW that the specification assigns to the memories for IR (1.2 mW a bank,
-1.6 mW a jet memory). The memories are therefore counted twice in the 91.68 mW, and
-without the second count the block draws 78.9 mW (113 mA).
+Sign-off's power check reads 92.22 mW for the block at TT (0.70 V) on the testbench's
+sustained workload (17.2 us), which is 132 mA a rail (release-1.0). One tile draws
+1.301 mW (1.9 mA) on its own run. Note that the memories weigh heavily in the top's
+figure and rest on estimates. Their typical Liberty is a placeholder that charges
+every clock edge whatever the enables do, and gives 5.83 mW each (58.29 mW for the
+ten). Sign-off's macro figure of 81.50 mW equals that plus the tiles' 10.41 mW plus the
+12.80 mW that the specification assigns to the memories (1.2 mW a bank, 1.6 mW a jet
+memory). The memories are therefore counted twice in the 92.22 mW. Without the
+specification's share the block draws 79.4 mW (113 mA), and with the specification's
+share in place of the Liberty figure it draws 33.9 mW (48 mA). The grid and the drop
+figures above carry the whole 92.22 mW.
 
 Clocks
 ======
@@ -128,8 +142,8 @@ Clocks
 ============  ==========  ========  =====  ===============  ===============  ===============
 clock         pin         function  shift  SS               TT               FF
 ============  ==========  ========  =====  ===============  ===============  ===============
-``clk``       west, M4    943 ps    10 ns  362.4 ps (F)     273.2 ps (F)     222.6 ps (F)
-``ring_clk``  south, M5   20 ns     10 ns  200.4 ps (F)     151.8 ps (F)     124.2 ps (F)
+``clk``       west, M4    943 ps    10 ns  371.7 ps         280.7 ps         229.0 ps
+``ring_clk``  south, M5   20 ns     10 ns  206.4 ps         153.6 ps         124.0 ps
 tile clk      south, M5                    159.0 ps         115.7 ps         91.4 ps
 tile ring     south, M5                    61.2 ps          45.3 ps          36.2 ps
 ============  ==========  ========  =====  ===============  ===============  ===============
@@ -138,30 +152,32 @@ The two clocks are asynchronous, and the block assumes no phase relation between
 The chip's tree drives each clock at its pin, and the block's own tree starts there.
 The figures at each corner are the mean register arrival, the insertion delay from the
 pin to the level's own registers averaged over them, which is the reference of every
-port budget below. They were read by ``make handoff`` on top-r2 and tile-r2, and equal
-sign-off's ``clock_arrival`` figures. The Liberty views carry the tree as the clock
-pin's minimum and maximum clock tree path, which read as follows at an input slew of 0
-and grow a little with a slower edge at the pin.
+port budget below. They are sign-off's ``clock_arrival`` figures in release-1.0.
+The headers of the constraints that ``make handoff`` writes give the same figures within
+0.2 ps. The Liberty views carry the tree as the clock pin's minimum and maximum clock
+tree path, which read as follows at an input slew of 0 (top-r3 and tile-r2) and grow a
+little with a slower edge at the pin.
 
 ================  ===============  ===============  ===============
 clock             SS               TT               FF
 ================  ===============  ===============  ===============
-``clk`` (F)       303 to 371 ps    231 to 285 ps    189 to 240 ps
-``ring_clk`` (F)  132 to 206 ps    104 to 156 ps    88 to 129 ps
+``clk``           297 to 381 ps    227 to 291 ps    186 to 240 ps
+``ring_clk``      136 to 215 ps    106 to 161 ps    89 to 131 ps
 tile clk          127 to 156 ps    94 to 114 ps     75 to 91 ps
 tile ring         44 to 50 ps      34 to 38 ps      28 to 31 ps
 ================  ===============  ===============  ===============
 
 The views set the source latency to 0, so the chip adds its own. As a cross-check, the
-top's SS view gives ``clk`` a minimum period of 868.5 ps, which is the 943 ps period less
-the worst setup slack of 74.5 ps read when its constraints were written out (F).
+top's SS view gives ``clk`` a minimum period of 838.5 ps, which is the 943 ps period less
+the worst setup slack of 104.5 ps read when its constraints were written out (``make
+handoff`` on top-r3).
 
 Port budgets
 ============
 
 The budgets of the specification are set against the clock edge as it reaches the
 block's registers, not as it enters the pin. For example, a lane word may reach its pin
-up to 380 ps after the edge that reaches the block's registers 362.4 ps after the
+up to 380 ps after the edge that reaches the block's registers 371.7 ps after the
 ``clk`` pin at SS, so the chip's launching flops must be clocked with about that
 insertion delay, and their clock-to-output and wires must fit in the 380 ps. In the
 constraints every delay is given with ``-reference_pin`` on the register whose arrival
@@ -186,8 +202,9 @@ ports take a tenth of the period outside shift and half of it in shift. In shift
 the lanes and the jet lane carry no data and take a tenth of the 10 ns period. The tile's ports take
 55% of each period outside the tile (518.65 ps of 943 ps), measured against the tile's
 own mean register arrival, and flat timing across the hierarchy checks the split. On
-tile-r2 and top-r2 it passed with a worst flat setup slack of 27.3 ps and hold slack of
-7.7 ps (``make flat-timing``, F).
+tile-r2 and top-r3 it passed with a worst flat setup slack of 27.3 ps and hold slack of
+9.6 ps (``make flat-timing`` on both levels' sign-off netlists and extraction in
+release-1.0).
 
 Resets
 ======
@@ -254,32 +271,35 @@ Scan
 ====
 
 The block has 17 chains, and no chain mixes clocks. Both clocks shift at 100 MHz (10
-ns). The lengths below were traced in top-r2's routed netlist by the scan shift check's
-tracer, and the scan shift simulation passed on chains of these lengths (runs record
-Scan shift, four-state reset and flat timing, section Scan shift).
+ns). The chains below were traced in top-r3's final netlist, after the ECO stage, by
+the scan shift check's tracer, and the scan shift simulation shifted a pattern through
+each of them (``make scan-top`` on that netlist, SCAN PASS). The runs record Top scan
+order and hold repair explains the order.
 
 ==========  ======================  ============  ====================  ===================================
 chain       ports                   clock         flops                 order from ``scan_in``
 ==========  ======================  ============  ====================  ===================================
-0 to 15     ``scan_in[2t+c]``,      ``clk``       1,690 (1,691 in       top segment of 782 flops (783 in
-            ``scan_out[2t+c]``                    chain 6) (F)          chain 6), then chain c of
-                                                                        ``u_tile``\ t (908 flops) (F)
-16          ``scan_in[16]``,        ``ring_clk``  2,100 (F)             924 top ring flops, then chain 2
-            ``scan_out[16]``                                            of ``u_tile0`` to ``u_tile7`` in
-                                                                        turn (147 flops each) (F)
+0 to 15     ``scan_in[2t+c]``,      ``clk``       1,690 (1,691 in       chain c of ``u_tile``\ t (908
+            ``scan_out[2t+c]``                    chain 6)              flops), then a top segment of 782
+                                                                        flops (783 in chain 6)
+16          ``scan_in[16]``,        ``ring_clk``  2,100                 chain 2 of ``u_tile0`` to
+            ``scan_out[16]``                                            ``u_tile7`` in turn (147 flops
+                                                                        each), then 924 top ring flops
 ==========  ======================  ============  ====================  ===================================
 
 The kit's scan flops have only an inverted output, so a chain comes out inverted when
 its flops and inverters add up to an odd number of inversions. Chain 6 comes out
-inverted and every other chain upright (F). The longest chain takes 2,100 shift cycles,
+inverted and every other chain upright. The longest chain takes 2,100 shift cycles,
 21 us at 10 ns.
 
 ``scan_en`` selects shift mode and also holds every clock gate open, and the chip must
 hold it low in function mode. Sign-off times both modes with ``scan_en`` held constant,
 so no edge of it is signed off. The layout was repaired with ``scan_en`` timed as a
-``clk`` input 94.3 ps after the mean register arrival. Timed that way on top-r2's
-database at SS, it reaches its farthest load, a clock gate's enable, 497 ps after the
-pin, with 106 ps to spare within 943 ps (F). The chip should change ``scan_en`` with both
+``clk`` input 94.3 ps after the mean register arrival. Timed that way at SS in a session
+of its own on top-r3's final netlist and sign-off's extraction, it reaches its latest
+load, the scan enable of a flop in region queue 1, 557 ps after the pin, with 161 ps of
+setup slack. The tightest of its 13,713 loads keeps 118 ps, at a ``ring_clk`` register
+under the 943 ps bound between the clocks. The chip should change ``scan_en`` with both
 clocks stopped, or at least one shift period ahead of the next clock edge.
 
 Monitor keep-out
@@ -293,13 +313,15 @@ inside it on those layers.
 ==================  ===============================================================
 item                value
 ==================  ===============================================================
-window              x 119.700 to 145.350 um, y 70.110 to 95.760 um (F, top-r2)
+window              x 57.570 to 83.220 um, y 70.110 to 95.760 um (top-r3)
 size                25 x 25 um asked, and 25.65 x 25.65 um as laid, since its
                     edges are widened to the global router's grid
 blocked             placement, and routing on M1 to M7
 above it            the M8 and M9 mesh, which the monitor must not use
-final place         moving (F), since the first power map put it at x 132.3 to
-                    157.3 um, and its final place comes from a map taken without it
+place               the east end of column 0, centred on the spine's height, which
+                    is the hottest 25 um window of the spine west of the centre
+                    that is clear of the register files and of the clock trunk's
+                    row, in a power map of a layout built without the keep-out
 ==================  ===============================================================
 
 Register files
@@ -316,9 +338,10 @@ timing        Liberty at TT (0.7 V, 25 C) only    every SS and FF path into or o
                                                   timed on the typical view with 10% of derate
                                                   either way, and the top's Liberty arcs through
                                                   them
-power         the same typical Liberty            the memories' share of the block's current, while
-                                                  the IR analysis takes the specification's 1.2 and
-                                                  1.6 mW
+power         the same typical Liberty            the memories' share of the block's current and of
+                                                  the IR drop, for which sign-off adds the
+                                                  specification's 1.2 and 1.6 mW to the Liberty's
+                                                  figure
 layout        an abstract (LEF), no GDS           the merged GDS holds them as empty cells, so its
                                                   DRC and LVS do not see them, and the chip must
                                                   merge their layout
@@ -337,8 +360,9 @@ None of these files is committed.
 =========  ===========================================  ========================================================
 view       files (in each level's folder)               written from
 =========  ===========================================  ========================================================
-GDS        ``gds/LEVEL.gds``                            the flow's GDS, which for the top is the flow's merge
-                                                        of the top, the routed tile and the kit's cells
+GDS        ``gds/LEVEL.gds``                            the flow's GDS for the tile, and for the top the ECO
+                                                        stage's merge of the top, the routed tile and the
+                                                        kit's cells
 LEF        ``lef/LEVEL.lef``                            the tile's abstract with every used layer obstructed
                                                         whole, and the top's with the shapes as laid, the
                                                         supply pins on the M9 straps and the keep-out open
@@ -347,8 +371,9 @@ Liberty    ``lib/LEVEL_SS.lib``, ``_TT``, ``_FF``       each corner in a session
                                                         constraints' driving cells and with a source latency
                                                         of 0, the tile on the flow's extraction and the top on
                                                         sign-off's
-netlist    ``netlist/LEVEL.v``,                         the final database, the first without fill, taps and
-           ``netlist/LEVEL_physical.v``                 decaps, the second with them and the supply pins
+netlist    ``netlist/LEVEL.v``,                         the final database (the top's from the ECO stage), the
+           ``netlist/LEVEL_physical.v``                 first without fill, taps and decaps, the second with
+                                                        them and the supply pins
 SPEF       ``spef/LEVEL_SS.spef``, ``_TT``, ``_FF``     sign-off's extraction of the final layout, one
                                                         extraction for all three corners, the top's holding
                                                         the top's own nets only (the flow's own extraction
@@ -360,10 +385,10 @@ SDC        ``sdc/LEVEL_func.sdc``, ``_shift``           the constraints, evaluat
                                                         header
 =========  ===========================================  ========================================================
 
-The sessions that write the views time top-r2 with 74.5 ps of setup slack and 8.0 ps of
-hold slack, against sign-off's 79.8 and 8.0 ps (F), and tile-r2 with 25.6 and 10.2 ps,
-against 27.3 and 10.0 ps. They apply the derates without removing clock reconvergence
-pessimism, which accounts for part of the difference.
+The sessions that write the views time top-r3 with 104.5 ps of setup slack and 9.2 ps
+of hold slack, against 112.5 and 9.3 ps in release-1.0's sign-off, and tile-r2 with
+25.6 and 10.2 ps, against 27.3 and 10.0 ps. They apply the derates without removing
+clock reconvergence pessimism, which accounts for part of the difference.
 
 The written constraints stand alone. They source no file and call no procedure. They
 keep the constraints' driving cell (``BUFx2_ASAP7_75t_L``) and 4 fF loads, which the
@@ -371,11 +396,15 @@ chip replaces with its own, and name their reference registers by their names in
 final netlist, so they hold only for that netlist.
 
 To rebuild the views, both levels must be routed, the tile's views written (``make
-tile-views``) and each level's sign-off run, because the SPEF comes from it. Then
+tile-views``) and each level's sign-off run on its final layout, because the SPEF comes
+from it (``HANDOFF_TILE_SIGNOFF`` and ``HANDOFF_TOP_SIGNOFF`` name the sign-off folders,
+by default ``build/signoff/jet_tile`` and ``build/top/signoff``). The views quoted above
+were written with ``HANDOFF_TOP_SIGNOFF`` naming an earlier sign-off extraction of
+top-r3, which differs from release-1.0's only in its date line. Then
 ``make handoff`` takes the final databases under ``build/tile`` and ``build/top``
 (``HANDOFF_TOP_BUILD`` and ``HANDOFF_TILE_BUILD`` name others, and ``HANDOFF_TOP_RUN``
 and ``HANDOFF_TILE_RUN`` the runs for the manifest). It needs nothing outside the
-repository and the installed tools, and took 1.5 minutes on two threads for top-r2.
+repository and the installed tools, and took 1.5 minutes on two threads for top-r3.
 It fails where a check below fails.
 
 ========================  ===============================================================================
@@ -407,27 +436,53 @@ Open items
 =================================  ========================================================================
 item                               state at this hand-off
 =================================  ========================================================================
-top sign-off                       top-r2 is not signed off (SIGNOFF FAIL). The static drop fails, and
-                                   the gate-level simulation, equivalence and RTL checks are open (F).
-static IR drop at the top          3.45% on VDD and 5.59% on VSS against 2.5% (top-r2). Denser straps
-                                   and vias over the banks are the next change to the grid (F).
-gate-level simulation              From an all-ones or a random start, a jet memory sees a read and a
-                                   write of one address on one edge before the reset acts (18 of 18
-                                   runs). The RTL drops that read since commit 89f0298, which reaches
-                                   the layout with the next top run.
-equivalence and RTL, tile inputs   17 tile scan inputs differ from the synthesised netlist and the RTL,
-                                   because the top's segments are stitched ahead of the tiles' chains.
-                                   The scan order is being changed (F).
-keep-out                           Not yet at its final place (F).
+sign-off                           Release-1.0 gives SIGNOFF PASS at both levels, with 30 checks passed
+                                   at the top and 27 at the tile and the rest not applicable. Its scan
+                                   shift and four-state reset checks pass at both levels, and so does
+                                   flat timing. The register file power below is still listed as
+                                   pending (``jet_builder_memory_power``).
+register file power                Sign-off adds the specification's 1.2 and 1.6 mW to the placeholder
+                                   Liberty's 5.83 mW a memory, so it counts 71.1 mW for the ten
+                                   memories against the specification's 12.8 mW, and 92.22 mW for the
+                                   top against about 34 mW (see Current). The drop figures are
+                                   pessimistic by that share. The row stays listed until the limits'
+                                   macro figure is 0 or the memory views carry the specification's
+                                   power.
 register files                     Typical view only and no layout (see Register files).
-top current                        The 91.68 mW counts the memories twice (see Current).
+rtl proof                          One of the 42,566 compare points of the top's rtl check
+                                   (``u_feed.region_overflow_inc[3]``) rests on 20,000 random cycles
+                                   and is not proved (release-1.0).
+flat timing                        The flat session reads 8.4 ps of hold at FF for the top alone (at
+                                   ``ring_i_data[9]``), against sign-off's 9.3 ps on the same files,
+                                   because it takes another register near the mean ``ring_clk``
+                                   arrival as the ring ports' reference, one whose clock arrives 1.0
+                                   ps earlier (release-1.0). The hand-off constraints also name
+                                   another reference register for the ring inputs than sign-off does
+                                   (``u_config.u_ring.u_node.reg_g[11].committed_q[7]`` against
+                                   ``reg_g[22].written_q[8]``).
+mutant survivors                   Four mutants survive, mutants 99 and 10 at the top and mutants 2 and
+                                   22 at the tile, and no port can show any of them (test plan, section
+                                   Mutant survivors). Release-1.0 caught 29 of 30 at the top (19 of 20
+                                   in control logic) and 28 of 30 at the tile (20 of 20), over the bars
+                                   of 85% and 70%.
+DRC coverage                       Sign-off's DRC deck ran on 116 of the top's 578 windows and on 36 of
+                                   the tile's 40, the ones that sign-off draws, so the rest is not
+                                   checked (release-1.0). The 119,680 markers at the top lie in 14
+                                   rules that stock blocks break too.
+keep-out place                     The place comes from one power map of one placement without the
+                                   keep-out, with the register files' power from their Liberty alone.
+                                   No map of the final layout was taken.
 tile Liberty                       Timed on the flow's own extraction, while the SPEF handed over is
                                    sign-off's. On the flow's extraction the tile reads 20.2 ps of setup
                                    slack against 25.6 ps on sign-off's (``make handoff`` on tile-r2), so
                                    the views read the tile a little slower than sign-off does.
 top Liberty                        The model leaves out path exceptions given with ``-to`` (the clock
                                    crossings' bounds), so it may be tighter than sign-off.
-merged GDS                         In the top's GDS, 132 of the 134 cells under ``jet_tile`` hold each
+hand-off SPEF and manifest         ``make handoff`` copies each level's SPEF from its sign-off folder
+                                   without checking that the run there read the final layout. The
+                                   manifest names the flow's final database and GDS for the top,
+                                   although the views and the GDS come from the ECO stage's.
+merged GDS                         In top-r3's GDS, 132 of the 134 cells under ``jet_tile`` hold each
                                    of their shapes twice, with identical geometry, because the flow's
                                    merge reads a cell that both the kit's and the tile's GDS hold.
 =================================  ========================================================================
