@@ -3,22 +3,22 @@ jet_builder,bench_event_interval_cycles,144
 jet_builder,bench_latency_max_cycles,167
 jet_builder,bench_latency_min_cycles,167
 jet_builder,bench_slots,16
-jet_builder,cell_area_um2,9510.5
+jet_builder,cell_area_um2,8751.7
 jet_builder,core_area_um2,53799.2
 jet_builder,die_area_um2,54867.5
 jet_builder,excepted_endpoints,1724
 jet_builder,exceptions,8
-jet_builder,hold_slack_ns,0.00796
+jet_builder,hold_slack_ns,0.009317
 jet_builder,interval_over_budget_cycles,0
 jet_builder,latency_over_budget_cycles,-39
 jet_builder,latency_spread_cycles,0
 jet_builder,max_delays_ns,0.943
 jet_builder,period_ns,0.943
-jet_builder,power_mw,91.6788
-jet_builder,setup_slack_ns,0.079756
-jet_builder,synth_cells,33098
+jet_builder,power_mw,92.222
+jet_builder,setup_slack_ns,0.112471
+jet_builder,synth_cells,33024
 jet_builder,timed_endpoints,56840
-jet_builder,wire_length_um,433606
+jet_builder,wire_length_um,447498
 jet_tile,bench_merge_iteration_cycles,7
 jet_tile,bench_tile_last_jet_cycles,130
 jet_tile,cell_area_um2,1802.99
