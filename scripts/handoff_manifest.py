@@ -19,14 +19,19 @@ ORIGINS = {
         ("sdc/*.sdc", "handoff", "constraints/jet_tile.sdc on 6_final.odb with sign-off's extraction"),
     ],
     "jet_builder": [
-        ("gds/*.gds", "top-gds", "the flow's merge of the routed top, the routed tile and the kit's cells ({build}/orfs/results/asap7/jet_builder/base/6_final.gds)"),
-        ("lef/*.lef", "handoff", "the routed top's database (6_final.odb)"),
-        ("lib/*.lib", "handoff", "6_final.odb with sign-off's extraction and the tile's views, one corner a session, no drivers, the register files' typical view at every corner"),
-        ("netlist/*.v", "handoff", "the routed top's database (6_final.odb)"),
+        ("gds/*.gds", "top-eco", "the merge of the ECO stage's top, the routed tile and the kit's cells ({build}/orfs/results/asap7/jet_builder/eco/6_final.gds)"),
+        ("lef/*.lef", "handoff", "the ECO stage's database (eco/6_final.odb)"),
+        ("lib/*.lib", "handoff", "eco/6_final.odb with sign-off's extraction and the tile's views, one corner a session, no drivers, the register files' typical view at every corner"),
+        ("netlist/*.v", "handoff", "the ECO stage's database (eco/6_final.odb)"),
         ("spef/*.spef", "top-signoff", None),
-        ("sdc/*.sdc", "handoff", "constraints/jet_builder.sdc on 6_final.odb with sign-off's extraction"),
+        ("sdc/*.sdc", "handoff", "constraints/jet_builder.sdc on eco/6_final.odb with sign-off's extraction"),
     ],
 }
+
+
+# Final database of each level, and the DEF that its sign-off reads
+VARIANT = {"jet_tile": "base", "jet_builder": "eco"}
+SIGNED_DEF = {"jet_tile": "jet_tile_6_final.def", "jet_builder": "jet_builder_7_eco.def"}
 
 
 def git(*args):
@@ -45,7 +50,7 @@ def spef_origin(path, found, name, build, signoff):
     """Which extraction a hand-off SPEF is: sign-off's where it exists, else the flow's own."""
     corner = path.stem.rsplit("_", 1)[1]
     own = pathlib.Path(signoff) / "parasitics" / f"{corner}.spef"
-    flow = pathlib.Path(build) / "orfs/results/asap7" / name / "base/6_final.spef"
+    flow = pathlib.Path(build) / "orfs/results/asap7" / name / VARIANT[name] / "6_final.spef"
     scope = ", the top's own nets" if name == "jet_builder" else ""
     if own.exists() and digest(own) == found:
         return ("tile-signoff" if name == "jet_tile" else "top-signoff"), f"sign-off's extraction ({own}{scope})"
@@ -81,11 +86,17 @@ def main():
     for entry in args.level:
         name, fields = entry.split("=", 1)
         build, signoff, run = fields.split(",")
-        database = pathlib.Path(build) / "orfs/results/asap7" / name / "base/6_final.odb"
+        database = pathlib.Path(build) / "orfs/results/asap7" / name / VARIANT[name] / "6_final.odb"
         stamp = "missing"
         if database.exists():
             stamp = f"{datetime.datetime.fromtimestamp(database.stat().st_mtime, datetime.timezone.utc):%Y-%m-%d %H:%M} UTC"
         lines += [f"{name}: run {run}, database {database} ({stamp})", f"  sign-off: {verdict(signoff)}"]
+
+        # A sign-off run of another layout must not lend its extraction to this one
+        signed = pathlib.Path(build) / SIGNED_DEF[name]
+        report = pathlib.Path(signoff) / "report.json"
+        read_final = signed.exists() and report.exists() and digest(signed) in report.read_text()
+        lines.append(f"  sign-off read {signed}: {'yes' if read_final else 'no'}")
         listed = set()
         for pattern, target, source in ORIGINS[name]:
             files = sorted((out / name).glob(pattern))
@@ -100,6 +111,8 @@ def main():
                 lines.append(f"  {path.relative_to(out)}  {size} bytes  sha256 {found[:16]}")
                 if source is None:
                     target, source_text = spef_origin(path, found, name, build, signoff)
+                    if target.endswith("signoff") and not read_final:
+                        faults.append(f"{path.relative_to(out)}: sign-off's extraction of another layout than {signed}")
                 else:
                     source_text = source.format(build=build, signoff=signoff)
                 lines.append(f"      make {target}, run {run}, from {source_text}")
