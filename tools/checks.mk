@@ -33,9 +33,16 @@ $(CELL_MODELS): $(CELL_MODEL_FILES)
 	{ ls $(CELL_MODEL_FILES) $(CELL_MODEL_HOME)/empty.v; ls $(abspath $(CHECKS_BUILD))/cells/*_asap7sc7p5t_*.v \
 		$(abspath $(CHECKS_BUILD))/cells/*_empty.v; } > $@
 
-.PHONY: scan-tile scan-top xcheck-tile xcheck-top flat-timing checks
+.PHONY: floorplan-tile floorplan-top scan-tile scan-top xcheck-tile xcheck-top flat-timing checks
 
-checks: scan-tile scan-top xcheck-tile xcheck-top flat-timing
+checks: floorplan-tile floorplan-top scan-tile scan-top xcheck-tile xcheck-top flat-timing
+
+# Floorplan checks on each level's last stage
+floorplan-tile:
+	$(MAKE) --no-print-directory tile-check TILE_STAGE=$(CHECK_TILE_STAGE)
+
+floorplan-top:
+	$(MAKE) --no-print-directory top-check TOP_STAGE=$(CHECK_TOP_STAGE)
 
 # Scan shift
 # SCAN_FAULT=cut, swap, enable or clock shifts a scratch copy of the netlist with that fault.
