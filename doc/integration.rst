@@ -398,13 +398,12 @@ final netlist, so they hold only for that netlist.
 To rebuild the views, both levels must be routed, the tile's views written (``make
 tile-views``) and each level's sign-off run on its final layout, because the SPEF comes
 from it (``HANDOFF_TILE_SIGNOFF`` and ``HANDOFF_TOP_SIGNOFF`` name the sign-off folders,
-by default ``build/signoff/jet_tile`` and ``build/top/signoff``). The views quoted above
-were written with ``HANDOFF_TOP_SIGNOFF`` naming an earlier sign-off extraction of
-top-r3, which differs from release-1.0's only in its date line. Then
-``make handoff`` takes the final databases under ``build/tile`` and ``build/top``
+by default ``build/signoff/jet_tile`` and ``build/top/signoff``). The manifest fails
+when the sign-off run there did not read the final layout's DEF. The views quoted above
+are release-1.0's. Then ``make handoff`` takes the final databases under ``build/tile`` and ``build/top``
 (``HANDOFF_TOP_BUILD`` and ``HANDOFF_TILE_BUILD`` name others, and ``HANDOFF_TOP_RUN``
 and ``HANDOFF_TILE_RUN`` the runs for the manifest). It needs nothing outside the
-repository and the installed tools, and took 1.5 minutes on two threads for top-r3.
+repository and the installed tools, and took 2 minutes on two threads in release 1.0.
 It fails where a check below fails.
 
 ========================  ===============================================================================
@@ -478,10 +477,6 @@ tile Liberty                       Timed on the flow's own extraction, while the
                                    the views read the tile a little slower than sign-off does.
 top Liberty                        The model leaves out path exceptions given with ``-to`` (the clock
                                    crossings' bounds), so it may be tighter than sign-off.
-hand-off SPEF and manifest         ``make handoff`` copies each level's SPEF from its sign-off folder
-                                   without checking that the run there read the final layout. The
-                                   manifest names the flow's final database and GDS for the top,
-                                   although the views and the GDS come from the ECO stage's.
 merged GDS                         In top-r3's GDS, 132 of the 134 cells under ``jet_tile`` hold each
                                    of their shapes twice, with identical geometry, because the flow's
                                    merge reads a cell that both the kit's and the tile's GDS hold.
