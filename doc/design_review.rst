@@ -133,10 +133,12 @@ Bench runs are named by their bench and purpose.
        22.5 um on each side, less than a 28 um bank, so moving it after the
        power map could push banks away from their tiles.
      - medium
-     - The keep-out sits in column 1, clear of that column's banks, and is
-       moved only among such slots. The trunk runs about 15 um off the spine's
-       centre line.
-     - the floorplan check script; the first full pass's power map
+     - The keep-out shares no x position with a bank, and the bank placement
+       stops with an error if one would. It now sits at the east end of
+       column 0, the hottest clear window west of centre, with the trunk about
+       15 um off the spine's centre line and its west fork moved clear.
+     - the floorplan check script; the power map of a layout without the
+       keep-out (keep-out power map record)
    * - R2-1
      - Events of different lengths. A short event that starts 144 cycles after
        a long one ends less than 144 cycles after it, so the early-event rule,

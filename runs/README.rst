@@ -17,6 +17,11 @@ tile-r1      jet_tile     sign-off       \-          0      +6.4       0        
 tile-r2      jet_tile     sign-off PASS  +27.3       0      +10.0      0         0    1,803       ``jet_tile_signoff.txt``
 top-r1       jet_builder  routed         +113.0      0      +2.8       0         0    9,309       ``jet_builder.rst``
 top-r2       jet_builder  sign-off FAIL  +79.8       0      +8.0       2 edges   0    9,511       ``jet_builder_signoff.txt``
+top-ir1      jet_builder  routed         +115.9      0      +4.8       10 edges  0    \-          ``top_power_ir.rst``
+top-ko3      jet_builder  routed         +118.2      0      +7.4       3 edges   0    \-          ``keepout_power_map.rst``
+top-scan6    jet_builder  routed         +119.9      0      +8.0       \-        0    8,760.0     ``top_scan_hold.rst``
+tile-r3      jet_tile     sign-off PASS  +27.3       0      +10.0      0         0    1,803       ``release_1.0.rst``
+top-r3       jet_builder  sign-off PASS  +112.5      0      +9.3       8 edges   0    8,751.7     ``release_1.0.rst``
 ===========  ===========  =============  ==========  =====  =========  ========  ===  ==========  ========================
 
 tile-r1 routed with a 10 ps hold margin and signed off with 6.4 ps of hold at FF, which
@@ -26,10 +31,23 @@ views, whose clock pins carry no tree, and failed pulse width at the tiles' cloc
 flat hold into the tiles; top-r2 was routed again from synthesis against the routed tile's
 views.
 
+top-ir1, top-ko3 and top-scan6 each tried one change on its own (the power grid and feed
+pads, the keep-out's move, the scan order and its second stitch); their slack is
+sign-off's where the record gives it and the flow's otherwise. top-r3 holds all three with
+the jet buffer's read guard and the ECO stage, and tile-r3 is tile-r2 rebuilt, byte for
+byte, from a clean checkout. Their overflow is the global router's count after its last
+repair, with free tracks on every edge.
+
 The RTL froze at commit ``d0964f3``: every layout above from tile-r2 and top-r2 is built
 from it. At the tile's 58% starting utilization the tile is 72.738 x 42.930 um, and the
-top's die 330.966 x 165.780 um (54,868 um2) with 9.5 um channels.
+top's die 330.966 x 165.780 um (54,868 um2) with 9.5 um channels. The one change since is
+the jet buffer's read guard (commit ``89f0298``), which the gate-level simulation of top-r2
+called for.
 
 The project's own checks on the routed levels are in ``scan_reset_flat_checks.rst``, the
 top floorplan check's output in ``jet_builder_checks.txt``, and ``signoff.csv`` holds the
 figures that the sign-off's record check compares.
+
+Release 1.0 (``release_1.0.rst``) rebuilt both levels from a clean checkout, signed them
+off and wrote the hand-off views. ``release_1.0_signoff.txt`` holds both whole sign-off
+runs as printed.
