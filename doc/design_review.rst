@@ -138,7 +138,7 @@ Bench runs are named by their bench and purpose.
        column 0, the hottest clear window west of centre, with the trunk about
        15 um off the spine's centre line and its west fork moved clear.
      - the floorplan check script; the power map of a layout without the
-       keep-out (keep-out power map record)
+       keep-out (run record "Keep-out placement from the power map")
    * - R2-1
      - Events of different lengths. A short event that starts 144 cycles after
        a long one ends less than 144 cycles after it, so the early-event rule,
