@@ -7,6 +7,7 @@ include tools/flow.mk
 include tools/top.mk
 include tools/checks.mk
 include tools/handoff.mk
+include tools/eco.mk
 
 CI_BUILD := build/ci
 
