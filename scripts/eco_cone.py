@@ -25,6 +25,11 @@ def load(path, top):
     return module
 
 
+# The layout database keeps the brackets of a flattened name escaped
+def layout_name(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
 def driver(module, net):
     found = module.drivers.get(net, [])
     if len(found) > 1:
@@ -109,8 +114,8 @@ def main():
         master, pins = patched.instances[name]
         if PLAIN_FLOP.match(master):
             size, vt = PLAIN_FLOP.match(master).groups()
-            cells[name] = name
-            edits.append(f"register {name} SDFHx{size}_ASAP7_75t_{vt}")
+            cells[name] = layout_name(name)
+            edits.append(f"register {cells[name]} SDFHx{size}_ASAP7_75t_{vt}")
         else:
             cells[name] = f"{arguments.prefix}_cell{len(cells)}"
             edits.append(f"cell {cells[name]} {master}")
@@ -152,7 +157,7 @@ def main():
                 take(source_name)
                 edits.append(f"pin {cell} {pin} net {new_net(net)}")
             elif source_name in release.instances:
-                edits.append(f"pin {cell} {pin} tap {source_name} {source_pin}")
+                edits.append(f"pin {cell} {pin} tap {layout_name(source_name)} {source_pin}")
             else:
                 sys.exit(f"eco_cone: {name}/{pin} is driven by {source_name}, which the release lacks")
 
@@ -161,11 +166,12 @@ def main():
     for name in new_registers:
         clock = patched.instances[name][1]["CLK"][0]
         candidates = [load_name for load_name, pin in patched.loads.get(clock, [])
-                      if pin == "CLK" and load_name in release.instances and load_name not in new_registers]
+                      if pin == "CLK" and load_name in release.instances and load_name not in new_registers
+                      and PLAIN_FLOP.match(patched.instances[load_name][0])]
         if not candidates:
             sys.exit(f"eco_cone: no register of the release shares the clock of {name}")
         candidates.sort(key=lambda other: (-len(os.path.commonprefix([name, other])), other))
-        edits.append(f"clock {name} " + " ".join(candidates[:arguments.references]))
+        edits.append(f"clock {layout_name(name)} " + " ".join(layout_name(other) for other in candidates[:arguments.references]))
 
     for bit in changed_outputs:
         edits.append(f"untie {bit}")

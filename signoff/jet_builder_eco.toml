@@ -10,9 +10,38 @@ synth = "build/eco/synth/jet_builder.synth.v"
 def = "build/eco/jet_builder_eco.def"
 gds = "build/top/orfs/results/asap7/jet_builder/number/6_final.gds"
 
+# Release 1.0's final top, after its timing ECO. The patch adds the numbering unit's registers
+# and the lane's number registers (new logic, and new sinks of the clock tree), drives lane
+# bits 51:44 from them in place of their tie cells, and removes those eight tie cells.
 [frozen]
 start = "build/top/jet_builder_7_eco.def"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+except = ["u_merge.u_number.*", "u_merge.u_output.lane_number*", "jet_tdata[44]", "jet_tdata[45]",
+    "jet_tdata[46]", "jet_tdata[47]", "jet_tdata[48]", "jet_tdata[49]", "jet_tdata[50]", "jet_tdata[51]",
+    "jet_builder_1", "jet_builder_2", "jet_builder_3", "jet_builder_4", "jet_builder_5", "jet_builder_6",
+    "jet_builder_7", "jet_builder_8", "u_merge.u_north_list.entry_valid[13]"]
+reason = "the event number patch: 37 new registers on the clock tree, lane bits 51:44 driven by the new lane registers, the tie cells jet_builder_1 to jet_builder_8 that held those bits at zero removed, and the scan input of u_merge.u_north_list.entry_valid[13], where the new registers join the chain"
+
+# Ceilings of the ECO, derived from the patch's synthesised cone in the specification
+[[goal]]
+figure = "cells_added"
+max = 165
+
+[[goal]]
+figure = "cells_removed"
+max = 8
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 300
 
 [[mode]]
 name = "func"

@@ -237,12 +237,14 @@ foreach inst $new_cells {
     $inst setPlacementStatus PLACED
 }
 
-# Legal sites for the new cells alone
+# Legal sites for the new cells alone; cells named in settled keep their sites as well
+set settled {}
 proc place_new {} {
-    global block old_cells
+    global block old_cells settled
     set locked {}
     foreach inst [$block getInsts] {
-        if {[dict exists $old_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        set name [$inst getName]
+        if {([dict exists $old_cells $name] || [dict exists $settled $name]) && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -416,10 +418,138 @@ foreach net [$block getNets] {
     $net setDoNotTouch 0
 }
 misses repaired
+foreach inst $new_cells {
+    dict set settled [$inst getName] 1
+}
 place_new
 check_placement -verbose
 
-# Changes
+# Routing: the nets whose pins changed or moved since a snapshot lose their wires and are
+# routed again. A pin of an untouched net can be left without an access point (DRT-1231),
+# which stops the router; those nets lose their wires as well, and the router runs again.
+proc snapshot {} {
+    global block
+    set cells {}
+    set nets {}
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            dict set nets [$net getName] [lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]]
+        }
+    }
+    list $cells $nets
+}
+
+proc route_changes {cells nets} {
+    global block
+    set touched {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set name [$net getName]
+        set pins [lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]]
+        set dirty [expr {![dict exists $nets $name] || [dict get $nets $name] ne $pins}]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {$dirty} {
+                break
+            }
+            if {![dict exists $cells [$inst getName]]} {
+                set dirty 1
+            } else {
+                lassign [dict get $cells [$inst getName]] master location
+                set dirty [expr {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]}]
+            }
+        }
+        if {$dirty} {
+            lappend touched $name
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    global_route -end_incremental
+    set route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+        -output_drc $::env(ECO_RESULTS)/eco_route_drc.rpt -verbose 1]
+    for {set attempt 1} {1} {incr attempt} {
+        if {![catch {detailed_route {*}$route_args} message]} {
+            break
+        }
+        if {$attempt == 3 || ![string match *DRT-1231* $message]} {
+            error "detailed route: $message"
+        }
+        set freed 0
+        foreach {-> inst_name} [regexp -all -inline {([^\s/]+)/[^\s/]+} $message] {
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    lappend touched [$net getName]
+                    incr freed
+                }
+            }
+        }
+        note "detailed route stopped on DRT-1231: $freed more nets lose their wires, attempt [expr {$attempt + 1}]"
+        if {!$freed} {
+            error "detailed route: $message"
+        }
+    }
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    return [lsort -unique $touched]
+}
+
+proc extract {label} {
+    global corners
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $::env(ECO_RESULTS)/6_final.spef
+    foreach {corner name} $corners {
+        read_spef -corner $corner $::env(ECO_RESULTS)/6_final.spef
+    }
+    misses $label
+}
+
+set rerouted [route_changes $old_cells $old_nets]
+extract routed
+
+# Hold after routing: ends under the margin get the flow's hold repair on the extracted
+# layout, which may pad any net, and another routing round. New sinks on the clock tree's
+# leaves make their neighbours a little later, so a release path can lose a few ps here.
+set worst_hold 1e9
+foreach mode $modes {
+    read_mode $mode
+    foreach {corner name} $corners {
+        set worst_hold [expr {min($worst_hold, [worst_slack $corner min])}]
+    }
+}
+if {$worst_hold < $hold_margin} {
+    note [format "hold %.2f ps is under the margin of %s ps: a repair round on the routed layout" $worst_hold $hold_margin]
+    lassign [snapshot] round_cells round_nets
+    set settled {}
+    foreach name [dict keys $round_cells] {
+        dict set settled $name 1
+    }
+    remove_fillers
+    global_route -start_incremental
+    foreach mode $modes {
+        read_mode $mode
+        repair_timing -hold -hold_margin $hold_margin {*}$::env(ECO_HOLD_ARGS) -verbose
+    }
+    place_new
+    check_placement -verbose
+    set rerouted [lsort -unique [concat $rerouted [route_changes $round_cells $round_nets]]]
+    extract repaired
+}
+
+# Changes against the release
 set added {}
 set resized {}
 set moved {}
@@ -446,35 +576,6 @@ foreach name [dict keys $old_cells] {
         lappend removed $name
     }
 }
-
-# Nets whose pins changed or moved lose their wires and are routed again
-set touched {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set name [$net getName]
-    set pins [lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]]
-    set dirty [expr {![dict exists $old_nets $name] || [dict get $old_nets $name] ne $pins}]
-    if {!$dirty} {
-        foreach iterm [$net getITerms] {
-            set inst_name [[$iterm getInst] getName]
-            set entry [dict get $old_cells $inst_name]
-            if {[lindex $entry 0] ne [[[$iterm getInst] getMaster] getName] || [lindex $entry 1] ne [[$iterm getInst] getLocation]} {
-                set dirty 1
-                break
-            }
-        }
-    }
-    if {$dirty} {
-        lappend touched $net
-    }
-}
-foreach net $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
 note "cells added [llength $added], resized [llength $resized], moved [llength $moved], removed [llength $removed]"
 set kinds {}
 foreach line $added {
@@ -486,7 +587,7 @@ foreach line $resized {
 foreach kind [lsort [dict keys $kinds]] {
     note [format "  %5d %s" [dict get $kinds $kind] $kind]
 }
-note "nets rerouted [llength $touched]"
+note "nets rerouted [llength $rerouted]"
 set handle [open $::env(ECO_CHANGES) w]
 foreach line $added {
     puts $handle "added $line"
@@ -500,57 +601,11 @@ foreach name $moved {
 foreach name $removed {
     puts $handle "removed $name"
 }
-foreach net $touched {
-    puts $handle "rerouted [$net getName]"
+foreach name $rerouted {
+    puts $handle "rerouted $name"
 }
 close $handle
 note "every change is listed in $::env(ECO_CHANGES)"
-
-# Routing of the touched nets
-global_route -end_incremental
-set route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -output_drc $::env(ECO_RESULTS)/eco_route_drc.rpt -verbose 1]
-# A pin of an untouched net can be left without an access point (DRT-1231), which stops the
-# router. Those nets lose their wires as well, and the router runs again.
-for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route {*}$route_args} message]} {
-        break
-    }
-    if {$attempt == 3 || ![string match *DRT-1231* $message]} {
-        error "detailed route: $message"
-    }
-    set freed 0
-    foreach {-> inst_name} [regexp -all -inline {([^\s/]+)/[^\s/]+} $message] {
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr freed
-            }
-        }
-    }
-    note "detailed route stopped on DRT-1231: $freed more nets lose their wires, attempt [expr {$attempt + 1}]"
-    if {!$freed} {
-        error "detailed route: $message"
-    }
-}
-
-# Fill and supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-
-# Figures on this session's extraction of the new routing
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(ECO_RESULTS)/6_final.spef
-foreach {corner name} $corners {
-    read_spef -corner $corner $::env(ECO_RESULTS)/6_final.spef
-}
-misses routed
 
 # Database, DEF and netlist for sign-off; the GDS merge reads a DEF without the obstructions
 write_db $::env(ECO_RESULTS)/6_final.odb
