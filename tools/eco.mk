@@ -54,3 +54,29 @@ eco-layout: $(ECO_EDITS)
 	timeout 3600 $(TOP_ORFS) FLOW_VARIANT=number do-gds > $(ECO_BUILD)/gds.log 2>&1 \
 		|| (tail -20 $(ECO_BUILD)/gds.log; exit 1)
 	cat $(ECO_BUILD)/eco.log
+
+# Sign-off of the ECO's top (ECO_SIGNOFF_ARGS=--record renews the recorded figures), and the
+# project's checks on its layout: the tile's own checks, and the top's on the ECO's DEF,
+# netlist and sign-off run, with the patched copy's RTL and synthesis
+ECO_SIGNOFF_THREADS ?= $(TOP_SIGNOFF_THREADS)
+ECO_SIGNOFF_ARGS ?=
+ECO_CHECK_ARGS = CHECKS_BUILD=$(ECO_BUILD)/checks CHECK_TOP_STAGE=eco TOP_DEF=$(ECO_DEF) \
+	CHECK_TOP_NETLIST=$(ECO_BUILD)/jet_builder_eco.v CHECK_TOP_SYNTH=$(ECO_NETLIST) \
+	XCHECK_TOP_RTL_HOME=$(ECO_SRC)/rtl FLAT_TOP_SIGNOFF=$(ECO_BUILD)/signoff
+
+.PHONY: eco-signoff eco-signoff-timing eco-checks eco-function
+
+eco-signoff:
+	timeout 10800 signoff run -j $(ECO_SIGNOFF_THREADS) signoff/jet_builder_eco.toml --out $(ECO_BUILD)/signoff \
+		$(ECO_SIGNOFF_ARGS)
+
+eco-signoff-timing:
+	signoff run -j $(TOP_THREADS) signoff/jet_builder_eco.toml --only frozen,parasitics,slack,clocks,electrical \
+		--out $(ECO_BUILD)/signoff_timing
+
+eco-checks:
+	$(MAKE) --no-print-directory -k floorplan-top scan-top xcheck-top flat-timing $(ECO_CHECK_ARGS)
+
+# Function checks of the patched copy, as CI runs them
+eco-function: eco-src
+	signoff run signoff/jet_builder_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/eco_function

@@ -6,17 +6,23 @@ HANDOFF_SCRATCH := build/h_handoff
 HANDOFF_THREADS := 2
 HANDOFF_PYTHON := $(or $(PYTHON_EXE),python3)
 
-# Final databases and the runs that made them: the top's is the ECO stage's. HANDOFF_TOP_BUILD takes
-# another build folder.
+# Final databases and the runs that made them. Release 1.1's top is the event number ECO's
+# (variant number, signed off in build/eco/signoff); release 1.0's is the timing ECO's:
+#   make handoff HANDOFF_RELEASE=1.0 HANDOFF_TOP_VARIANT=eco HANDOFF_TOP_SIGNOFF=build/top/signoff \
+#       HANDOFF_TOP_DEF=build/top/jet_builder_7_eco.def HANDOFF_TOP_RUN=top-r3
+HANDOFF_RELEASE ?= 1.1
 HANDOFF_TILE_BUILD ?= build/tile
 HANDOFF_TOP_BUILD ?= build/top
 HANDOFF_TILE_SIGNOFF ?= build/signoff/jet_tile
-HANDOFF_TOP_SIGNOFF ?= $(HANDOFF_TOP_BUILD)/signoff
+HANDOFF_TOP_SIGNOFF ?= build/eco/signoff
+HANDOFF_TILE_DEF ?= $(HANDOFF_TILE_BUILD)/jet_tile_6_final.def
+HANDOFF_TOP_DEF ?= build/eco/jet_builder_eco.def
 HANDOFF_TILE_RUN ?= tile-r2
-HANDOFF_TOP_RUN ?= top-r3
+HANDOFF_TOP_RUN ?= top-number1
+HANDOFF_TOP_VARIANT ?= number
 
 HANDOFF_TILE_RESULTS = $(abspath $(HANDOFF_TILE_BUILD))/orfs/results/asap7/jet_tile/base
-HANDOFF_TOP_RESULTS = $(abspath $(HANDOFF_TOP_BUILD))/orfs/results/asap7/jet_builder/eco
+HANDOFF_TOP_RESULTS = $(abspath $(HANDOFF_TOP_BUILD))/orfs/results/asap7/jet_builder/$(HANDOFF_TOP_VARIANT)
 HANDOFF_TILE_VIEWS = $(abspath $(HANDOFF_TILE_BUILD))/views
 HANDOFF_TILE_OUT = $(abspath $(HANDOFF_DIR))/jet_tile
 HANDOFF_TOP_OUT = $(abspath $(HANDOFF_DIR))/jet_builder
@@ -163,9 +169,9 @@ handoff-top:
 
 # Manifest: each file with its origin, the run and the commit
 handoff-manifest:
-	$(HANDOFF_PYTHON) scripts/handoff_manifest.py --out $(HANDOFF_DIR) \
-		--level jet_tile=$(HANDOFF_TILE_BUILD),$(HANDOFF_TILE_SIGNOFF),$(HANDOFF_TILE_RUN) \
-		--level jet_builder=$(HANDOFF_TOP_BUILD),$(HANDOFF_TOP_SIGNOFF),$(HANDOFF_TOP_RUN)
+	$(HANDOFF_PYTHON) scripts/handoff_manifest.py --out $(HANDOFF_DIR) --release $(HANDOFF_RELEASE) \
+		--level jet_tile=$(HANDOFF_TILE_BUILD),$(HANDOFF_TILE_SIGNOFF),$(HANDOFF_TILE_RUN),base,$(HANDOFF_TILE_DEF) \
+		--level jet_builder=$(HANDOFF_TOP_BUILD),$(HANDOFF_TOP_SIGNOFF),$(HANDOFF_TOP_RUN),$(HANDOFF_TOP_VARIANT),$(HANDOFF_TOP_DEF)
 
 handoff-clean:
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_SCRATCH)
