@@ -19,19 +19,19 @@ ORIGINS = {
         ("sdc/*.sdc", "handoff", "constraints/jet_tile.sdc on 6_final.odb with sign-off's extraction"),
     ],
     "jet_builder": [
-        ("gds/*.gds", "top-eco", "the merge of the ECO stage's top, the routed tile and the kit's cells ({build}/orfs/results/asap7/jet_builder/eco/6_final.gds)"),
-        ("lef/*.lef", "handoff", "the ECO stage's database (eco/6_final.odb)"),
-        ("lib/*.lib", "handoff", "eco/6_final.odb with sign-off's extraction and the tile's views, one corner a session, no drivers, the register files' typical view at every corner"),
-        ("netlist/*.v", "handoff", "the ECO stage's database (eco/6_final.odb)"),
-        ("spef/*.spef", "top-signoff", None),
-        ("sdc/*.sdc", "handoff", "constraints/jet_builder.sdc on eco/6_final.odb with sign-off's extraction"),
+        ("gds/*.gds", "{stage}", "the merge of {what} top, the routed tile and the kit's cells ({build}/orfs/results/asap7/jet_builder/{variant}/6_final.gds)"),
+        ("lef/*.lef", "handoff", "{what} database ({variant}/6_final.odb)"),
+        ("lib/*.lib", "handoff", "{variant}/6_final.odb with sign-off's extraction and the tile's views, one corner a session, no drivers, the register files' typical view at every corner"),
+        ("netlist/*.v", "handoff", "{what} database ({variant}/6_final.odb)"),
+        ("spef/*.spef", "", None),
+        ("sdc/*.sdc", "handoff", "constraints/jet_builder.sdc on {variant}/6_final.odb with sign-off's extraction"),
     ],
 }
 
-
-# Final database of each level, and the DEF that its sign-off reads
-VARIANT = {"jet_tile": "base", "jet_builder": "eco"}
-SIGNED_DEF = {"jet_tile": "jet_tile_6_final.def", "jet_builder": "jet_builder_7_eco.def"}
+# Stage that writes each final database
+STAGES = {"base": ("tile-route", "the routed tile's", "tile-signoff"),
+          "eco": ("top-eco", "the timing ECO's", "top-signoff"),
+          "number": ("eco-layout", "the event number ECO's", "eco-signoff")}
 
 
 def git(*args):
@@ -46,16 +46,16 @@ def digest(path):
     return hasher.hexdigest()
 
 
-def spef_origin(path, found, name, build, signoff):
+def spef_origin(path, found, name, build, signoff, variant):
     """Which extraction a hand-off SPEF is: sign-off's where it exists, else the flow's own."""
     corner = path.stem.rsplit("_", 1)[1]
     own = pathlib.Path(signoff) / "parasitics" / f"{corner}.spef"
-    flow = pathlib.Path(build) / "orfs/results/asap7" / name / VARIANT[name] / "6_final.spef"
+    flow = pathlib.Path(build) / "orfs/results/asap7" / name / variant / "6_final.spef"
     scope = ", the top's own nets" if name == "jet_builder" else ""
     if own.exists() and digest(own) == found:
-        return ("tile-signoff" if name == "jet_tile" else "top-signoff"), f"sign-off's extraction ({own}{scope})"
+        return STAGES[variant][2], f"sign-off's extraction ({own}{scope})"
     if flow.exists() and digest(flow) == found:
-        return ("tile-route" if name == "jet_tile" else "top-final"), f"the flow's own extraction, no sign-off extraction found ({flow}{scope})"
+        return ("tile-route" if name == "jet_tile" else STAGES[variant][0]), f"the flow's own extraction, no sign-off extraction found ({flow}{scope})"
     return "handoff", "an extraction that matches neither sign-off's nor the flow's"
 
 
@@ -71,13 +71,14 @@ def verdict(signoff):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
-    parser.add_argument("--level", action="append", required=True, help="NAME=BUILD,SIGNOFF,RUN")
+    parser.add_argument("--release", required=True)
+    parser.add_argument("--level", action="append", required=True, help="NAME=BUILD,SIGNOFF,RUN,VARIANT,SIGNED_DEF")
     args = parser.parse_args()
     out = pathlib.Path(args.out)
 
     commit = git("rev-parse", "--short=12", "HEAD")
     changed = git("status", "--porcelain", "--untracked-files=no")
-    lines = ["Tolentino-JET hand-off views", "", f"commit {commit}"]
+    lines = [f"Tolentino-JET release {args.release}: hand-off views", "", f"commit {commit}"]
     if changed:
         lines.append("working tree differs from it in: " + ", ".join(line[3:] for line in changed.splitlines()))
     lines.append("")
@@ -85,20 +86,22 @@ def main():
     faults = []
     for entry in args.level:
         name, fields = entry.split("=", 1)
-        build, signoff, run = fields.split(",")
-        database = pathlib.Path(build) / "orfs/results/asap7" / name / VARIANT[name] / "6_final.odb"
+        build, signoff, run, variant, signed = fields.split(",")
+        stage, what, _ = STAGES[variant]
+        database = pathlib.Path(build) / "orfs/results/asap7" / name / variant / "6_final.odb"
         stamp = "missing"
         if database.exists():
             stamp = f"{datetime.datetime.fromtimestamp(database.stat().st_mtime, datetime.timezone.utc):%Y-%m-%d %H:%M} UTC"
         lines += [f"{name}: run {run}, database {database} ({stamp})", f"  sign-off: {verdict(signoff)}"]
 
         # A sign-off run of another layout must not lend its extraction to this one
-        signed = pathlib.Path(build) / SIGNED_DEF[name]
+        signed = pathlib.Path(signed)
         report = pathlib.Path(signoff) / "report.json"
         read_final = signed.exists() and report.exists() and digest(signed) in report.read_text()
         lines.append(f"  sign-off read {signed}: {'yes' if read_final else 'no'}")
         listed = set()
         for pattern, target, source in ORIGINS[name]:
+            target = target.format(stage=stage)
             files = sorted((out / name).glob(pattern))
             if not files:
                 faults.append(f"{name}/{pattern}: no file")
@@ -110,11 +113,11 @@ def main():
                 digests.add(found)
                 lines.append(f"  {path.relative_to(out)}  {size} bytes  sha256 {found[:16]}")
                 if source is None:
-                    target, source_text = spef_origin(path, found, name, build, signoff)
+                    target, source_text = spef_origin(path, found, name, build, signoff, variant)
                     if target.endswith("signoff") and not read_final:
                         faults.append(f"{path.relative_to(out)}: sign-off's extraction of another layout than {signed}")
                 else:
-                    source_text = source.format(build=build, signoff=signoff)
+                    source_text = source.format(build=build, signoff=signoff, variant=variant, stage=stage, what=what)
                 lines.append(f"      make {target}, run {run}, from {source_text}")
             if pattern.startswith("spef") and len(files) > 1 and len(digests) == 1:
                 lines.append("      the corners' files are one extraction: sign-off extracts once and times every corner on it")

@@ -308,20 +308,76 @@ foreach tap $taps {
 }
 note "taps on the release's signals: [llength $taps], $moved_taps of them moved to a nearer buffer of the same signal"
 
-# Clock and scan enable of the nearest reference register
-foreach inst $registers {
-    set here [place_of $inst]
-    set best {}
-    foreach reference [dict get $clock_references [$inst getName]] {
-        set other [$block findInst $reference]
-        set d [distance $here [place_of $other]]
-        if {$best eq {} || $d < $best_distance} {
-            set best $other
-            set best_distance $d
+# Clock: each new register joins the nearest leaf of its references' branch, the references'
+# own leaves and their siblings under the same parent net, with at most a few new sinks a leaf
+# so that no leaf's slew rises much. The scan enable is the nearest reference's.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
         }
     }
-    [$inst findITerm CLK] connect [[$best findITerm CLK] getNet]
-    [$inst findITerm SE] connect [[$best findITerm SE] getNet]
+    return NULL
+}
+
+set leaf_sinks 3
+set added_sinks {}
+foreach inst $registers {
+    set here [place_of $inst]
+    set leaves {}
+    set nearest {}
+    foreach reference [dict get $clock_references [$inst getName]] {
+        set other [$block findInst $reference]
+        set leaf [[$other findITerm CLK] getNet]
+        if {$leaf ni $leaves} {
+            lappend leaves $leaf
+        }
+        set d [distance $here [place_of $other]]
+        if {$nearest eq {} || $d < $nearest_distance} {
+            set nearest $other
+            set nearest_distance $d
+        }
+    }
+    set candidates $leaves
+    foreach leaf $leaves {
+        set buffer [driver_of $leaf]
+        if {$buffer eq "NULL" || ![string match *BUF* [[$buffer getMaster] getName]]} {
+            continue
+        }
+        set parent [[$buffer findITerm A] getNet]
+        foreach iterm [$parent getITerms] {
+            set sibling [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match *BUF* [[$sibling getMaster] getName]]} {
+                set net [[$sibling findITerm Y] getNet]
+                if {$net ne "NULL" && $net ni $candidates} {
+                    lappend candidates $net
+                }
+            }
+        }
+    }
+    # A branch with a single leaf, such as a clock gate's own net, takes every new sink.
+    set best {}
+    foreach limit [list $leaf_sinks 1000000] {
+        foreach leaf $candidates {
+            if {[dict exists $added_sinks [$leaf getName]] && [dict get $added_sinks [$leaf getName]] >= $limit} {
+                continue
+            }
+            set d [distance $here [place_of [driver_of $leaf]]]
+            if {$best eq {} || $d < $best_distance} {
+                set best $leaf
+                set best_distance $d
+            }
+        }
+        if {$best ne {}} {
+            break
+        }
+    }
+    dict incr added_sinks [$best getName]
+    [$inst findITerm CLK] connect $best
+    [$inst findITerm SE] connect [[$nearest findITerm SE] getNet]
+}
+dict for {leaf count} $added_sinks {
+    note "clock leaf $leaf: $count new sinks"
 }
 
 # Scan: the new registers join the chain ahead of the release's scan register nearest to
