@@ -1,0 +1,134 @@
+#!/usr/bin/env python3
+"""Which of sign-off's DRC windows hold an ECO's new cells and rerouted wires, and which were drawn.
+
+Sign-off's DRC deck runs on a draw of the die's 34 x 17 windows, which --seed changes; a window
+is found from the middle of its clipped GDS's layers."""
+
+import argparse
+import math
+import pathlib
+import re
+import sys
+
+import klayout.db as db
+
+COLUMNS = 34
+ROWS = 17
+
+
+def read_def(path):
+    text = pathlib.Path(path).read_text()
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+    die = [int(value) / units for value in re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M).groups()]
+    components = {}
+    start = text.index("\nCOMPONENTS ")
+    end = text.index("\nEND COMPONENTS", start)
+    for match in re.finditer(r"\n\s+- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text[start:end]):
+        components[match.group(1)] = (int(match.group(3)) / units, int(match.group(4)) / units)
+    nets = {}
+    start = text.index("\nNETS ")
+    end = text.index("\nEND NETS", start)
+    for match in re.finditer(r"\n    - (\S+) (.*?);(?=\n)", text[start:end], re.S):
+        points = []
+        for segment in re.findall(r"(?:ROUTED|NEW) \S+ ((?:\( [-\d* ]+ \) ?)+)", match.group(2)):
+            last = None
+            for x, y in re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", segment):
+                x = last[0] if x == "*" else int(x) / units
+                y = last[1] if y == "*" else int(y) / units
+                if last is not None:
+                    points.append((last, (x, y)))
+                else:
+                    points.append(((x, y), (x, y)))
+                last = (x, y)
+        nets[match.group(1)] = points
+    return die, components, nets
+
+
+def window_of(point, die):
+    width = (die[2] - die[0]) / COLUMNS
+    height = (die[3] - die[1]) / ROWS
+    column = min(COLUMNS - 1, max(0, int((point[0] - die[0]) // width)))
+    row = min(ROWS - 1, max(0, int((point[1] - die[1]) // height)))
+    return column, row
+
+
+def windows_of_segment(start, end, die):
+    found = set()
+    steps = max(1, int(math.ceil(max(abs(end[0] - start[0]), abs(end[1] - start[1])) / 1.0)))
+    for step in range(steps + 1):
+        t = step / steps
+        found.add(window_of((start[0] + t * (end[0] - start[0]), start[1] + t * (end[1] - start[1])), die))
+    return found
+
+
+def drawn_window(path, die):
+    """The window a clipped GDS holds: the middle of its layers' boxes, the die-wide ones aside."""
+    layout = db.Layout()
+    layout.read(str(path))
+    top = layout.top_cell()
+    centres = []
+    for index in layout.layer_indexes():
+        box = db.Region(top.begin_shapes_rec(index)).bbox().to_dtype(layout.dbu)
+        if box.empty() or box.width() > 30 or box.height() > 30:
+            continue
+        centres.append(((box.left + box.right) / 2, (box.bottom + box.top) / 2))
+    if not centres:
+        return None
+    centres.sort()
+    return window_of(centres[len(centres) // 2], die)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_path", required=True, help="the ECO's routed DEF")
+    parser.add_argument("--changes", required=True, help="the ECO stage's list of changes")
+    parser.add_argument("--drc", action="append", default=[], help="a sign-off run's drc folder, once for each seed")
+    arguments = parser.parse_args()
+
+    die, components, nets = read_def(arguments.def_path)
+    touched = {}
+    for line in pathlib.Path(arguments.changes).read_text().splitlines():
+        fields = line.split()
+        if fields[0] == "added":
+            name = fields[1]
+            if name not in components:
+                sys.exit(f"drc_windows: added cell {name} is not in {arguments.def_path}")
+            touched.setdefault(window_of(components[name], die), set()).add("cell")
+        elif fields[0] == "rerouted":
+            name = fields[1]
+            if name not in nets:
+                sys.exit(f"drc_windows: rerouted net {name} is not in {arguments.def_path}")
+            for start, end in nets[name]:
+                for window in windows_of_segment(start, end, die):
+                    touched.setdefault(window, set()).add("wire")
+    if not touched:
+        sys.exit("drc_windows: the change list names no added cell or rerouted net")
+
+    drawn = {}
+    for folder in arguments.drc:
+        files = sorted(pathlib.Path(folder).glob("window*.gds"))
+        if not files:
+            sys.exit(f"drc_windows: no window GDS in {folder}")
+        for path in files:
+            window = drawn_window(path, die)
+            if window is None:
+                sys.exit(f"drc_windows: {path} holds no shape")
+            drawn.setdefault(window, []).append(folder)
+        print(f"drc_windows: {folder}: {len(files)} windows")
+
+    covered = sorted(window for window in touched if window in drawn)
+    missed = sorted(window for window in touched if window not in drawn)
+    print(f"drc_windows: {len(drawn)} of {COLUMNS * ROWS} windows drawn in all")
+    print(f"drc_windows: the ECO touches {len(touched)} windows "
+          f"({sum(1 for kinds in touched.values() if 'cell' in kinds)} with new cells), "
+          f"{len(covered)} of them drawn")
+    for column, row in missed:
+        print(f"  not drawn: column {column} row {row} ({', '.join(sorted(touched[(column, row)]))})")
+    if missed:
+        print(f"DRC WINDOWS FAIL: {len(missed)} windows that the ECO touches were not drawn")
+        sys.exit(1)
+    print("DRC WINDOWS PASS: every window that the ECO touches was drawn")
+
+
+if __name__ == "__main__":
+    main()
