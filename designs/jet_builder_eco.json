@@ -27,7 +27,8 @@
       "+test=random +seed=8",
       "+test=random +seed=9",
       "+test=handshake_core +seed=10",
-      "+test=handshake_ring +seed=11"
+      "+test=handshake_ring +seed=11",
+      "+test=numbers +seed=12"
     ]
   },
   "spec": "doc/interface.rst",
