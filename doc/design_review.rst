@@ -197,3 +197,111 @@ and slot reuse, the one reduction tree for seed, neighbour, merge and close,
 the pin counts on every edge, about 480 wires past the keep-out against about
 1,540 free tracks, the port and SRAM budgets, the tile's own IR drop, and the
 scan chain lengths.
+
+Event number ECO (release 1.1)
+==============================
+
+Release 1.1 adds the event's number to bits 51:44 of the jet lane as a functional ECO
+on release 1.0's top. Before its RTL was written, the change and its planned design (a
+numbering unit in the jet merge that counts accepted loads and early ends delayed to the
+same cycle, and pin registers for the new bits) went to one more reviewer with no part in
+it, with the requirements and the plan. The reviewer counted the cycles in the RTL and ran
+short simulations of every case below, and found no fault in the design. EN-7 to EN-9 are
+gaps in the statement of the change and in the plan, and were closed in the interface and
+the ECO stage. The numbers test of the top bench (``+test=numbers``) covers each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 38 7 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - EN-1
+     - Early events between accepted ones, back to back, and one cycle after and one cycle
+       before an accepted end (one-word events on all lanes). The bursts must carry
+       0, 3, 5 and 7 for accepted ends at 0, +144, +287 and +431 with early ends between.
+     - none
+     - The early pulse is delayed five more cycles, so it counts in the cycle in which an
+       accepted end at the same time would load.
+     - numbers test: gaps of one and of seven
+   * - EN-2
+     - A core reset in the cycle of an event's end, and from two edges before an end to its
+       load. The event is lost with no burst, and the next event is numbered 0.
+     - none
+     - none needed
+     - numbers test: reset across an end
+   * - EN-3
+     - A core reset in mid-burst, at every beat. The burst is cut after 1 to 15 beats, every
+       beat sent keeps its number, and the next event is 0.
+     - none
+     - none needed
+     - numbers test: reset 147, 149, 156 and 163 cycles after an end
+   * - EN-4
+     - The wrap from 255 to 0 over more than 300 events without a reset.
+     - none
+     - none needed
+     - numbers test: wrap through accepted and early events
+   * - EN-5
+     - A configuration take and a ring reset during a burst. The number must not change.
+     - none
+     - none needed
+     - numbers test: take and ring reset in a burst
+   * - EN-6
+     - The next event's load comes one cycle after this event's merge start, so the held
+       number must move to the burst register first. At S = 16 the margin is exactly one
+       cycle, as for the existing phase counter.
+     - none
+     - The number is held at the load and again at the merge start (exact cycles in the
+       interface).
+     - numbers test: an accepted end exactly one interval after the last
+   * - EN-7
+     - The change said "0 being the first event that ends after a core reset", which is
+       open for an event whose last word comes in the edges after the pin falls but before
+       the core sees the reset. That event is lost without a number.
+     - low
+     - The interface names the first event that numbering restarts with and the edges of
+       the reset that lose an event.
+     - numbers test: reset across an end
+   * - EN-8
+     - A core reset is not visible in the number: a reset after burst 254 that loses event
+       255, followed by event 0, looks like an early 255.
+     - low
+     - The interface says so, and that the six builders' numbers agree only when they are
+       reset together.
+     - interface, section on the event number
+   * - EN-9
+     - The plan named no scan chain for the 37 new flops, and one chain of 1,727 flops
+       comes out inverted, which the chain table must show.
+     - low
+     - The ECO stage stitches the new flops into one top segment after placement, and the
+       chain table follows the traced netlist.
+     - scan shift check on the ECO's netlist, integration notes' chain table
+   * - EN-10
+     - Output timing of the new bits and the skew of the port registers (a check, no fault).
+     - none
+     - none needed
+     - ECO sign-off: slack and clocks (run record of top-number1)
+   * - EN-11
+     - The early pulse crosses the die to the merge in one cycle (a check, no fault).
+     - none
+     - The delay stages are placed along the spine by the ECO stage.
+     - ECO sign-off: slack
+   * - EN-12
+     - The new registers without reset and the lane's bits after a reset, in four-state
+       simulation.
+     - none
+     - none needed
+     - four-state reset check on the patched RTL, netlist and ECO layout
+   * - EN-13
+     - The first event after a reset takes 0.
+     - none
+     - none needed
+     - numbers test: start-up event
+   * - EN-14
+     - The interval (144) and the latency (167, every event) with the new bits.
+     - none
+     - none needed
+     - sustained run (bench figures)

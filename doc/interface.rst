@@ -103,6 +103,8 @@ This is the bank word, with bits 63:36 zero, and the word on a tile's
 Jet word
 --------
 
+The tile's ``jet_data`` carries the 44-bit jet word.
+
 =====  ==================================================
 bits   field
 =====  ==================================================
@@ -111,11 +113,24 @@ bits   field
 35:26  axis phi (signed)
 40:36  constituent count, 1 to S
 43:41  tile number, 0 to 7
-63:44  zero on the jet lane (the tile's ``jet_data`` is 44 bits)
 =====  ==================================================
 
 For example, a jet of tile 2 with pT sum 80, axis (106, 100) and two
 constituents is ``0x421906a0050``.
+
+Jet lane word
+-------------
+
+Every beat on ``jet_tdata`` holds one jet word or padding, and the event
+number (see Event numbers).
+
+=====  ==================================================
+bits   field
+=====  ==================================================
+43:0   jet word, or zero on a padding beat
+51:44  event number modulo 256
+63:52  zero
+=====  ==================================================
 
 Events on the lanes
 ===================
@@ -166,7 +181,8 @@ Early events
 
 An event whose end comes less than 7S + 32 = 144 cycles after the end of the
 last accepted event is an early event. It is dropped whole (no output) and
-counted. A dropped event does not restart the interval, which always counts
+counted, but it takes an event number, so the receiver sees a gap in the
+numbers. A dropped event does not restart the interval, which always counts
 from the last accepted end. The first event after a core reset is accepted.
 
 The source's duties
@@ -184,9 +200,9 @@ the ends of events and not only their starts. It must do the following:
 * send one vertex word per event, after the previous event's first word and no
   later than the event's own first word.
 
-The stream carries no event number, so a lane that runs a whole event ahead of
-the others stays misframed, and counted, until the lanes realign or the core is
-reset.
+A lane that runs a whole event ahead of the others stays misframed, and
+counted, until the lanes realign or the core is reset. The event number does
+not show this, because it counts the events as they end on the lanes.
 
 Jet output
 ==========
@@ -195,8 +211,9 @@ For each accepted event, exactly 16 beats leave on the jet lane in 16
 consecutive cycles with ``jet_tvalid`` = 1 and ``jet_tlast`` = 1 on the 16th.
 The beats carry the event's kept jets in order of pT sum, highest first, ties
 going to the lower tile number and then to the lower jet index. Beats after
-the last jet are all-zero words. Where the tiles kept more than 16 jets, the
-first 16 in that order are sent. ``jet_tvalid`` is low between bursts, and
+the last jet are padding beats, with bits 43:0 zero. Where the tiles kept more
+than 16 jets, the first 16 in that order are sent. Every beat carries the
+event's number in bits 51:44. ``jet_tvalid`` is low between bursts, and
 ``jet_tlast`` and ``jet_tdata`` are then zero. An early event sends nothing.
 
 The latency L runs from the clock cycle in which the event's last word is
@@ -206,6 +223,27 @@ at cycle 0 and the jet pin registers capture the 16th beat at cycle L - 1. L is
 the same for every event and at most 7S + 94 = 206, and the design's value is
 L = 8S + 39 = 167. The schedule that sets it is derived in the specification
 (Tolentino-JET specification, section Event schedule).
+
+Event numbers
+-------------
+
+From release 1.1 the jet lane numbers the events. Every event that ends on the
+lanes takes the next number, in the order of the ends, whether it is accepted
+or early. An accepted event sends its number modulo 256 in bits 51:44 of all
+16 beats of its burst, so a padding beat holds the number alone. An early
+event sends nothing, and its number is missing from the bursts. The count
+wraps from 255 to 0 and goes on. A ring reset and a take leave it alone, and a
+core reset starts it again at 0 (see Resets).
+
+For example, when event 3 is accepted, event 4 is early and event 5 is
+accepted, the bursts carry 3 and 5. A padding beat of event 5 is
+``0x0000500000000000``, and the jet of tile 2 in the example under Jet word,
+sent as a beat of event 5, is ``0x00005421906a0050``. Event 261 sends the same
+words.
+
+Because the early rule counts from the last accepted end, an early event and
+an accepted one can end in consecutive cycles, in either order, and each takes
+its own number.
 
 Register ring
 =============
@@ -395,14 +433,15 @@ Each reset clears only its own domain.
      - ``ring_clk`` domain
    * - ``rst_n`` alone
      - Lanes unframed, current vertex 0, queues and banks empty, tiles idle,
-       pending and active sets at their defaults, counters 0, jet lane idle,
-       take logic idle.
+       pending and active sets at their defaults, counters 0, next event
+       number 0, jet lane idle, take logic idle.
      - Kept: written and committed sets, status registers and the packets on
        the ring. Commits are still accepted, and their take waits until the
        core leaves reset.
    * - ``ring_rst_n`` alone
-     - Kept: events flow on the active set, and a take already made still
-       applies. No take is made while the ring reset is seen.
+     - Kept: events flow on the active set and keep their numbers, and a
+       take already made still applies. No take is made while the ring reset
+       is seen.
      - Written and committed sets at their defaults, status registers 0,
        packets on the ring lost, no commit outstanding.
    * - both together
@@ -412,11 +451,12 @@ Each reset clears only its own domain.
 After a core reset alone the core runs on the default sets until the host
 commits again, because the committed sets may hold settings that differ from
 the defaults. An event in flight at a core reset is lost, and a jet burst can
-stop short of its ``jet_tlast``. A receiver must drop a burst that ends
-without ``jet_tlast``. A commit whose handshake was under way at the core
-reset still completes, and whether its sets apply after the reset is given
-under Resets during a take below. Either way the host's new commit after the
-reset gives the sets it wants.
+stop short of its ``jet_tlast``. Every beat that such a burst sends carries its
+event's number. A receiver must drop a burst that ends without ``jet_tlast``.
+A commit whose handshake was under way at the core reset still completes, and
+whether its sets apply after the reset is given under Resets during a take
+below. Either way the host's new commit after the reset gives the sets it
+wants.
 
 After a ring reset alone the core keeps running on its active set. The ring
 reset is seen in the ``clk`` domain within two ``clk`` cycles, long before the
@@ -463,6 +503,18 @@ frame a lane, so the first event after a core reset must start at or after that
 edge with ``sof`` set on every lane. A ring packet captured before its first
 accepted edge is lost. While ``rst_n`` is low the ring ports keep working,
 and while ``ring_rst_n`` is low the lanes and the jet lane keep working.
+
+The first event after a core reset is number 0. An event whose last word is
+captured at edge 3 of the fall or earlier still ends and takes a number of the
+old count. Where its burst has not been sent by then, it is lost with the rest
+of the core's state: the burst is not sent, or is cut short where the jet pins
+have not captured its 16th beat by edge 3.
+
+The numbers do not show a core reset. After a burst of event 254, a lost event
+255 and a reset, the next burst carries 0, exactly as after an early event 255.
+The receiver must learn of core resets from the system, and the numbers of
+several builders stay in step only when their core resets are applied
+together.
 
 Resets during a take
 --------------------

@@ -604,3 +604,43 @@ latency, minimum (cycles)    206          167
 latency, maximum (cycles)    206          167
 merge iteration (cycles)     7            7
 ===========================  ===========  ========
+
+Event number ECO
+================
+
+Release 1.1 puts each event's number, modulo 256, on bits 51:44 of every beat of its
+burst (interface, section on the jet lane). It goes in as a functional ECO on release
+1.0's routed top, so release 1.0's RTL, constraints and flow stay as they are and still
+rebuild its database. The change is the patch ``eco/event_number.patch``, which make
+applies to a copy of the sources. In it, ``jet_event_number`` in ``jet_merge`` counts
+event ends. An accepted end counts when its load starts, six cycles after the end, and
+an early end counts when its status pulse, delayed by five more registers, arrives in
+the same cycle, so ends count in order. The load holds the accepted event's number,
+the merge start moves it to the burst register, and the lane's pin registers load it on
+every beat (``lane_number``, beside ``lane_data``).
+
+The synthesised patch has 37 new registers (5 delay, 8 count, 8 load, 8 burst and 8 pin
+registers), and their fan-in cones and the cones of the eight outputs hold 132 cells: the
+37 flops and 95 gates (46 inverters, 14 AO32, 11 NOR2, 8 AND2 and 16 others). The cones
+need 124 new nets, join the release's signals at 31 register outputs and drive eight
+ports, whose eight tie cells go. The ECO stage brings the cones into a copy of the
+released database, places them beside their loads with every release cell locked, and
+routes only the nets whose pins changed. The ECO's ceilings follow from that cone.
+
+=================  =======  ===============================================================
+figure             ceiling  derivation
+=================  =======  ===============================================================
+cells added        165      the cone's 132 cells and a quarter more for repair buffers
+cells removed      8        the tie cells of bits 51:44
+cells moved        0        every release cell is locked
+cells resized      0        the repairs may not touch release cells
+nets rerouted      300      124 new nets, 8 port nets, up to 31 tapped nets, 13 clock leaves
+                            (37 sinks, three a leaf), up to 37 scan-enable nets, 2 scan
+                            links and up to 33 repair buffers' nets make 248, and a fifth
+                            more for nets that the router frees at a pin (DRT-1231)
+=================  =======  ===============================================================
+
+The bench figures keep their limits, and the ECO must leave them as they were. Run
+top-number1 (run record "Event number ECO") measured 147 cells added (15 of them repair
+buffers), 8 removed, none moved or resized, and 221 nets rerouted by sign-off's count, with
+an interval of 144 and a latency of 167 for every event.

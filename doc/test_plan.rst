@@ -114,6 +114,90 @@ What the reset tests leave out
 * At the tile, resets are tested against the take strobes that the top
   would send, not against a handshake, which the tile does not have.
 
+Event number tests
+==================
+
+From release 1.1 the top bench counts every event that its own framing
+reference sees end, accepted or early, from 0 after each core reset, and the
+model puts that number into every beat of the event's burst. Every burst of
+every run is therefore checked on bits 63:44, padding beats included, so the
+older runs check the numbers of their own traffic as well (back-to-back events
+at the interval in ``test=workload``, early events in ``test=random``, resets
+in ``test=resets``). When a core reset cuts a burst, the beats already sent
+and those that still come out before the lane is idle must carry the cut
+event's number.
+
+``test=numbers,seed=12`` adds the cases below. After each group the run drains
+the lane and asserts, for every event it planned, the number that the event
+took, whether it was early, and whether its burst came out. It takes about
+0.5 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - stimulus
+   * - gap of one
+     - An early event of 12 cycles ending 100 cycles after an accepted end.
+   * - gaps beside accepted ends
+     - One-cycle early events 1, 2, 6, 7, 12, 50 and 143 cycles after an
+       accepted end (at its load, and during the burst of the event before),
+       then a one-cycle accepted event 144 cycles after it and an early event
+       one cycle after that.
+   * - wrap past 255
+     - Runs of up to 120 one-cycle early events between accepted events, so
+       that the accepted events take 0x5a, 0xa5, 0xfd to 0x01 in a row, 0xfc
+       and 0x02, without a reset. The bursts of 0xa5 and 0x00 are padding
+       alone.
+   * - ring reset in a burst
+     - The reset falls 159 cycles after the event's end, 8 beats in.
+   * - take in a burst
+     - The commit is sent first and the event placed so that the request
+       comes back 155 cycles after its end. The run asserts that it came back
+       within the burst.
+   * - core reset in a burst
+     - Falls 147, 149, 156 and 163 cycles after an accepted end, so the burst
+       sends no beat, 1, 8 or 15 beats. The first cut event is 255, after a
+       complete burst of 254, and the next event must take 0.
+   * - core reset at an event's end
+     - Falls 2 and 1 edges before the edge that captures the last word, at
+       it, one edge after it and 6 after it (at the load), once for an
+       accepted end and once for an early end 20 cycles after an accepted
+       one. The event on the first accepted edge after the reset must take 0.
+
+In the run of seed 12, 66 events were accepted and 746 were early, 11 were lost
+to resets, and 55 bursts with 541 padding beats were judged, together with 24
+beats of cut bursts. Two runs of sign-off's bench check on the patched RTL
+timed the twelve runs at 15.2 s and 18.2 s on a shared machine.
+
+The number check was seen to fail on six faults made by hand in copies of the
+numbering unit and the lane register, each run with ``test=numbers``,
+``test=workload`` or ``test=resets``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - fault
+     - first failure
+   * - four stages of early delay in place of five
+     - ``test=numbers``: event 11 carries 10. ``test=workload`` has no early
+       event and passes.
+   * - burst number loaded in every cycle
+     - ``test=workload`` and ``test=numbers``: beat 2 of event 1 carries the
+       next number, because the next load comes during the burst.
+   * - load number loaded in every cycle
+     - ``test=numbers`` and ``test=resets``: the first burst carries 1.
+   * - next number not reset
+     - ``test=resets``: the first burst after the random start carries 0x43.
+       ``test=numbers``: the event after a core reset carries 4.
+   * - early delay not reset
+     - ``test=numbers``: the event after a core reset that follows an early
+       end carries 1. ``test=resets`` fails from its random start.
+   * - lane number loaded without the burst mux
+     - Both runs: the lane is not all-zero after a burst.
+
 Mutant survivors
 ================
 
@@ -171,7 +255,7 @@ of 20, so both levels meet the mutant bars.
        whose registers load in iteration stages, and the first iteration
        starts after beat 15. The bank reader writes the slots in beat
        order, and the next ``list_start`` comes 7S + 32 cycles or more
-       later. All eleven runs pass with it, among them events at the
+       later. All runs pass with it, among them events at the
        minimum interval, events and takes on the first accepted edge after
        a reset, takes applied at a load, and ring resets in every cycle from
        an event's first word to its load.
@@ -190,3 +274,13 @@ of 20, so both levels meet the mutant bars.
 An assertion on a gated clock would catch the two tile mutants and mutant 10,
 but the bench would then reach inside the design, which sign-off does not
 allow and which the netlist runs could not compile.
+
+On release 1.1's patched RTL, with the twelve runs above, the top's draw
+caught 29 of 30 mutants over all modules and 19 of 20 in control logic, with
+lines and branches covered at 100%. The two survivors are the release's top
+mutants 10 and 99, under the same numbers and with the same changes, so the
+reasons in the table still hold. One drawn mutant was in the numbering unit
+(the increment of the next number inverted), and ``test=corners,seed=2``
+catches it. One was proved equivalent: the lane registers' clock enable stuck
+at 1, which loads them with zeros in idle cycles as well.
+
