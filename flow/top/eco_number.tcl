@@ -308,9 +308,12 @@ foreach tap $taps {
 }
 note "taps on the release's signals: [llength $taps], $moved_taps of them moved to a nearer buffer of the same signal"
 
-# Clock: each new register joins the nearest leaf of its references' branch, the references'
-# own leaves and their siblings under the same parent net, with at most a few new sinks a leaf
-# so that no leaf's slew rises much. The scan enable is the nearest reference's.
+# Clock: each new register joins a leaf of the free (ungated) tree whose clock arrives within
+# the range of its references' own leaves, the nearest such leaf with fewer than a few new sinks,
+# so that neither the register's clock nor any leaf's slew moves much. The tree's leaves arrive
+# over more than 100 ps across the die, so a leaf is judged by its arrival, not by its branch.
+# A register whose references are all on gated leaves takes the nearest of those leaves and
+# their siblings under the same parent net. The scan enable is the nearest reference's.
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -320,16 +323,50 @@ proc driver_of {net} {
     return NULL
 }
 
+# A free leaf buffer reaches the clock port through buffers only.
+proc free_leaf {buffer} {
+    if {$buffer eq "NULL" || ![string match clkbuf_leaf_* [$buffer getName]]} {
+        return 0
+    }
+    set net [[$buffer findITerm A] getNet]
+    while {[set driver [driver_of $net]] ne "NULL"} {
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+            return 0
+        }
+        set net [$input getNet]
+    }
+    return 1
+}
+
+proc arrival {buffer} {
+    get_property [get_pins [$buffer getName]/Y] arrival_max_rise
+}
+
+read_mode func
+estimate_parasitics -placement
+set free_leaves {}
+foreach inst [$block getInsts] {
+    if {[free_leaf $inst]} {
+        lappend free_leaves [list $inst [arrival $inst]]
+    }
+}
+note "free clock leaves: [llength $free_leaves]"
+
 set leaf_sinks 3
 set added_sinks {}
 foreach inst $registers {
     set here [place_of $inst]
     set leaves {}
+    set arrivals {}
     set nearest {}
     foreach reference [dict get $clock_references [$inst getName]] {
         set other [$block findInst $reference]
         set leaf [[$other findITerm CLK] getNet]
-        if {$leaf ni $leaves} {
+        set buffer [driver_of $leaf]
+        if {[free_leaf $buffer]} {
+            lappend arrivals [arrival $buffer]
+        } elseif {$leaf ni $leaves} {
             lappend leaves $leaf
         }
         set d [distance $here [place_of $other]]
@@ -338,19 +375,31 @@ foreach inst $registers {
             set nearest_distance $d
         }
     }
-    set candidates $leaves
-    foreach leaf $leaves {
-        set buffer [driver_of $leaf]
-        if {$buffer eq "NULL" || ![string match *BUF* [[$buffer getMaster] getName]]} {
-            continue
+    set candidates {}
+    if {$arrivals ne {}} {
+        set early [tcl::mathfunc::min {*}$arrivals]
+        set late [tcl::mathfunc::max {*}$arrivals]
+        foreach entry $free_leaves {
+            lassign $entry buffer time
+            if {$time >= $early && $time <= $late} {
+                lappend candidates [[$buffer findITerm Y] getNet]
+            }
         }
-        set parent [[$buffer findITerm A] getNet]
-        foreach iterm [$parent getITerms] {
-            set sibling [$iterm getInst]
-            if {[$iterm isInputSignal] && [string match *BUF* [[$sibling getMaster] getName]]} {
-                set net [[$sibling findITerm Y] getNet]
-                if {$net ne "NULL" && $net ni $candidates} {
-                    lappend candidates $net
+    } else {
+        set candidates $leaves
+        foreach leaf $leaves {
+            set buffer [driver_of $leaf]
+            if {$buffer eq "NULL" || ![string match *BUF* [[$buffer getMaster] getName]]} {
+                continue
+            }
+            set parent [[$buffer findITerm A] getNet]
+            foreach iterm [$parent getITerms] {
+                set sibling [$iterm getInst]
+                if {[$iterm isInputSignal] && [string match *BUF* [[$sibling getMaster] getName]]} {
+                    set net [[$sibling findITerm Y] getNet]
+                    if {$net ne "NULL" && $net ni $candidates} {
+                        lappend candidates $net
+                    }
                 }
             }
         }
@@ -373,6 +422,7 @@ foreach inst $registers {
         }
     }
     dict incr added_sinks [$best getName]
+    note [format "clock %s: leaf %s, %.1f um from its buffer" [$inst getName] [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
     [$inst findITerm CLK] connect $best
     [$inst findITerm SE] connect [[$nearest findITerm SE] getNet]
 }
