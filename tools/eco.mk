@@ -55,11 +55,11 @@ eco-layout: $(ECO_EDITS)
 		|| (tail -20 $(ECO_BUILD)/gds.log; exit 1)
 	cat $(ECO_BUILD)/eco.log
 
-# Sign-off of the ECO's top (ECO_SIGNOFF_ARGS=--record renews the recorded figures), and the
+# Sign-off of the ECO's top (ECO_SIGNOFF_ARGS=--record renews the recorded figures; the
+# Makefile sets it from SIGNOFF_ARGS, so it gets no default here), and the
 # project's checks on its layout: the tile's own checks, and the top's on the ECO's DEF,
 # netlist and sign-off run, with the patched copy's RTL and synthesis
 ECO_SIGNOFF_THREADS ?= $(TOP_SIGNOFF_THREADS)
-ECO_SIGNOFF_ARGS ?=
 ECO_CHECK_ARGS = CHECKS_BUILD=$(ECO_BUILD)/checks CHECK_TOP_STAGE=eco TOP_DEF=$(ECO_DEF) \
 	CHECK_TOP_NETLIST=$(ECO_BUILD)/jet_builder_eco.v CHECK_TOP_SYNTH=$(ECO_NETLIST) \
 	XCHECK_TOP_RTL_HOME=$(ECO_SRC)/rtl FLAT_TOP_SIGNOFF=$(ECO_BUILD)/signoff
