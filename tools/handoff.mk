@@ -18,7 +18,7 @@ HANDOFF_TOP_SIGNOFF ?= build/eco/signoff
 HANDOFF_TILE_DEF ?= $(HANDOFF_TILE_BUILD)/jet_tile_6_final.def
 HANDOFF_TOP_DEF ?= build/eco/jet_builder_eco.def
 HANDOFF_TILE_RUN ?= tile-r2
-HANDOFF_TOP_RUN ?= top-number1
+HANDOFF_TOP_RUN ?= top-number2
 HANDOFF_TOP_VARIANT ?= number
 
 HANDOFF_TILE_RESULTS = $(abspath $(HANDOFF_TILE_BUILD))/orfs/results/asap7/jet_tile/base
