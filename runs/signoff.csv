@@ -19,6 +19,26 @@ jet_builder,setup_slack_ns,0.112471
 jet_builder,synth_cells,33024
 jet_builder,timed_endpoints,56840
 jet_builder,wire_length_um,447498
+jet_builder_eco,bench_event_interval_cycles,144
+jet_builder_eco,bench_latency_max_cycles,167
+jet_builder_eco,bench_latency_min_cycles,167
+jet_builder_eco,bench_slots,16
+jet_builder_eco,cell_area_um2,8772.82
+jet_builder_eco,core_area_um2,53799.2
+jet_builder_eco,die_area_um2,54867.5
+jet_builder_eco,excepted_endpoints,1724
+jet_builder_eco,exceptions,8
+jet_builder_eco,hold_slack_ns,0.009317
+jet_builder_eco,interval_over_budget_cycles,0
+jet_builder_eco,latency_over_budget_cycles,-39
+jet_builder_eco,latency_spread_cycles,0
+jet_builder_eco,max_delays_ns,0.943
+jet_builder_eco,period_ns,0.943
+jet_builder_eco,power_mw,92.2884
+jet_builder_eco,setup_slack_ns,0.112368
+jet_builder_eco,synth_cells,33168
+jet_builder_eco,timed_endpoints,57004
+jet_builder_eco,wire_length_um,451309
 jet_tile,bench_merge_iteration_cycles,7
 jet_tile,bench_tile_last_jet_cycles,130
 jet_tile,cell_area_um2,1802.99
