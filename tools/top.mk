@@ -129,3 +129,9 @@ top-signoff:
 top-check:
 	TOP_DEF=$(TOP_DEF) TOP_CONFIG=flow/top/config.mk TILE_LEF=$(TILE_VIEWS)/jet_tile.lef \
 		openroad -exit -no_splash -threads $(TOP_THREADS) scripts/check_top_floorplan.tcl
+
+# Picture of the event number ECO's layout with its added cells and rerouted nets highlighted
+top-picture-eco:
+	QT_QPA_PLATFORM=offscreen TOP_DEF=$(ECO_DEF) TOP_IMAGE=$(ECO_BUILD)/jet_builder_eco.png \
+		ECO_CHANGES=$(ECO_HOME)/eco_changes.txt TILE_LEF=$(TILE_VIEWS)/jet_tile.lef \
+		timeout 600 openroad -no_splash -gui $(CURDIR)/flow/top/picture_eco.tcl
