@@ -22,6 +22,8 @@ top-ko3      jet_builder  routed         +118.2      0      +7.4       3 edges  
 top-scan6    jet_builder  routed         +119.9      0      +8.0       \-        0    8,760.0     ``top_scan_hold.rst``
 tile-r3      jet_tile     sign-off PASS  +27.3       0      +10.0      0         0    1,803       ``release_1.0.rst``
 top-r3       jet_builder  sign-off PASS  +112.5      0      +9.3       8 edges   0    8,751.7     ``release_1.0.rst``
+top-number1  jet_builder  sign-off FAIL  +112.0      0      +9.3       \-        0    8,773.1     ``event_number_eco.rst``
+top-number2  jet_builder  sign-off PASS  +112.4      0      +9.3       \-        0    8,772.8     ``release_1.1.rst``
 ===========  ===========  =============  ==========  =====  =========  ========  ===  ==========  ========================
 
 tile-r1 routed with a 10 ps hold margin and signed off with 6.4 ps of hold at FF, which
@@ -51,3 +53,12 @@ figures that the sign-off's record check compares.
 Release 1.0 (``release_1.0.rst``) rebuilt both levels from a clean checkout, signed them
 off and wrote the hand-off views. ``release_1.0_signoff.txt`` holds both whole sign-off
 runs as printed.
+
+top-number1 and top-number2 are release 1.1's event number ECO on top-r3's final database
+(run record "Event number ECO"). top-number1 failed only the record check, for want of
+a recorded row, and had a clock slew of 59.7 ps against the limit of 60; top-number2
+takes the new registers' clock leaves by their arrival and reads 38.9 ps. Their overflow
+is not given, because the ECO routes only the touched nets incrementally. Release 1.1
+(``release_1.1.rst``) rebuilt tile-r2, top-r3 and top-number2 from a clean checkout,
+byte for byte in every DEF, signed off the tile and top-number2, and wrote the hand-off
+views; ``release_1.1_signoff.txt`` holds both whole sign-off runs as printed.
