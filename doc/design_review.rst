@@ -283,7 +283,7 @@ the ECO stage. The numbers test of the top bench (``+test=numbers``) covers each
      - Output timing of the new bits and the skew of the port registers (a check, no fault).
      - none
      - none needed
-     - ECO sign-off: slack and clocks (run record of top-number1)
+     - ECO sign-off: slack and clocks (run record of top-number2)
    * - EN-11
      - The early pulse crosses the die to the merge in one cycle (a check, no fault).
      - none

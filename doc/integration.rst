@@ -9,13 +9,49 @@ south edge. Inside it sit eight copies of the hardened clustering tile
 ``jet_tile``. The ports, word formats and registers are given in the Tolentino-JET
 interface.
 
-The layouts are the routed tile of run tile-r2 and the final top of run top-r3, which
-is the routed top after its ECO stage. Run release-1.0 built both levels again from a
-clean checkout of the same commit, with every DEF the same byte for byte and GDS of the
-same geometry, and its whole sign-off gives SIGNOFF PASS at both levels. Sign-off's
-figures below are release-1.0's, and figures of the layout itself name the layout's
-run. Where a figure was measured while writing the hand-off views, it names ``make
-handoff`` on that run.
+The layouts are the routed tile of run tile-r2 and, for release 1.1, the final top of
+run top-number2: release 1.0's final top (run top-r3, the routed top after its timing
+ECO stage) with the event number ECO on it. Run release-1.1 built both levels and the
+ECO again from a clean checkout, with every DEF the same byte for byte and GDS of the
+same geometry, and its whole sign-off of the tile and of the ECO's top gives SIGNOFF
+PASS. Sign-off's figures below are release-1.1's unless they name release-1.0, and
+figures of the layout itself name the layout's run. Where a figure was measured while
+writing the hand-off views, it names ``make handoff`` on that run.
+
+Release 1.1
+===========
+
+Release 1.1 puts each event's number on the jet lane (interface, section on the jet
+lane). For chip integration it changes the following, and nothing else.
+
+======================  ======================================================================
+item                    release 1.1 against release 1.0
+======================  ======================================================================
+pins and outline        unchanged: the same ports, pin shapes, layers, places and order, the
+                        same outline, supply straps and keep-out (sign-off's frozen check holds
+                        ports, pins, pin order, outline, placement and clock tree against
+                        release 1.0's final database)
+``jet_tdata[51:44]``    now toggle: every beat of a burst carries the event's number modulo
+                        256 there, padding beats included, and the bits are zero between
+                        bursts. In release 1.0 they were tied to 0.
+``jet_tdata[63:52]``    still tied to 0
+Liberty views           ``jet_tdata[51:44]`` now have a ``rising_edge`` arc from ``clk``, like
+                        ``jet_tdata[43:0]``, and the same output budget of 470 ps. In release
+                        1.0's views they were constant outputs without an arc.
+netlist                 37 new flops (``u_merge.u_number`` and
+                        ``u_merge.u_output.lane_number``) and 106 other new cells; the 8 tie
+                        cells of bits 51:44 are gone. No release 1.0 cell moved or changed
+                        size.
+scan                    chain 14 grows from 1,690 to 1,727 flops and now comes out inverted
+                        (see Scan)
+timing and power        setup +112.4 ps at SS and hold +9.3 ps at FF (release 1.0: +112.5
+                        and +9.3 ps); 92.29 mW at TT on the bench's workload (92.22 mW); the
+                        drop is unchanged
+======================  ======================================================================
+
+Bits 51:44 keep the pin registers and the output budget of the other jet bits, so the
+receiver samples them as it does bits 43:0. Reset rules, examples and the wrap from 255
+to 0 are in the interface.
 
 Outline and size
 ================
@@ -26,20 +62,23 @@ item               ``jet_tile``         ``jet_builder``                specifica
 outline            72.738 x 42.930 um   330.966 x 165.780 um           the outlines at RTL freeze
 area               3,123 um2            54,868 um2                     goals of 3,123 and 54,868
                                                                        um2
-cells synthesised  10,573               33,024 of its own (top-r3)     ceilings of 22,000 and
+cells synthesised  10,573               33,168 of its own              ceilings of 22,000 and
                                                                        66,000, twice these
-cells placed       11,927 (tile-r2)     50,948 of its own (top-r3)
+cells placed       11,927 (tile-r2)     51,083 of its own
 signal routing     M1 to M6             M1 to M7                       M8 and M9 carry power
 =================  ===================  =============================  ==========================
 
-Sign-off counts 117,562 synthesised cells over both levels (release-1.0). The tiles sit
-in a north row (``u_tile0`` to ``u_tile3``, R0) and a south row (``u_tile4`` to
-``u_tile7``, mirrored MX) on either side of a central spine, with their pins facing it.
+The top's cells are release-1.1's sign-off of top-number2 (33,024 synthesised and 50,948
+placed in release 1.0's top-r3). Sign-off counts 117,714 synthesised cells over both
+levels (release-1.1; 117,562 in release-1.0). The tiles sit in a north row (``u_tile0``
+to ``u_tile3``, R0) and a south row (``u_tile4`` to ``u_tile7``, mirrored MX) on either
+side of a central spine, with their pins facing it.
 
 Pins
 ----
 
-Pins of ``jet_builder``, read from the hand-off abstract of top-r3:
+Pins of ``jet_builder``, read from the hand-off abstract of top-number2, which are those of
+release 1.0's top-r3:
 
 ======  ======  =====  ====================  =================================================
 edge    pins    layer  span                  ports
@@ -78,7 +117,8 @@ tile       VSS     M7      7, west edges at x = 3.508 + 10.8 k    0.544 um  10.8
 tile       VDD     M7      7, west edges at x = 4.18 + 10.8 k     0.544 um  10.8 um     y 1.071 to 41.859
 =========  ======  ======  =====================================  ========  ==========  ===================
 
-The top's straps are those of top-r3's abstract. Coordinates are in um from the lower
+The top's straps are those of top-r3's abstract; the ECO stage runs no grid command, so
+top-number2 has the same. Coordinates are in um from the lower
 left corner of each level's outline, with k counting from 0. Each VDD strap lies 1.0 um
 east of a VSS strap. Under the M9 straps the top has M8 straps of the same width and
 pitch running east to west.
@@ -111,12 +151,12 @@ tile cell. The chip's own drop up to the bumps is outside this budget.
 ======================  ========================  =====  ================================
 level                   drop                      limit  run
 ======================  ========================  =====  ================================
-tile                    0.22% (1.5 mV)            0.5%   release-1.0 sign-off
-top, VDD                0.89% (6.26 mV)           2.5%   release-1.0 sign-off
-top, VSS                0.97% (6.80 mV)           2.5%   release-1.0 sign-off
+tile                    0.22% (1.5 mV)            0.5%   release-1.1 sign-off
+top, VDD                0.89% (6.26 mV)           2.5%   release-1.1 sign-off
+top, VSS                0.97% (6.80 mV)           2.5%   release-1.1 sign-off
 ======================  ========================  =====  ================================
 
-In top-r3 the worst VDD drop lies at a clock buffer at the spine's west end
+In top-number2, as in top-r3, the worst VDD drop lies at a clock buffer at the spine's west end
 (``clkbuf_leaf_7_clk_tap_0_net`` at 9.4, 76.4 um), and the worst VSS drop at region
 bank 7 (290.1, 63.0 um). Both figures take the register files' power as sign-off counts
 it, which is about 58 mW too high (see Current).
@@ -124,17 +164,22 @@ it, which is about 58 mW too high (see Current).
 Current
 -------
 
-Sign-off's power check reads 92.22 mW for the block at TT (0.70 V) on the testbench's
-sustained workload (17.2 us), which is 132 mA a rail (release-1.0). One tile draws
-1.301 mW (1.9 mA) on its own run. Note that the memories weigh heavily in the top's
-figure and rest on estimates. Their typical Liberty is a placeholder that charges
-every clock edge whatever the enables do, and gives 5.83 mW each (58.29 mW for the
-ten). Sign-off's macro figure of 81.50 mW equals that plus the tiles' 10.41 mW plus the
-12.80 mW that the specification assigns to the memories (1.2 mW a bank, 1.6 mW a jet
-memory). The memories are therefore counted twice in the 92.22 mW. Without the
-specification's share the block draws 79.4 mW (113 mA), and with the specification's
-share in place of the Liberty figure it draws 33.9 mW (48 mA). The grid and the drop
-figures above carry the whole 92.22 mW.
+Sign-off's power check reads 92.29 mW for the block at TT (0.70 V) on the testbench's
+sustained workload (17.2 us), which is 132 mA a rail (release-1.1; 92.22 mW in
+release-1.0). One tile draws 1.301 mW (1.9 mA) on its own run. The memories weigh
+heavily in the top's figure and rest on estimates. Their typical Liberty is a placeholder
+that charges every clock edge whatever the enables do, and gives 5.83 mW each (58.29 mW
+for the ten). Sign-off's macro figure of 81.50 mW equals that plus the tiles' 10.41 mW
+plus the 12.80 mW that the specification assigns to the memories (1.2 mW a bank, 1.6 mW
+a jet memory). The memories are therefore counted twice in the 92.29 mW. Without the
+specification's share the block draws 79.5 mW (114 mA), and with the specification's
+share in place of the Liberty figure it draws 34.0 mW (49 mA): 10.8 mW of standard cells,
+10.4 mW in the tiles and 12.8 mW in the memories.
+
+This double count misses no target. The grid and the drop figures above carry the whole
+92.29 mW, and the drop passes at that count (0.97% against 2.5%). In a resistive grid the
+drop at every node only grows with each sink's current, so with the memories at the
+specification's 1.2 and 1.6 mW the drop can only be lower.
 
 Clocks
 ======
@@ -142,7 +187,7 @@ Clocks
 ============  ==========  ========  =====  ===============  ===============  ===============
 clock         pin         function  shift  SS               TT               FF
 ============  ==========  ========  =====  ===============  ===============  ===============
-``clk``       west, M4    943 ps    10 ns  371.7 ps         280.7 ps         229.0 ps
+``clk``       west, M4    943 ps    10 ns  371.8 ps         280.7 ps         229.1 ps
 ``ring_clk``  south, M5   20 ns     10 ns  206.4 ps         153.6 ps         124.0 ps
 tile clk      south, M5                    159.0 ps         115.7 ps         91.4 ps
 tile ring     south, M5                    61.2 ps          45.3 ps          36.2 ps
@@ -152,10 +197,11 @@ The two clocks are asynchronous, and the block assumes no phase relation between
 The chip's tree drives each clock at its pin, and the block's own tree starts there.
 The figures at each corner are the mean register arrival, the insertion delay from the
 pin to the level's own registers averaged over them, which is the reference of every
-port budget below. They are sign-off's ``clock_arrival`` figures in release-1.0.
+port budget below. They are sign-off's ``clock_arrival`` figures in release-1.1.
 The headers of the constraints that ``make handoff`` writes give the same figures within
 0.2 ps. The Liberty views carry the tree as the clock pin's minimum and maximum clock
-tree path, which read as follows at an input slew of 0 (top-r3 and tile-r2) and grow a
+tree path, which read as follows at an input slew of 0 (top-number2, the same as top-r3,
+and tile-r2) and grow a
 little with a slower edge at the pin.
 
 ================  ===============  ===============  ===============
@@ -168,16 +214,16 @@ tile ring         44 to 50 ps      34 to 38 ps      28 to 31 ps
 ================  ===============  ===============  ===============
 
 The views set the source latency to 0, so the chip adds its own. As a cross-check, the
-top's SS view gives ``clk`` a minimum period of 838.5 ps, which is the 943 ps period less
-the worst setup slack of 104.5 ps read when its constraints were written out (``make
-handoff`` on top-r3).
+top's SS view gives ``clk`` a minimum period of 838.6 ps, which is the 943 ps period less
+the worst setup slack of 104.4 ps read when its constraints were written out (``make
+handoff`` on top-number2).
 
 Port budgets
 ============
 
 The budgets of the specification are set against the clock edge as it reaches the
 block's registers, not as it enters the pin. For example, a lane word may reach its pin
-up to 380 ps after the edge that reaches the block's registers 371.7 ps after the
+up to 380 ps after the edge that reaches the block's registers 371.8 ps after the
 ``clk`` pin at SS, so the chip's launching flops must be clocked with about that
 insertion delay, and their clock-to-output and wires must fit in the 380 ps. In the
 constraints every delay is given with ``-reference_pin`` on the register whose arrival
@@ -202,9 +248,9 @@ ports take a tenth of the period outside shift and half of it in shift. In shift
 the lanes and the jet lane carry no data and take a tenth of the 10 ns period. The tile's ports take
 55% of each period outside the tile (518.65 ps of 943 ps), measured against the tile's
 own mean register arrival, and flat timing across the hierarchy checks the split. On
-tile-r2 and top-r3 it passed with a worst flat setup slack of 27.3 ps and hold slack of
-9.6 ps (``make flat-timing`` on both levels' sign-off netlists and extraction in
-release-1.0).
+tile-r2 and top-number2 it passed with a worst flat setup slack of 27.3 ps and hold slack
+of 9.6 ps (``make eco-checks``, which runs ``make flat-timing`` on both levels' sign-off
+netlists and extraction, in release-1.1), as it did on tile-r2 and top-r3 in release-1.0.
 
 Resets
 ======
@@ -271,26 +317,31 @@ Scan
 ====
 
 The block has 17 chains, and no chain mixes clocks. Both clocks shift at 100 MHz (10
-ns). The chains below were traced in top-r3's final netlist, after the ECO stage, by
-the scan shift check's tracer, and the scan shift simulation shifted a pattern through
-each of them (``make scan-top`` on that netlist, SCAN PASS). The runs record Top scan
-order and hold repair explains the order.
+ns). The chains below were traced in the ECO stage's final netlist of release 1.1 by the
+scan shift check's tracer, and the scan shift simulation shifted a pattern through each
+of them (``make eco-checks`` in release-1.1, SCAN PASS). The runs record Top scan order
+and hold repair explains the order, and the run record Event number ECO the place of the
+37 flops that release 1.1 adds.
 
 ==========  ======================  ============  ====================  ===================================
 chain       ports                   clock         flops                 order from ``scan_in``
 ==========  ======================  ============  ====================  ===================================
 0 to 15     ``scan_in[2t+c]``,      ``clk``       1,690 (1,691 in       chain c of ``u_tile``\ t (908
-            ``scan_out[2t+c]``                    chain 6)              flops), then a top segment of 782
-                                                                        flops (783 in chain 6)
+            ``scan_out[2t+c]``                    chain 6, 1,727 in     flops), then a top segment of 782
+                                                  chain 14)             flops (783 in chain 6, 819 in
+                                                                        chain 14)
 16          ``scan_in[16]``,        ``ring_clk``  2,100                 chain 2 of ``u_tile0`` to
             ``scan_out[16]``                                            ``u_tile7`` in turn (147 flops
                                                                         each), then 924 top ring flops
 ==========  ======================  ============  ====================  ===================================
 
-The kit's scan flops have only an inverted output, so a chain comes out inverted when
-its flops and inverters add up to an odd number of inversions. Chain 6 comes out
-inverted and every other chain upright. The longest chain takes 2,100 shift cycles,
-21 us at 10 ns.
+Chain 14's top segment holds release 1.1's 37 new flops (the event number unit and the
+pin registers of ``jet_tdata[51:44]``), stitched in as one run ahead of
+``u_merge.u_north_list.entry_valid[13]``. The kit's scan flops have only an inverted
+output, so a chain comes out inverted when its flops and inverters add up to an odd
+number of inversions. Chains 6 and 14 come out inverted and every other chain upright;
+in release 1.0 chain 14 held 1,690 flops and came out upright. The longest chain takes
+2,100 shift cycles, 21 us at 10 ns.
 
 ``scan_en`` selects shift mode and also holds every clock gate open, and the chip must
 hold it low in function mode. Sign-off times both modes with ``scan_en`` held constant,
@@ -355,13 +406,18 @@ Hand-off views
 ``make handoff`` writes the views of both levels into ``build/handoff/jet_tile/`` and
 ``build/handoff/jet_builder/``, with ``build/handoff/MANIFEST.txt``, which lists each
 file with its size and checksum, the make target and run that wrote it, and the commit.
-None of these files is committed.
+None of these files is committed. By default it writes release 1.1: the tile of tile-r2
+and the top from the event number ECO's final database (top-number2), and the manifest
+names release 1.1. Release 1.0's top views come from ``make handoff HANDOFF_RELEASE=1.0
+HANDOFF_TOP_VARIANT=eco HANDOFF_TOP_SIGNOFF=build/top/signoff
+HANDOFF_TOP_DEF=build/top/jet_builder_7_eco.def HANDOFF_TOP_RUN=top-r3``, after ``make
+top-signoff``.
 
 =========  ===========================================  ========================================================
 view       files (in each level's folder)               written from
 =========  ===========================================  ========================================================
-GDS        ``gds/LEVEL.gds``                            the flow's GDS for the tile, and for the top the ECO
-                                                        stage's merge of the top, the routed tile and the
+GDS        ``gds/LEVEL.gds``                            the flow's GDS for the tile, and for the top the event
+                                                        number ECO's merge of the top, the routed tile and the
                                                         kit's cells
 LEF        ``lef/LEVEL.lef``                            the tile's abstract with every used layer obstructed
                                                         whole, and the top's with the shapes as laid, the
@@ -371,9 +427,9 @@ Liberty    ``lib/LEVEL_SS.lib``, ``_TT``, ``_FF``       each corner in a session
                                                         constraints' driving cells and with a source latency
                                                         of 0, the tile on the flow's extraction and the top on
                                                         sign-off's
-netlist    ``netlist/LEVEL.v``,                         the final database (the top's from the ECO stage), the
-           ``netlist/LEVEL_physical.v``                 first without fill, taps and decaps, the second with
-                                                        them and the supply pins
+netlist    ``netlist/LEVEL.v``,                         the final database (the top's from the event number
+           ``netlist/LEVEL_physical.v``                 ECO), the first without fill, taps and decaps, the
+                                                        second with them and the supply pins
 SPEF       ``spef/LEVEL_SS.spef``, ``_TT``, ``_FF``     sign-off's extraction of the final layout, one
                                                         extraction for all three corners, the top's holding
                                                         the top's own nets only (the flow's own extraction
@@ -385,9 +441,9 @@ SDC        ``sdc/LEVEL_func.sdc``, ``_shift``           the constraints, evaluat
                                                         header
 =========  ===========================================  ========================================================
 
-The sessions that write the views time top-r3 with 104.5 ps of setup slack and 9.2 ps
-of hold slack, against 112.5 and 9.3 ps in release-1.0's sign-off, and tile-r2 with
-25.6 and 10.2 ps, against 27.3 and 10.0 ps. They apply the derates without removing
+The sessions that write the views time top-number2 with 104.4 ps of setup slack and 9.2
+ps of hold slack, against 112.4 and 9.3 ps in release-1.1's sign-off, and tile-r2 with
+25.6 and 10.2 ps, against 27.3 and 10.0 ps (``make handoff`` in release-1.1). They apply the derates without removing
 clock reconvergence pessimism, which accounts for part of the difference.
 
 The written constraints stand alone. They source no file and call no procedure. They
@@ -398,13 +454,14 @@ final netlist, so they hold only for that netlist.
 To rebuild the views, both levels must be routed, the tile's views written (``make
 tile-views``) and each level's sign-off run on its final layout, because the SPEF comes
 from it (``HANDOFF_TILE_SIGNOFF`` and ``HANDOFF_TOP_SIGNOFF`` name the sign-off folders,
-by default ``build/signoff/jet_tile`` and ``build/top/signoff``). The manifest fails
-when the sign-off run there did not read the final layout's DEF. The views quoted above
-are release-1.0's. Then ``make handoff`` takes the final databases under ``build/tile`` and ``build/top``
-(``HANDOFF_TOP_BUILD`` and ``HANDOFF_TILE_BUILD`` name others, and ``HANDOFF_TOP_RUN``
-and ``HANDOFF_TILE_RUN`` the runs for the manifest). It needs nothing outside the
-repository and the installed tools, and took 2 minutes on two threads in release 1.0.
-It fails where a check below fails.
+by default ``build/signoff/jet_tile`` and ``build/eco/signoff``, the folders of ``make
+signoff``). The manifest fails when the sign-off run there did not read the final
+layout's DEF. The views quoted above are release-1.1's. Then ``make handoff`` takes the
+final databases under ``build/tile`` and ``build/top`` (``HANDOFF_TOP_BUILD`` and
+``HANDOFF_TILE_BUILD`` name others, ``HANDOFF_TOP_VARIANT`` the top's flow variant,
+``number`` by default, and ``HANDOFF_TOP_RUN`` and ``HANDOFF_TILE_RUN`` the runs for the
+manifest). It needs nothing outside the repository and the installed tools, and took 1.7
+minutes on two threads in release-1.1. It fails where a check below fails.
 
 ========================  ===============================================================================
 check                     what it compares
@@ -435,39 +492,41 @@ Open items
 =================================  ========================================================================
 item                               state at this hand-off
 =================================  ========================================================================
-sign-off                           Release-1.0 gives SIGNOFF PASS at both levels, with 30 checks passed
-                                   at the top and 27 at the tile and the rest not applicable. Its scan
-                                   shift and four-state reset checks pass at both levels, and so does
-                                   flat timing. The register file power below is still listed as
-                                   pending (``jet_builder_memory_power``).
+sign-off                           Release-1.1 gives SIGNOFF PASS for the tile (27 checks passed) and
+                                   the ECO's top (30), the rest not applicable, and the release bars
+                                   pass at both. Its floorplan, scan shift and four-state reset checks
+                                   pass at both levels, and so does flat timing. Nothing is pending.
 register file power                Sign-off adds the specification's 1.2 and 1.6 mW to the placeholder
                                    Liberty's 5.83 mW a memory, so it counts 71.1 mW for the ten
-                                   memories against the specification's 12.8 mW, and 92.22 mW for the
-                                   top against about 34 mW (see Current). The drop figures are
-                                   pessimistic by that share. The row stays listed until the limits'
-                                   macro figure is 0 or the memory views carry the specification's
-                                   power.
+                                   memories against the specification's 12.8 mW, and 92.29 mW for the
+                                   top against 34.0 mW (see Current). The drop figures are
+                                   pessimistic by that share, and pass at it, so no target is missed.
 register files                     Typical view only and no layout (see Register files).
-rtl proof                          One of the 42,566 compare points of the top's rtl check
+rtl proof                          One of the 42,677 compare points of the ECO top's rtl check
                                    (``u_feed.region_overflow_inc[3]``) rests on 20,000 random cycles
-                                   and is not proved (release-1.0).
+                                   and is not proved (release-1.1; the same point of 42,566 in
+                                   release-1.0).
 flat timing                        The flat session reads 8.4 ps of hold at FF for the top alone (at
                                    ``ring_i_data[9]``), against sign-off's 9.3 ps on the same files,
                                    because it takes another register near the mean ``ring_clk``
                                    arrival as the ring ports' reference, one whose clock arrives 1.0
-                                   ps earlier (release-1.0). The hand-off constraints also name
+                                   ps earlier (release-1.0, and the same in release-1.1). The hand-off
+                                   constraints also name
                                    another reference register for the ring inputs than sign-off does
                                    (``u_config.u_ring.u_node.reg_g[11].committed_q[7]`` against
                                    ``reg_g[22].written_q[8]``).
 mutant survivors                   Four mutants survive, mutants 99 and 10 at the top and mutants 2 and
                                    22 at the tile, and no port can show any of them (test plan, section
-                                   Mutant survivors). Release-1.0 caught 29 of 30 at the top (19 of 20
-                                   in control logic) and 28 of 30 at the tile (20 of 20), over the bars
-                                   of 85% and 70%.
+                                   Mutant survivors). Release-1.1 caught 29 of 30 at the ECO's top,
+                                   drawn from the patched RTL (19 of 20 in control logic), and 28 of 30
+                                   at the tile (20 of 20), over the bars of 85% and 70%.
 DRC coverage                       Sign-off's DRC deck ran on 116 of the top's 578 windows and on 36 of
                                    the tile's 40, the ones that sign-off draws, so the rest is not
-                                   checked (release-1.0). The 119,680 markers at the top lie in 14
-                                   rules that stock blocks break too.
+                                   checked (release-1.1). The 119,942 markers at the top lie in 14
+                                   rules that stock blocks break too. Further draws on the ECO's
+                                   layout (ten seeds in all) held 40 of the 43 windows that
+                                   hold its new cells or rerouted wires; three with rerouted
+                                   wires only were not drawn (run record "Event number ECO").
 keep-out place                     The place comes from one power map of one placement without the
                                    keep-out, with the register files' power from their Liberty alone.
                                    No map of the final layout was taken.

@@ -641,6 +641,7 @@ nets rerouted      300      124 new nets, 8 port nets, up to 31 tapped nets, 13 
 =================  =======  ===============================================================
 
 The bench figures keep their limits, and the ECO must leave them as they were. Run
-top-number1 (run record "Event number ECO") measured 147 cells added (15 of them repair
-buffers), 8 removed, none moved or resized, and 221 nets rerouted by sign-off's count, with
-an interval of 144 and a latency of 167 for every event.
+top-number2, rebuilt from a clean checkout in run release-1.1 (run record "Event number
+ECO"), measured 143 cells added (11 of them repair buffers), 8 removed, none moved or
+resized, and 216 nets rerouted by sign-off's count, with an interval of 144 and a latency
+of 167 for every event. Its new registers use 12 clock leaves.
