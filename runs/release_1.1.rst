@@ -21,7 +21,9 @@ include fixed (commit ``bbb0480``), ``make eco-signoff ECO_SIGNOFF_ARGS=--record
 ECO top's whole sign-off again on the same build and gave SIGNOFF PASS, with the same
 figures. Its recorded figures were committed as ``10b4574``, and the release bars were
 then applied to the same build at each level with ``signoff run signoff/NAME.toml
---release``, each with an ``--out`` of its own.
+--release``, each with an ``--out`` of its own. Release 1.0's own top (top-r3, which the
+same build holds under ``build/top``) passed its release bars there too, at commit
+``6743cb8``, against the figures recorded in release 1.0.
 
 Times
 -----
@@ -42,10 +44,12 @@ ECO top whole sign-off, recorded           16:16     16:47     32
 tile sign-off with the release bars        16:47     17:05     18
 ECO top sign-off with the release bars     16:47     17:18     31
 ``make handoff``                           17:09     17:11     2
+release 1.0's top sign-off, release bars  18:10     18:48     38
 =========================================  ========  ========  =======
 
 All times are UTC on 2026-12-24. The flows ran on 4 threads, the tile's recorded sign-off
-on 4, the ECO top's sign-off runs on 8 and the tile's release run on 3. ``make signoff``
+on 4, the ECO top's sign-off runs on 8, the tile's release run on 3 and release 1.0's top
+on 6. ``make signoff``
 took 58.8 minutes. DRC draws with further seeds ran beside these on the working build
 (see DRC windows in the run record "Event number ECO").
 
@@ -63,6 +67,8 @@ tile, release bars                 SIGNOFF PASS jet_tile: 28 passed (record 17 o
                                    applicable: frozen, macros, antenna, rebuilt, levels, faults
 ECO top, release bars              SIGNOFF PASS jet_builder_eco: 31 passed (record 22 of 22);
                                    not applicable: antenna, rebuilt, faults
+release 1.0's top, release bars    SIGNOFF PASS jet_builder: 31 passed (record 22 of 22); not
+                                   applicable: antenna, rebuilt, faults
 tile floorplan check (routed)      all passed, utilisation 62.7% of the core
 top floorplan check (ECO layout)   TOP FLOORPLAN CHECK PASSED, SLVT 1.9% of 51,083 cells
 scan shift                         SCAN PASS, tile 3 chains (longest 908 flops), top 17 chains
