@@ -44,13 +44,12 @@ ECO top whole sign-off, recorded           16:16     16:47     32
 tile sign-off with the release bars        16:47     17:05     18
 ECO top sign-off with the release bars     16:47     17:18     31
 ``make handoff``                           17:09     17:11     2
-release 1.0's top sign-off, release bars  18:10     18:48     38
+release 1.0's top, release bars            18:10     18:48     38
 =========================================  ========  ========  =======
 
 All times are UTC on 2026-12-24. The flows ran on 4 threads, the tile's recorded sign-off
 on 4, the ECO top's sign-off runs on 8, the tile's release run on 3 and release 1.0's top
-on 6. ``make signoff``
-took 58.8 minutes. DRC draws with further seeds ran beside these on the working build
+on 6. ``make signoff`` took 58.8 minutes. DRC draws with further seeds ran beside these on the working build
 (see DRC windows in the run record "Event number ECO").
 
 Verdicts
