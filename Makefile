@@ -2,6 +2,17 @@
 
 .DEFAULT_GOAL := ci
 
+# Speed grades. The 1.06 GHz grade builds in build/. GRADE=1g2 builds the 1.2 GHz grade in
+# build/1g2 at a core period of 833 ps, with the event number's patched copy at the top.
+GRADE ?=
+GRADE_BUILD := build$(if $(GRADE),/$(GRADE))
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+ifeq ($(GRADE),1g2)
+export JET_PERIOD := 833
+else ifneq ($(GRADE),)
+$(error GRADE is empty or 1g2, not $(GRADE))
+endif
+
 include tools/sim.mk
 include tools/flow.mk
 include tools/top.mk
@@ -79,6 +90,28 @@ signoff-1.0:
 	$(MAKE) --no-print-directory top-signoff || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
+
+.PHONY: grade-gap
+
+# Setup of release 1.1's routed levels at the grade's period, on their whole sign-off runs'
+# layouts and extraction, by path class
+GAP_TILE_SIGNOFF ?= build/signoff/jet_tile
+GAP_TOP_SIGNOFF ?= build/eco/signoff
+GAP_BUILD := build/gap
+REGFILE_LIB_FILES := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib \
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+grade-gap:
+	mkdir -p $(GAP_BUILD)
+	GAP_ODB=$(GAP_TILE_SIGNOFF)/layout/final.odb GAP_SPEF=$(GAP_TILE_SIGNOFF)/parasitics/SS.spef GAP_MACRO_LIBS= \
+		GAP_SDC=constraints/jet_tile.sdc JET_PERIOD=833 GAP_REPORT=$(GAP_BUILD)/jet_tile_833.txt \
+		openroad -exit -no_splash -threads 4 scripts/grade_gap.tcl > $(GAP_BUILD)/jet_tile_833.log 2>&1 \
+		|| (tail -5 $(GAP_BUILD)/jet_tile_833.log; exit 1)
+	GAP_ODB=$(GAP_TOP_SIGNOFF)/layout/final.odb GAP_SPEF=$(GAP_TOP_SIGNOFF)/parasitics/SS.spef GAP_SLACK_MAX=60 \
+		GAP_MACRO_LIBS='build/tile/views/jet_tile_SS.lib $(REGFILE_LIB_FILES)' \
+		GAP_SDC=constraints/jet_builder.sdc JET_PERIOD=833 GAP_REPORT=$(GAP_BUILD)/jet_builder_833.txt \
+		openroad -exit -no_splash -threads 4 scripts/grade_gap.tcl > $(GAP_BUILD)/jet_builder_833.log 2>&1 \
+		|| (tail -5 $(GAP_BUILD)/jet_builder_833.log; exit 1)
+	head -14 $(GAP_BUILD)/jet_tile_833.txt $(GAP_BUILD)/jet_builder_833.txt
 
 .PHONY: handoff
 

@@ -11,7 +11,12 @@ if {$jet_mode ni {func shift flow}} {
 }
 
 # Clocks
+# JET_PERIOD gives a speed grade's core period in ps: 943 at 1.06 GHz, 833 at 1.2 GHz.
 set clk_period 943
+if {[info exists ::env(JET_PERIOD)]} {
+    set clk_period $::env(JET_PERIOD)
+}
+set core_period $clk_period
 set ring_period 20000
 if {$jet_mode eq "shift"} {
     set clk_period 10000
@@ -64,16 +69,16 @@ set_load 4 [all_outputs]
 # Resets
 # Both resets are asynchronous at the pin and enter two-flop synchronisers, so their paths
 # are bounded to one core period and need no hold check.
-set_max_delay -ignore_clock_latency 943 -from [get_ports {rst_n ring_rst_n}]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Clock crossings
 # Between the ring and the core only synchronised requests, acknowledges and resets pass,
 # and data sets that the handshake holds still for many cycles, so every such path is
 # bounded to one core period and needs no hold check.
-set_max_delay -ignore_clock_latency 943 -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-set_max_delay -ignore_clock_latency 943 -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # Port budgets against the mean clock arrival at the registers

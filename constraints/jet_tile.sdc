@@ -11,7 +11,12 @@ if {$jet_mode ni {func shift flow}} {
 }
 
 # Clocks
+# JET_PERIOD gives a speed grade's core period in ps: 943 at 1.06 GHz, 833 at 1.2 GHz.
 set clk_period 943
+if {[info exists ::env(JET_PERIOD)]} {
+    set clk_period $::env(JET_PERIOD)
+}
+set core_period $clk_period
 set ring_period 20000
 if {$jet_mode eq "shift"} {
     set clk_period 10000
@@ -58,7 +63,7 @@ set_load 4 [all_outputs]
 # The committed set (ring_clk) is loaded into the pending set (clk) only on cfg_take, which the top
 # raises after synchronising a request that follows the commit, so the set has been stable for
 # many cycles. The paths are bounded to one clk period and need no hold check.
-set_max_delay -ignore_clock_latency 943 -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # tile_id is tied at the top and never changes, so its paths into the ring node are bounded
 # to one ring_clk period, input budget included, and need no hold check.
@@ -66,7 +71,7 @@ set_max_delay -ignore_clock_latency $ring_period -from [get_ports tile_id*] -to 
 set_false_path -hold -from [get_ports tile_id*] -to [get_clocks ring_clk]
 if {$jet_mode eq "flow"} {
     # In the flow scan_en is timed on clk, and it also reaches the ring_clk scan flops.
-    set_max_delay -ignore_clock_latency 943 -from [get_clocks clk] -to [get_clocks ring_clk]
+    set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks ring_clk]
     set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 }
 

@@ -11,15 +11,22 @@ proc check {condition text} {
     }
 }
 
-# Flow settings
-set settings {}
-set config [open $::env(TILE_CONFIG)]
-foreach line [split [read $config] "\n"] {
-    if {[regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-        dict set settings $name $value
+# Flow settings. A grade's configuration includes the base one from its own folder and
+# overrides some of its settings.
+proc read_settings {path} {
+    set settings {}
+    set config [open $path]
+    foreach line [split [read $config] "\n"] {
+        if {[regexp {^include\s+.*?([\w.]+\.mk)\s*$} $line -> base]} {
+            set settings [dict merge $settings [read_settings [file join [file dirname $path] $base]]]
+        } elseif {[regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+            dict set settings $name $value
+        }
     }
+    close $config
+    return $settings
 }
-close $config
+set settings [read_settings $::env(TILE_CONFIG)]
 check {[dict get $settings MAX_ROUTING_LAYER] eq "M6"} "flow routes signals up to [dict get $settings MAX_ROUTING_LAYER] (M6)"
 check {[dict get $settings MIN_ROUTING_LAYER] in {M1 M2}} "flow routes signals from [dict get $settings MIN_ROUTING_LAYER] (M1 or M2)"
 

@@ -11,15 +11,22 @@ proc check {condition text} {
     }
 }
 
-# Flow settings
-set settings {}
-set config [open $::env(TOP_CONFIG)]
-foreach line [split [read $config] "\n"] {
-    if {[regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-        dict set settings $name $value
+# Flow settings. A grade's configuration includes the base one from its own folder and
+# overrides some of its settings.
+proc read_settings {path} {
+    set settings {}
+    set config [open $path]
+    foreach line [split [read $config] "\n"] {
+        if {[regexp {^include\s+.*?([\w.]+\.mk)\s*$} $line -> base]} {
+            set settings [dict merge $settings [read_settings [file join [file dirname $path] $base]]]
+        } elseif {[regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+            dict set settings $name $value
+        }
     }
+    close $config
+    return $settings
 }
-close $config
+set settings [read_settings $::env(TOP_CONFIG)]
 check {[dict get $settings MAX_ROUTING_LAYER] eq "M7"} "flow routes signals up to [dict get $settings MAX_ROUTING_LAYER] (M7)"
 
 # Layout

@@ -26,6 +26,12 @@ set core_area [expr {$cell_area / $utilisation}]
 set height [expr {(sqrt($excess * $excess + 4.0 * $core_area) - $excess) / 2.0}]
 set width [expr {$core_area / $height}]
 
+# A speed grade is a drop-in for the released tile, so it takes the released core as given
+# (JET_TILE_CORE, width and height in um) in place of the one that its own cell area gives.
+if {[info exists ::env(JET_TILE_CORE)]} {
+    lassign $::env(JET_TILE_CORE) width height
+}
+
 # Snap to rows and sites
 set row 0.270
 set site 0.054

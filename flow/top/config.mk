@@ -60,7 +60,7 @@ export HOLD_SLACK_MARGIN = 10
 
 # Routing, fill and the final report. The register files have no layout, and the tile's GDS
 # is merged once its routed layout exists.
-TILE_GDS = $(PROJECT_DIR)/build/tile/orfs/results/asap7/jet_tile/base/6_final.gds
+TILE_GDS ?= $(PROJECT_DIR)/build/tile/orfs/results/asap7/jet_tile/base/6_final.gds
 export ADDITIONAL_GDS = $(wildcard $(TILE_GDS))
 export GDS_ALLOW_EMPTY = fakeregfile.*
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/global_route.tcl
