@@ -1,19 +1,19 @@
 # Project checks beside sign-off: scan shift and four-state reset in poppy, flat timing in sta
 
-CHECKS_BUILD := build/checks
+CHECKS_BUILD := $(GRADE_BUILD)/checks
 CHECKS_THREADS := 2
 CHECKS_PYTHON := python3
 
 # Furthest stage of each level that has a netlist and a DEF
 CHECK_STAGES := 3_place 4_cts 5_route 6_final 7_eco
-CHECK_TILE_STAGE ?= $(lastword $(foreach stage,$(CHECK_STAGES),$(if $(and $(wildcard build/tile/jet_tile_$(stage).v),\
-	$(wildcard build/tile/jet_tile_$(stage).def)),$(stage))))
-CHECK_TOP_STAGE ?= $(lastword $(foreach stage,$(CHECK_STAGES),$(if $(and $(wildcard build/top/jet_builder_$(stage).v),\
-	$(wildcard build/top/jet_builder_$(stage).def)),$(stage))))
-CHECK_TILE_NETLIST ?= $(if $(CHECK_TILE_STAGE),build/tile/jet_tile_$(CHECK_TILE_STAGE).v)
-CHECK_TOP_NETLIST ?= $(if $(CHECK_TOP_STAGE),build/top/jet_builder_$(CHECK_TOP_STAGE).v)
-CHECK_TILE_SYNTH ?= build/tile/synth/jet_tile.synth.v
-CHECK_TOP_SYNTH ?= build/top/synth/jet_builder.synth.v
+CHECK_TILE_STAGE ?= $(lastword $(foreach stage,$(CHECK_STAGES),$(if $(and $(wildcard $(TILE_BUILD)/jet_tile_$(stage).v),\
+	$(wildcard $(TILE_BUILD)/jet_tile_$(stage).def)),$(stage))))
+CHECK_TOP_STAGE ?= $(lastword $(foreach stage,$(CHECK_STAGES),$(if $(and $(wildcard $(TOP_BUILD)/jet_builder_$(stage).v),\
+	$(wildcard $(TOP_BUILD)/jet_builder_$(stage).def)),$(stage))))
+CHECK_TILE_NETLIST ?= $(if $(CHECK_TILE_STAGE),$(TILE_BUILD)/jet_tile_$(CHECK_TILE_STAGE).v)
+CHECK_TOP_NETLIST ?= $(if $(CHECK_TOP_STAGE),$(TOP_BUILD)/jet_builder_$(CHECK_TOP_STAGE).v)
+CHECK_TILE_SYNTH ?= $(TILE_NETLIST)
+CHECK_TOP_SYNTH ?= $(TOP_NETLIST)
 
 POPPY_SIM := timeout 3600 poppy sim --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS)
 
@@ -81,7 +81,7 @@ XCHECK_SIM = $(POPPY_SIM) --seed 1
 XCHECK_TILE_WORK = $(CHECKS_BUILD)/xcheck_tile$(if $(XCHECK_FAULT),_$(XCHECK_FAULT))
 XCHECK_TOP_WORK = $(CHECKS_BUILD)/xcheck_top$(if $(XCHECK_FAULT),_$(XCHECK_FAULT))
 XCHECK_TILE_RTL_HOME = $(if $(XCHECK_FAULT),$(XCHECK_TILE_WORK)/rtl,rtl)
-XCHECK_TOP_RTL_HOME = $(if $(XCHECK_FAULT),$(XCHECK_TOP_WORK)/rtl,rtl)
+XCHECK_TOP_RTL_HOME = $(if $(XCHECK_FAULT),$(XCHECK_TOP_WORK)/rtl,$(if $(GRADE),$(TOP_SOURCE_HOME)/rtl,rtl))
 XCHECK_TILE_SYNTH = $(if $(XCHECK_FAULT),$(XCHECK_TILE_WORK)/synth/jet_tile.synth.v,$(CHECK_TILE_SYNTH))
 TWO_CORES = taskset -c $$($(CHECKS_PYTHON) -c 'import os; print(",".join(map(str, sorted(os.sched_getaffinity(0))[:2])))')
 
@@ -128,9 +128,9 @@ xcheck-top: $(CELL_MODELS)
 # Flat timing
 # sta times the top with each tile instance linked to the tile's netlist, and each level alone,
 # in both modes at SS and FF, on the netlists and parasitics of each level's whole sign-off run.
-FLAT_TILE_SIGNOFF ?= build/signoff/jet_tile
-FLAT_TOP_SIGNOFF ?= build/top/signoff
+FLAT_TILE_SIGNOFF ?= build/signoff/jet_tile$(GRADE_SUFFIX)
+FLAT_TOP_SIGNOFF ?= $(TOP_BUILD)/signoff
 flat-timing:
 	mkdir -p $(CHECKS_BUILD)/flat
 	$(CHECKS_PYTHON) scripts/flat_timing.py --jobs $(CHECKS_THREADS) --work $(CHECKS_BUILD)/flat \
-		--tile-signoff $(FLAT_TILE_SIGNOFF) --top-signoff $(FLAT_TOP_SIGNOFF) --tile-views build/tile/views
+		--tile-signoff $(FLAT_TILE_SIGNOFF) --top-signoff $(FLAT_TOP_SIGNOFF) --tile-views $(TILE_VIEWS)

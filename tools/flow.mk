@@ -1,6 +1,8 @@
 # Tile targets: gatesyn synthesises, laypnr runs the ORFS stages, eqcheck proves, signoff judges
 
-TILE_BUILD := build/tile
+TILE_BUILD := $(GRADE_BUILD)/tile
+TILE_CONFIG := flow/tile/config$(GRADE_SUFFIX).mk
+TILE_SIGNOFF_CONFIG := signoff/jet_tile$(GRADE_SUFFIX).toml
 TILE_HOME := $(abspath $(TILE_BUILD))
 TILE_ORFS_HOME := $(TILE_HOME)/orfs
 TILE_RESULTS := $(TILE_ORFS_HOME)/results/asap7/jet_tile/base
@@ -11,7 +13,7 @@ TILE_RTL := rtl/jet_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard
 TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL* *_ASAP7_75t_R
 
 TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/tile/config.mk WORK_HOME=$(TILE_ORFS_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/$(TILE_CONFIG) WORK_HOME=$(TILE_ORFS_HOME) \
 	OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(TILE_THREADS) \
 	SYNTH_NETLIST_FILES=$(abspath $(TILE_NETLIST)) DONT_USE_CELLS='$(TILE_DONT_USE)' \
 	-o $(TILE_RESULTS)/1_2_yosys.v -o $(TILE_RESULTS)/1_2_yosys.sdc
@@ -31,9 +33,19 @@ $(TILE_NETLIST): $(TILE_RTL) constraints/jet_tile.sdc tools/synth_tile.tcl
 		> $(TILE_BUILD)/synth/synth.log 2>&1 || (tail -20 $(TILE_BUILD)/synth/synth.log; exit 1)
 	tail -4 $(TILE_BUILD)/synth/synth.log
 
+# A grade's tile takes its pins from the released tile's routed DEF, which the 1.06 GHz
+# grade's flow makes (GRADE empty, and no JET_PERIOD from this make)
+TILE_PIN_DEF := $(if $(GRADE),build/tile/jet_tile_6_final.def)
+ifneq ($(GRADE),)
+build/tile/jet_tile_6_final.def:
+	env -u JET_PERIOD $(MAKE) --no-print-directory GRADE= tile-grt
+	env -u JET_PERIOD $(MAKE) --no-print-directory GRADE= tile-route
+endif
+
 # The flow starts from the synthesised netlist, copied in as its first result. make -o keeps
 # ORFS from synthesising again, and from seeing a new netlist, so every change starts afresh.
-$(TILE_RESULTS)/1_2_yosys.v: $(TILE_NETLIST) $(wildcard flow/tile/*.tcl) flow/tile/config.mk
+$(TILE_RESULTS)/1_2_yosys.v: $(TILE_NETLIST) $(wildcard flow/tile/*.tcl) flow/tile/config.mk $(TILE_CONFIG) \
+		$(TILE_PIN_DEF)
 	rm -rf $(TILE_ORFS_HOME)
 	mkdir -p $(TILE_RESULTS)
 	cp $(TILE_NETLIST) $(TILE_RESULTS)/1_2_yosys.v
@@ -80,7 +92,7 @@ tile-def:
 		|| (tail -20 $(TILE_BUILD)/write_def_$(TILE_STAGE).log; exit 1)
 
 tile-check:
-	TILE_DEF=$(TILE_DEF) TILE_CONFIG=flow/tile/config.mk \
+	TILE_DEF=$(TILE_DEF) TILE_CONFIG=$(TILE_CONFIG) \
 		openroad -exit -no_splash -threads $(TILE_THREADS) scripts/check_tile_floorplan.tcl
 
 # Placed timing at SS, in the functional constraints unless TILE_MODE says otherwise
@@ -113,16 +125,16 @@ tile-views:
 	ls -l $(TILE_BUILD)/views
 
 tile-early:
-	signoff run -j $(TILE_THREADS) --out $(TILE_BUILD)/signoff_early signoff/jet_tile.toml --early $(TILE_DEF)
+	signoff run -j $(TILE_THREADS) --out $(TILE_BUILD)/signoff_early $(TILE_SIGNOFF_CONFIG) --early $(TILE_DEF)
 
 # Sign-off of the routed tile: its timing groups alone, then every check (TILE_SIGNOFF_ARGS=--record
 # renews the recorded figures)
 tile-signoff-timing:
-	timeout 3600 signoff run -j $(TILE_THREADS) signoff/jet_tile.toml --only slack,electrical,clocks \
+	timeout 3600 signoff run -j $(TILE_THREADS) $(TILE_SIGNOFF_CONFIG) --only slack,electrical,clocks \
 		--out $(TILE_BUILD)/signoff_timing
 
 tile-signoff:
-	timeout 7200 signoff run -j $(TILE_THREADS) signoff/jet_tile.toml $(TILE_SIGNOFF_ARGS)
+	timeout 7200 signoff run -j $(TILE_THREADS) $(TILE_SIGNOFF_CONFIG) $(TILE_SIGNOFF_ARGS)
 
 tile-picture:
 	QT_QPA_PLATFORM=offscreen TILE_DEF=$(TILE_DEF) TILE_IMAGE=$(TILE_BUILD)/jet_tile_$(TILE_STAGE).png \

@@ -1,6 +1,8 @@
 # Top targets: gatesyn synthesises with the tiles as black boxes, laypnr runs the ORFS stages
 
-TOP_BUILD := build/top
+TOP_BUILD := $(GRADE_BUILD)/top
+TOP_CONFIG := flow/top/config$(GRADE_SUFFIX).mk
+TOP_SIGNOFF_CONFIG := signoff/jet_builder$(GRADE_SUFFIX).toml
 TOP_HOME := $(abspath $(TOP_BUILD))
 TOP_ORFS_HOME := $(TOP_HOME)/orfs
 TOP_RESULTS := $(TOP_ORFS_HOME)/results/asap7/jet_builder/base
@@ -10,10 +12,15 @@ TOP_RTL := rtl/jet_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard 
 	$(sort $(wildcard rtl/top/*.sv))
 TILE_VIEWS := $(TILE_HOME)/views
 TILE_SLOW_LIB := $(TILE_VIEWS)/jet_tile_SS.lib
+TILE_GDS := $(TILE_HOME)/orfs/results/asap7/jet_tile/base/6_final.gds
+
+# A grade's top is built from the event number's patched copy of the sources (eco.mk)
+TOP_SOURCE_HOME := $(if $(GRADE),build/eco/src,.)
+TOP_SOURCES := $(if $(GRADE),build/eco/src/applied,$(TOP_RTL) constraints/jet_builder.sdc)
 
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(TOP_ORFS_HOME) \
-	OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(TOP_THREADS) TILE_VIEWS=$(TILE_VIEWS) \
+	DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(TOP_ORFS_HOME) \
+	OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(TOP_THREADS) TILE_VIEWS=$(TILE_VIEWS) TILE_GDS=$(TILE_GDS) \
 	SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) DONT_USE_CELLS='$(TILE_DONT_USE)' \
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
@@ -23,14 +30,26 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Synthesis, timed against the tile's slow view
 top-synth: $(TOP_NETLIST)
 
-$(TOP_NETLIST): $(TOP_RTL) constraints/jet_builder.sdc tools/synth_top.tcl $(wildcard $(TILE_SLOW_LIB))
+$(TOP_NETLIST): $(TOP_SOURCES) tools/synth_top.tcl $(wildcard $(TILE_SLOW_LIB))
 	mkdir -p $(TOP_BUILD)/synth
-	JET_MODE=flow timeout 1800 gatesyn tools/synth_top.tcl $(TOP_BUILD)/synth $(wildcard $(TILE_SLOW_LIB)) \
-		> $(TOP_BUILD)/synth/synth.log 2>&1 || (tail -20 $(TOP_BUILD)/synth/synth.log; exit 1)
+	cd $(TOP_SOURCE_HOME) && JET_MODE=flow timeout 1800 gatesyn $(CURDIR)/tools/synth_top.tcl $(TOP_HOME)/synth \
+		$(wildcard $(abspath $(TILE_SLOW_LIB))) > $(TOP_HOME)/synth/synth.log 2>&1 \
+		|| (tail -20 $(TOP_HOME)/synth/synth.log; exit 1)
 	tail -4 $(TOP_BUILD)/synth/synth.log
 
+# A grade's top takes its pins from the released top's final DEF, as the tile does
+TOP_PIN_DEF := $(if $(GRADE),build/top/jet_builder_6_final.def)
+ifneq ($(GRADE),)
+build/top/jet_builder_6_final.def: build/tile/jet_tile_6_final.def
+	env -u JET_PERIOD $(MAKE) --no-print-directory GRADE= tile-views
+	for stage in top-place top-cts top-grt top-route top-final; do \
+		env -u JET_PERIOD $(MAKE) --no-print-directory GRADE= $$stage || exit 1; \
+	done
+endif
+
 # As for the tile, a new netlist or flow script starts the flow afresh
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(wildcard flow/top/*.tcl) flow/top/config.mk flow/tile/scan_swap.tcl
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(wildcard flow/top/*.tcl) flow/top/config.mk $(TOP_CONFIG) \
+		flow/tile/scan_swap.tcl flow/tile/pins_placed.tcl $(TOP_PIN_DEF)
 	rm -rf $(TOP_ORFS_HOME)
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
@@ -63,7 +82,6 @@ top-final:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-def TOP_STAGE=6_final
 
 # GDS of the final layout, merged with the cells' and the routed tile's
-TILE_GDS := $(TILE_HOME)/orfs/results/asap7/jet_tile/base/6_final.gds
 top-gds:
 	@test -f $(TILE_GDS) || { echo "no routed tile GDS at $(TILE_GDS)"; exit 1; }
 	timeout 3600 $(TOP_ORFS) do-gds
@@ -97,10 +115,10 @@ top-def:
 
 # Early sign-off: on the placed DEF where there is one, else on the synthesised netlist
 top-early:
-	signoff run -j $(TOP_THREADS) signoff/jet_builder.toml --early $(TOP_DEF) --out $(TOP_BUILD)/signoff_early
+	signoff run -j $(TOP_THREADS) $(TOP_SIGNOFF_CONFIG) --early $(TOP_DEF) --out $(TOP_BUILD)/signoff_early
 
 top-early-synth: $(TOP_NETLIST)
-	signoff run -j $(TOP_THREADS) signoff/jet_builder.toml --early $(TOP_NETLIST) --out $(TOP_BUILD)/signoff_early
+	signoff run -j $(TOP_THREADS) $(TOP_SIGNOFF_CONFIG) --early $(TOP_NETLIST) --out $(TOP_BUILD)/signoff_early
 
 top-picture:
 	QT_QPA_PLATFORM=offscreen TOP_DEF=$(TOP_DEF) TOP_IMAGE=$(TOP_BUILD)/jet_builder_$(TOP_STAGE).png \
@@ -118,16 +136,16 @@ top-timing:
 
 # Sign-off: timing and electrical checks between layouts, and the whole run on the final one
 top-signoff-timing:
-	signoff run -j $(TOP_THREADS) signoff/jet_builder.toml --only slack,electrical --out $(TOP_BUILD)/signoff_timing
+	signoff run -j $(TOP_THREADS) $(TOP_SIGNOFF_CONFIG) --only slack,electrical --out $(TOP_BUILD)/signoff_timing
 
 # TOP_SIGNOFF_ARGS=--record renews the recorded figures
 TOP_SIGNOFF_THREADS ?= $(TOP_THREADS)
 top-signoff:
-	timeout 10800 signoff run -j $(TOP_SIGNOFF_THREADS) signoff/jet_builder.toml --out $(TOP_BUILD)/signoff \
+	timeout 10800 signoff run -j $(TOP_SIGNOFF_THREADS) $(TOP_SIGNOFF_CONFIG) --out $(TOP_BUILD)/signoff \
 		$(TOP_SIGNOFF_ARGS)
 
 top-check:
-	TOP_DEF=$(TOP_DEF) TOP_CONFIG=flow/top/config.mk TILE_LEF=$(TILE_VIEWS)/jet_tile.lef \
+	TOP_DEF=$(TOP_DEF) TOP_CONFIG=$(TOP_CONFIG) TILE_LEF=$(TILE_VIEWS)/jet_tile.lef \
 		openroad -exit -no_splash -threads $(TOP_THREADS) scripts/check_top_floorplan.tcl
 
 # Picture of the event number ECO's layout with its added cells and rerouted nets highlighted
