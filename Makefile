@@ -42,7 +42,7 @@ ci-top:
 	$(MAKE) --no-print-directory top-check TOP_STAGE=3_place
 	$(MAKE) --no-print-directory top-early TOP_STAGE=3_place
 
-.PHONY: signoff signoff-1.0
+.PHONY: signoff signoff-1.0 signoff-1.2
 
 # Release 1.1 from a clean checkout: each level to GDS and the top's timing ECO as in release
 # 1.0, the event number ECO on that top, the tile's and the ECO top's sign-off, and the
@@ -89,6 +89,24 @@ signoff-1.0:
 	$(release_top) || exit 1; \
 	$(MAKE) --no-print-directory top-signoff || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
+	exit $$status
+
+# Release 1.2, the 1.2 GHz grade, from a clean checkout: both levels built again at 833 ps in
+# build/1g2 (after the 1.06 GHz layouts whose pins they keep), the top's timing ECO stage, each
+# level's sign-off and the project's checks on both. SIGNOFF_ARGS goes to both sign-off runs.
+GRADE_MAKE = $(MAKE) --no-print-directory GRADE=1g2
+
+signoff-1.2:
+	$(GRADE_MAKE) tile-grt
+	$(GRADE_MAKE) tile-route
+	$(GRADE_MAKE) tile-views
+	status=0; \
+	$(GRADE_MAKE) tile-signoff || status=1; \
+	for stage in top-place top-cts top-grt top-route top-final top-gds top-eco; do \
+		$(GRADE_MAKE) $$stage || exit 1; \
+	done; \
+	$(GRADE_MAKE) top-signoff || status=1; \
+	$(GRADE_MAKE) -k floorplan-tile scan-tile xcheck-tile floorplan-top scan-top xcheck-top flat-timing || status=1; \
 	exit $$status
 
 .PHONY: grade-gap

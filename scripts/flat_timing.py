@@ -12,7 +12,7 @@ MODES = ["func", "shift"]
 CORNERS = ["SS", "FF"]
 VIEWS = ["tile", "top", "flat"]
 FIGURES = ["setup", "hold", "into_setup", "into_hold", "out_setup", "out_hold"]
-KEYS = ["view", "mode", "corner", "unannotated", "tns", "setup_failing", "hold_failing"] + FIGURES
+KEYS = ["view", "mode", "corner", "period", "unannotated", "tns", "setup_failing", "hold_failing"] + FIGURES
 SECTIONS = ["all, setup", "all, hold", "into, setup", "into, hold", "out_of, setup", "out_of, hold"]
 
 
@@ -72,6 +72,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--period", type=float, required=True, help="the grade's clk period in ps, which func mode must read")
     arguments = parser.parse_args()
     os.makedirs(arguments.work, exist_ok=True)
     problems = []
@@ -106,6 +107,7 @@ def main():
     for key, (log, future) in sessions.items():
         status = future.result()
         name = " ".join(key)
+        mode = key[1]
         line, sections = read_log(log)
         if status != 0 or line is None:
             problems.append(f"{name}: sta failed (exit {status}), see {log}")
@@ -116,6 +118,8 @@ def main():
         if missing:
             problems.append(f"{name}: no {', '.join(missing)} in {log}")
             continue
+        if mode == "func" and abs(float(line["period"]) - arguments.period) > 0.05:
+            problems.append(f"{name}: clk period {line['period']} ps read, not {arguments.period:g}")
         if int(line["unannotated"]):
             problems.append(f"{name}: {line['unannotated']} loaded nets without parasitics")
         results[key] = line
@@ -155,7 +159,8 @@ def main():
     flats = [line for key, line in results.items() if key[0] == "flat"]
     worst_setup = min((slack(line["setup"]) for line in flats), default=None)
     worst_hold = min((slack(line["hold"]) for line in flats), default=None)
-    figures = f"worst flat setup {worst_setup} ps, hold {worst_hold} ps over {len(MODES)} modes and {len(CORNERS)} corners"
+    figures = (f"worst flat setup {worst_setup} ps, hold {worst_hold} ps over {len(MODES)} modes and {len(CORNERS)} corners"
+               f" at a clk period of {arguments.period:g} ps")
     for problem in problems:
         print(f"  problem: {problem}")
     if problems:

@@ -138,7 +138,8 @@ set into_hold [worst min {*}$into]
 set out_setup [worst max {*}$out_of]
 set out_hold [worst min {*}$out_of]
 
-set line "view=$view mode=$mode corner=$corner unannotated=$unannotated setup=$setup tns=$tns setup_failing=$setup_failing hold=$hold\
+set period [format %.1f [get_property [get_clocks clk] period]]
+set line "view=$view mode=$mode corner=$corner period=$period unannotated=$unannotated setup=$setup tns=$tns setup_failing=$setup_failing hold=$hold\
  hold_failing=$hold_failing into_setup=$into_setup into_hold=$into_hold out_setup=$out_setup out_hold=$out_hold"
 puts "flat timing: $line"
 

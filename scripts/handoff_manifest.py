@@ -72,13 +72,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
     parser.add_argument("--release", required=True)
+    parser.add_argument("--period", type=float, required=True, help="the grade's clk period in ps")
     parser.add_argument("--level", action="append", required=True, help="NAME=BUILD,SIGNOFF,RUN,VARIANT,SIGNED_DEF")
     args = parser.parse_args()
     out = pathlib.Path(args.out)
 
     commit = git("rev-parse", "--short=12", "HEAD")
     changed = git("status", "--porcelain", "--untracked-files=no")
-    lines = [f"Tolentino-JET release {args.release}: hand-off views", "", f"commit {commit}"]
+    lines = [f"Tolentino-JET release {args.release}: hand-off views", "",
+             f"speed grade {1e3 / args.period:.2f} GHz, clk period {args.period:g} ps at SS", f"commit {commit}"]
     if changed:
         lines.append("working tree differs from it in: " + ", ".join(line[3:] for line in changed.splitlines()))
     lines.append("")
