@@ -133,4 +133,5 @@ FLAT_TOP_SIGNOFF ?= $(TOP_BUILD)/signoff
 flat-timing:
 	mkdir -p $(CHECKS_BUILD)/flat
 	$(CHECKS_PYTHON) scripts/flat_timing.py --jobs $(CHECKS_THREADS) --work $(CHECKS_BUILD)/flat \
-		--tile-signoff $(FLAT_TILE_SIGNOFF) --top-signoff $(FLAT_TOP_SIGNOFF) --tile-views $(TILE_VIEWS)
+		--tile-signoff $(FLAT_TILE_SIGNOFF) --top-signoff $(FLAT_TOP_SIGNOFF) --tile-views $(TILE_VIEWS) \
+		--period $(or $(JET_PERIOD),943)

@@ -1,8 +1,8 @@
 # Hand-off views of both levels: laypnr writes them from the final databases, KLayout checks the
 # GDS and openroad reads the abstracts with the timing views
 
-HANDOFF_DIR := build/handoff
-HANDOFF_SCRATCH := build/h_handoff
+HANDOFF_DIR := $(GRADE_BUILD)/handoff
+HANDOFF_SCRATCH := $(GRADE_BUILD)/h_handoff
 HANDOFF_THREADS := 2
 HANDOFF_PYTHON := $(or $(PYTHON_EXE),python3)
 
@@ -10,9 +10,19 @@ HANDOFF_PYTHON := $(or $(PYTHON_EXE),python3)
 # (variant number, signed off in build/eco/signoff); release 1.0's is the timing ECO's:
 #   make handoff HANDOFF_RELEASE=1.0 HANDOFF_TOP_VARIANT=eco HANDOFF_TOP_SIGNOFF=build/top/signoff \
 #       HANDOFF_TOP_DEF=build/top/jet_builder_7_eco.def HANDOFF_TOP_RUN=top-r3
+# GRADE=1g2 writes release 1.2, the 1.2 GHz grade, from build/1g2 into build/1g2/handoff.
+ifeq ($(GRADE),1g2)
+HANDOFF_RELEASE ?= 1.2
+HANDOFF_TILE_SIGNOFF ?= build/signoff/jet_tile_1g2
+HANDOFF_TOP_SIGNOFF ?= $(TOP_BUILD)/signoff
+HANDOFF_TOP_DEF ?= $(TOP_BUILD)/jet_builder_7_eco.def
+HANDOFF_TILE_RUN ?= tile-g2
+HANDOFF_TOP_RUN ?= top-g2
+HANDOFF_TOP_VARIANT ?= eco
+endif
 HANDOFF_RELEASE ?= 1.1
-HANDOFF_TILE_BUILD ?= build/tile
-HANDOFF_TOP_BUILD ?= build/top
+HANDOFF_TILE_BUILD ?= $(TILE_BUILD)
+HANDOFF_TOP_BUILD ?= $(TOP_BUILD)
 HANDOFF_TILE_SIGNOFF ?= build/signoff/jet_tile
 HANDOFF_TOP_SIGNOFF ?= build/eco/signoff
 HANDOFF_TILE_DEF ?= $(HANDOFF_TILE_BUILD)/jet_tile_6_final.def
@@ -31,9 +41,9 @@ HANDOFF_TOP_OUT = $(abspath $(HANDOFF_DIR))/jet_builder
 # beside the databases. CORNERS and the lists are expanded by the flow's make.
 HANDOFF_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=/usr/local/bin/laypnr \
 	NUM_CORES=$(HANDOFF_THREADS)
-HANDOFF_TILE_ORFS = $(HANDOFF_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/tile/config.mk \
+HANDOFF_TILE_ORFS = $(HANDOFF_ORFS) DESIGN_CONFIG=$(CURDIR)/$(TILE_CONFIG) \
 	WORK_HOME=$(abspath $(HANDOFF_SCRATCH))/tile
-HANDOFF_TOP_ORFS = $(HANDOFF_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
+HANDOFF_TOP_ORFS = $(HANDOFF_ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) \
 	WORK_HOME=$(abspath $(HANDOFF_SCRATCH))/top TILE_VIEWS=$(HANDOFF_TILE_VIEWS)
 HANDOFF_TILE_CORNERS = CORNERS='SS TT FF' SS_LIB_FILES='$$(WC_NLDM_LIB_FILES)' \
 	TT_LIB_FILES='$$(TC_NLDM_LIB_FILES)' FF_LIB_FILES='$$(BC_NLDM_LIB_FILES)'
@@ -170,6 +180,7 @@ handoff-top:
 # Manifest: each file with its origin, the run and the commit
 handoff-manifest:
 	$(HANDOFF_PYTHON) scripts/handoff_manifest.py --out $(HANDOFF_DIR) --release $(HANDOFF_RELEASE) \
+		--period $(or $(JET_PERIOD),943) \
 		--level jet_tile=$(HANDOFF_TILE_BUILD),$(HANDOFF_TILE_SIGNOFF),$(HANDOFF_TILE_RUN),base,$(HANDOFF_TILE_DEF) \
 		--level jet_builder=$(HANDOFF_TOP_BUILD),$(HANDOFF_TOP_SIGNOFF),$(HANDOFF_TOP_RUN),$(HANDOFF_TOP_VARIANT),$(HANDOFF_TOP_DEF)
 
