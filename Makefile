@@ -22,18 +22,22 @@ include tools/eco.mk
 
 CI_BUILD := build/ci
 
-.PHONY: ci ci-function-tile ci-function-top ci-top
+.PHONY: ci ci-function-tile ci-function-top ci-top ci-grade
 
 # Continuous integration: the model, each level's function checks and those of release 1.1's
-# patched top, the tile through global placement with its proof and early sign-off, and the
-# top placed on that tile's views with its floorplan check and early sign-off
-ci: model ci-function-tile ci-function-top eco-function tile-ci ci-top
+# patched top, the tile through global placement with its proof and early sign-off, the top
+# placed on that tile's views with its floorplan check and early sign-off, and the 1.2 GHz
+# grade's tile through global placement with its checks, proof and early sign-off
+ci: model ci-function-tile ci-function-top eco-function tile-ci ci-top ci-grade
 
 ci-function-tile:
 	signoff run signoff/jet_tile.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/tile_function
 
 ci-function-top:
 	signoff run signoff/jet_builder.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/top_function
+
+ci-grade:
+	$(MAKE) --no-print-directory GRADE=1g2 tile-ci
 
 # Each step is its own make call, so that the top's synthesis finds the views just written.
 ci-top:
@@ -112,20 +116,23 @@ signoff-1.2:
 .PHONY: grade-gap
 
 # Setup of release 1.1's routed levels at the grade's period, on their whole sign-off runs'
-# layouts and extraction, by path class
+# layouts and extraction, by path class (GAP_* name the grade's own runs instead)
 GAP_TILE_SIGNOFF ?= build/signoff/jet_tile
 GAP_TOP_SIGNOFF ?= build/eco/signoff
-GAP_BUILD := build/gap
+GAP_TILE_VIEWS ?= build/tile/views
+GAP_BUILD ?= build/gap
+GAP_TILE_SLACK_MAX ?= 0
 REGFILE_LIB_FILES := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 grade-gap:
 	mkdir -p $(GAP_BUILD)
 	GAP_ODB=$(GAP_TILE_SIGNOFF)/layout/final.odb GAP_SPEF=$(GAP_TILE_SIGNOFF)/parasitics/SS.spef GAP_MACRO_LIBS= \
+		GAP_SLACK_MAX=$(GAP_TILE_SLACK_MAX) \
 		GAP_SDC=constraints/jet_tile.sdc JET_PERIOD=833 GAP_REPORT=$(GAP_BUILD)/jet_tile_833.txt \
 		openroad -exit -no_splash -threads 4 scripts/grade_gap.tcl > $(GAP_BUILD)/jet_tile_833.log 2>&1 \
 		|| (tail -5 $(GAP_BUILD)/jet_tile_833.log; exit 1)
 	GAP_ODB=$(GAP_TOP_SIGNOFF)/layout/final.odb GAP_SPEF=$(GAP_TOP_SIGNOFF)/parasitics/SS.spef GAP_SLACK_MAX=60 \
-		GAP_MACRO_LIBS='build/tile/views/jet_tile_SS.lib $(REGFILE_LIB_FILES)' \
+		GAP_MACRO_LIBS='$(GAP_TILE_VIEWS)/jet_tile_SS.lib $(REGFILE_LIB_FILES)' \
 		GAP_SDC=constraints/jet_builder.sdc JET_PERIOD=833 GAP_REPORT=$(GAP_BUILD)/jet_builder_833.txt \
 		openroad -exit -no_splash -threads 4 scripts/grade_gap.tcl > $(GAP_BUILD)/jet_builder_833.log 2>&1 \
 		|| (tail -5 $(GAP_BUILD)/jet_builder_833.log; exit 1)

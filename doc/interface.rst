@@ -41,7 +41,8 @@ port              dir  width  clock           edge   budget outside (func)
 Lane k uses ``lane_tvalid[k]``, ``lane_tlast[k]`` and
 ``lane_tdata[64*k+63:64*k]``. Both resets are active low and asynchronous at
 the pin, and each is synchronised inside the block before use. ``clk`` runs at
-943 ps and ``ring_clk`` at 20 ns, asynchronous to each other. In shift mode
+943 ps (833 ps in the 1.2 GHz grade, release 1.2) and ``ring_clk`` at 20 ns,
+asynchronous to each other. In shift mode
 (``scan_en`` = 1) both run at 10 ns.
 
 The block has 17 scan chains. Chains 0 to 15 are ``clk`` chains, two for each
@@ -491,8 +492,8 @@ number in the table moves up by one.
      - a packet captured at edge 5 after the rise; packets captured at edge 4
        or earlier are lost
 
-The core reset must last 3 ``ring_clk`` cycles (60 ns, about 64 ``clk``
-cycles) in function mode because it clears the acknowledge of a handshake that
+The core reset must last 3 ``ring_clk`` cycles (60 ns, 64 ``clk`` cycles at 943 ps
+and 73 at 833 ps) in function mode because it clears the acknowledge of a handshake that
 may be under way, and the ring side's synchroniser must see that clear for at
 least one cycle. Sixteen ``clk`` cycles cover the synchroniser and the
 pipelined reset tree of the top and the tiles. The ring reset's 4 cycles cover
@@ -526,7 +527,7 @@ request. When no ring reset is seen and no take waits for its apply, the
 raises the acknowledge at edge 3. The ring side samples the acknowledge at
 ``ring_clk`` edge R + 1 and drops the request at edge R + 3, and the
 ``clk`` side drops the acknowledge two or three ``clk`` cycles later, about 67
-``clk`` cycles after R in all. A reset of either domain at its minimum length
+``clk`` cycles after R in all (about 75 at 833 ps). A reset of either domain at its minimum length
 whose fall comes in this time has the outcome below. Edges of a reset are
 counted as in Reset timing.
 

@@ -645,3 +645,39 @@ top-number2, rebuilt from a clean checkout in run release-1.1 (run record "Event
 ECO"), measured 143 cells added (11 of them repair buffers), 8 removed, none moved or
 resized, and 216 nets rerouted by sign-off's count, with an interval of 144 and a latency
 of 167 for every event. Its new registers use 12 clock leaves.
+
+1.2 GHz grade
+=============
+
+Release 1.2 is the same design at a core period of 833 ps (1.2 GHz) and a drop-in for
+release 1.1. Its RTL is release 1.1's, the tile's own sources and the event number's
+patched copy at the top, so every cycle count in this specification holds. The latency
+of 167 cycles is 139.1 ns at 833 ps against 157.5 ns at 943 ps, and an event every 144
+cycles takes 120.0 ns. The interval keeps its limit of 159 cycles, so that the grades
+are interchangeable, although six builders at the 40 MHz crossing rate would allow 180
+cycles at 1.2 GHz.
+
+Only the core period changes in the constraints, which take it from ``JET_PERIOD``
+(943 ps when it is not set). The port budgets stay in picoseconds, so the share of the
+period left inside the block shrinks by 110 ps. The tile's ports keep 55% of the period
+outside, and the crossings between the ring and the core stay bounded to one core
+period.
+
+=============================  ==========  =================  =================
+budget                         outside     inside at 943 ps   inside at 833 ps
+=============================  ==========  =================  =================
+lane and vertex inputs         380 ps      563 ps             453 ps
+jet lane                       470 ps      473 ps             363 ps
+tile ports                     55%         424.4 ps           374.9 ps
+ring ports                     9 ns        11 ns              11 ns
+ring and core crossings        \-          943 ps             833 ps
+=============================  ==========  =================  =================
+
+The grade is built in ``build/1g2`` by the same flow. Synthesis maps for 833 ps with SLVT
+cells beside LVT, as it does for 943 ps, and takes SLVT only where a path needs it. The
+tile keeps release 1.1's core of 70.578 x 40.770 um rather than the one that its own cell
+area gives, and both levels place their signal pins where release 1.1's layouts have them,
+read from those layouts' DEFs. The outlines, rows, channels, pins, pin order, macro
+places and keep-out are therefore release 1.1's. Every other flow setting is release
+1.1's. The core reset's minimum of 60 ns is 73 ``clk`` cycles at 833 ps.
+
