@@ -305,3 +305,71 @@ the ECO stage. The numbers test of the top bench (``+test=numbers``) covers each
      - none
      - none needed
      - sustained run (bench figures)
+
+1.2 GHz grade (release 1.2)
+===========================
+
+Release 1.2 builds both levels again at 833 ps as a drop-in for release 1.1. The grade
+went to one more reviewer with no part in it, with the requirements, the plan and release
+1.1's setup gap at 833 ps by path class (run record "1.2 GHz grade", section Gap). A first
+trial layout of the tile at 833 ps ran while the review was under way, and its result was
+not given to the reviewer. The reviewer looked for what the grade breaks between the
+parts and recomputed the budgets. G-1 asked for an RTL change, which the grade's own
+layouts showed to be unneeded, and no RTL changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 38 7 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G-1
+     - At 833 ps every stage of the tile's loop has failing ends in release 1.1's layout,
+       from -16.5 ps (axis to differences) to -82.7 ps (the axis update's product), 467 ps
+       over the seven worst ends of an iteration. No stage has slack to give, and by the
+       reports' 18% an SLVT swap of every cell of the worst tree path (``first_key_q`` to
+       ``middle_key_q``) still leaves it 19 ps short.
+     - high
+     - No RTL change. The grade is synthesised for 833 ps, which maps the loop's cones
+       anew with SLVT cells where they need them, not by swapping release 1.1's cells.
+       The tile's sign-off then reads +27.0 ps of setup at SS with 13.7% SLVT cells and a
+       merge iteration of 7 cycles, so the estimate for swaps alone does not bind.
+     - tile sign-off of run tile-g2 (slack), tile floorplan check (SLVT share), tile
+       testbench (merge iteration)
+   * - G-2
+     - The top's +2.4 ps at 833 ps is on sign-off's extraction of release 1.1, with a tile
+       view written at 943 ps. The feeder's write into bank 3 (+11.6 ps) ends on a memory
+       with a typical view alone, whose 50 ps setup would miss by 4.6 ps if scaled to SS by
+       the clock tree's SS to TT ratio of 1.32.
+     - medium
+     - The top is built afresh at 833 ps on the grade's tile views and repaired on the
+       flow's own extraction. The memories keep the specification's 10% derate for a
+       typical-only view, and the memory paths are listed by class in the record, with
+       their slack at sign-off.
+     - top sign-off of run top-g2 (slack), the grade's gap table on that run (bank writes)
+   * - G-3
+     - Both constraint files take 943 ps when ``JET_PERIOD`` is not set, so a grade step
+       that forgot it would time the tile at +27.3 ps and bound the crossings to 943 ps
+       with no message. The interface gives cycle counts at 943 ps (a core reset of 60 ns
+       is 64 cycles there but 73 at 833 ps).
+     - medium
+     - The default stays, because releases 1.0 and 1.1 rebuild from their own targets and
+       configurations, which set no period. ``GRADE=1g2`` exports 833 ps to every step,
+       the grade's flow settings set it again, and both grade configurations set it in
+       every mode, where sign-off's sdc check fails any period but the locked 0.833 ns.
+       Flat timing reads the period back and fails at any other, and the interface gives
+       the reset and take in cycles at both periods.
+     - sign-off sdc check of both grade configurations, flat timing's period check,
+       interface (section Resets)
+
+
+The review found the following to hold by its own arithmetic: hold at FF, which does not
+depend on the period, provided that hold is repaired again after the SLVT cells go in and
+flat timing runs on the final pair of layouts; the ring and core crossings at 833 ps; the
+tile's 55% split (458.2 ps outside, 374.9 ps inside), since every tile port is registered
+at its pin; the lane inputs (406 ps from pin to register after the insertion's 5% OCV) and
+the jet lane; and the static drop, which grows with the logic's power by 1200 / 1060 to
+about 0.25% in the tile and 1.1% at the top.
