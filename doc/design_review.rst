@@ -335,7 +335,7 @@ layouts showed to be unneeded, and no RTL changed.
      - high
      - No RTL change. The grade is synthesised for 833 ps, which maps the loop's cones
        anew with SLVT cells where they need them, not by swapping release 1.1's cells.
-       The tile's sign-off then reads +27.0 ps of setup at SS with 13.7% SLVT cells and a
+       The tile's sign-off then reads +27.0 ps of setup at SS with 15.6% SLVT cells and a
        merge iteration of 7 cycles, so the estimate for swaps alone does not bind.
      - tile sign-off of run tile-g2 (slack), tile floorplan check (SLVT share), tile
        testbench (merge iteration)
