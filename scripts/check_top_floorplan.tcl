@@ -92,13 +92,20 @@ if {$keepout ne "NULL"} {
     check {$centre < ([$die xMin] + [$die xMax]) / 2} [format "keep-out centre at %.1f um, west of the die's centre" [um $centre]]
     check {[$keepout yMin] >= $spine_low && [$keepout yMax] <= $spine_high} "keep-out inside the spine"
 
-    # Place from the power map: east edge in the middle of the channel east of column 0,
-    # centred on the spine's height, both within a gcell of the global router
+    # Place from the power map: east edge in the middle of the channel east of column 0, or
+    # the grade's own window (JET_KEEPOUT_X), centred on the spine's height, both within a
+    # gcell of the global router
     set gcell 0.57
-    set channel_middle [expr {([[[lindex $tiles 0] getBBox] xMax] + [[[lindex $tiles 1] getBBox] xMin]) / 2}]
-    set offset [um [expr {[$keepout xMax] - $channel_middle}]]
-    check {abs($offset) <= $gcell} [format "keep-out east edge at %.2f um, %.2f um from the channel middle east of column 0 (at most %.2f)" \
-        [um [$keepout xMax]] $offset $gcell]
+    if {[dict exists $settings JET_KEEPOUT_X]} {
+        set east_edge [expr {round(([dict get $settings JET_KEEPOUT_X] + 25.0) * $dbu)}]
+        set place "the grade's window edge"
+    } else {
+        set east_edge [expr {([[[lindex $tiles 0] getBBox] xMax] + [[[lindex $tiles 1] getBBox] xMin]) / 2}]
+        set place "the channel middle east of column 0"
+    }
+    set offset [um [expr {[$keepout xMax] - $east_edge}]]
+    check {abs($offset) <= $gcell} [format "keep-out east edge at %.2f um, %.2f um from %s (at most %.2f)" \
+        [um [$keepout xMax]] $offset $place $gcell]
     set height_offset [um [expr {([$keepout yMin] + [$keepout yMax] - $spine_low - $spine_high) / 2}]]
     check {abs($height_offset) <= $gcell} [format "keep-out %.2f um off the spine's centre line (at most %.2f)" $height_offset $gcell]
 

@@ -41,6 +41,12 @@ namespace eval ::outline {
     variable keepout_x [expr {$margin + $tile_width + $channel / 2 - $keepout_size}]
     variable keepout_y [expr {$spine_middle - $keepout_size / 2}]
 
+    # A speed grade whose own power map puts the hottest clear window elsewhere gives that
+    # window's west edge (JET_KEEPOUT_X, um)
+    if {[info exists ::env(JET_KEEPOUT_X)]} {
+        set keepout_x $::env(JET_KEEPOUT_X)
+    }
+
     # JET_KEEPOUT=off leaves the keep-out out, for a power map of the spine without it
     variable keepout_on [expr {![info exists ::env(JET_KEEPOUT)] || $::env(JET_KEEPOUT) ne "off"}]
 
