@@ -677,7 +677,13 @@ The grade is built in ``build/1g2`` by the same flow. Synthesis maps for 833 ps 
 cells beside LVT, as it does for 943 ps, and takes SLVT only where a path needs it. The
 tile keeps release 1.1's core of 70.578 x 40.770 um rather than the one that its own cell
 area gives, and both levels place their signal pins where release 1.1's layouts have them,
-read from those layouts' DEFs. The outlines, rows, channels, pins, pin order, macro
-places and keep-out are therefore release 1.1's. Every other flow setting is release
-1.1's. The core reset's minimum of 60 ns is 73 ``clk`` cycles at 833 ps.
+read from those layouts' DEFs. The outlines, channels, pins, pin order and macro places
+are therefore release 1.1's. Every other flow setting is release 1.1's but one: the
+keep-out, whose place is the hottest clear window of the spine in the grade's own power
+map. Three placements of the grade without it put that window at x 47.5 to 72.5 um, 10 um
+west of release 1.1's, and the grade's keep-out covers x 47.31 to 72.96 um and y 70.11 to
+95.76 um on the global router's grid, 1.2 um east of bank 4. The rows under it are cut
+there instead, and the clock trunk's west fork, which the keep-out no longer reaches,
+stands at the channel's centre (x 82.7 um). The core reset's minimum of 60 ns is 73
+``clk`` cycles at 833 ps.
 

@@ -284,3 +284,34 @@ reasons in the table still hold. One drawn mutant was in the numbering unit
 catches it. One was proved equivalent: the lane registers' clock enable stuck
 at 1, which loads them with zeros in idle cycles as well.
 
+
+The 1.2 GHz grade runs both benches unchanged at 0.833 ns (``+period_ns=0.833``), on the
+same RTL. In run release-1.2 the tile's draw caught 28 of 30 mutants over all modules and
+19 of 20 in control logic, and the top's 29 of 30 and 18 of 20, over the bars. The tile's
+survivors 2 and 22 are those of the table above. Two survivors are new in the grade's
+draws, and the benches are locked for the grade, so no test was added for them and both
+stand as open items.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 30 54
+
+   * - level
+     - number
+     - mutant
+     - outcome
+   * - tile
+     - 97
+     - ``cfg_take_q`` stuck at 1 as the pending set's load condition
+     - The pending set then follows the committed set in every cycle instead of loading
+       it on ``cfg_take``. A port shows it only when an event's ``cfg_apply`` reaches the
+       tile after a later commit has passed its ring node and before that commit's take,
+       or after a core reset with no take since, when the default set would apply. It
+       survived every run of the tile bench.
+   * - top
+     - 107
+     - ``u_tile3.u_filter.kept[2]`` stuck at 0
+     - Tile 3's count of kept jets then runs 0 to 3 and starts again, so it never fills,
+       and its fifth and later core jets take the jet indexes of the first four. A port
+       can show it only when tile 3 keeps more than four core jets in one event, and it
+       survived every run of the top bench.
