@@ -105,15 +105,42 @@ PASS: worst flat setup 27.3 ps, hold 9.6 ps over 2 modes and 2 corners, as in re
 DRC windows
 -----------
 
-Sign-off's DRC deck draws 116 of the top's 578 windows of 10 um. On top-number2 it ran in
-the whole sign-off and with ``--seed`` 2 to 10 (``signoff run signoff/jet_builder_eco.toml
---only drc --seed N`` on the working build, whose DEF equals release-1.1's byte for byte
-and whose GDS has the same geometry), each without a violation. ``scripts/drc_windows.py``
-finds the windows that hold a new cell or a
-rerouted wire of ``build/eco/eco_changes.txt`` in the routed DEF and the windows that each
-draw holds::
+Sign-off's DRC deck draws 116 of the top's 578 windows of 10 um, and ``--seed`` draws
+others. On top-number2 it ran in release-1.1's whole sign-off and then with seeds 2 to 14
+(``signoff run signoff/jet_builder_eco.toml --only drc --seed N -j 4`` on the working
+build, whose DEF equals release-1.1's byte for byte and whose GDS has the same geometry).
+Every draw that ran to the end passed without a violation. The working build's
+``build/eco/signoff`` holds top-number1's whole sign-off, whose draw holds the same 116
+windows as release-1.1's, so the script reads it in place of release-1.1's.
 
-    drc_windows: build/eco/signoff/drc (release-1.1): 116 windows
+The draws after the first ten ran one at a time on 4 threads, with other work on the
+machine (times in UTC, on 24 and 25 December 2026):
+
+====  =======  ===================================================  ========
+seed  started  result                                               drc time
+====  =======  ===================================================  ========
+11    22:17    PASS drc, 3 of 3 items                               2016 s
+12    22:51    PASS drc, 3 of 3 items                               1605 s
+13    23:18    stopped at 23:23, after its clips were written       none
+14    23:23    PASS drc, 3 of 3 items                               1587 s
+====  =======  ===================================================  ========
+
+Seed 13 was stopped because the script's first version read none of the three windows
+then missing in its clips. That reading was wrong, since its clip ``window106.gds`` holds
+column 28 row 9. The stopped draw checked nothing and counts for nothing, and its 116
+windows are not in the figures below.
+
+The first version of ``scripts/drc_windows.py`` placed a clip in the window under the
+middle of its layers' boxes. Cells and wires that cross a window's edge are kept whole in
+its clip, so a window over a memory, with few cells of its own, can hold more cell layers
+of the next window than layers of its own wires, and the middle then lies in the next
+window. That misread 22 of the 1,392 clips of the first twelve draws, among them column 28
+row 9 in seeds 4, 5, 7 and 9 and column 32 row 9 in seed 7, all read as their neighbours.
+The script now takes the window that every shape of the clip touches (within 1 um), and
+it finds 116 different windows in every draw. Over all draws that ran to the end it
+gives::
+
+    drc_windows: build/eco/signoff/drc: 116 windows
     drc_windows: build/eco/drc_seed2/drc: 116 windows
     drc_windows: build/eco/drc_seed3/drc: 116 windows
     drc_windows: build/eco/drc_seed4/drc: 116 windows
@@ -123,18 +150,60 @@ draw holds::
     drc_windows: build/eco/drc_seed8/drc: 116 windows
     drc_windows: build/eco/drc_seed9/drc: 116 windows
     drc_windows: build/eco/drc_seed10/drc: 116 windows
-    drc_windows: 273 of 578 windows drawn in all
-    drc_windows: the ECO touches 43 windows (19 with new cells), 40 of them drawn
-      not drawn: column 28 row 9 (wire)
-      not drawn: column 30 row 8 (wire)
-      not drawn: column 32 row 9 (wire)
-    DRC WINDOWS FAIL: 3 windows that the ECO touches were not drawn
+    drc_windows: build/eco/drc_seed11/drc: 116 windows
+    drc_windows: build/eco/drc_seed12/drc: 116 windows
+    drc_windows: build/eco/drc_seed14/drc: 116 windows
+    drc_windows: 301 of 578 windows drawn in all
+    drc_windows: the ECO touches 43 windows (19 with new cells), 43 of them drawn
+    DRC WINDOWS PASS: every window that the ECO touches was drawn
 
-Ten draws held 273 of the 578 windows. They overlap far more than independent draws of a
-fifth would (seeds 6 to 10 added 42 windows to the first five draws' 231), so further
-seeds add little. Of the 43 windows that the ECO touches (49 in top-number1, whose new
-registers' clock wires ran further), 40 were drawn and passed. Columns 28, 30 and 32
-(rows 9, 8 and 9), which hold rerouted wires only and no new cell, were drawn by none of
-the ten and stay unchecked by the deck. The script exits with DRC WINDOWS FAIL while any
-such window is left; it was seen to fail on release 1.0's draw alone (27 of 49 windows not
-drawn for top-number1).
+Every one of the 43 windows that hold a new cell or a wire of the ECO stage's 175 nets
+was drawn by a draw that passed. Of the three that the first version had reported as
+not drawn, column 28 row 9 was drawn by seeds 4, 5, 7 and 9, column 32 row 9 by seed 7,
+and column 30 row 8 only by seed 14. Read again with the fixed script, the first ten
+draws held 282 windows and 42 of the 43. The script exits with DRC WINDOWS FAIL while any
+window that the ECO touches is left undrawn. Its first version was seen to fail on release
+1.0's draw alone (27 of 49 windows not drawn for top-number1), and the fixed one on the
+whole sign-off's draw alone (22 of the 43 not drawn).
+
+Two counts of rerouted nets
+---------------------------
+
+The ECO stage and sign-off count rerouted nets in different ways. The stage lists the
+nets whose wires it removed before routing: every net whose pins changed or that reaches
+a new cell, and the nets of any cell that the router named when it stopped, which lose
+their wires for another attempt. For top-number2 that is 175 nets (``nets rerouted 175``
+in ``build/eco/eco.log`` and the ``rerouted`` lines of ``build/eco/eco_changes.txt``),
+which are 135 new nets and 40 release nets with new pins. Of the 40, 12 clock nets and 5
+scan-enable nets gained the new registers' pins, the 8 tie nets of bits 51:44 are now
+driven by the new logic, 2 scan links were joined again, and 13 nets gained a load in the
+new cone. Sign-off's frozen check compares the wires of every net in release 1.0's DEF
+with those in the ECO's DEF, and counts 216 in release-1.1.
+
+The other 41 are release nets whose pins are unchanged but whose wires the router moved
+while it routed the stage's nets. They lie along the spine east of the centre, in rows 8
+and 9, beside the new wires. They come from comparing the two DEFs that the frozen check
+wrote in release-1.1, and they are all of the difference, since every net of the stage's
+list is also in sign-off's count. The stage does not list them because it never removed
+their wires.
+
+=============================  ====  ==================================================
+kind                           nets  examples
+=============================  ====  ==================================================
+clock leaves                   2     ``clknet_leaf_0__14852_``, ``clknet_leaf_1__14800_``
+scan-enable nets               6     ``net7544``, ``net7638``, ``net7948``
+nets that also feed a scan in  7     ``_04079_``, ``_10079_``, ``net14138``
+other logic                    26    ``_16944_``, ``_28977_``, ``net5771``
+tie nets                       0
+=============================  ====  ==================================================
+
+By the change to their wires, 3 of the 41 differ only in a patch or a pin access
+(``_31662_`` gains an M2 patch, ``net3688`` loses an M3 patch, and the via to one pin of
+``clknet_leaf_1__14800_`` moved), 15 have a jog moved on M2 and M3 (``_04546_``,
+``net14138``, ``_16944_``), and 23 take a short detour through M4 or above (``_09996_``,
+``_28977_``, ``net3650``). The moved wires lie in ten windows, and every one of them was
+drawn by the whole sign-off or a further seed and passed.
+
+The figures in this record that give a rerouted count are sign-off's (216 for top-number2
+and 221 for top-number1 in the table above). The ECO stage's own count is 175 for
+top-number2 and was 178 for top-number1, and the layout picture highlights the stage's 175.

@@ -2,7 +2,7 @@
 """Which of sign-off's DRC windows hold an ECO's new cells and rerouted wires, and which were drawn.
 
 Sign-off's DRC deck runs on a draw of the die's 34 x 17 windows, which --seed changes; a window
-is found from the middle of its clipped GDS's layers."""
+is found as the one that every shape of its clipped GDS touches."""
 
 import argparse
 import math
@@ -14,6 +14,7 @@ import klayout.db as db
 
 COLUMNS = 34
 ROWS = 17
+MARGIN = 1.0
 
 
 def read_def(path):
@@ -62,20 +63,47 @@ def windows_of_segment(start, end, die):
 
 
 def drawn_window(path, die):
-    """The window a clipped GDS holds: the middle of its layers' boxes, the die-wide ones aside."""
+    """The window a clipped GDS holds: the one that every shape of the clip touches."""
     layout = db.Layout()
     layout.read(str(path))
     top = layout.top_cell()
-    centres = []
+    limit = int(30 / layout.dbu)
+
+    def small(shapes):
+        region = db.Region(shapes)
+        region.merged_semantics = False
+        return region.with_bbox_width(0, limit).with_bbox_height(0, limit)
+
+    total = 0
+    box = db.Box()
     for index in layout.layer_indexes():
-        box = db.Region(top.begin_shapes_rec(index)).bbox().to_dtype(layout.dbu)
-        if box.empty() or box.width() > 30 or box.height() > 30:
-            continue
-        centres.append(((box.left + box.right) / 2, (box.bottom + box.top) / 2))
-    if not centres:
+        region = small(top.begin_shapes_rec(index))
+        total += region.count()
+        box += region.bbox()
+    if not total:
         return None
-    centres.sort()
-    return window_of(centres[len(centres) // 2], die)
+
+    # Take the window that every shape touches, not the middle of the layers. Cells and wires
+    # that cross a window's edge are kept whole in its clip, and over a macro the cells of the
+    # next window can outnumber the window's own wires.
+    width = (die[2] - die[0]) / COLUMNS
+    height = (die[3] - die[1]) / ROWS
+    box = box.to_dtype(layout.dbu)
+    first = window_of((box.left, box.bottom), die)
+    last = window_of((box.right, box.top), die)
+    best = None
+    for column in range(first[0], last[0] + 1):
+        for row in range(first[1], last[1] + 1):
+            probe = db.DBox(die[0] + column * width - MARGIN, die[1] + row * height - MARGIN,
+                            die[0] + (column + 1) * width + MARGIN, die[1] + (row + 1) * height + MARGIN)
+            probe = probe.to_itype(layout.dbu)
+            outside = total - sum(small(top.begin_shapes_rec_touching(index, probe)).count()
+                                  for index in layout.layer_indexes())
+            if best is None or outside < best[0]:
+                best = (outside, (column, row))
+            if not outside:
+                return best[1]
+    return best[1]
 
 
 def main():
