@@ -19,6 +19,26 @@ jet_builder,setup_slack_ns,0.112471
 jet_builder,synth_cells,33024
 jet_builder,timed_endpoints,56840
 jet_builder,wire_length_um,447498
+jet_builder_1g2,bench_event_interval_cycles,144
+jet_builder_1g2,bench_latency_max_cycles,167
+jet_builder_1g2,bench_latency_min_cycles,167
+jet_builder_1g2,bench_slots,16
+jet_builder_1g2,cell_area_um2,8745.78
+jet_builder_1g2,core_area_um2,53799.2
+jet_builder_1g2,die_area_um2,54867.5
+jet_builder_1g2,excepted_endpoints,1724
+jet_builder_1g2,exceptions,8
+jet_builder_1g2,hold_slack_ns,0.010175
+jet_builder_1g2,interval_over_budget_cycles,0
+jet_builder_1g2,latency_over_budget_cycles,-39
+jet_builder_1g2,latency_spread_cycles,0
+jet_builder_1g2,max_delays_ns,0.833
+jet_builder_1g2,period_ns,0.833
+jet_builder_1g2,power_mw,102.843
+jet_builder_1g2,setup_slack_ns,0.04461
+jet_builder_1g2,synth_cells,33140
+jet_builder_1g2,timed_endpoints,57004
+jet_builder_1g2,wire_length_um,442654
 jet_builder_eco,bench_event_interval_cycles,144
 jet_builder_eco,bench_latency_max_cycles,167
 jet_builder_eco,bench_latency_min_cycles,167
@@ -54,3 +74,18 @@ jet_tile,setup_slack_ns,0.027299
 jet_tile,synth_cells,10573
 jet_tile,timed_endpoints,8130
 jet_tile,wire_length_um,59258.8
+jet_tile_1g2,bench_merge_iteration_cycles,7
+jet_tile_1g2,bench_tile_last_jet_cycles,130
+jet_tile_1g2,cell_area_um2,1781.82
+jet_tile_1g2,core_area_um2,2877.47
+jet_tile_1g2,die_area_um2,3122.64
+jet_tile_1g2,excepted_endpoints,556
+jet_tile_1g2,exceptions,6
+jet_tile_1g2,hold_slack_ns,0.013458
+jet_tile_1g2,max_delays_ns,30.833
+jet_tile_1g2,period_ns,0.833
+jet_tile_1g2,power_mw,1.58869
+jet_tile_1g2,setup_slack_ns,0.026985
+jet_tile_1g2,synth_cells,10419
+jet_tile_1g2,timed_endpoints,8130
+jet_tile_1g2,wire_length_um,56637.7
