@@ -53,6 +53,67 @@ Bits 51:44 keep the pin registers and the output budget of the other jet bits, s
 receiver samples them as it does bits 43:0. Reset rules, examples and the wrap from 255
 to 0 are in the interface.
 
+Release 1.2
+===========
+
+Release 1.2 is the 1.2 GHz grade: both levels built again at 833 ps from release 1.1's
+RTL, with the same function cycle for cycle. Run release-1.2 built the tile of run
+tile-g2 and the top of run top-g3 from a clean checkout, and its whole sign-off of both
+gives SIGNOFF PASS. For chip integration it changes the following against release 1.1,
+and nothing else. Every other section of these notes gives release 1.1, and its figures
+hold for release 1.2 where this table gives none.
+
+======================  ======================================================================
+item                    release 1.2 against release 1.1
+======================  ======================================================================
+``clk``                 833 ps (1.2 GHz) at SS in function mode, against 943 ps. ``ring_clk``
+                        stays 20 ns, and both clocks still shift at 10 ns.
+function                unchanged. An event every 144 cycles is 120.0 ns, and the latency of
+                        167 cycles is 139.1 ns (157.5 ns at 943 ps). The core reset's 60 ns
+                        is 73 ``clk`` cycles (interface, section Resets).
+pins and outline        unchanged: each level places its signal pins where release 1.1's
+                        layout has them, and the tile keeps release 1.1's core, so the ports,
+                        pin shapes, layers, places and order, the outlines, supply straps
+                        and macro places are release 1.1's. The tile's LEF pins equal
+                        release 1.1's.
+keep-out                moved 10.26 um west, to x 47.310 to 72.960 um, y 70.110 to 95.760 um,
+                        the hottest clear window of the grade's own power map (see Monitor
+                        keep-out). The rows under it are cut there instead.
+port budgets            unchanged in picoseconds (lanes 380 ps, jet lane 470 ps, ring 9 ns),
+                        so 453 ps and 363 ps are left inside. The resets and the ring and
+                        core crossings are bounded to 833 ps, and the ``clk`` scan ports take
+                        83.3 ps outside shift.
+clock insertion         mean register arrival of ``clk`` 359.3, 270.2 and 219.8 ps at SS, TT
+                        and FF (371.8, 280.7 and 229.1 ps), ``ring_clk`` 229.9, 174.4 and
+                        142.5 ps, the tile's ``clk`` 155.9, 113.2 and 89.3 ps
+Liberty views           new, timed at 833 ps. The clock tree paths at an input slew of 0 are
+                        295 to 363 ps (``clk``) and 145 to 236 ps (``ring_clk``) at SS, 225
+                        to 277 and 113 to 182 ps at TT, 185 to 228 and 94 to 150 ps at FF,
+                        and the tile's 128 to 149 and 45 to 50 ps at SS. The top's SS view
+                        gives ``clk`` a minimum period of 798.6 ps.
+netlists and scan       new synthesis: 10,419 tile cells (15.6% SLVT as placed) and 33,140 of
+                        the top's own (1.6% SLVT). Chains 0 to 15 hold 1,692 or 1,693 flops
+                        (a tile chain of 908, then 784 or 785 top flops), and chain 16 2,100.
+                        Chains 0, 2, 4, 6, 10 and 14 come out inverted, and the tile's ring
+                        chain (chain 2) at the tile's own ports, so the order and inversion
+                        differ from release 1.1's (traced by the scan shift check in the
+                        grade's final netlist, run release-1.2).
+timing and power        setup +27.0 ps in the tile and +44.6 ps at the top at SS, hold
+                        +13.5 ps and +10.2 ps at FF, flat +27.0 ps and +10.2 ps; 1.59 mW a
+                        tile and 102.84 mW for the block at TT on the bench's workload
+                        (1.30 and 92.29 mW), the memories counted twice as in release 1.1
+static drop             0.36% in the tile and 1.07% at the top (0.22% and 0.97%), 1.43% of
+                        the 3% a rail
+hand-off                ``make handoff GRADE=1g2`` writes the views into
+                        ``build/1g2/handoff``, and its manifest names release 1.2 and the
+                        grade's period
+======================  ======================================================================
+
+The grade's power rises by the clock's ratio on everything but the memories' fixed share,
+and its leakage doubles with the SLVT cells (0.029 mW a tile against 0.017 mW). The chip's
+supply and bump plan of release 1.1 holds, since the drop stays well inside both levels'
+shares.
+
 Outline and size
 ================
 
@@ -364,7 +425,8 @@ inside it on those layers.
 ==================  ===============================================================
 item                value
 ==================  ===============================================================
-window              x 57.570 to 83.220 um, y 70.110 to 95.760 um (top-r3)
+window              x 57.570 to 83.220 um, y 70.110 to 95.760 um (top-r3), and in
+                    release 1.2 x 47.310 to 72.960 um, y 70.110 to 95.760 um (top-g3)
 size                25 x 25 um asked, and 25.65 x 25.65 um as laid, since its
                     edges are widened to the global router's grid
 blocked             placement, and routing on M1 to M7
@@ -372,7 +434,10 @@ above it            the M8 and M9 mesh, which the monitor must not use
 place               the east end of column 0, centred on the spine's height, which
                     is the hottest 25 um window of the spine west of the centre
                     that is clear of the register files and of the clock trunk's
-                    row, in a power map of a layout built without the keep-out
+                    row, in a power map of a layout built without the keep-out.
+                    Release 1.2's own map, from three placements at 833 ps, puts
+                    that window 10 um further west (run record "Power map of the
+                    1.2 GHz grade")
 ==================  ===============================================================
 
 Register files
@@ -411,7 +476,9 @@ and the top from the event number ECO's final database (top-number2), and the ma
 names release 1.1. Release 1.0's top views come from ``make handoff HANDOFF_RELEASE=1.0
 HANDOFF_TOP_VARIANT=eco HANDOFF_TOP_SIGNOFF=build/top/signoff
 HANDOFF_TOP_DEF=build/top/jet_builder_7_eco.def HANDOFF_TOP_RUN=top-r3``, after ``make
-top-signoff``.
+top-signoff``. ``make handoff GRADE=1g2`` writes release 1.2's views of both levels (tile-g2
+and top-g3) into ``build/1g2/handoff`` in the same way, and its manifest names release 1.2
+and the period.
 
 =========  ===========================================  ========================================================
 view       files (in each level's folder)               written from
@@ -495,7 +562,9 @@ item                               state at this hand-off
 sign-off                           Release-1.1 gives SIGNOFF PASS for the tile (27 checks passed) and
                                    the ECO's top (30), the rest not applicable, and the release bars
                                    pass at both. Its floorplan, scan shift and four-state reset checks
-                                   pass at both levels, and so does flat timing. Nothing is pending.
+                                   pass at both levels, and so does flat timing. Release-1.2 gives
+                                   SIGNOFF PASS for the grade's tile (27) and top (29), with the same
+                                   checks passing at 833 ps. Nothing is pending.
 register file power                Sign-off adds the specification's 1.2 and 1.6 mW to the placeholder
                                    Liberty's 5.83 mW a memory, so it counts 71.1 mW for the ten
                                    memories against the specification's 12.8 mW, and 92.29 mW for the
@@ -505,7 +574,9 @@ register files                     Typical view only and no layout (see Register
 rtl proof                          One of the 42,677 compare points of the ECO top's rtl check
                                    (``u_feed.region_overflow_inc[3]``) rests on 20,000 random cycles
                                    and is not proved (release-1.1; the same point of 42,566 in
-                                   release-1.0).
+                                   release-1.0, and of 42,677 in release-1.2). The grade's tile
+                                   leaves 228 of 5,971 points on random cycles, the axis update's
+                                   product registers (``move_eta_q``, ``move_phi_q``).
 flat timing                        The flat session reads 8.4 ps of hold at FF for the top alone (at
                                    ``ring_i_data[9]``), against sign-off's 9.3 ps on the same files,
                                    because it takes another register near the mean ``ring_clk``
@@ -519,17 +590,21 @@ mutant survivors                   Four mutants survive, mutants 99 and 10 at th
                                    22 at the tile, and no port can show any of them (test plan, section
                                    Mutant survivors). Release-1.1 caught 29 of 30 at the ECO's top,
                                    drawn from the patched RTL (19 of 20 in control logic), and 28 of 30
-                                   at the tile (20 of 20), over the bars of 85% and 70%.
+                                   at the tile (20 of 20), over the bars of 85% and 70%. The grade's
+                                   draws (release-1.2) leave two more that better tests would catch,
+                                   tile mutant 97 and top mutant 107, which stand open because the
+                                   benches are locked for the grade (test plan).
 DRC coverage                       Sign-off's DRC deck ran on 116 of the top's 578 windows and on 36 of
                                    the tile's 40, the ones that sign-off draws, so the rest is not
-                                   checked (release-1.1). The 119,942 markers at the top lie in 14
-                                   rules that stock blocks break too. Further draws on the ECO's
-                                   layout (ten seeds in all) held 40 of the 43 windows that
-                                   hold its new cells or rerouted wires; three with rerouted
-                                   wires only were not drawn (run record "Event number ECO").
-keep-out place                     The place comes from one power map of one placement without the
-                                   keep-out, with the register files' power from their Liberty alone.
-                                   No map of the final layout was taken.
+                                   checked (release-1.1, and the same counts in release-1.2). The
+                                   119,942 markers at the top lie in 14 rules that stock blocks
+                                   break too. Thirteen draws on the ECO's layout held all 43
+                                   windows that hold its new cells or rerouted wires (run record
+                                   "Event number ECO"). No further draw was made on release 1.2.
+keep-out place                     Release 1.1's place comes from one power map of one placement
+                                   without the keep-out, release 1.2's from three, with the register
+                                   files' power from their Liberty alone. No map of a final layout was
+                                   taken.
 tile Liberty                       Timed on the flow's own extraction, while the SPEF handed over is
                                    sign-off's. On the flow's extraction the tile reads 20.2 ps of setup
                                    slack against 25.6 ps on sign-off's (``make handoff`` on tile-r2), so

@@ -288,7 +288,7 @@ at 1, which loads them with zeros in idle cycles as well.
 The 1.2 GHz grade runs both benches unchanged at 0.833 ns (``+period_ns=0.833``), on the
 same RTL. In run release-1.2 the tile's draw caught 28 of 30 mutants over all modules and
 19 of 20 in control logic, and the top's 29 of 30 and 18 of 20, over the bars. The tile's
-survivors 2 and 22 are those of the table above. Two survivors are new in the grade's
+survivors 2 and 22 and the top's 10 and 99 are those of the table above. Two survivors are new in the grade's
 draws, and the benches are locked for the grade, so no test was added for them and both
 stand as open items.
 

@@ -28,6 +28,9 @@ tile-g1      jet_tile     routed         +21.2       0      +11.2      7 edges  
 top-g1       jet_builder  route FAIL     \-          \-     \-         61 edges  238  \-          ``grade_1g2.rst``
 tile-g2      jet_tile     sign-off FAIL  +27.0       0      +13.5      15 edges  0    1,781.8     ``grade_1g2.rst``
 top-g2       jet_builder  sign-off FAIL  +83.6       0      +10.0      13 edges  0    8,761.1     ``grade_1g2.rst``
+top-g3       jet_builder  routed         +29.2       0      +10.3      111 edges 0    8,745.8     ``grade_power_map.rst``
+tile-g2      jet_tile     sign-off PASS  +27.0       0      +13.5      15 edges  0    1,781.8     ``release_1.2.rst``
+top-g3       jet_builder  sign-off PASS  +44.6       0      +10.2      111 edges 0    8,745.8     ``release_1.2.rst``
 ===========  ===========  =============  ==========  =====  =========  ========  ===  ==========  ========================
 
 tile-r1 routed with a 10 ps hold margin and signed off with 6.4 ps of hold at FF, which
@@ -67,9 +70,12 @@ is not given, because the ECO routes only the touched nets incrementally. Releas
 byte for byte in every DEF, signed off the tile and top-number2, and wrote the hand-off
 views; ``release_1.1_signoff.txt`` holds both whole sign-off runs as printed.
 
-tile-g1, top-g1, tile-g2 and top-g2 are the 1.2 GHz grade at 833 ps (run record "1.2 GHz
-grade"). tile-g1 is the flow's own report after routing, and top-g1 stopped in detailed
-routing at the south jet buffer's pins. tile-g2 and top-g2 keep release 1.1's tile core
-and both levels' pins, and their whole sign-off runs failed only on the record that a new
-configuration lacks, and the top on the tile's verdict.
+tile-g1, top-g1, tile-g2, top-g2 and top-g3 are the 1.2 GHz grade at 833 ps (run record
+"1.2 GHz grade"). tile-g1 is the flow's own report after routing, and top-g1 stopped in
+detailed routing at the south jet buffer's pins. tile-g2 and top-g2 keep release 1.1's
+tile core and both levels' pins, and their whole sign-off runs on the working build
+failed only on the record that a new configuration lacks, and the top on the tile's
+verdict. top-g3 is top-g2 with the keep-out where the grade's power map puts it, first
+with the flow's report after routing. Release 1.2 (``release_1.2.rst``) rebuilt tile-g2 and
+top-g3 from a clean checkout, byte for byte in every DEF, and signed both off.
 

@@ -17,6 +17,8 @@ top-g1     it: the tile's core from its own cell area and the pins where the pla
 tile-g2,   the same synthesis, with release 1.1's tile core and both levels' pins read
 top-g2     from release 1.1's layouts. Both sign off but for the record of a new
            configuration.
+top-g3     top-g2 with the keep-out moved to the hottest clear window of the grade's
+           own power map. With tile-g2 it is release 1.2.
 =========  =========================================================================
 
 Gap
@@ -144,6 +146,22 @@ On the grade's own sign-off, timed the same way as the gap (``make grade-gap`` w
 ``active`` flags into the tree (+27.0 ps), the distance units (+28.8 ps), the tree
 (+30.5 ps) and the axis update (+32.6 ps), so the product that led the gap gained 115 ps
 from synthesis alone.
+
+Attempt g3
+----------
+
+The grade's power map (run record "Power map of the 1.2 GHz grade") put the hottest clear
+window of the spine at x 47.5 to 72.5 um in each of three placements without the
+keep-out, 10 um west of release 1.1's keep-out, so ``JET_KEEPOUT_X = 47.5`` in
+``flow/top/config_1g2.mk`` moves it there (x 47.31 to 72.96 um on the router's grid).
+Run top-g3 is top-g2's flow with that one change. It routed with no violation, though the
+global route left 111 gcell edges over the router's reserve against 13 in top-g2, all
+with free tracks, and its tightest area moved to the keep-out's south-west corner by
+bank 4 (112%). The flow read +29.2 ps of setup at SS and +10.3 ps of hold at FF after
+routing, against +76.8 and +10.1 ps in top-g2. The worst path in both is the jet merge's
+insertion-list gate at the east end, 230 um from the keep-out. Sign-off of top-g3 in run
+release-1.2 read +44.6 ps of setup and +10.2 ps of hold, with 1.6% SLVT cells against
+top-g2's 8.3%.
 
 Not checked here
 ----------------
