@@ -17,7 +17,7 @@ HANDOFF_TILE_SIGNOFF ?= build/signoff/jet_tile_1g2
 HANDOFF_TOP_SIGNOFF ?= $(TOP_BUILD)/signoff
 HANDOFF_TOP_DEF ?= $(TOP_BUILD)/jet_builder_7_eco.def
 HANDOFF_TILE_RUN ?= tile-g2
-HANDOFF_TOP_RUN ?= top-g2
+HANDOFF_TOP_RUN ?= top-g3
 HANDOFF_TOP_VARIANT ?= eco
 endif
 HANDOFF_RELEASE ?= 1.1
