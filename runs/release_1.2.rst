@@ -105,4 +105,25 @@ the 3% a rail. At 833 ps the latency of 167 cycles is 139.1 ns, against 157.5 ns
 Release bars
 ------------
 
-Not yet applied when this record was first written.
+At commit ``1e408d1``, which holds the recorded figures, ``signoff run
+signoff/jet_tile_1g2.toml --release`` (4 threads, 00:47 to 01:01) and ``signoff run
+signoff/jet_builder_1g2.toml --release`` (8 threads, 00:47 to 01:14) ran on the same
+build, each with an ``--out`` of its own:
+
+    SIGNOFF PASS jet_tile_1g2: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS jet_builder_1g2: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+with record 17 of 17 at the tile and 22 of 22 at the top.
+
+Hand-off views
+--------------
+
+``make handoff GRADE=1g2`` (00:48 to 00:50) wrote both levels' views into
+``build/1g2/handoff``, and every check of them passed: the tile's and the top's LEF
+against their netlists (174 and 446 signal pins), the top's keep-out open on M1 to M7 with
+no shape of the block inside, the merged GDS with the routed tile in its eight places, and
+the constraints of both modes read back on the netlists alone. Evaluated there, the
+functional constraints read +26.0 ps of setup at the tile and +34.4 ps at the top, and
++13.5 ps and +10.2 ps of hold. The top's SS view gives ``clk`` a minimum period of
+798.6 ps. The manifest names release 1.2 and the period of 833 ps, and was written again
+at commit ``1ddd8c6`` once its top run was named top-g3.
