@@ -163,6 +163,24 @@ insertion-list gate at the east end, 230 um from the keep-out. Sign-off of top-g
 release-1.2 read +44.6 ps of setup and +10.2 ps of hold, with 1.6% SLVT cells against
 top-g2's 8.3%.
 
+Timed the same way as the gap, on release-1.2's sign-off of top-g3 (``make grade-gap``
+with the ``GAP_*`` variables naming that run), the top's classes read as follows against
+the gap of release 1.1 at 833 ps.
+
+==========================================  ===========  ==========
+top class, worst setup at SS (ps)           release 1.1  top-g3
+==========================================  ===========  ==========
+jet merge, register to register             +2.4         +44.6
+feeder into the region banks (writes)       +11.6        +47.8
+feeder, register to register                +20.6        +51.0
+into the tiles                              +63.1        +118.9
+lane and vertex inputs                      +164.2       +131.1
+jet lane outputs                            +134.4       +144.5
+==========================================  ===========  ==========
+
+The bank writes keep 47.8 ps over the memories' 10% derate, more than the 16 ps that a
+setup scaled by the clock tree's ratio of SS to TT (the review's G-2) would take.
+
 Not checked here
 ----------------
 
