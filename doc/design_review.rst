@@ -349,7 +349,8 @@ layouts showed to be unneeded, and no RTL changed.
        flow's own extraction. The memories keep the specification's 10% derate for a
        typical-only view, and the memory paths are listed by class in the record, with
        their slack at sign-off.
-     - top sign-off of run top-g2 (slack), the grade's gap table on that run (bank writes)
+     - top sign-off of run top-g3 (slack), the grade's gap table on that run (bank writes
+       +47.8 ps)
    * - G-3
      - Both constraint files take 943 ps when ``JET_PERIOD`` is not set, so a grade step
        that forgot it would time the tile at +27.3 ps and bound the crossings to 943 ps
