@@ -127,3 +127,19 @@ functional constraints read +26.0 ps of setup at the tile and +34.4 ps at the to
 +13.5 ps and +10.2 ps of hold. The top's SS view gives ``clk`` a minimum period of
 798.6 ps. The manifest names release 1.2 and the period of 833 ps, and was written again
 at commit ``1ddd8c6`` once its top run was named top-g3.
+
+Release 1.1 on the same build
+-----------------------------
+
+The same checkout, at commit ``1ddd8c6``, then built release 1.1's top through its timing
+ECO stage and the event number ECO (``make top-gds top-eco eco-layout``, 01:28 to 01:30).
+Its DEFs equal release-1.1's byte for byte, the ECO's included. The release bars of
+release 1.1 on that build, with the constraints that now take the period from
+``JET_PERIOD``, gave::
+
+    SIGNOFF PASS jet_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS jet_builder_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+with record 17 of 17 and 22 of 22 (8 threads each, 01:35 to 01:44 and 01:44 to 02:14).
+Release 1.0's own top was not signed off again.
+
