@@ -13,6 +13,17 @@ else ifneq ($(GRADE),)
 $(error GRADE is empty or 1g2, not $(GRADE))
 endif
 
+# Release 1.3's base is the 1.2 GHz grade with spare cells. SPARE=1 builds it in
+# build/1g2/spare with its own flow settings and sign-off configurations.
+SPARE ?=
+ifneq ($(SPARE),)
+ifneq ($(GRADE),1g2)
+$(error SPARE=1 takes GRADE=1g2)
+endif
+GRADE_BUILD := build/1g2/spare
+GRADE_SUFFIX := _spare
+endif
+
 include tools/sim.mk
 include tools/flow.mk
 include tools/top.mk

@@ -687,3 +687,90 @@ there instead, and the clock trunk's west fork, which the keep-out no longer rea
 stands at the channel's centre (x 82.7 um). The core reset's minimum of 60 ns is 73
 ``clk`` cycles at 833 ps.
 
+
+Spare cells
+===========
+
+Release 1.3 is release 1.2 with spare cells at both levels, so that a late fix costs only
+metal masks. The spares are free gates and flops, placed and fixed on a grid before the
+design is placed around them, with their inputs tied low and their outputs open. A change
+after tape-out then rewires them in metal: a spare's inputs come off its tie and onto the
+new nets, and its output drives the new loads. The base keeps release 1.2's RTL,
+outlines, pins and pin order, rows, channels, macro places and keep-out, and the spare
+build is a setting of the grade's build (``SPARE=1``), so release 1.2 rebuilds as it was.
+
+Mix
+---
+
+Every group has the same 20 cells. The mix covers what small fixes in this design need:
+inverters and buffers (polarity, fan-out, long wires and hold), two-input gates and
+AOI/OAI cells (enables, masks and sums of products), an XOR (a parity or a comparison bit)
+and flops (a missed pipeline stage, a sticky status bit). The kit has no two-input
+multiplexer cell, so an AO22 with one of the group's inverters on its select stands in for
+one, and a flop with a load enable is built the same way. All are LVT, like the bulk of
+the design, and of the sizes that synthesis may use.
+
+========================  =====  ==============================================
+cell                      count  use
+========================  =====  ==============================================
+``INVx2``                 2      polarity, a multiplexer's select
+``BUFx4``                 2      fan-out, long wires, hold delay
+``NAND2x1``, ``NOR2x1``   2 each two-input logic, OR trees
+``AND2x2``, ``OR2x2``     1 each enables, flag merging
+``AOI21x1``, ``OAI21x1``  1 each set and clear terms of a register
+``AOI22x1``, ``OAI22x1``  1 each sums of products
+``XOR2x1``                1      parity, compare, toggle
+``AO22x1``                1      two-input multiplexer with an inverter
+``SDFHx1``                2      scan flops on the ungated core clock
+``TIELOx1``, ``TIEHIx1``  1 each the group's inputs, and a constant for a fix
+========================  =====  ==============================================
+
+A group is 9.23 um of cells in two neighbouring rows (2.49 um2), with the low tie at the
+end of the upper row.
+
+Count and spread
+----------------
+
+The tile has eight groups on a four by two grid over its core, at the centres of cells of
+17.6 by 20.4 um, so no point of the core lies more than 13.5 um from a group. The top has
+39 groups along the spine: 13 columns 25 um apart and three rows, 11 um inside the spine's
+north and south edges and on its centre line. The middle row stays 15 um clear of the clock
+trunk. A group whose grid point falls on a macro, the keep-out or a cut row slides along
+the rows to the nearest free place within 20 um, and the placed groups are listed with the
+hand-off views. Between grid points no point of the spine lies more than about 17.3 um
+from a group, and the record of the base gives the figure from the placed groups.
+
+=====  ======  =====  ==========================  ===========================
+level  groups  cells  share of the level's cells  share of its cell area
+=====  ======  =====  ==========================  ===========================
+tile   8       160    1.4% of 11,391              1.1% of about 1,780 um2
+top    39      780    1.5% of 51,165 (own)        1.1% of about 8,800 um2
+=====  ======  =====  ==========================  ===========================
+
+The shares are against release 1.2's placed counts (run release-1.2). The eight tiles
+carry 1,280 spares between them, which serve only a change inside the tile, because a
+metal change at the top never reaches into a hardened block.
+
+Ties, don't-touch and placement
+-------------------------------
+
+Each group has its own low tie, which holds every gate input and the flops' data inputs,
+and a high tie with no load. The gates and ties are marked don't-touch, and so are the
+tie nets, so that repair and buffering leave them as they are. Every spare is placed with
+the fixed status right after the first placement step, before the design is placed, so
+the placer and every later legalisation work round it and the spares keep their places
+through repair, the clock tree and routing. The flops are not marked don't-touch, because
+the tree builder must connect their clock pins.
+
+Clock, scan and reset
+---------------------
+
+The spare flops are joined to the core clock's root net before the clock tree is built,
+so each lands on an ungated leaf of the tree and is balanced with the other registers. At
+the top the trunk moves them to their column's tap like every other register. Each spare
+flop has its scan enable on ``scan_en`` and joins the scan chains from the start, because
+the chains are stitched after the spares are placed. A change that uses a spare flop
+therefore keeps full scan without touching the chains. Its data input is tied low, so it
+holds zero from the first clock edge after power-up, and it has no reset of its own. A
+change that needs a reset builds it into the flop's data path from the synchronous core
+reset, as every register of this design does.

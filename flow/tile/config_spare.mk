@@ -1,0 +1,6 @@
+# Clustering tile, release 1.3 base: the 1.2 GHz grade with spare cell groups
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config_1g2.mk
+
+# Spare groups go in after the first placement step, ahead of the scan chains
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TILE_DIR)/spares.tcl
