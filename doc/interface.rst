@@ -122,16 +122,21 @@ constituents is ``0x421906a0050``.
 Jet lane word
 -------------
 
-Every beat on ``jet_tdata`` holds one jet word or padding, and the event
-number (see Event numbers).
+Every beat on ``jet_tdata`` holds one jet word or padding, the event number
+(see Event numbers) and, from release 1.3, the event's truncation flags (see
+Truncation flags).
 
 =====  ==================================================
 bits   field
 =====  ==================================================
 43:0   jet word, or zero on a padding beat
 51:44  event number modulo 256
-63:52  zero
+52     a region list of the event dropped a candidate
+53     a tile dropped a core jet of the event
+63:54  zero
 =====  ==================================================
+
+Releases 1.1 and 1.2 send bits 63:52 as zero.
 
 Events on the lanes
 ===================
@@ -245,6 +250,57 @@ words.
 Because the early rule counts from the last accepted end, an early event and
 an accepted one can end in consecutive cycles, in either order, and each takes
 its own number.
+
+Truncation flags
+----------------
+
+From release 1.3 every beat of a burst tells whether its event lost a
+candidate or a jet. Bit 52 is 1 when at least one kept word of the event was
+dropped because its region already held S words of the event, which is a
+region overflow. Bit 53 is 1 when at least one tile dropped a core jet of the
+event beyond its eight, which is a jet dropped. Both flags are the same on all
+16 beats of the burst, padding beats included, and both are 0 when nothing of
+the event was dropped. The counters count the same drops (see Protocol errors
+and counters), so a receiver can tell from the flags which bursts the counts
+belong to. Neither flag tells of the jets beyond 16, which are not sent and
+not counted.
+
+A flag belongs to the event whose burst carries it and never shows on the
+burst of another event. The outcome at the limits is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - flags
+   * - the event's last word, or a word in the cycle of its end, is dropped
+       from a region
+     - bit 52 on that event's burst
+   * - region overflows and dropped jets in one event
+     - bits 52 and 53 on that event's burst
+   * - events at the minimum interval of 144 cycles, the first with drops
+     - the first burst flagged, the second not, although the second event's
+       load comes one cycle after the first burst's ``merge_start``
+   * - early event with region overflows between two accepted events
+     - no flag on either accepted burst. The early event's overflows stay
+       counted.
+   * - configuration take between two events
+     - each event's flags follow the sets that the event was filtered and
+       clustered with
+   * - ring reset
+     - no effect
+   * - core reset that cuts a burst
+     - every beat that the burst still sends carries the flags of its event
+   * - core reset while an event is open or in flight
+     - the event is lost, and the first event after the reset carries only
+       its own flags
+
+For example, a padding beat of event 5 whose region list dropped a candidate is
+``0x0010500000000000``. When a tile also dropped a core jet of event 5, the
+padding beat is ``0x0030500000000000``, and the jet of tile 2 in the example
+under Jet word, sent in a burst of event 5 in which only a tile dropped a jet,
+is ``0x00205421906a0050``.
 
 Register ring
 =============

@@ -774,3 +774,136 @@ therefore keeps full scan without touching the chains. Its data input is tied lo
 holds zero from the first clock edge after power-up, and it has no reset of its own. A
 change that needs a reset builds it into the flop's data path from the synchronous core
 reset, as every register of this design does.
+
+Truncation flags
+================
+
+Release 1.3 sets two flags on every beat of an event's burst (Tolentino-JET interface,
+section Truncation flags). Bit 52 tells that a region list of the event dropped a
+candidate, which is the region overflow that the status counters count, and bit 53 tells
+that a tile dropped a core jet of the event beyond its eight, which is a ``jet_overflow``
+pulse. The change goes in as a metal-only ECO on the routed top of the release 1.3 base,
+so the new logic is mapped onto spare cells that are already placed. The RTL change is the
+patch ``eco/truncation_flags.patch``, which make applies after the event number's patch to
+a copy of the sources, and releases 1.0 to 1.2 still build from their own.
+
+A metal-only ECO can take only the spare groups, which stand about 25 um apart along the
+spine, and can only add spare buffers along a wire. We therefore keep every new path that
+crosses the die register to register with no gate on it, and the new logic reads only
+registers, either existing ones, which the ECO finds by name, or its own. Every new
+register is on the ungated ``clk``. The flags' inputs lie in two clusters. In the layout of
+run top-g3 the feeder's status increments, ``load_start`` and the status block's arrival
+registers are placed at x = 103 to 135 um, and the merge, the numbering unit and the jet
+pin registers from x = 270 um to the east edge.
+
+Operation
+---------
+
+In the middle cluster, ``jet_truncation_flags`` (``u_flags`` in the top) collects each
+event's flags while its candidates and jets are dropped. ``region_seen`` is set in every
+cycle in which ``region_overflow_inc`` is not zero, and ``load_start`` copies it into
+``region_load``, which holds bit 52 of the event until the next load. ``load_start`` also
+clears ``region_seen``, and so do an early end and the core reset. The early end comes from
+the numbering unit, whose fourth early-delay stage marks it in the same cycle after the end
+as ``load_start`` marks an accepted end, and ``early_end`` takes it across the die. Bit 53
+is ``jets_seen``, which is set in every cycle in which the status block's dropped count
+(``dropped_q``) is not zero and is cleared by ``load_start``. The tiles' last pulse of an
+event comes long before the next load, so ``jets_seen`` needs no second register.
+
+At the east end, ``jet_output_merge`` copies ``region_load`` and ``jets_seen`` into
+``flags_east`` in every cycle. The lane's flag registers (``lane_flags``) take
+``flags_east`` in the cycle of the first beat, hold it while ``jet_tvalid`` is high, and
+are zero between bursts and while the core reset is low, as ``lane_number`` is. A burst
+register beside the event number's would also work, but holding the flags in the lane
+registers saves two registers. ``jet_tvalid`` is always low in the first beat's cycle,
+because bursts start at least 144 cycles apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - register
+     - block
+     - loads
+   * - ``region_seen``
+     - ``u_flags``
+     - 0 at ``load_start``, at ``early_end`` and in reset, otherwise set by a nonzero
+       ``region_overflow_inc``
+   * - ``region_load``
+     - ``u_flags``
+     - ``region_seen`` at ``load_start``
+   * - ``early_end``
+     - ``u_flags``
+     - ``u_merge.u_number.early_delay[3]`` in every cycle
+   * - ``jets_seen``
+     - ``u_flags``
+     - 0 at ``load_start``, otherwise set by a nonzero ``dropped_q``
+   * - ``flags_east[1:0]``
+     - ``u_merge.u_output``
+     - ``{jets_seen, region_load}`` in every cycle
+   * - ``lane_flags[1:0]``
+     - ``u_merge.u_output``
+     - ``flags_east`` on the first beat, held on the others, 0 outside bursts, drives
+       ``jet_tdata[53:52]``
+
+The logic taps ``u_feed.region_overflow_inc``, ``load_start`` (the feeder's
+``list_start`` register), ``u_config.u_status.dropped_q``,
+``u_merge.u_number.early_delay[3]``, ``merging`` and ``jet_tvalid`` in the output merge,
+and the feeder's and the merge's reset registers. The paths that cross the die are
+``region_load`` and ``jets_seen`` into ``flags_east`` and ``early_delay[3]`` into
+``early_end``, and each is a wire from one register to another.
+
+Schedule
+--------
+
+Cycles count as in the event schedule, from the edge that captures the event's last word,
+and the load is cycle 6. A word dropped on the bus's last stage in cycle 3 is counted in
+``region_overflow_inc`` at cycle 5.
+
+==========================================================  ===========
+step                                                        cycle
+==========================================================  ===========
+last dropped candidate counted in ``region_overflow_inc``   5
+``region_seen`` holds it, ``load_start``                    6
+``region_load`` holds bit 52, ``region_seen`` cleared       7
+first overflow of the next event, at the earliest           10
+last ``jet_overflow`` pulse at a tile's port                8S + 10
+``dropped_q``, then ``jets_seen``                           8S + 12, 8S + 13
+``merge_start``                                             8S + 21
+``flags_east``                                              8S + 22
+``lane_flags`` with the first and the 16th beat             8S + 23, 8S + 38
+next load at the minimum interval                           7S + 38
+``region_load`` and ``jets_seen`` of the next event         7S + 39
+==========================================================  ===========
+
+At S = 16 the flags are final at cycle 141, ``flags_east`` takes them at 150 and the lane
+at 151, while the next event can change ``region_load`` and ``jets_seen`` from 151 and
+``flags_east`` from 152. The lane has therefore one cycle to spare at the minimum interval,
+and the schedule leaves the latency of 167 cycles and the interval of 144 unchanged.
+
+Cases at the limits
+-------------------
+
+An overflow on the event's last word is counted at cycle 5 and is in ``region_seen`` when
+``load_start`` copies it. The next event's words come after this event's end, and its
+first overflow needs S + 1 words of one region, which is five cycles of four words, so it
+reaches ``region_overflow_inc`` at cycle 10 at the earliest, three cycles after the clear.
+
+An early event that ends at cycle e has its last overflow counted at e + 5, and
+``early_end`` clears ``region_seen`` at e + 7. Whatever follows the early event starts
+after it, so its first overflow comes at e + 10 at the earliest. An accepted event that
+ends before an early one has been copied at its own load by then, because an early end at
+e = 1 clears at 8. An early event never reaches the tiles and sets no tile flag. Its
+overflows stay counted in the status counters.
+
+A configuration take changes which candidates and jets are dropped but not the schedule of
+the flags. ``list_cfg_apply`` alone, in an idle apply, does not raise ``load_start``.
+
+A core reset clears ``region_seen`` while it is low, and the feeder holds every queue's room
+at S, so no overflow is counted in reset. ``jets_seen`` is cleared by the first load after
+the reset, and no tile pulses and no merge starts before it. ``lane_flags`` go to zero in
+the cycle in which ``jet_tvalid`` is taken low. A burst starts only after both flags of its
+event are final, so a burst cut by a core reset carries its event's flags on every beat
+that it sends. An event lost to the reset leaves no flag on the next event.
+
+The patch adds 8 registers, four in ``u_flags`` and four in the output merge.
