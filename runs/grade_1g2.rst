@@ -163,6 +163,14 @@ insertion-list gate at the east end, 230 um from the keep-out. Sign-off of top-g
 release-1.2 read +44.6 ps of setup and +10.2 ps of hold, with 1.6% SLVT cells against
 top-g2's 8.3%.
 
+Both shares are the floorplan check's count on the timing ECO stage's layout, which equals
+the final one in both runs, and both count the clock and hold buffers but not the tiles,
+memories, fill or taps. The two runs part at the flow's repair after global routing. Out of
+the clock tree top-g2 had 542 SLVT cells (1.2%) and top-g3 518 (1.1%), but that repair
+swapped 3,183 of top-g2's cells to SLVT against 477 of top-g3's, which left 4,245 of
+51,254 against 836 of 51,165 (top-g2's stages counted on its flow run again, whose
+database after global routing has top-g2's checksum).
+
 Timed the same way as the gap, on release-1.2's sign-off of top-g3 (``make grade-gap``
 with the ``GAP_*`` variables naming that run), the top's classes read as follows against
 the gap of release 1.1 at 833 ps.
