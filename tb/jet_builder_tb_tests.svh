@@ -150,11 +150,14 @@
       list.push_back(neutral(urange(4, 3000), centre_eta(7) + urange(-50, 50), centre_phi(7) + urange(-150, 150)));
     void'(directed(list, span, vertex));
 
-    // Nine core jets in tile 5
+    // Nine core jets in tiles 3 and 5. Tile 3's jets lead the event, so a ninth one that is
+    // not dropped would reach the burst.
     list.delete();
     for (int row = 0; row < 3; row++)
-      for (int column = 0; column < 3; column++)
+      for (int column = 0; column < 3; column++) begin
         list.push_back(neutral(900 - 100 * (3 * row + column), -228 + 100 * column, -400 + 144 * row));
+        list.push_back(neutral(2000 - 100 * (3 * row + column), 284 + 100 * column, 112 + 144 * row));
+      end
     void'(directed(list, span, vertex));
 
     // Empty event, then one whose words all fail the filter

@@ -1055,6 +1055,8 @@ module jet_tile_tb;
     model_tile_cfg_t first;
     model_tile_cfg_t second;
     model_tile_cfg_t third;
+    model_tile_cfg_t defaults;
+    int outside;
 
     // defaults after reset in every set
     ring_read_all();
@@ -1231,6 +1233,31 @@ module jet_tile_tb;
     idle_apply();
     random_list(active_ref, list);
     run_event("defaults after ring reset", list);
+
+    // a commit behind a waiting take is not part of it
+    defaults = model_tile_default(tile);
+    ring_program(wide(100), 0);
+    ring_commit();
+    take();
+    ring_program(wide(40000), 0);
+    ring_commit();
+    apply_next = 1;
+    list = '{cand(400, -60, 100), cand(300, -10, 100), cand(200, 40, 140)};
+    run_event("commit behind a waiting take", list);
+
+    // an apply with no take since a core reset loads the defaults, whatever the node committed
+    take();
+    wait_idle();
+    @(negedge clk);
+    core_reset_assert();
+    core_reset_release();
+    repeat (20)
+      @(negedge clk);
+    idle_apply();
+    outside = (defaults.eta_lo > -512) ? defaults.eta_lo - 200 : defaults.eta_hi + 200;
+    list = '{cand(400, outside, defaults.phi_lo + 30), cand(300, outside + 50, defaults.phi_lo + 30),
+             cand(200, defaults.eta_lo + 60, defaults.phi_lo + 100), cand(100, defaults.eta_lo + 110, defaults.phi_lo + 120)};
+    run_event("apply with no take since a core reset", list);
   endtask
 
   // Resets in mid-event
