@@ -374,3 +374,136 @@ tile's 55% split (458.2 ps outside, 374.9 ps inside), since every tile port is r
 at its pin; the lane inputs (406 ps from pin to register after the insertion's 5% OCV) and
 the jet lane; and the static drop, which grows with the logic's power by 1200 / 1060 to
 about 0.25% in the tile and 1.1% at the top.
+
+Release 1.3: spare cells and truncation flags
+=============================================
+
+Release 1.3 adds spare cells to both levels of the 1.2 GHz grade and then makes the
+truncation flags a metal-only change on the base's routed top. A reviewer who had no part
+in either was given the requirements, the specification's spare plan and the flags'
+design, and looked for what breaks between the parts. The review came after the base's
+first two layout runs (top with 39 and 51 groups), which only tried the insertion script,
+and before any layout of the change. The base was then built again with the fixes below
+(57 groups at the top, ``ring_clk`` flops in both levels), and everything that follows
+was run on that base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 40 7 27 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - TF-1
+     - ``jets_seen`` is set while the status block's ``dropped_q`` is not zero, and the
+       documents did not say whether that is the count of pulses in a cycle or the
+       jets-dropped counter. Read as the counter, which only a core reset clears, every
+       burst after the first dropped jet carries bit 53.
+     - high
+     - The specification names ``dropped_q`` as the registered count of the cycle's
+       ``jet_overflow`` pulses (0 to 8, 4 bits) and ``region_overflow_inc`` as the
+       cycle's sum of dropped candidates (6 bits). Neither counter is tapped.
+     - top testbench, flags test: an event with a dropped core jet followed by one
+       without, the second burst's bit 53 low
+   * - TF-2
+     - The operation text put the early end's clear of ``region_seen`` one cycle later
+       than the cases at the limits. An early event that ends one cycle before an
+       accepted one of one cycle would then leave its bit 52 on the accepted burst.
+     - medium
+     - ``early_end`` is high in the same cycle as ``load_start`` would be for that end,
+       and ``early_delay[3]`` one cycle earlier. The specification states the window.
+     - top testbench, flags test: early end followed by an accepted end one cycle
+       later, accepted burst's flags zero
+   * - TF-3
+     - The flags' section gave no ceilings for the metal-only change, and the event
+       number's precedent removes the port tie cells, which would change the base layers.
+     - medium
+     - The change's ceilings are derived in the specification (section Truncation flags
+       ECO): no cell added, removed, moved or resized, the ties of bits 52 and 53 kept,
+       and a ceiling on rerouted nets from the change's own count.
+     - sign-off of the metal-only change, frozen check with base_layers and goals
+   * - TF-4
+     - "Hold while ``jet_tvalid`` is high" would keep the flags one cycle after the last
+       beat, with ``jet_tvalid`` low, so ``jet_tdata`` would not be zero between bursts.
+     - medium
+     - The lane flags follow the same rule as ``lane_number``: loaded on every live beat
+       and zero otherwise, stated as such.
+     - top testbench: ``jet_tdata`` zero whenever ``jet_tvalid`` is low, checked in every
+       cycle
+   * - TF-5
+     - Only the register count was given, so whether the spares near each end can carry
+       the logic could not be checked.
+     - low
+     - The change's record lists the mapped cells by type and the spares used by group.
+     - metal-only change record
+   * - TF-6
+     - The clusters' places came from release 1.2's top-g3, not from the base, which is
+       placed anew around the spares.
+     - low
+     - The change takes the places of the tapped registers and the spares from the
+       base's own layout.
+     - metal-only change record
+   * - TF-7
+     - The flags keep one cycle of margin at the minimum interval, so two more pipeline
+       stages after the load would flag the wrong event.
+     - low
+     - The specification says that a stage added after the load needs a burst register
+       for the flags.
+     - top testbench, events at the minimum interval
+   * - TF-8
+     - Neither the name map from the patch's registers to spare instances nor the
+       handling of don't-touch on the used spares was stated.
+     - low
+     - The change's stage writes the map, and sign-off's equivalence compares the
+       rewired netlist with the patched RTL's synthesis.
+     - sign-off of the metal-only change, equiv and rtl
+   * - SP-1
+     - The scan flop has only QN, so "a flop with a load enable is built the same way"
+       with AO22 gives a flop that toggles while the enable is low.
+     - medium
+     - The plan gives the recipe with the second inversion and the number of enable flops
+       a group can make, and the idle spare's output (QN high).
+     - specification, section Spare cells; gate-level runs of the change in sign-off
+   * - SP-2
+     - Every spare flop was on ``clk``, so no ring-side fix could be made, and the ring
+       node in the south channel was about 53 um from the nearest group.
+     - medium
+     - One flop of each tile group and both flops of the top's groups in the south
+       channels and the south strip are on ``ring_clk`` and in the ring chain, and 12
+       groups stand in the channels and the south strip.
+     - base floorplan and scan checks (17 chains), spare list of the base
+   * - SP-3
+     - The east end, where the merge and the jet lane lie, had 6 groups, far too few for
+       a change of the event number's size.
+     - medium
+     - Seven more groups at the east end, and the plan states the size of change it
+       serves.
+     - spare list of the base (groups within 50 um of every logic cell)
+   * - SP-4
+     - The grid's origin was not given, so the spread at the spine's ends and east of the
+       jet buffer could not be judged.
+     - low
+     - The plan gives the origin, and the base's record gives the distance from every
+       placed logic cell to the nearest group.
+     - spare list of the base
+   * - SP-5
+     - The interface's scan chain table is release 1.2's, and the spares change the
+       chains' lengths and inversions.
+     - low
+     - The scan shift check traces the chains from the netlist, and the integration
+       notes give release 1.3's chain lengths.
+     - scan shift check on the base and on the metal-only change
+   * - SP-6
+     - Each low tie drives 38 don't-touch pins, and no fan-out limit was stated for it.
+     - low
+     - The ties are held to the cells' and constraints' limits like every other net.
+     - sign-off electrical check of both base levels
+   * - SP-7
+     - The base keeps release 1.2's keep-out, which came from release 1.2's own power map,
+       although the base is placed anew.
+     - low
+     - Open: the keep-out is part of the drop-in, so it stays, and a power map of the
+       base without it has not been run.
+     - not covered

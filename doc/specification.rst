@@ -692,7 +692,7 @@ Spare cells
 ===========
 
 Release 1.3 is release 1.2 with spare cells at both levels, so that a late fix costs only
-metal masks. The spares are free gates and flops, placed and fixed on a grid before the
+metal masks. The spares are free gates and flops, placed and fixed in groups before the
 design is placed around them, with their inputs tied low and their outputs open. A change
 after tape-out then rewires them in metal: a spare's inputs come off its tie and onto the
 new nets, and its output drives the new loads. The base keeps release 1.2's RTL,
@@ -705,75 +705,101 @@ Mix
 Every group has the same 20 cells. The mix covers what small fixes in this design need:
 inverters and buffers (polarity, fan-out, long wires and hold), two-input gates and
 AOI/OAI cells (enables, masks and sums of products), an XOR (a parity or a comparison bit)
-and flops (a missed pipeline stage, a sticky status bit). The kit has no two-input
-multiplexer cell, so an AO22 with one of the group's inverters on its select stands in for
-one, and a flop with a load enable is built the same way. All are LVT, like the bulk of
+and flops (a missed pipeline stage, a sticky status bit). All are LVT, like the bulk of
 the design, and of the sizes that synthesis may use.
 
 ========================  =====  ==============================================
 cell                      count  use
 ========================  =====  ==============================================
-``INVx2``                 2      polarity, a multiplexer's select
+``INVx2``                 2      polarity, a multiplexer's select, a flop's output
 ``BUFx4``                 2      fan-out, long wires, hold delay
 ``NAND2x1``, ``NOR2x1``   2 each two-input logic, OR trees
 ``AND2x2``, ``OR2x2``     1 each enables, flag merging
 ``AOI21x1``, ``OAI21x1``  1 each set and clear terms of a register
-``AOI22x1``, ``OAI22x1``  1 each sums of products
+``AOI22x1``, ``OAI22x1``  1 each sums of products, a multiplexer
 ``XOR2x1``                1      parity, compare, toggle
 ``AO22x1``                1      two-input multiplexer with an inverter
-``SDFHx1``                2      scan flops on the ungated core clock
+``SDFHx1``                2      scan flops, on ``clk`` or ``ring_clk``
 ``TIELOx1``, ``TIEHIx1``  1 each the group's inputs, and a constant for a fix
 ========================  =====  ==============================================
 
-A group is 9.23 um of cells in two neighbouring rows (2.49 um2), with the low tie at the
-end of the upper row.
+The kit has no two-input multiplexer cell, so an AO22 with one of the group's inverters on
+its select stands in for one. The kit's scan flop has only an inverted output (QN), so a
+flop with a load enable needs its output inverted again before it comes back to its own
+multiplexer, or the flop toggles while the enable is low: AO22 and both inverters of a
+group make one enable flop, and an AOI22 with the new value inverted makes a second one
+from another group's inverters. A flop without an enable (a pipeline stage, a register
+loaded in every cycle) needs no gate. A group is 9.23 um of cells (2.49 um2), placed in two
+neighbouring rows, or three in a channel between tiles, whose rows are 5.9 um long.
 
 Count and spread
 ----------------
 
 The tile has eight groups on a four by two grid over its core, at the centres of cells of
-17.6 by 20.4 um, so no point of the core lies more than 13.5 um from a group. The top has
-39 groups along the spine: 13 columns 25 um apart and three rows, 11 um inside the spine's
-north and south edges and on its centre line. The middle row stays 15 um clear of the clock
-trunk. A group whose grid point falls on a macro, the keep-out or a cut row slides along
-the rows to the nearest free place within 20 um, and the placed groups are listed with the
-hand-off views. Between grid points no point of the spine lies more than about 17.3 um
-from a group, and the record of the base gives the figure from the placed groups.
+17.6 by 20.4 um, and in each group one flop is on ``clk`` and one on ``ring_clk``. The top
+has 58 groups:
 
-=====  ======  =====  ==========================  ===========================
-level  groups  cells  share of the level's cells  share of its cell area
-=====  ======  =====  ==========================  ===========================
-tile   8       160    1.4% of 11,391              1.1% of about 1,780 um2
-top    39      780    1.5% of 51,165 (own)        1.1% of about 8,800 um2
-=====  ======  =====  ==========================  ===========================
+- 39 along the spine in 13 columns, 25 um apart and centred on the die (the west column at
+  x = 15.5 um, the east one at 315.5 um), and three rows, 11 um inside the spine's north and
+  south edges and on its centre line, which stays 15 um clear of the clock trunk;
+- 6 more in the last three columns between those rows (y = 23 um inside either spine
+  edge), and one in the short rows east of the north jet memory, for the merge, the
+  numbering unit and the jet lane's registers at the east end;
+- 6 in the channels between the tiles, one at the middle of each row in each channel;
+- 6 in the strip along the die's south edge, every 30 um from x = 95 um under the middle
+  tiles, where the ring node and the scan and ring ports lie.
 
-The shares are against release 1.2's placed counts (run release-1.2). The eight tiles
-carry 1,280 spares between them, which serve only a change inside the tile, because a
-metal change at the top never reaches into a hardened block.
+The flops of the 9 groups in the south channels and the south strip are on ``ring_clk``,
+those of the other 49 on ``clk``. A group whose point falls on a macro, the keep-out or a
+gap in the rows moves along the rows to the nearest free place within 20 um, counting the
+moves in x and y together. The groups are listed, cell by cell, with the hand-off views.
+
+=====  ======  =====  ===========  ===========  =================================
+level  groups  cells  flops        of cells     of cell area
+=====  ======  =====  ===========  ===========  =================================
+tile   8       160    8 + 8 ring   1.4%         1.1% of about 1,790 um2
+top    58      1,160  98 + 18 ring 2.3% (own)   1.6% of about 8,800 um2
+=====  ======  =====  ===========  ===========  =================================
+
+The shares are against release 1.2's placed counts (11,391 and 51,165 own cells, run
+release-1.2). The eight tiles carry 1,280 spares between them, which serve only a change
+inside the tile, because a metal change at the top never reaches into a hardened block.
+The record of the base gives the distance from every placed logic cell to the nearest
+group's centre, from the placed groups.
+
+The plan serves changes of the size of a small feature or a fix in one place. In the base's
+layout 99% of the top's logic cells have at least four groups within 50 um, which hold 8
+flops, 8 inverters, 16 two-input gates and 4 AO22, and 99% lie within 17 um of a group. A
+change of the event number's size (37 flops and 95 gates beside the merge) would not fit
+at one place and would need a new base.
 
 Ties, don't-touch and placement
 -------------------------------
 
-Each group has its own low tie, which holds every gate input and the flops' data inputs,
-and a high tie with no load. The gates and ties are marked don't-touch, and so are the
-tie nets, so that repair and buffering leave them as they are. Every spare is placed with
-the fixed status right after the first placement step, before the design is placed, so
-the placer and every later legalisation work round it and the spares keep their places
-through repair, the clock tree and routing. The flops are not marked don't-touch, because
-the tree builder must connect their clock pins.
+Each group has its own low tie, which holds every gate input and the flops' data inputs
+(38 pins), and a high tie with no load. The gates and ties are marked don't-touch, and so
+are the tie nets, so that repair and buffering leave them as they are. The ties' fan-out
+is within the cells' and the constraints' limits, which sign-off's electrical check holds.
+Every spare is placed with the fixed status right after the first placement step, before
+the design is placed, so the placer and every later legalisation work round it and the
+spares keep their places through repair, the clock tree and routing. The flops are not
+marked don't-touch, because the tree builder must connect their clock pins.
 
 Clock, scan and reset
 ---------------------
 
-The spare flops are joined to the core clock's root net before the clock tree is built,
-so each lands on an ungated leaf of the tree and is balanced with the other registers. At
-the top the trunk moves them to their column's tap like every other register. Each spare
-flop has its scan enable on ``scan_en`` and joins the scan chains from the start, because
-the chains are stitched after the spares are placed. A change that uses a spare flop
-therefore keeps full scan without touching the chains. Its data input is tied low, so it
-holds zero from the first clock edge after power-up, and it has no reset of its own. A
-change that needs a reset builds it into the flop's data path from the synchronous core
-reset, as every register of this design does.
+The spare flops are joined to their clock's root net before the clock tree is built, so
+each lands on an ungated leaf of its tree and is balanced with the other registers. At the
+top the trunk moves the ``clk`` ones to their column's tap like every other register. Each
+spare flop has its scan enable on ``scan_en`` and joins its clock's scan chain from the
+start, because the chains are stitched after the spares are placed, so a change that uses
+a spare flop keeps full scan without touching the chains. Its data input is tied low, so
+from the first clock edge after power-up it holds zero and its output QN is high. It has
+no reset of its own. A change that needs a reset builds it into the flop's data path from
+the synchronous core reset, as every register of this design does. The chain lengths
+change with the spares (each tile chain on ``clk`` by 4 flops, the ring chain by 8, and
+the top's segments by its own spares), and the scan shift check traces them from the
+netlist.
 
 Truncation flags
 ================

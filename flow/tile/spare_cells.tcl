@@ -45,20 +45,27 @@ proc ::spare::overlaps {boxes x1 y1 x2 y2} {
     return 0
 }
 
-# Places for a list of masters in two neighbouring rows from x onwards, or an empty list
+# Places for a list of masters in a stack of neighbouring rows from x onwards, or an empty list
 proc ::spare::fit {rows boxes masters x} {
-    set half [expr {([llength $masters] + 1) / 2}]
+    set share [expr {([llength $masters] + [llength $rows] - 1) / [llength $rows]}]
+    set parts {}
+    for {set first 0} {$first < [llength $masters]} {incr first $share} {
+        lappend parts [lrange $masters $first [expr {$first + $share - 1}]]
+    }
     set places {}
-    foreach row $rows part [list [lrange $masters 0 $half-1] [lrange $masters $half end]] {
+    foreach row $rows part $parts {
         set box [$row getBBox]
         set site [[$row getSite] getWidth]
-        set cursor [expr {[$box xMin] + max(0, ($x - [$box xMin]) / $site) * $site}]
+        if {$x < [$box xMin]} {
+            return {}
+        }
+        set cursor [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
         foreach master $part {
             set width [$master getWidth]
             set tries 0
             while {[overlaps $boxes $cursor [$box yMin] [expr {$cursor + $width}] [$box yMax]]} {
                 incr cursor $site
-                if {[incr tries] > 200} {
+                if {[incr tries] > 20} {
                     return {}
                 }
             }
@@ -72,10 +79,12 @@ proc ::spare::fit {rows boxes masters x} {
     return $places
 }
 
-# A group at each grid point (um): cells in two rows near the point, fixed, inputs on the
+# A group at each grid point (x and y in um, then optionally the rows, two unless given, and
+# the ports whose clocks the two flops take, clk unless given): cells in neighbouring rows near
+# the point, fixed, inputs on the
 # group's low tie, gates and ties dont_touch; flops on the clock root with scan enable,
 # their scan inputs left to the chain stitch
-proc ::spare::insert {points clock_net scan_net} {
+proc ::spare::insert {points scan_net} {
     variable kinds
     variable vt
     variable reach_um
@@ -104,43 +113,69 @@ proc ::spare::insert {points clock_net scan_net} {
     set reach [expr {round($reach_um * $dbu)}]
 
     foreach point $points {
-        lassign $point x_um y_um
+        lassign $point x_um y_um height clocks
+        if {$height eq ""} {
+            set height 2
+        }
+        if {$clocks eq ""} {
+            set clocks {clk clk}
+        }
+        set clock_nets [lmap port $clocks { [$block findBTerm $port] getNet }]
         set x [expr {round($x_um * $dbu)}]
         set y [expr {round($y_um * $dbu)}]
 
-        # Nearest pair of row segments within reach, then outward in x
-        set pairs {}
+        # Stacks of row segments within reach that overlap one another
+        set stacks {}
         dict for {row_y low_rows} $rows_at {
-            set distance [expr {abs($row_y + [[[lindex $low_rows 0] getSite] getHeight] - $y)}]
+            set distance [expr {abs($row_y + $height * [[[lindex $low_rows 0] getSite] getHeight] / 2 - $y)}]
             if {$distance > $reach} {
                 continue
             }
-            foreach low $low_rows {
-                set low_box [$low getBBox]
-                if {![dict exists $rows_at [$low_box yMax]]} {
-                    continue
-                }
-                foreach high [dict get $rows_at [$low_box yMax]] {
-                    set high_box [$high getBBox]
-                    set west [expr {max([$low_box xMin], [$high_box xMin])}]
-                    set east [expr {min([$low_box xMax], [$high_box xMax])}]
-                    if {$west <= $x + $reach && $east >= $x - $reach && $east > $west} {
-                        lappend pairs [list $distance $low $high]
+            set partial [lmap row $low_rows { list $row }]
+            for {set level 1} {$level < $height} {incr level} {
+                set grown {}
+                foreach stack $partial {
+                    set top_box [[lindex $stack end] getBBox]
+                    if {![dict exists $rows_at [$top_box yMax]]} {
+                        continue
                     }
+                    foreach row [dict get $rows_at [$top_box yMax]] {
+                        lappend grown [concat $stack [list $row]]
+                    }
+                }
+                set partial $grown
+            }
+            foreach stack $partial {
+                set west [tcl::mathfunc::max {*}[lmap row $stack { [$row getBBox] xMin }]]
+                set east [tcl::mathfunc::min {*}[lmap row $stack { [$row getBBox] xMax }]]
+                if {$west <= $x + $reach && $east >= $x - $reach && $east > $west} {
+                    lappend stacks [list $distance $stack]
                 }
             }
         }
-        set places {}
-        foreach pair [lsort -integer -index 0 $pairs] {
-            lassign $pair distance low high
-            for {set step 0} {$step <= $reach && ![llength $places]} {incr step [expr {$dbu / 2}]} {
-                foreach start [list [expr {$x + $step}] [expr {$x - $step}]] {
-                    set places [fit [list $low $high] $boxes $masters $start]
-                    if {[llength $places]} {
-                        break
-                    }
+
+        # Every start within reach, nearest first by the sum of the x and y moves
+        set candidates {}
+        foreach entry $stacks {
+            lassign $entry distance stack
+            for {set step 0} {$step <= $reach} {incr step [expr {$dbu / 2}]} {
+                foreach start [lsort -unique [list [expr {$x + $step}] [expr {$x - $step}]]] {
+                    lappend candidates [list [expr {$step + $distance}] $start $stack]
                 }
             }
+        }
+        set window [expr {$reach + 20 * $dbu}]
+        set near {}
+        foreach box $boxes {
+            lassign $box bx1 by1 bx2 by2
+            if {$bx2 > $x - $window && $bx1 < $x + $window && $by2 > $y - $window && $by1 < $y + $window} {
+                lappend near $box
+            }
+        }
+        set places {}
+        foreach candidate [lsort -integer -index 0 $candidates] {
+            lassign $candidate cost start stack
+            set places [fit $stack $near $masters $start]
             if {[llength $places]} {
                 break
             }
@@ -171,7 +206,8 @@ proc ::spare::insert {points clock_net scan_net} {
                 }
                 SDFH* {
                     [$inst findITerm D] connect $tie_low
-                    [$inst findITerm CLK] connect $clock_net
+                    [$inst findITerm CLK] connect [lindex $clock_nets 0]
+                    set clock_nets [lrange $clock_nets 1 end]
                     [$inst findITerm SE] connect $scan_net
                     [$inst findITerm QN] connect [odb::dbNet_create $block spare_${groups}_${kind}_${index}_q]
                 }

@@ -1,4 +1,5 @@
-# Spare groups on a four by two grid over the core, then the scan chains
+# Spare groups on a four by two grid over the core, one flop of each on either clock, then the
+# scan chains
 
 source [file join [file dirname [info script]] spare_cells.tcl]
 
@@ -14,10 +15,10 @@ set points {}
 for {set row 0} {$row < 2} {incr row} {
     for {set column 0} {$column < 4} {incr column} {
         lappend points [list [expr {$core_x + $core_width * ($column + 0.5) / 4}] \
-            [expr {$core_y + $core_height * ($row + 0.5) / 2}]]
+            [expr {$core_y + $core_height * ($row + 0.5) / 2}] 2 {clk ring_clk}]
     }
 }
-::spare::insert $points [[$block findBTerm clk] getNet] [[$block findBTerm scan_en] getNet]
+::spare::insert $points [[$block findBTerm scan_en] getNet]
 ::spare::report
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
