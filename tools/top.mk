@@ -49,7 +49,7 @@ endif
 
 # As for the tile, a new netlist or flow script starts the flow afresh
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(wildcard flow/top/*.tcl) flow/top/config.mk $(TOP_CONFIG) \
-		flow/tile/scan_swap.tcl flow/tile/pins_placed.tcl $(TOP_PIN_DEF)
+		flow/tile/scan_swap.tcl flow/tile/pins_placed.tcl flow/tile/spare_cells.tcl $(TOP_PIN_DEF)
 	rm -rf $(TOP_ORFS_HOME)
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
@@ -153,3 +153,11 @@ top-picture-eco:
 	QT_QPA_PLATFORM=offscreen TOP_DEF=$(ECO_DEF) TOP_IMAGE=$(ECO_BUILD)/jet_builder_eco.png \
 		ECO_CHANGES=$(ECO_HOME)/eco_changes.txt TILE_LEF=$(TILE_VIEWS)/jet_tile.lef \
 		timeout 600 openroad -no_splash -gui $(CURDIR)/flow/top/picture_eco.tcl
+
+# Picture of a top layout with its spare groups highlighted, and the spares and nets that a change
+# used when SPARE_USED lists them
+SPARE_USED ?=
+top-picture-spare:
+	QT_QPA_PLATFORM=offscreen TOP_DEF=$(TOP_DEF) TOP_IMAGE=$(TOP_BUILD)/jet_builder_$(TOP_STAGE)_spare.png \
+		SPARE_USED=$(SPARE_USED) TILE_LEF=$(TILE_VIEWS)/jet_tile.lef \
+		timeout 600 openroad -no_splash -gui $(CURDIR)/flow/top/picture_spare.tcl
