@@ -205,9 +205,10 @@ A first run of sign-off's mutant check left six survivors, four at the top
 and two at the tile. Two of them now fail a top run. The other four change
 nothing that a port shows under any input, for the reasons in the table. The
 outcomes are from one run of the bench, coverage and mutant checks alone on
-each level with the benches as they stand. The top caught 29 of 30 mutants
-over all modules and 19 of 20 in control logic, and the tile 28 of 30 and 20
-of 20, so both levels meet the mutant bars.
+each level. The top caught 29 of 30 mutants over all modules and 19 of 20 in
+control logic, and the tile 28 of 30 and 20 of 20, so both levels meet the
+mutant bars. A mutant keeps its number from one draw to the next, because
+sign-off draws it from the text of its own expression.
 
 .. list-table::
    :header-rows: 1
@@ -248,24 +249,30 @@ of 20, so both levels meet the mutant bars.
    * - top
      - 10
      - ``u_tile3`` slot 12's clock gate gets an inverted clock
-     - No port can show it. The slot's pT, coordinates and leading bit load
-       at the falling edge of the cycle in which beat 12 is on the list
-       port, with the value that the rising edge would take. They are read
-       only by the distance units, the select tree and the axis update,
-       whose registers load in iteration stages, and the first iteration
-       starts after beat 15. The bank reader writes the slots in beat
-       order, and the next ``list_start`` comes 7S + 32 cycles or more
-       later. All runs pass with it, among them events at the
-       minimum interval, events and takes on the first accepted edge after
-       a reset, takes applied at a load, and ring resets in every cycle from
-       an event's first word to its load.
+     - No port can show it. The slot's pT, coordinates and leading bit then
+       load at the falling edge in the middle of the cycle in which beat 12
+       stands in the tile's list input registers, half a cycle before the
+       rising edge that would load them. They take the same value, because
+       those registers hold still for the whole cycle. The slot is read only
+       by the distance units, the select tree and the axis update, whose
+       registers load in iteration stages, and the first iteration starts in
+       the cycle after beat 15 stands in the input registers. The bank
+       reader writes the slots in beat order, and the next ``list_start``
+       comes 7S + 32 cycles or more later. All runs pass with it, among them
+       events at the minimum interval, events and takes on the first
+       accepted edge after a reset, takes applied at a load, and ring resets
+       in every cycle from an event's first word to its load.
    * - tile
      - 2
      - ``unit_g[13]`` difference clock gate's test enable stuck at 1
      - No port can show it. The difference registers then load in every
-       cycle. Between a broadcast and the square stage that reads them
-       neither the slot nor the axis changes, and a unit that is not free,
-       or has no open jet, is never read, so it costs power only.
+       cycle. Two stages read them: stage 2 squares them, and stage 5 holds
+       the tree winner's differences for the axis step. Between stage 1 and
+       either read the axis does not move (it moves in stage 7) and the slot
+       does not change (slots load only in the load window), so both readers
+       see the value that stage 1 loaded. A unit that is not free, or has no
+       open jet, is never merged, and its differences feed no result, so the
+       mutant costs power only.
    * - tile
      - 22
      - ``unit_g[4]`` difference clock gate's enable stuck at 1
@@ -284,13 +291,17 @@ reasons in the table still hold. One drawn mutant was in the numbering unit
 catches it. One was proved equivalent: the lane registers' clock enable stuck
 at 1, which loads them with zeros in idle cycles as well.
 
+The 1.2 GHz grade
+-----------------
 
-The 1.2 GHz grade runs both benches unchanged at 0.833 ns (``+period_ns=0.833``), on the
-same RTL. In run release-1.2 the tile's draw caught 28 of 30 mutants over all modules and
-19 of 20 in control logic, and the top's 29 of 30 and 18 of 20, over the bars. The tile's
-survivors 2 and 22 and the top's 10 and 99 are those of the table above. Two survivors are new in the grade's
-draws, and the benches are locked for the grade, so no test was added for them and both
-stand as open items.
+The 1.2 GHz grade runs both benches at 0.833 ns (``+period_ns=0.833``) on the
+same RTL. In run release-1.2 the tile's draw caught 28 of 30 mutants over all
+modules and 19 of 20 in control logic, and the top's 29 of 30 and 18 of 20. The
+tile's survivors 2 and 22 and the top's 10 and 99 are those of the table above.
+Two more survived. The draws at 0.943 ns had caught both in random traffic
+(tile 97 in ``test=reset_ring,seed=6,tile=1`` and top 107 in
+``test=random,seed=8``), which moves with the period. Both now have a directed
+case in an existing run, so the benches still have twelve runs at most.
 
 .. list-table::
    :header-rows: 1
@@ -303,15 +314,62 @@ stand as open items.
    * - tile
      - 97
      - ``cfg_take_q`` stuck at 1 as the pending set's load condition
-     - The pending set then follows the committed set in every cycle instead of loading
-       it on ``cfg_take``. A port shows it only when an event's ``cfg_apply`` reaches the
-       tile after a later commit has passed its ring node and before that commit's take,
-       or after a core reset with no take since, when the default set would apply. It
-       survived every run of the tile bench.
+     - Caught by ``test=config,seed=3,tile=2``. The pending set then follows
+       the committed set in every cycle instead of loading it on
+       ``cfg_take``. The run now ends with two cases. In the first a take of
+       R2 = 100 waits for its apply while a commit of R2 = 40000 passes the
+       tile's node. The start beat's apply must load the first set, so the
+       event's three candidates (50 and 64 LSB apart) close as three jets
+       and not one. In the second the node holds that wide set when a core
+       reset comes, and an idle apply 20 cycles after the reset, with no take
+       since, must load the default set, which drops a jet outside the
+       tile's core box. An apply in the first cycle after a reset, which
+       ``test=reset_core`` makes, does not show the mutant, because the
+       tile's registered reset still holds the pending set at the defaults
+       in that cycle.
    * - top
      - 107
      - ``u_tile3.u_filter.kept[2]`` stuck at 0
-     - Tile 3's count of kept jets then runs 0 to 3 and starts again, so it never fills,
-       and its fifth and later core jets take the jet indexes of the first four. A port
-       can show it only when tile 3 keeps more than four core jets in one event, and it
-       survived every run of the top bench.
+     - Caught by ``test=corners,seed=2``. Tile 3's count of kept jets then
+       runs 0 to 3 and starts again, so it never reaches eight. The fifth and
+       later core jets repeat the jet indexes of the first four, but no top
+       port shows that, because the jet buffer reads every word one cycle
+       after its write and at most one word waits at a time. What a port does
+       show is that a ninth core jet is not dropped. The corner run's event
+       with nine core jets in tile 5 now has nine in tile 3 as well, with pT
+       sums of 2000 down to 1200 above tile 5's 900 to 100. The burst must
+       carry tile 3's first eight and then tile 5's, and the mutant sends tile
+       3's ninth as beat 8. The jets dropped counter also reads one less.
+
+The draws were then run again with these benches (commit 81b2e77). Each drew
+the same mutants as before, and no new survivor appeared. The grade's top ran
+on the event number patch's copy of the sources, like the grade's sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - draw
+     - all modules
+     - control logic
+     - survivors
+   * - grade's tile (0.833 ns)
+     - 28 of 30
+     - 20 of 20
+     - 2, 22
+   * - grade's top, patched (0.833 ns)
+     - 29 of 30
+     - 19 of 20
+     - 10, 99
+   * - top (0.943 ns)
+     - 29 of 30
+     - 19 of 20
+     - 10, 99
+   * - tile (0.943 ns)
+     - 28 of 30
+     - 20 of 20
+     - 2, 22
+
+Lines and branches stayed at 100% at both levels. By the simulator's own
+count the grade top's twelve runs took 18.3 s together, the top's eleven
+17.4 s and the grade tile's twelve 1.8 s, on a shared machine.
