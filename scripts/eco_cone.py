@@ -16,12 +16,12 @@ PLAIN_FLOP = re.compile(r"^DFFHQNx([0-9])_ASAP7_75t_([A-Z]+)$")
 MACROS = ("jet_tile", "fakeregfile_64x64", "fakeregfile_128x64")
 
 
-def load(path, top):
+def load(path, top, library=None):
     modules = parse(path)
     if top not in modules:
         sys.exit(f"eco_cone: no module {top} in {path}")
     module = modules[top]
-    connect(module, {})
+    connect(module, library or {})
     return module
 
 
@@ -45,10 +45,15 @@ def main():
     parser.add_argument("--prefix", default="eco_number", help="name of the new cells and nets")
     parser.add_argument("--references", type=int, default=64, help="clock references of a new register")
     parser.add_argument("--out", required=True, help="list of edits, read by the ECO stage")
+    parser.add_argument("--library", action="append", default=[],
+                        help="netlist whose modules give the pin directions of blocks, such as the tile's")
     arguments = parser.parse_args()
 
-    patched = load(arguments.patched, arguments.top)
-    release = load(arguments.release, arguments.top)
+    library = {}
+    for path in arguments.library:
+        library.update(parse(path))
+    patched = load(arguments.patched, arguments.top, library)
+    release = load(arguments.release, arguments.top, library)
 
     def sequential(module, name):
         return SEQUENTIAL.match(module.instances[name][0]) is not None
@@ -147,6 +152,10 @@ def main():
                     edits.append(f"pin {cell} {pin} net {new_net(net)}")
                 continue
             if net in input_bits:
+                edits.append(f"pin {cell} {pin} port {net}")
+                continue
+            if net in changed_outputs:
+                # the cone reads back one of its own outputs
                 edits.append(f"pin {cell} {pin} port {net}")
                 continue
             if source is None:
