@@ -504,6 +504,7 @@ was run on that base.
      - The base keeps release 1.2's keep-out, which came from release 1.2's own power map,
        although the base is placed anew.
      - low
-     - Open: the keep-out is part of the drop-in, so it stays, and a power map of the
-       base without it has not been run.
-     - not covered
+     - The base's own map, from three placements without the keep-out, puts the hottest
+       clear window at x 47.5 to 72.5 um in two of them and 5 um east in the third, where
+       the keep-out's window trails by 3.0%. The keep-out stays.
+     - run record "Power map of the release 1.3 base"
