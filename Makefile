@@ -30,6 +30,7 @@ include tools/top.mk
 include tools/checks.mk
 include tools/handoff.mk
 include tools/eco.mk
+include tools/flags.mk
 include tools/metal.mk
 
 CI_BUILD := build/ci

@@ -280,8 +280,8 @@ burst of another event. The outcome at the limits is as follows.
    * - region overflows and dropped jets in one event
      - bits 52 and 53 on that event's burst
    * - events at the minimum interval of 144 cycles, the first with drops
-     - the first burst flagged, the second not, although the second event's
-       load comes one cycle after the first burst's ``merge_start``
+     - the first burst flagged and the second not, although the second
+       event's candidates reach the tiles as the first burst starts
    * - early event with region overflows between two accepted events
      - no flag on either accepted burst. The early event's overflows stay
        counted.

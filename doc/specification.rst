@@ -808,8 +808,8 @@ Release 1.3 sets two flags on every beat of an event's burst (Tolentino-JET inte
 section Truncation flags). Bit 52 tells that a region list of the event dropped a
 candidate, which is the region overflow that the status counters count, and bit 53 tells
 that a tile dropped a core jet of the event beyond its eight, which is a ``jet_overflow``
-pulse. The change goes in as a metal-only ECO on the routed top of the release 1.3 base,
-so the new logic is mapped onto spare cells that are already placed. The RTL change is the
+pulse. The change goes in as a metal-only ECO on the routed top of the release 1.3 base, so
+the new logic is mapped onto spare cells that are already placed. The RTL change is the
 patch ``eco/truncation_flags.patch``, which make applies after the event number's patch to
 a copy of the sources, and releases 1.0 to 1.2 still build from their own.
 
@@ -830,15 +830,16 @@ event's flags while its candidates and jets are dropped. ``region_seen`` is set 
 cycle in which ``region_overflow_inc`` is not zero, and ``load_start`` copies it into
 ``region_load``, which holds bit 52 of the event until the next load. ``load_start`` also
 clears ``region_seen``, and so do an early end and the core reset. The early end comes from
-the numbering unit, whose fourth early-delay stage marks it in the same cycle after the end
-as ``load_start`` marks an accepted end, and ``early_end`` takes it across the die. Bit 53
-is ``jets_seen``, which is set in every cycle in which the status block's dropped count
-(``dropped_q``) is not zero and is cleared by ``load_start``. The tiles' last pulse of an
-event comes long before the next load, so ``jets_seen`` needs no second register.
+the numbering unit's fourth early-delay stage, and ``early_end_inverted`` takes it across
+the die, so that it marks the early end in the same cycle after the end as ``load_start``
+marks an accepted end. Bit 53 is ``jets_seen``, which is set in every cycle in which the status block's
+dropped count (``dropped_q``) is not zero and is cleared by ``load_start``. The tiles' last
+pulse of an event comes long before the next load, so ``jets_seen`` needs no second
+register.
 
 At the east end, ``jet_output_merge`` copies ``region_load`` and ``jets_seen`` into
-``flags_east`` in every cycle. The lane's flag registers (``lane_flags``) take
-``flags_east`` in the cycle of the first beat, hold it while ``jet_tvalid`` is high, and
+``flags_east_inverted`` in every cycle. The lane's flag registers (``lane_flags``) take
+them from there in the cycle of the first beat, hold them while ``jet_tvalid`` is high, and
 are zero between bursts and while the core reset is low, as ``lane_number`` is. A burst
 register beside the event number's would also work, but holding the flags in the lane
 registers saves two registers. ``jet_tvalid`` is always low in the first beat's cycle,
@@ -853,31 +854,31 @@ because bursts start at least 144 cycles apart.
      - loads
    * - ``region_seen``
      - ``u_flags``
-     - 0 at ``load_start``, at ``early_end`` and in reset, otherwise set by a nonzero
+     - 0 at ``load_start``, at an early end and in reset, otherwise set by a nonzero
        ``region_overflow_inc``
    * - ``region_load``
      - ``u_flags``
      - ``region_seen`` at ``load_start``
-   * - ``early_end``
+   * - ``early_end_inverted``
      - ``u_flags``
-     - ``u_merge.u_number.early_delay[3]`` in every cycle
+     - ``u_merge.u_number.early_delay[3]`` in every cycle, inverted
    * - ``jets_seen``
      - ``u_flags``
      - 0 at ``load_start``, otherwise set by a nonzero ``dropped_q``
-   * - ``flags_east[1:0]``
+   * - ``flags_east_inverted[1:0]``
      - ``u_merge.u_output``
-     - ``{jets_seen, region_load}`` in every cycle
+     - ``{jets_seen, region_load}`` in every cycle, inverted
    * - ``lane_flags[1:0]``
      - ``u_merge.u_output``
-     - ``flags_east`` on the first beat, held on the others, 0 outside bursts, drives
+     - the flags on the first beat, held on the others, 0 outside bursts, drives
        ``jet_tdata[53:52]``
 
-The logic taps ``u_feed.region_overflow_inc``, ``load_start`` (the feeder's
-``list_start`` register), ``u_config.u_status.dropped_q``,
-``u_merge.u_number.early_delay[3]``, ``merging`` and ``jet_tvalid`` in the output merge,
-and the feeder's and the merge's reset registers. The paths that cross the die are
-``region_load`` and ``jets_seen`` into ``flags_east`` and ``early_delay[3]`` into
-``early_end``, and each is a wire from one register to another.
+The logic taps ``u_feed.region_overflow_inc``, ``load_start`` (the feeder's ``list_start``
+register), ``u_config.u_status.dropped_q``, ``u_merge.u_number.early_delay[3]``,
+``merging`` and ``jet_tvalid`` in the output merge, and the feeder's and the merge's reset
+registers. The paths that cross the die are ``region_load`` and ``jets_seen`` into
+``flags_east_inverted`` and ``early_delay[3]`` into ``early_end_inverted``, and each is a
+wire from one register to another.
 
 Schedule
 --------
@@ -896,40 +897,70 @@ first overflow of the next event, at the earliest           10
 last ``jet_overflow`` pulse at a tile's port                8S + 10
 ``dropped_q``, then ``jets_seen``                           8S + 12, 8S + 13
 ``merge_start``                                             8S + 21
-``flags_east``                                              8S + 22
+``flags_east_inverted``                                     8S + 22
 ``lane_flags`` with the first and the 16th beat             8S + 23, 8S + 38
 next load at the minimum interval                           7S + 38
 ``region_load`` and ``jets_seen`` of the next event         7S + 39
 ==========================================================  ===========
 
-At S = 16 the flags are final at cycle 141, ``flags_east`` takes them at 150 and the lane
-at 151, while the next event can change ``region_load`` and ``jets_seen`` from 151 and
-``flags_east`` from 152. The lane has therefore one cycle to spare at the minimum interval,
-and the schedule leaves the latency of 167 cycles and the interval of 144 unchanged.
+At S = 16 the flags are final at cycle 141, ``flags_east_inverted`` takes them at 150 and
+the lane at 151, while the next event can change ``region_load`` and ``jets_seen`` from 151
+and ``flags_east_inverted`` from 152. The lane has therefore one cycle to spare at the
+minimum interval, and the schedule leaves the latency of 167 cycles and the interval of 144
+unchanged.
 
 Cases at the limits
 -------------------
 
 An overflow on the event's last word is counted at cycle 5 and is in ``region_seen`` when
-``load_start`` copies it. The next event's words come after this event's end, and its
-first overflow needs S + 1 words of one region, which is five cycles of four words, so it
-reaches ``region_overflow_inc`` at cycle 10 at the earliest, three cycles after the clear.
+``load_start`` copies it. The next event's words come after this event's end, and its first
+overflow needs S + 1 words of one region, which is five cycles of four words, so it reaches
+``region_overflow_inc`` at cycle 10 at the earliest, three cycles after the clear.
 
 An early event that ends at cycle e has its last overflow counted at e + 5, and
-``early_end`` clears ``region_seen`` at e + 7. Whatever follows the early event starts
-after it, so its first overflow comes at e + 10 at the earliest. An accepted event that
-ends before an early one has been copied at its own load by then, because an early end at
-e = 1 clears at 8. An early event never reaches the tiles and sets no tile flag. Its
+``early_end_inverted`` clears ``region_seen`` at e + 7. Whatever follows the early event
+starts after it, so its first overflow comes at e + 10 at the earliest. An accepted event
+that ends before an early one has been copied at its own load by then, because an early end
+at e = 1 clears at 8. An early event never reaches the tiles and sets no tile flag. Its
 overflows stay counted in the status counters.
 
 A configuration take changes which candidates and jets are dropped but not the schedule of
 the flags. ``list_cfg_apply`` alone, in an idle apply, does not raise ``load_start``.
 
-A core reset clears ``region_seen`` while it is low, and the feeder holds every queue's room
-at S, so no overflow is counted in reset. ``jets_seen`` is cleared by the first load after
-the reset, and no tile pulses and no merge starts before it. ``lane_flags`` go to zero in
-the cycle in which ``jet_tvalid`` is taken low. A burst starts only after both flags of its
-event are final, so a burst cut by a core reset carries its event's flags on every beat
-that it sends. An event lost to the reset leaves no flag on the next event.
+A core reset clears ``region_seen`` while it is low, and the feeder holds every queue's
+room at S, so no overflow is counted in reset. ``jets_seen`` is cleared by the first load
+after the reset, and no tile pulses and no merge starts before it. ``lane_flags`` go to
+zero in the cycle in which ``jet_tvalid`` is taken low. A burst starts only after both
+flags of its event are final, so a burst cut by a core reset carries its event's flags on
+every beat that it sends. An event lost to the reset leaves no flag on the next event.
 
-The patch adds 8 registers, four in ``u_flags`` and four in the output merge.
+Cost
+----
+
+The patch adds 8 registers, four in ``u_flags`` and four in the output merge. In the
+synthesis of the patched copy at 833 ps by ``make flags-synth`` (33,167 cells in all
+against release 1.2's 33,158) their fan-in cones and those of bits 52 and 53 hold 16 gates,
+listed below. Four of them are gates that the release already has, which synthesis shared
+with the flags: the inverters behind ``list_start`` and ``jet_tvalid`` and the OR and
+inverter of the output merge's live beat. The ECO must take these from spares too, because
+it taps registers only. The two ``early_end_inverted`` and ``flags_east_inverted``
+registers hold their values inverted, so that the inverting flop output that drives each of
+the three wires across the die needs no inverter.
+
+=============================  =======  ==============================================
+cell                           count    function
+=============================  =======  ==============================================
+``DFFHQNx1``                   8        the new registers
+``AND4x1``, ``OR4x1``          2, 1     any region overflow, and the set and clear of
+                                        ``region_seen``
+``INVx1``                      1        ``region_seen``'s data input
+``OAI22x1``                    1        ``region_load``'s load at ``load_start``
+``AND5x1``, ``NOR2x1``         1, 1     any dropped jet, and the set and clear of
+                                        ``jets_seen``
+``AND2x2``, ``AO32x1``         1, 2     the lane's hold on the first beat
+``INVx1``                      2        the output inverters of bits 52 and 53
+``INVx1``, ``INVx2``, ``OR2``  1, 2, 1  shared with the release (see above)
+=============================  =======  ==============================================
+
+The spare groups hold none of the four- and five-input gates, so the metal-only ECO maps
+these cones again onto the spare mix.

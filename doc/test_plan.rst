@@ -373,3 +373,94 @@ on the event number patch's copy of the sources, like the grade's sign-off.
 Lines and branches stayed at 100% at both levels. By the simulator's own
 count the grade top's twelve runs took 18.3 s together, the top's eleven
 17.4 s and the grade tile's twelve 1.8 s, on a shared machine.
+
+Truncation flags tests
+======================
+
+From release 1.3 the model sets bits 52 and 53 of every beat from the event's region
+overflows and dropped core jets (Tolentino-JET interface, section Truncation flags), so
+every burst of every run is compared with the flags as well as with the jets. The bench
+also checks that the 16 beats of a burst carry the same flags. When a core reset cuts a
+burst, every beat that it sends must carry the flags that the model gives the cut event,
+where all the sets that the event may use agree on them.
+
+The sustained workload (``test=workload,seed=1``) now makes a region drop a word in every
+fourth event, by sending S + 1 words close to the centre of one region's core, and makes a
+tile drop eight core jets in every sixth, by filling another tile with 16 lone words 95 LSB
+apart on its core. Traffic of two jets fills the rest of those events and is kept out of
+that tile's regions. The run asserts the planned flags of those events and prints the
+counts as ``FIGURE region_flag_bursts`` and ``FIGURE jet_flag_bursts``. In the function
+check of the patched copy (``make flags-function``) bit 52 was set on 37 of the 110 bursts
+that the workload judged, 28 of them planned and 9 from the traffic's own overflows, and bit
+53 on the 18 planned. The interval stayed at 144 cycles
+and the latency at 167 for every event.
+
+``test=numbers,seed=12`` runs the cases below after the event number cases. After each
+group the run drains the lane and asserts every planned event's flags, and whether its
+burst came out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - stimulus
+   * - minimum interval
+     - Eight events 144 cycles apart with flags 01, 00, 11, 00, 10, 01, 11 and 00 (bit 53
+       first). In the first and the third the dropped word is the event's last word, on
+       lane 3 in the end cycle.
+   * - early event before an accepted end
+     - An early event of five cycles whose last word is a region's dropped word ends 143
+       cycles after an accepted end, and a one-cycle accepted event follows in the next
+       cycle. Neither accepted burst may carry a flag.
+   * - early event after an accepted end
+     - The same early event starts in the cycle after an accepted end, and a third early
+       event of seven cycles ends 60 cycles after an accepted event with both flags. The
+       accepted events around them carry only their own flags.
+   * - take between events
+     - One event of 14 words and 4 words of pT 2 in region 3 is sent three times, with a
+       take between events that lowers the pT threshold to 1 and a take that puts the
+       default back. Only the middle burst carries bit 52.
+   * - core reset in a burst
+     - Falls 156 cycles after the end of an event with both flags, which cuts the burst
+       after at least 8 beats, each checked for both flags.
+   * - core reset before the merge
+     - Falls 141 cycles after the end of an event whose tile dropped jets, once the tile's
+       pulses are in and before the merge starts.
+   * - core reset after the load
+     - Falls 8 cycles after the end of an event whose region dropped a word.
+   * - core reset in an open event
+     - Falls one edge before the last word of an event whose region dropped a word in its
+       first cycles, so the event never ends.
+
+After each core reset the probe event on the first accepted edge is judged as usual, and
+two more events must carry no flag and then their own flags. In the run of seed 12, 98
+events were accepted and 749 were early, 84 bursts were judged, 9 of the flag cases'
+bursts carried bit 52 and 8 bit 53, and 32 beats of cut bursts were checked.
+
+The flag checks were seen to fail on three faults made by hand in copies of the patched
+RTL, each run with ``test=numbers``, ``test=workload`` and ``test=random,seed=8``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - fault
+     - first failure
+   * - no clear of ``region_seen`` at an early end
+     - ``test=numbers``: the one-cycle event after the early event that ends 143 cycles
+       after an accepted end carries bit 52. ``test=random,seed=8`` fails as well, and
+       ``test=workload`` has no early event and passes.
+   * - lane flags loaded on every beat, not held from the first
+     - All three runs: at the minimum interval the next event's flags reach beat 2 of a
+       burst.
+   * - no core reset of ``region_seen``
+     - All three runs: the first event after the random start carries bit 52.
+
+In the function check of the patched copy, on the base benches of commit 81b2e77, the draw
+over the patched sources caught 29 of 30 mutants over all modules and 19 of 20 in control
+logic, with lines (672 of 672) and branches (250 of 250) covered at 100%. One mutant was
+drawn in the flags (``u_flags.region_seen`` stuck at 0), and ``test=corners,seed=2``
+catches it. The survivors are the release's top mutants 10 and 99, for the reasons in the
+table of mutant survivors. By the simulator's own count the twelve runs took 26.1 s to
+32.4 s together in three of these checks, on a shared machine.
