@@ -37,8 +37,8 @@ METAL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 METAL_LIBERTY = $(foreach vt,LVT SLVT,$(foreach group,SIMPLE_$(vt)_SS_nldm_211120 INVBUF_$(vt)_SS_nldm_220122 \
 	AO_$(vt)_SS_nldm_211120 OA_$(vt)_SS_nldm_211120,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group).lib.gz))
 
-.PHONY: metal-cone metal-map metal-assign metal-route metal-wire metal-final metal-layout metal-signoff-part \
-	metal-signoff
+.PHONY: metal-cone metal-map metal-assign metal-route metal-wire metal-final metal-layout metal-checks \
+	metal-signoff-part metal-signoff
 
 # Cone: the flags netlist's new registers and the fan-in of bits 52 and 53, traced back to the
 # base's registers and the tiles' pins
@@ -124,6 +124,15 @@ metal-layout: $(METAL_BUILD)/cone_mapped.v
 		$(MAKE) --no-print-directory metal-wire METAL_HOLD=$(METAL_BUILD)/hold_round1.txt && \
 		$(MAKE) --no-print-directory metal-final; \
 	fi
+
+# The project's checks on the change's layout: the top floorplan check, scan shift, four-state
+# reset on the flags' RTL, synthesis and layout netlist, and flat timing on the change's sign-off
+METAL_CHECK_ARGS = GRADE=1g2 SPARE=1 CHECKS_BUILD=$(METAL_BUILD)/checks CHECK_TOP_STAGE=metal TOP_DEF=$(METAL_DEF) \
+	CHECK_TOP_NETLIST=$(METAL_VERILOG) CHECK_TOP_SYNTH=$(METAL_FLAGS_NETLIST) \
+	XCHECK_TOP_RTL_HOME=build/flags/src/rtl FLAT_TOP_SIGNOFF=$(METAL_BUILD)/signoff
+
+metal-checks:
+	$(MAKE) --no-print-directory -k floorplan-top scan-top xcheck-top flat-timing $(METAL_CHECK_ARGS)
 
 # The layout and timing checks of the change's sign-off (the whole run is metal-signoff)
 metal-signoff-part:
