@@ -209,6 +209,26 @@ class Layout:
                         nets.append(out)
         return nets
 
+    def clock_root(self, inst):
+        """The clock port that reaches a flop through buffers and inverters alone, or None
+        behind a clock gate."""
+        net = self.net_of.get((inst, "CLK"))
+        for _ in range(64):
+            if net is None:
+                return None
+            conns = self.design.index[net].conns
+            port = next((pin for owner, pin in conns if owner == "PIN"), None)
+            if port is not None:
+                return port
+            source = self.driver(net)
+            if source is None:
+                return None
+            master = self.design.components[source[0]][0]
+            if not re.match(r"^(BUF|HB|CKINV|INV)\w*_ASAP7_75t_[A-Z]+$", master):
+                return None
+            net = self.net_of.get((source[0], "A"))
+        return None
+
     def driver(self, net_name):
         for inst, pin in self.design.index[net_name].conns:
             if inst == "PIN":
@@ -347,6 +367,10 @@ def assign_step(arguments, excluded=frozenset(), cache={}):
     for inst, spare in layout.spares.items():
         kind = spare["master"].split("_ASAP7")[0]
         if kind in SPARE_MASTER and layout.free(inst) and inst not in banned:
+            # the new registers are on the free core clock, so flops on ring_clk or behind a
+            # clock gate do not serve
+            if kind == "SDFHx1" and layout.clock_root(inst) != arguments.clock:
+                continue
             spares_by_kind[kind].append(inst)
     need = Counter(item["kind"] for item in objects.values())
     for kind, count in need.items():
@@ -368,7 +392,9 @@ def assign_step(arguments, excluded=frozenset(), cache={}):
             return 0.0
         length = span(points)
         # Long wires cost more than their length: each needs buffers and adds delay
-        return length + max(0.0, length - arguments.buffer_um) * 0.5
+        owner = record["driver"][0] if record["driver"] else None
+        limit = arguments.buffer_um if owner in objects and objects[owner]["kind"] == "BUFx4" else arguments.weak_um
+        return length + max(0.0, length - limit) * 0.5
 
     nets_of = defaultdict(set)
     for net, record in nets.items():
@@ -466,33 +492,55 @@ def assign_step(arguments, excluded=frozenset(), cache={}):
             return layout.point(*layout.driver(value))
         return None
 
-    groups = {}
+    def reach(owner):
+        """How far a driver may take a wire unbuffered: a spare buffer the full length, an x2
+        cell less, and x1 cells, flop outputs and the base's registers a short way, to keep the
+        slew under the library's limit."""
+        kind = objects[owner]["kind"] if owner in objects else None
+        if kind == "BUFx4":
+            return arguments.buffer_um
+        if kind in ("INVx2", "AND2x2", "OR2x2"):
+            return (arguments.buffer_um + arguments.weak_um) / 2
+        return arguments.weak_um
+
+    sources = []
     for net, record in sorted(nets.items()):
         loads = [load_pin(*pin) for pin in record["loads"]]
         kind, value = driver_pin[net]
         if kind == "tap":
             # each load joins the nearest net of the tapped signal's buffer tree
             tree = layout.buffer_tree(value)
+            by_net = defaultdict(list)
             for load in loads:
                 here = layout.point(*load)
                 best = min(tree, key=lambda name: distance(layout.point(*layout.driver(name)), here))
-                groups.setdefault(("tap", best), []).append(load)
+                by_net[best].append(load)
+            for name, found in sorted(by_net.items()):
+                sources.append((("tap", name), layout.point(*layout.driver(name)), arguments.weak_um, found))
             continue
-        start = source_point(net)
-        chain_loads = list(loads)
-        far = [load for load in chain_loads if distance(start, layout.point(*load)) > arguments.buffer_um]
-        near = [load for load in chain_loads if load not in far]
+        sources.append(((kind, value, net), source_point(net), reach(record["driver"][0]), loads))
+
+    groups = {}
+    for key, start, first, loads in sources:
+        far = [load for load in loads if distance(start, layout.point(*load)) > first]
+        near = [load for load in loads if load not in far]
         if not far:
-            groups[(kind, value, net)] = near
+            groups.setdefault(key, []).extend(near)
             continue
         target = (sum(layout.point(*l)[0] for l in far) / len(far), sum(layout.point(*l)[1] for l in far) / len(far))
         stages = []
         point = start
-        while distance(point, target) > arguments.buffer_um:
-            options = [inst for inst in free_buffers if distance(point, layout.point(inst, "A")) <= arguments.buffer_um
-                       and distance(layout.point(inst, "A"), target) < distance(point, target)]
+        limit = first
+        while distance(point, target) > limit:
+            # the groups stand some 25 um apart, so a hop may stretch to the next group
+            for stretch in (1.0, 1.5, 2.0):
+                options = [inst for inst in free_buffers
+                           if distance(point, layout.point(inst, "A")) <= limit * stretch
+                           and distance(layout.point(inst, "A"), target) < distance(point, target) - 1.0]
+                if options:
+                    break
             if not options:
-                fail(f"no spare buffer within {arguments.buffer_um} um on the way from {point} to {target}")
+                fail(f"no spare buffer within {2 * limit} um on the way from {point} to {target}")
             pick = min(options, key=lambda inst: distance(layout.point(inst, "A"), target)
                        + 0.5 * (distance(point, layout.point(inst, "A")) + distance(layout.point(inst, "A"), target)
                                 - distance(point, target)) + penalty.get(inst, 0.0))
@@ -500,13 +548,14 @@ def assign_step(arguments, excluded=frozenset(), cache={}):
             taken.add(pick)
             stages.append(pick)
             point = layout.point(pick, "Y")
+            limit = arguments.buffer_um
         if not stages:
-            groups[(kind, value, net)] = chain_loads
+            groups.setdefault(key, []).extend(loads)
             continue
-        groups[(kind, value, net)] = near + [(stages[0], "A")]
+        groups.setdefault(key, []).extend(near + [(stages[0], "A")])
         for number, stage in enumerate(stages):
             following = [(stages[number + 1], "A")] if number + 1 < len(stages) else far
-            groups[("new", (stage, "Y"), f"{net}_buffer{number}")] = following
+            groups[("new", (stage, "Y"), f"{key[-1]}_buffer{number}")] = following
         buffers += stages
 
     # Hold: an end that missed the margin in the last round gets spare buffers in front of it,
@@ -639,7 +688,10 @@ def main():
     choose.add_argument("--base", required=True, help="routed DEF of the base")
     choose.add_argument("--lef", nargs="+", required=True)
     choose.add_argument("--prefix", default="eco_metal")
-    choose.add_argument("--buffer-um", type=float, default=60.0, help="longest wire without a spare buffer")
+    choose.add_argument("--clock", default="clk", help="clock port of the new registers, reached through buffers alone")
+    choose.add_argument("--buffer-um", type=float, default=60.0, help="longest wire that a spare buffer drives")
+    choose.add_argument("--weak-um", type=float, default=30.0,
+                        help="longest wire that an x1 cell, a flop or a register of the base drives")
     choose.add_argument("--top-layer", default="M3", help="highest layer that the change may alter")
     choose.add_argument("--tie-penalty-um", type=float, default=100.0,
                         help="cost of a spare whose tie wiring reaches above the top layer")
