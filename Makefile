@@ -35,13 +35,18 @@ include tools/metal.mk
 
 CI_BUILD := build/ci
 
-.PHONY: ci ci-function-tile ci-function-top ci-top ci-grade
+.PHONY: ci ci-function ci-function-tile ci-function-top ci-top ci-grade ci-spare
 
-# Continuous integration: the model, each level's function checks and those of release 1.1's
-# patched top, the tile through global placement with its proof and early sign-off, the top
-# placed on that tile's views with its floorplan check and early sign-off, and the 1.2 GHz
-# grade's tile through global placement with its checks, proof and early sign-off
-ci: model ci-function-tile ci-function-top eco-function tile-ci ci-top ci-grade
+# Continuous integration: the model, the function checks of every release's sources, the tile
+# through global placement with its proof and early sign-off, the top placed on that tile's
+# views with its floorplan check and early sign-off, and the tiles of the 1.2 GHz grade and of
+# release 1.3's spare base through global placement with their checks, proof and early sign-off
+ci: model ci-function tile-ci ci-top ci-grade ci-spare
+
+# The tile's, release 1.0's top, the event number's patched top (releases 1.1 and 1.2) and the
+# truncation flags' (release 1.3), side by side
+ci-function:
+	$(MAKE) --no-print-directory -j 4 ci-function-tile ci-function-top eco-function flags-function
 
 ci-function-tile:
 	signoff run signoff/jet_tile.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/tile_function
@@ -52,6 +57,9 @@ ci-function-top:
 ci-grade:
 	$(MAKE) --no-print-directory GRADE=1g2 tile-ci
 
+ci-spare:
+	$(MAKE) --no-print-directory GRADE=1g2 SPARE=1 tile-ci
+
 # Each step is its own make call, so that the top's synthesis finds the views just written.
 ci-top:
 	$(MAKE) --no-print-directory tile-views TILE_VIEW_STAGE=3_3_place_gp
@@ -59,7 +67,7 @@ ci-top:
 	$(MAKE) --no-print-directory top-check TOP_STAGE=3_place
 	$(MAKE) --no-print-directory top-early TOP_STAGE=3_place
 
-.PHONY: signoff signoff-1.0 signoff-1.2
+.PHONY: signoff signoff-1.0 signoff-1.2 signoff-1.3
 
 # Release 1.1 from a clean checkout: each level to GDS and the top's timing ECO as in release
 # 1.0, the event number ECO on that top, the tile's and the ECO top's sign-off, and the
@@ -124,6 +132,29 @@ signoff-1.2:
 	done; \
 	$(GRADE_MAKE) top-signoff || status=1; \
 	$(GRADE_MAKE) -k floorplan-tile scan-tile xcheck-tile floorplan-top scan-top xcheck-top flat-timing || status=1; \
+	exit $$status
+
+# Release 1.3 from a clean checkout: the spare base of both levels in build/1g2/spare (after the
+# 1.06 GHz layouts whose pins it keeps), each level's sign-off and the project's checks, then the
+# truncation flags as a metal-only change on the base's top, its sign-off and the project's
+# checks on it. SIGNOFF_ARGS goes to all three sign-off runs.
+SPARE_MAKE = $(MAKE) --no-print-directory GRADE=1g2 SPARE=1
+METAL_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+
+signoff-1.3:
+	$(SPARE_MAKE) tile-grt
+	$(SPARE_MAKE) tile-route
+	$(SPARE_MAKE) tile-views
+	status=0; \
+	$(SPARE_MAKE) tile-signoff || status=1; \
+	for stage in top-place top-cts top-grt top-route top-final top-gds top-eco; do \
+		$(SPARE_MAKE) $$stage || exit 1; \
+	done; \
+	$(SPARE_MAKE) top-signoff || status=1; \
+	$(SPARE_MAKE) -k floorplan-tile scan-tile xcheck-tile floorplan-top scan-top xcheck-top flat-timing || status=1; \
+	$(MAKE) --no-print-directory metal-layout || exit 1; \
+	$(MAKE) --no-print-directory metal-signoff || status=1; \
+	$(MAKE) --no-print-directory -k metal-checks || status=1; \
 	exit $$status
 
 .PHONY: grade-gap
