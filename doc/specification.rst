@@ -708,20 +708,20 @@ AOI/OAI cells (enables, masks and sums of products), an XOR (a parity or a compa
 and flops (a missed pipeline stage, a sticky status bit). All are LVT, like the bulk of
 the design, and of the sizes that synthesis may use.
 
-========================  =====  ==============================================
-cell                      count  use
-========================  =====  ==============================================
-``INVx2``                 2      polarity, a multiplexer's select, a flop's output
-``BUFx4``                 2      fan-out, long wires, hold delay
-``NAND2x1``, ``NOR2x1``   2 each two-input logic, OR trees
-``AND2x2``, ``OR2x2``     1 each enables, flag merging
-``AOI21x1``, ``OAI21x1``  1 each set and clear terms of a register
-``AOI22x1``, ``OAI22x1``  1 each sums of products, a multiplexer
-``XOR2x1``                1      parity, compare, toggle
-``AO22x1``                1      two-input multiplexer with an inverter
-``SDFHx1``                2      scan flops, on ``clk`` or ``ring_clk``
-``TIELOx1``, ``TIEHIx1``  1 each the group's inputs, and a constant for a fix
-========================  =====  ==============================================
+========================  ======  ==================================================
+cell                      count   use
+========================  ======  ==================================================
+``INVx2``                 2       polarity, a multiplexer's select, a flop's output
+``BUFx4``                 2       fan-out, long wires, hold delay
+``NAND2x1``, ``NOR2x1``   2 each  two-input logic, OR trees
+``AND2x2``, ``OR2x2``     1 each  enables, flag merging
+``AOI21x1``, ``OAI21x1``  1 each  set and clear terms of a register
+``AOI22x1``, ``OAI22x1``  1 each  sums of products, a multiplexer
+``XOR2x1``                1       parity, compare, toggle
+``AO22x1``                1       two-input multiplexer with an inverter
+``SDFHx1``                2       scan flops, on ``clk`` or ``ring_clk``
+``TIELOx1``, ``TIEHIx1``  1 each  the group's inputs, and a constant for a fix
+========================  ======  ==================================================
 
 The kit has no two-input multiplexer cell, so an AO22 with one of the group's inverters on
 its select stands in for one. The kit's scan flop has only an inverted output (QN), so a
@@ -754,12 +754,12 @@ those of the other 49 on ``clk``. A group whose point falls on a macro, the keep
 gap in the rows moves along the rows to the nearest free place within 20 um, counting the
 moves in x and y together. The groups are listed, cell by cell, with the hand-off views.
 
-=====  ======  =====  ===========  ===========  =================================
-level  groups  cells  flops        of cells     of cell area
-=====  ======  =====  ===========  ===========  =================================
-tile   8       160    8 + 8 ring   1.4%         1.1% of about 1,790 um2
-top    58      1,160  98 + 18 ring 2.3% (own)   1.6% of about 8,800 um2
-=====  ======  =====  ===========  ===========  =================================
+=====  ======  =====  ============  ===========  ========================
+level  groups  cells  flops         of cells     of cell area
+=====  ======  =====  ============  ===========  ========================
+tile   8       160    8 + 8 ring    1.4%         1.1% of about 1,790 um2
+top    58      1,160  98 + 18 ring  2.3% (own)   1.6% of about 8,800 um2
+=====  ======  =====  ============  ===========  ========================
 
 The shares are against release 1.2's placed counts (11,391 and 51,165 own cells, run
 release-1.2). The eight tiles carry 1,280 spares between them, which serve only a change
@@ -832,15 +832,20 @@ cycle in which ``region_overflow_inc`` is not zero, and ``load_start`` copies it
 clears ``region_seen``, and so do an early end and the core reset. The early end comes from
 the numbering unit's fourth early-delay stage, and ``early_end_inverted`` takes it across
 the die, so that it marks the early end in the same cycle after the end as ``load_start``
-marks an accepted end. Bit 53 is ``jets_seen``, which is set in every cycle in which the status block's
-dropped count (``dropped_q``) is not zero and is cleared by ``load_start``. The tiles' last
+marks an accepted end. Bit 53 is ``jets_seen``, which is set in every cycle in which ``dropped_q`` is not zero
+and is cleared by ``load_start``. ``dropped_q`` is the status block's registered count of
+the ``jet_overflow`` pulses that arrive in one cycle (0 to 8, four bits), and
+``region_overflow_inc`` likewise the feeder's count of the candidates dropped in one cycle
+(six bits). Neither is a status counter, which only a core reset clears. The tiles' last
 pulse of an event comes long before the next load, so ``jets_seen`` needs no second
 register.
 
 At the east end, ``jet_output_merge`` copies ``region_load`` and ``jets_seen`` into
 ``flags_east_inverted`` in every cycle. The lane's flag registers (``lane_flags``) take
-them from there in the cycle of the first beat, hold them while ``jet_tvalid`` is high, and
-are zero between bursts and while the core reset is low, as ``lane_number`` is. A burst
+them from there while the burst runs (``merging``) and ``jet_tvalid`` is still low, which
+is the cycle of the first beat, hold them while the burst runs, and are zero otherwise and
+while the core reset is low. They therefore drop to zero with ``jet_tvalid`` after the last
+beat, so ``jet_tdata`` is zero between bursts, as for ``lane_number``. A burst
 register beside the event number's would also work, but holding the flags in the lane
 registers saves two registers. ``jet_tvalid`` is always low in the first beat's cycle,
 because bursts start at least 144 cycles apart.
@@ -907,7 +912,9 @@ At S = 16 the flags are final at cycle 141, ``flags_east_inverted`` takes them a
 the lane at 151, while the next event can change ``region_load`` and ``jets_seen`` from 151
 and ``flags_east_inverted`` from 152. The lane has therefore one cycle to spare at the
 minimum interval, and the schedule leaves the latency of 167 cycles and the interval of 144
-unchanged.
+unchanged. A pipeline stage added after the load, which the latency budget would otherwise
+allow, uses up that cycle, and a second one needs a burst register for the flags beside the
+event number's.
 
 Cases at the limits
 -------------------
@@ -964,3 +971,93 @@ cell                           count    function
 
 The spare groups hold none of the four- and five-input gates, so the metal-only ECO maps
 these cones again onto the spare mix.
+
+Truncation flags ECO
+====================
+
+The truncation flags go onto the routed top of the release 1.3 base as a metal-only change
+(``make metal-layout``). The stage starts from the base's final DEF and the synthesis of the
+flags' patched copy, and it changes connections and wires only. No cell is added, removed,
+moved or resized, and the two tie cells that held bits 52 and 53 at zero stay where they
+are, each with its output on a net of its own.
+
+Mapping onto the spares
+-----------------------
+
+The cone of the change is found as for the event number: the eight new registers of the
+flags' synthesis and the fan-in of bits 52 and 53, traced back to registers of the base by
+name. Its gates are written out as Boolean functions and synthesised again with the spare
+groups' gate kinds alone. A group holds ``AND2x2`` and ``OR2x2`` once but ``NAND2x1``,
+``NOR2x1`` and ``INVx2`` twice, so the first two are barred as well, and the AND trees of
+the overflow and dropped-jet tests fall on kinds that each group has twice. The 16 gates of
+the flags' synthesis become 23 spare gates (run top-metal1):
+
+=====================  =====  ====================================================
+spare                  count  use
+=====================  =====  ====================================================
+``NAND2x1``            7      the AND trees of ``region_overflow_inc`` and
+                              ``dropped_q``, and the lane's first beat
+``NOR2x1``             5      the same trees, the live beat and ``region_seen``'s
+                              reset
+``INVx2``              5      ``load_start``'s polarity, the lane's beat terms and
+                              the drivers of bits 52 and 53
+``OAI21x1``            3      set and clear of ``region_seen`` and ``jets_seen``
+``OAI22x1``            1      ``region_load``'s load at ``load_start``
+``AO22x1``             2      the lane flags' load on the first beat and their hold
+``SDFHx1``             8      the new registers
+``BUFx4``              14     the wires across the die
+=====================  =====  ====================================================
+
+Each cell goes to a free spare of its own master, chosen by place so that the wires are
+short. A new register takes a spare flop whose clock reaches ``clk`` through buffers alone,
+because the nine south groups' flops are on ``ring_clk``. Only its data input and output are
+rewired, and its clock, scan enable and scan input stay as they are, so the clock tree and
+the scan chains are the base's and every new register shifts in its chain. A tapped signal
+is joined at the net of its buffer tree nearest to the new load. A spare cell drives at most
+30 um of wire and a spare buffer at most 60 um, which keeps the slew under the library's
+limit of 320 ps at SS. The three wires that cross the die, from ``region_load`` and
+``jets_seen`` to ``flags_east_inverted`` and from ``early_delay[3]`` to
+``early_end_inverted``, carry most of the spare buffers.
+
+Masks
+-----
+
+The pins of the spares and of the tapped registers are on M1, so the change needs V1 and
+M2, and M3 for the other direction. Spare buffers every 60 um let M2 and M3 carry the wires
+across the die, so the change leaves M4 and M6 to the spine's buses. The ports of bits 52
+and 53 are on M4 at the east edge. Each port net keeps its via to M4 and its M4 stub, and
+the new driver joins that via on M3, so V3 and M4 do not change there either. A spare whose
+inputs leave the group's low tie takes the tie's wire to those inputs with it, and where
+that wire runs on M4 the spare is not taken (89 of the base's 1,044 free spares), so no tie
+loses a shape above M3. Five masks change (M1, V1, M2, V2 and M3), and the change's
+sign-off holds the wires, vias and fill of V0, V3 to V9, M4 to M9 and the pad layer to the
+base's.
+
+The router moves the neighbours of the nets that it routes, and neither fixed wires nor
+don't-touch hold them. The stage therefore routes in a scratch copy of the layout in which
+every other net is special and its wires are special wires, routes the changed nets there
+on M2 and M3, and splices their wires into the base's DEF, so every other net is the base's
+line for line. A tapped net keeps its wires and gains a branch from one of its old pins to
+the new loads. A tie keeps its wires less the part that led only to the inputs it lost.
+
+Ceilings
+--------
+
+=================  =======  ===============================================================
+figure             ceiling  derivation
+=================  =======  ===============================================================
+cells added        0        a metal-only change
+cells removed      0        the tie cells of bits 52 and 53 stay
+cells moved        0        spares are fixed, and so is every other cell
+cells resized      0        each cell keeps its master
+nets rerouted      110      21 nets of spare gates (the 23 less the two drivers of the
+                            ports), up to 20 of spare buffers (14 on the long wires and 6
+                            for hold), 8 spare flop outputs, 18 tapped nets (one for each
+                            tapped input of the cone at most), up to 30 ties (one for
+                            each group that gives a spare) and the 2 port nets make 99,
+                            and a tenth more for a change of choice between rounds
+=================  =======  ===============================================================
+
+Run top-metal1 measured no cell added, removed, moved or resized and 81 nets rerouted by
+sign-off's count: 35 new nets (21 of gates, 14 of buffers), 8 spare flop outputs, 16
+tapped nets, 20 ties and the 2 port nets.
