@@ -126,7 +126,14 @@ foreach mode $modes {
         puts $report "== $mode $name"
         report_checks -corner $corner -path_delay max -group_path_count 3 -format full_clock_expanded >> $paths
         report_checks -corner $corner -path_delay min -group_path_count 3 >> $paths
-        foreach pin [get_pins -quiet spare_*/D] {
+        set ends [get_pins -quiet spare_*/D]
+        foreach name $changed {
+            set port [get_ports -quiet $name]
+            if {$port ne "" && [get_property $port direction] eq "output"} {
+                lappend ends $port
+            }
+        }
+        foreach pin $ends {
             set net [get_nets -quiet -of_objects $pin]
             if {$net eq "" || [string match spare_*_tie_low [get_full_name $net]]} {
                 continue
@@ -140,7 +147,8 @@ foreach mode $modes {
             set name [get_full_name $pin]
             puts $report [format "end %s %s %s: setup %.2f ps, hold %.2f ps" $name $mode $corner \
                 [get_property $late slack] $slack]
-            if {$slack < $hold_margin && (![dict exists $short $name] || [dict get $short $name] > $slack)} {
+            if {[string match */D $name] && $slack < $hold_margin
+                && (![dict exists $short $name] || [dict get $short $name] > $slack)} {
                 dict set short $name $slack
             }
         }
