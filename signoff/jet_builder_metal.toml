@@ -4,12 +4,40 @@ name = "jet_builder_metal"
 patience = 3
 
 # Release 1.3's metal-only change on the base's top: the truncation flags' patched copy of the
-# sources, synthesised in build/flags at a core period of 833 ps
+# sources, synthesised in build/flags at a core period of 833 ps, on the spares of the base's
+# final layout as the metal ECO stage wires them
 [files]
 synth = "build/flags/synth/jet_builder.synth.v"
-# Release 1.2's layout stands in until the metal-only ECO's layout replaces it
-def = "build/1g2/top/jet_builder_7_eco.def"
-gds = "build/1g2/top/orfs/results/asap7/jet_builder/eco/6_final.gds"
+def = "build/metal/jet_builder_metal.def"
+gds = "build/1g2/spare/top/orfs/results/asap7/jet_builder/metal/6_final.gds"
+
+# The base's final top. The change rewires spares alone, so every cell keeps its master and
+# place, and its wires lie on M1 to M3 with the vias V1 and V2. Every other mask is held.
+[frozen]
+start = "build/1g2/spare/top/jet_builder_7_eco.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["V0", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+
+# Ceilings of the metal-only change, derived from its plan in the specification
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 110
 
 [[mode]]
 name = "func"
