@@ -38,8 +38,8 @@ $(TILE_NETLIST): $(TILE_RTL) constraints/jet_tile.sdc tools/synth_tile.tcl
 TILE_PIN_DEF := $(if $(GRADE),build/tile/jet_tile_6_final.def)
 ifneq ($(GRADE),)
 build/tile/jet_tile_6_final.def:
-	env -u JET_PERIOD $(MAKE) --no-print-directory GRADE= tile-grt
-	env -u JET_PERIOD $(MAKE) --no-print-directory GRADE= tile-route
+	env -u JET_PERIOD $(MAKE) --no-print-directory GRADE= SPARE= tile-grt
+	env -u JET_PERIOD $(MAKE) --no-print-directory GRADE= SPARE= tile-route
 endif
 
 # The flow starts from the synthesised netlist, copied in as its first result. make -o keeps

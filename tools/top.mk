@@ -41,9 +41,9 @@ $(TOP_NETLIST): $(TOP_SOURCES) tools/synth_top.tcl $(wildcard $(TILE_SLOW_LIB))
 TOP_PIN_DEF := $(if $(GRADE),build/top/jet_builder_6_final.def)
 ifneq ($(GRADE),)
 build/top/jet_builder_6_final.def: build/tile/jet_tile_6_final.def
-	env -u JET_PERIOD $(MAKE) --no-print-directory GRADE= tile-views
+	env -u JET_PERIOD $(MAKE) --no-print-directory GRADE= SPARE= tile-views
 	for stage in top-place top-cts top-grt top-route top-final; do \
-		env -u JET_PERIOD $(MAKE) --no-print-directory GRADE= $$stage || exit 1; \
+		env -u JET_PERIOD $(MAKE) --no-print-directory GRADE= SPARE= $$stage || exit 1; \
 	done
 endif
 
