@@ -10,6 +10,18 @@ HANDOFF_PYTHON := $(or $(PYTHON_EXE),python3)
 # (variant number, signed off in build/eco/signoff); release 1.0's is the timing ECO's:
 #   make handoff HANDOFF_RELEASE=1.0 HANDOFF_TOP_VARIANT=eco HANDOFF_TOP_SIGNOFF=build/top/signoff \
 #       HANDOFF_TOP_DEF=build/top/jet_builder_7_eco.def HANDOFF_TOP_RUN=top-r3
+# GRADE=1g2 SPARE=1 writes release 1.3 into build/1g2/spare/handoff: the spare base's tile and
+# the top of the metal-only ECO on the base, with a list of each level's spare cells.
+ifneq ($(SPARE),)
+HANDOFF_RELEASE ?= 1.3
+HANDOFF_TILE_SIGNOFF ?= build/signoff/jet_tile_spare
+HANDOFF_TOP_SIGNOFF ?= build/metal/signoff
+HANDOFF_TOP_DEF ?= build/metal/jet_builder_metal.def
+HANDOFF_TILE_RUN ?= tile-s2
+HANDOFF_TOP_RUN ?= top-metal1
+HANDOFF_TOP_VARIANT ?= metal
+HANDOFF_SPARES ?= 1
+endif
 # GRADE=1g2 writes release 1.2, the 1.2 GHz grade, from build/1g2 into build/1g2/handoff.
 ifeq ($(GRADE),1g2)
 HANDOFF_RELEASE ?= 1.2
@@ -68,7 +80,7 @@ define handoff_spef
 	done
 endef
 
-.PHONY: handoff-tile handoff-top handoff-manifest handoff-clean
+.PHONY: handoff-tile handoff-top handoff-spares handoff-manifest handoff-clean
 
 handoff-tile:
 	@for file in 6_final.odb 6_final.gds; do test -f $(HANDOFF_TILE_RESULTS)/$$file \
@@ -178,6 +190,15 @@ handoff-top:
 	done
 
 # Manifest: each file with its origin, the run and the commit
+# Spare cells of each level, cell by cell, with what the metal-only ECO made of those it used
+HANDOFF_SPARE_USED ?= build/metal/assignment.json
+handoff-spares:
+	mkdir -p $(HANDOFF_TILE_OUT)/spares $(HANDOFF_TOP_OUT)/spares
+	$(HANDOFF_PYTHON) scripts/spare_list.py --def $(HANDOFF_TILE_DEF) --expect-groups 8 \
+		--out $(HANDOFF_TILE_OUT)/spares/jet_tile_spares.csv
+	$(HANDOFF_PYTHON) scripts/spare_list.py --def $(HANDOFF_TOP_DEF) --expect-groups 58 \
+		--used $(HANDOFF_SPARE_USED) --out $(HANDOFF_TOP_OUT)/spares/jet_builder_spares.csv
+
 handoff-manifest:
 	$(HANDOFF_PYTHON) scripts/handoff_manifest.py --out $(HANDOFF_DIR) --release $(HANDOFF_RELEASE) \
 		--period $(or $(JET_PERIOD),943) \
