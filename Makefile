@@ -184,8 +184,10 @@ grade-gap:
 
 .PHONY: handoff
 
-# Hand-off views of both levels from their final databases, into build/handoff
+# Hand-off views of both levels from their final databases, into build/handoff (GRADE and SPARE
+# name the release's folder), with the spare lists where the release has spares
 handoff:
 	$(MAKE) --no-print-directory handoff-tile
 	$(MAKE) --no-print-directory handoff-top
+	$(if $(HANDOFF_SPARES),$(MAKE) --no-print-directory handoff-spares)
 	$(MAKE) --no-print-directory handoff-manifest

@@ -17,6 +17,7 @@ ORIGINS = {
         ("netlist/*.v", "handoff", "the routed tile's database (6_final.odb)"),
         ("spef/*.spef", "tile-signoff", None),
         ("sdc/*.sdc", "handoff", "constraints/jet_tile.sdc on 6_final.odb with sign-off's extraction"),
+        ("spares/*.csv", "handoff", "the spare groups of the routed tile's DEF (scripts/spare_list.py)", "spares"),
     ],
     "jet_builder": [
         ("gds/*.gds", "{stage}", "the merge of {what} top, the routed tile and the kit's cells ({build}/orfs/results/asap7/jet_builder/{variant}/6_final.gds)"),
@@ -25,13 +26,18 @@ ORIGINS = {
         ("netlist/*.v", "handoff", "{what} database ({variant}/6_final.odb)"),
         ("spef/*.spef", "", None),
         ("sdc/*.sdc", "handoff", "constraints/jet_builder.sdc on {variant}/6_final.odb with sign-off's extraction"),
+        ("spares/*.csv", "handoff", "the spare groups of {what} DEF and what the change made of those it used (scripts/spare_list.py)", "spares"),
     ],
 }
+
+# Releases whose layouts hold spare cells
+SPARE_RELEASES = ("1.3",)
 
 # Stage that writes each final database
 STAGES = {"base": ("tile-route", "the routed tile's", "tile-signoff"),
           "eco": ("top-eco", "the timing ECO's", "top-signoff"),
-          "number": ("eco-layout", "the event number ECO's", "eco-signoff")}
+          "number": ("eco-layout", "the event number ECO's", "eco-signoff"),
+          "metal": ("metal-layout", "the metal-only ECO's", "metal-signoff")}
 
 
 def git(*args):
@@ -102,9 +108,14 @@ def main():
         read_final = signed.exists() and report.exists() and digest(signed) in report.read_text()
         lines.append(f"  sign-off read {signed}: {'yes' if read_final else 'no'}")
         listed = set()
-        for pattern, target, source in ORIGINS[name]:
+        for pattern, target, source, *only in ORIGINS[name]:
             target = target.format(stage=stage)
             files = sorted((out / name).glob(pattern))
+            # The spare lists belong to the releases that have spares
+            if only and args.release not in SPARE_RELEASES:
+                if files:
+                    faults.append(f"{name}/{pattern}: release {args.release} has no spares")
+                continue
             if not files:
                 faults.append(f"{name}/{pattern}: no file")
             digests = set()

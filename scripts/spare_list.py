@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import json
 import math
 import re
 import sys
@@ -60,14 +61,24 @@ def read_def(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--used", help="instances that a change uses, one a line, with what each does")
+    parser.add_argument("--used", help="instances that a change uses: a text file, one a line with what each does, "
+                        "or the metal-only ECO's choice (.json)")
     parser.add_argument("--expect-groups", type=int, required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     units, spares, cells = read_def(args.def_path)
     used = {}
-    if args.used:
+    if args.used and args.used.endswith(".json"):
+        # The metal-only ECO's choice: each cone cell or register on a spare, and the buffers
+        with open(args.used) as handle:
+            choice = json.load(handle)
+        for cell, spare in choice["cells"].items():
+            name = cell.replace("\\", "").split("$")[0]
+            used[spare] = f"register {name}" if not name.startswith("_") else f"gate {name} of the change's cone"
+        for spare in choice["buffers"]:
+            used[spare] = "buffer on a wire of the change"
+    elif args.used:
         with open(args.used) as handle:
             for line in handle:
                 fields = line.split(None, 1)
