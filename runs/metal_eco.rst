@@ -102,10 +102,21 @@ Sign-off
     PASS  clocks       16 of 16 items passed, 770 s
     SIGNOFF PARTIAL jet_builder_metal (not signed off): 6 passed
 
+The project's checks on the change's layout (``make metal-checks``) gave::
+
+    TOP FLOORPLAN CHECK PASSED
+    SCAN PASS jet_builder: 17 chains traced and shifted, longest 2182 flops
+    XCHECK PASS jet_builder: rtl synth layout_metal
+    FLAT TIMING FAIL: 4 problems; worst flat setup None ps, hold None ps over 2 modes and 2 corners
+
+Every spare flop that the change uses stays in its chain, and the 17 chains shift with no
+wrong bit. In the four-state run no bit of ``jet_tdata`` is unknown at the end. Flat timing
+could not run, because it reads the whole sign-off runs of the base's tile and of the
+change, and neither exists yet.
+
 Not yet run or checked: the rest of the sign-off (routing, antenna, DRC and its further
 seeds over the windows that the change touches, LVS, gate-level simulation, power and IR
-drop, the bench and the record), the project's checks on the change's layout (``make
-metal-checks``: scan shift through every chain, four-state reset and flat timing), and the
-hold round with spare buffers, which no end has needed; it was tried once on a chosen end
-and put one spare buffer before it. The partial run timed the tiles with release 1.2's tile
-views, which the configuration names, while the base's layout holds the spare tile.
+drop, the bench and the record), flat timing, and the hold round with spare buffers, which
+no end has needed; it was tried once on a chosen end and put one spare buffer before it. The
+partial run timed the tiles with release 1.2's tile views, which the configuration names,
+while the base's layout holds the spare tile.

@@ -15,7 +15,6 @@ from eco_wires import Def, Graph, Lef, centre, path_elements, pin_nodes, termina
 from scan_chains import parse  # noqa: E402
 
 SPARE = re.compile(r"^spare_(\d+)_([a-z0-9]+)_(\d+)$")
-SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG)\w*_ASAP7_75t_(R|L|SL)$")
 
 
 def fail(text):
@@ -156,7 +155,6 @@ def module_step(arguments):
           + ", ".join(f"{count} {kind}" for kind, count in sorted(counts.items())))
 
 
-
 # Spares and the pins of the base layout
 class Layout:
     def __init__(self, design, lef):
@@ -179,11 +177,6 @@ class Layout:
             x, y = centre(terminal_shapes(self.design, self.lef, inst, pin))
             self.pin_cache[key] = (x / self.design.dbu, y / self.design.dbu)
         return self.pin_cache[key]
-
-    def inputs(self, inst):
-        master = self.design.components[inst][0]
-        return [pin for pin in self.lef.macros[master]["pins"]
-                if (inst, pin) in self.net_of and pin not in ("VDD", "VSS")]
 
     def free(self, inst):
         """A spare is free while every input it has is on its group's low tie."""
@@ -249,18 +242,16 @@ def span(points):
     return max(xs) - min(xs) + max(ys) - min(ys)
 
 
-# Pin names of the spare masters, by the mapped cell's pins
-SPARE_MASTER = {"INVx2": "invx2", "BUFx4": "bufx4", "NAND2x1": "nand2x1", "NOR2x1": "nor2x1",
-                "AND2x2": "and2x2", "OR2x2": "or2x2", "AOI21x1": "aoi21x1", "OAI21x1": "oai21x1",
-                "AOI22x1": "aoi22x1", "OAI22x1": "oai22x1", "XOR2x1": "xor2x1", "AO22x1": "ao22x1",
-                "SDFHx1": "sdfhx1"}
+# Kinds of the spare groups that a change can wire up
+SPARE_KINDS = {"INVx2", "BUFx4", "NAND2x1", "NOR2x1", "AND2x2", "OR2x2", "AOI21x1", "OAI21x1",
+               "AOI22x1", "OAI22x1", "XOR2x1", "AO22x1", "SDFHx1"}
 
 
-def tie_costs(design, lef, layout, top_layer, cost):
-    """A spare whose tie wiring would lose a shape above the router's layers costs extra, since
-    taking it would change a mask that the change otherwise leaves alone."""
+def high_ties(design, lef, layout, top_layer):
+    """The free spares whose tie wiring would lose a shape above the router's layers, which
+    would change a mask that the change otherwise leaves alone."""
     allowed = lef.routing[:lef.routing.index(top_layer) + 1]
-    costs = {}
+    found = set()
     for inst, spare in layout.spares.items():
         if not layout.free(inst):
             continue
@@ -276,9 +267,9 @@ def tie_costs(design, lef, layout, top_layer, cost):
             for element in path_elements(graph.paths[number], lef):
                 layers |= set(element[3]) if element[0] == "via" else {element[1]}
             if layers - set(allowed):
-                costs[inst] = cost
+                found.add(inst)
                 break
-    return costs
+    return found
 
 
 def held_losses(design, lef, net_name, removed, top_layer):
@@ -303,8 +294,7 @@ def assign_step(arguments, excluded=frozenset(), cache={}):
         lef = Lef(arguments.lef, base.dbu)
         lef.add_def_vias(base.vias)
         layout = Layout(base, lef)
-        cache.update(base=base, lef=lef, layout=layout,
-                     penalty=tie_costs(base, lef, layout, arguments.top_layer, arguments.tie_penalty_um))
+        cache.update(base=base, lef=lef, layout=layout, high=high_ties(base, lef, layout, arguments.top_layer))
     base, lef, layout = cache["base"], cache["lef"], cache["layout"]
     with open(arguments.map) as handle:
         meaning = json.load(handle)
@@ -315,8 +305,7 @@ def assign_step(arguments, excluded=frozenset(), cache={}):
     mapped = modules["eco_cone"]
     # A spare whose tie wiring reaches above the top layer is left out, as are those of a group
     # whose spares together would trim such wiring (found in an earlier pass)
-    penalty = {}
-    banned = set(cache["penalty"]) | set(excluded)
+    banned = cache["high"] | set(excluded)
 
     # Objects to place: the mapped gates and the new registers, each on a spare of its own master
     objects = {}
@@ -324,13 +313,13 @@ def assign_step(arguments, excluded=frozenset(), cache={}):
         if cell == "assign":
             continue
         kind = cell.split("_ASAP7")[0]
-        if kind not in SPARE_MASTER or kind == "SDFHx1":
+        if kind not in SPARE_KINDS or kind == "SDFHx1":
             fail(f"mapped cell {name} is a {cell}, which no spare group has")
         objects[name] = {"kind": kind, "pins": {pin: nets[0] for pin, nets in pins.items()}}
     for register in sorted(meaning["registers"]):
         q = next(port for port, item in ports.items() if item["kind"] == "q" and item["key"] == register)
         d = next(port for port, item in ports.items() if item["kind"] == "d" and item["key"] == register)
-        objects[register] = {"kind": "SDFHx1", "pins": {"QN": q, "D": d}, "register": True}
+        objects[register] = {"kind": "SDFHx1", "pins": {"QN": q, "D": d}}
     assigns = {pins["Y"]: pins["A"] for name, (cell, pins) in mapped.instances.items() if cell == "assign"}
 
     def resolve(net):
@@ -366,7 +355,7 @@ def assign_step(arguments, excluded=frozenset(), cache={}):
     spares_by_kind = defaultdict(list)
     for inst, spare in layout.spares.items():
         kind = spare["master"].split("_ASAP7")[0]
-        if kind in SPARE_MASTER and layout.free(inst) and inst not in banned:
+        if kind in SPARE_KINDS and layout.free(inst) and inst not in banned:
             # the new registers are on the free core clock, so flops on ring_clk or behind a
             # clock gate do not serve
             if kind == "SDFHx1" and layout.clock_root(inst) != arguments.clock:
@@ -382,7 +371,7 @@ def assign_step(arguments, excluded=frozenset(), cache={}):
     def position(owner, pin):
         if owner in ("tap", "port"):
             return fixed[(owner, pin)]
-        return layout.point(place[owner], pin if objects[owner]["kind"] != "SDFHx1" else pin)
+        return layout.point(place[owner], pin)
 
     def net_cost(net):
         record = nets[net]
@@ -403,7 +392,7 @@ def assign_step(arguments, excluded=frozenset(), cache={}):
                 nets_of[pin[0]].add(net)
 
     def cost_of(name):
-        return sum(net_cost(net) for net in nets_of[name]) + penalty.get(place[name], 0.0)
+        return sum(net_cost(net) for net in nets_of[name])
 
     # Start: each object at the free spare nearest the middle of its fixed neighbours
     taken = set()
@@ -418,13 +407,14 @@ def assign_step(arguments, excluded=frozenset(), cache={}):
                 elif pin is not None and pin[0] in place:
                     anchors.append(layout.point(place[pin[0]], pin[1]))
         if not anchors:
-            anchors = [(165.0, 83.0)]
+            # nothing placed beside it yet: start from the die's centre
+            x1, y1, x2, y2 = base.die
+            anchors = [((x1 + x2) / 2 / base.dbu, (y1 + y2) / 2 / base.dbu)]
         xs = sorted(a[0] for a in anchors)
         ys = sorted(a[1] for a in anchors)
         middle = (xs[len(xs) // 2], ys[len(ys) // 2])
         choices = [inst for inst in spares_by_kind[objects[name]["kind"]] if inst not in taken]
-        best = min(choices, key=lambda inst: distance(layout.point(inst, next(iter(objects[name]["pins"]))), middle)
-                   + penalty.get(inst, 0.0))
+        best = min(choices, key=lambda inst: distance(layout.point(inst, next(iter(objects[name]["pins"]))), middle))
         place[name] = best
         taken.add(best)
 
@@ -543,7 +533,7 @@ def assign_step(arguments, excluded=frozenset(), cache={}):
                 fail(f"no spare buffer within {2 * limit} um on the way from {point} to {target}")
             pick = min(options, key=lambda inst: distance(layout.point(inst, "A"), target)
                        + 0.5 * (distance(point, layout.point(inst, "A")) + distance(layout.point(inst, "A"), target)
-                                - distance(point, target)) + penalty.get(inst, 0.0))
+                                - distance(point, target)))
             free_buffers.remove(pick)
             taken.add(pick)
             stages.append(pick)
@@ -665,7 +655,7 @@ def assign_step(arguments, excluded=frozenset(), cache={}):
     with open(arguments.report, "w") as handle:
         json.dump(summary, handle, indent=1)
     total = sum(net_cost(net) for net in nets)
-    print(f"eco_spares: {len(cache['penalty'])} free spares have tie wiring above {arguments.top_layer}, "
+    print(f"eco_spares: {len(cache['high'])} free spares have tie wiring above {arguments.top_layer}, "
           f"{len(excluded)} more left out for it, {sum(len(v) for v in spares_by_kind.values())} to choose from")
     print(f"eco_spares: {len(place)} cells and {len(buffers)} buffers on spares, "
           f"{sum(1 for n in nets_written if n[1] == 'new')} new nets, "
@@ -693,8 +683,6 @@ def main():
     choose.add_argument("--weak-um", type=float, default=30.0,
                         help="longest wire that an x1 cell, a flop or a register of the base drives")
     choose.add_argument("--top-layer", default="M3", help="highest layer that the change may alter")
-    choose.add_argument("--tie-penalty-um", type=float, default=100.0,
-                        help="cost of a spare whose tie wiring reaches above the top layer")
     choose.add_argument("--hold", help="ends under the hold margin in the last round, with their slack in ps")
     choose.add_argument("--exclude", help="spares not to use, such as those whose pins the router could not reach")
     choose.add_argument("--hold-margin", type=float, default=10.0, help="hold margin in ps")

@@ -231,6 +231,8 @@ class Def:
         self.read_vias()
         units = re.search(r"UNITS DISTANCE MICRONS (\d+)", "\n".join(self.head[:20]))
         self.dbu = int(units.group(1)) if units else 1000
+        die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", "\n".join(self.head[:20]))
+        self.die = tuple(int(value) for value in die.groups()) if die else None
 
     def find(self, key):
         for number, line in enumerate(self.lines):
@@ -407,14 +409,7 @@ class Graph:
                     if x1 <= node[1] <= x2 and y1 <= node[2] <= y2:
                         self.nodes_of[number].add(node)
 
-    def users(self):
-        table = defaultdict(set)
-        for number, nodes in enumerate(self.nodes_of):
-            for node in nodes:
-                table[node].add(number)
-        return table
-
-    def prune(self, terminal_nodes, keep=()):
+    def prune(self, terminal_nodes):
         """Paths left once every dangling path is taken away, dangling meaning it reaches the rest
         at one node at most. Patches go with the last real path at their node."""
         alive = set(range(len(self.paths)))
@@ -427,8 +422,6 @@ class Graph:
                     for node in self.nodes_of[number]:
                         table[node].add(number)
             for number in sorted(alive):
-                if number in keep:
-                    continue
                 if self.patch_only[number]:
                     node = next(iter(self.nodes_of[number]))
                     if not table.get(node) and node not in terminal_nodes:
@@ -607,7 +600,7 @@ def plan(base, patched, lef, top_layer, avoid=()):
         if not added:
             plans[net.name] = record
             continue
-        record["route"] = f"{net.name}__eco" if not net.name.startswith("\\") else f"{net.name}__eco"
+        record["route"] = f"{net.name}__eco"
         # Only pins that the router can reach on its layers serve as the joint
         iterms = [conn for conn in remaining if conn[0] != "PIN" and terminal_name(conn) not in avoid
                   and any(layer in allowed or layer == "M1" for layer, _ in shapes[terminal_name(conn)])]
@@ -654,6 +647,7 @@ def restore_stub(graph, alive, allowed):
 
 
 def find_stub(graph, alive, allowed):
+    """The shortest way back along pruned paths to a node on an allowed layer, breadth first."""
     alive = set(alive)
     for number in alive:
         for node in graph.nodes_of[number]:
@@ -708,11 +702,10 @@ def apply_connectivity(design, plans, scratch):
             continue
         attach = tuple(record["attach"].split("/", 1))
         moved = set(tuple(conn.split("/", 1)) for conn in record["added"]) | {attach}
+        net.conns = [conn for conn in net.conns if conn not in moved]
         if "stub" in record:
+            # the stub lies above the router's layers, and the stand-in pin covers its end
             net.paths = []
-            net.conns = [conn for conn in net.conns if conn not in moved]
-        else:
-            net.conns = [conn for conn in net.conns if conn not in moved]
         design.new_net(record["route"], [attach] + [tuple(conn.split("/", 1)) for conn in record["added"]])
         if "stub" in record:
             stub = record["stub"]
@@ -722,7 +715,6 @@ def apply_connectivity(design, plans, scratch):
             number = bterm["layer_line"]
             design.head[number] = (f"        + LAYER {stub['layer']} ( {box[0] - ox} {box[1] - oy} ) "
                                    f"( {box[2] - ox} {box[3] - oy} )")
-            bterm["net_name"] = record["route"]
             fix_pin_net(design, stub["pin"], record["route"])
 
 
