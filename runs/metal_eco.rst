@@ -2,10 +2,10 @@ Truncation flags ECO
 ====================
 
 Run top-metal1 put release 1.3's truncation flags onto the routed top of the release 1.3
-base as a metal-only change (``make metal-layout`` on the base in ``build/1g2/spare``, the
-flags' synthesis in ``build/flags``). It then passed the layout and timing checks of its
-sign-off (``make metal-signoff-part``). The whole sign-off and the DRC draws have not run
-yet.
+base as a metal-only change (``make metal-layout`` on the base's run top-s4 in
+``build/1g2/spare``, with the flags' synthesis in ``build/flags``). It then passed the
+layout and timing checks of its sign-off (``make metal-signoff-part``). The whole sign-off
+and the DRC draws have not run yet.
 
 The stage maps the cone of the change onto the spare kinds, chooses a spare for every cell
 by place, routes the changed nets on M2 and M3 in a scratch copy in which every other net is
@@ -13,15 +13,15 @@ held as special wiring, and splices their wires into the base's DEF. The specifi
 (section "Truncation flags ECO") gives the plan and the ceilings.
 
 =================================  ==================  ==================
-figure                             base                top-metal1
+figure                             base (top-s4)       top-metal1
 =================================  ==================  ==================
 setup, func, SS / FF (flow)        +48.20 / +224.03    +48.20 / +224.01
 setup, shift, SS / FF (flow)       +461.00 / +651.08   +461.00 / +651.08
 hold, func and shift, SS / FF      +26.81 / +10.29     +26.80 / +10.26
-setup / hold, sign-off             \-                  +61.8 / +9.7 ps
+setup / hold, sign-off             +61.8 / +9.7 ps     +61.8 / +9.7 ps
 new ends, worst setup (SS)         \-                  +189.6 ps (bit 53)
 new ends, worst hold (FF)          \-                  +14.5 ps (bit 52)
-clock slew, worst (sign-off)       \-                  36.6 ps
+clock slew, worst (sign-off)       36.6 ps             36.6 ps
 cells added / removed              \-                  0 / 0
 cells moved / resized              \-                  0 / 0
 nets rerouted (sign-off)           \-                  81
@@ -31,7 +31,8 @@ masks changed                      \-                  M1, V1, M2, V2, M3
 The flow figures are the base's timing ECO stage and the metal stage's own extraction of the
 final layout, in ps. The worst paths of both are the base's: the change's register ends have
 +361.5 ps of setup at SS and +22.7 ps of hold at FF, and the two ports +189.6 ps and +14.5 ps.
-Sign-off's slack is from ``build/metal/signoff_part``.
+Sign-off's figures are the base's whole sign-off (run record "Spare base of release 1.3") and the
+change's partial one in ``build/metal/signoff_part``.
 
 Spares used
 -----------
