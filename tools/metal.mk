@@ -1,6 +1,4 @@
-# Metal-only ECO of release 1.3 on the base's final top: the truncation flags' cone, its mapping
-# by gatesyn onto the spare kinds, the choice of spares, and the layout stage that laypnr runs on
-# the base's DEF, as the variant "metal" of the base top's ORFS work folder
+# Release 1.3's metal-only ECO on the base's top, mapped by gatesyn and wired by laypnr
 
 METAL_BUILD := build/metal
 METAL_HOME := $(abspath $(METAL_BUILD))
