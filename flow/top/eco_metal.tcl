@@ -1,6 +1,4 @@
-# Metal-only ECO on the base's final top: the layout with the spares wired up, as spliced from the
-# base's DEF and the scratch routing, is checked, written as the variant's database and views,
-# and timed with extracted parasitics at both corners in both modes
+# Metal-only ECO: the spliced layout, checked, written and timed
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl

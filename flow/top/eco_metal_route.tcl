@@ -1,5 +1,4 @@
-# Scratch routing of a metal-only change: every net but the changed ones is held as special
-# wiring, so the router can neither rip up nor move it
+# Scratch routing of a metal-only change
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
@@ -22,8 +21,9 @@ foreach name $routes {
     }
 }
 
-# Held nets: each wire segment, patch and via becomes a special box of the same net. The boxes
-# are marked as stripes, because the router widens the ends of an unmarked box by half its width.
+# Every net but the changed ones is held as special wiring, which the router neither rips up nor
+# moves. The boxes are marked as stripes, because the router widens the ends of an unmarked box
+# by half its width.
 set shape [odb::dbShape]
 set held 0
 set boxes 0
