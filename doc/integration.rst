@@ -114,6 +114,49 @@ and its leakage doubles with the SLVT cells (0.029 mW a tile against 0.017 mW). 
 supply and bump plan of release 1.1 holds, since the drop stays well inside both levels'
 shares.
 
+Release 1.3
+===========
+
+Release 1.3 is a new base, release 1.2 with spare cells at both levels, and the first
+metal-only change on that base's top: the truncation flags on jet lane bits 52 and 53
+(interface, section Truncation flags). The base keeps release 1.2's RTL, outlines, pins
+and pin order, rows, channels, macro places and keep-out, and the change adds, removes,
+moves and resizes no cell, so a later fix of the same kind costs only the metal masks that
+it touches. For chip integration it changes the following against release 1.2, and
+nothing else.
+
+======================  ======================================================================
+item                    release 1.3 against release 1.2
+======================  ======================================================================
+function                bits 52 and 53 of every beat carry the event's truncation flags, where
+                        release 1.2 sends zeros. Bits 63:54 stay zero, and the interval of
+                        144 cycles, the latency of 167 and the merge iteration of 7 hold.
+pins and outline        unchanged at both levels (release 1.2's ports, shapes, layers, places
+                        and order). ``jet_tdata[52]`` and ``[53]`` are now driven by the lane's
+                        flag registers through spare inverters, so in the Liberty views
+                        their output arcs now start at ``clk``.
+spare cells             8 groups of 20 cells in each tile and 58 at the top (1,280 and 1,160
+                        cells), placed and fixed, inputs tied low. The hand-off lists every
+                        spare with its place and what the change made of it, for the chip
+                        team's own metal changes (specification, section Spare cells).
+masks                   the change alters M1, V1, M2, V2 and M3 of the top and nothing of the
+                        tiles. Every other mask of the top is the base's, as the change's
+                        sign-off holds.
+netlists and scan       the base's synthesis equals release 1.2's at the tile and has 33,142
+                        top cells (33,140). The spare flops sit in the scan chains, so the
+                        chains are longer: the tile's two ``clk`` chains 912 flops (908) and
+                        its ring chain 155 (147), the top's chains 0 to 15 1,702 or 1,703
+                        flops and chain 16 2,182 (traced by the scan shift check, run
+                        release-1.3). The change's registers are spare flops already in the
+                        chains, so the change keeps every chain's length and order.
+timing, power, drop     see the release's run record. Power at TT rises by about 0.3 mW at the
+                        top with the spares and the clock tree that reaches them, and the
+                        drop stays within both levels' shares.
+hand-off                ``make handoff GRADE=1g2 SPARE=1`` writes the views and the spare
+                        lists into ``build/1g2/spare/handoff``, and its manifest names release
+                        1.3
+======================  ======================================================================
+
 Outline and size
 ================
 
