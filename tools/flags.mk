@@ -6,7 +6,7 @@ FLAGS_HOME := $(abspath $(FLAGS_BUILD))
 FLAGS_SRC := $(FLAGS_BUILD)/src
 FLAGS_PATCHES := eco/event_number.patch eco/truncation_flags.patch
 FLAGS_NETLIST := $(FLAGS_BUILD)/synth/jet_builder.synth.v
-FLAGS_TILE_LIB := build/1g2/tile/views/jet_tile_SS.lib
+FLAGS_TILE_LIB := build/1g2/spare/tile/views/jet_tile_SS.lib
 FLAGS_SOURCES := $(TOP_RTL) $(sort $(wildcard tb/*.sv tb/*.svh tb/*/*.sv)) constraints/jet_builder.sdc
 
 .PHONY: flags-src flags-synth flags-function
