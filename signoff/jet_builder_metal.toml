@@ -59,9 +59,9 @@ load_ff = 4
 
 [[macro]]
 name = "jet_tile"
-lef = "build/1g2/tile/views/jet_tile.lef"
-gds = "build/1g2/tile/orfs/results/asap7/jet_tile/base/6_final.gds"
-lib = { slow = "build/1g2/tile/views/jet_tile_SS.lib", typical = "build/1g2/tile/views/jet_tile_TT.lib", fast = "build/1g2/tile/views/jet_tile_FF.lib" }
+lef = "build/1g2/spare/tile/views/jet_tile.lef"
+gds = "build/1g2/spare/tile/orfs/results/asap7/jet_tile/base/6_final.gds"
+lib = { slow = "build/1g2/spare/tile/views/jet_tile_SS.lib", typical = "build/1g2/spare/tile/views/jet_tile_TT.lib", fast = "build/1g2/spare/tile/views/jet_tile_FF.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"
