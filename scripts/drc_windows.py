@@ -28,7 +28,8 @@ def read_def(path):
         components[match.group(1)] = (int(match.group(3)) / units, int(match.group(4)) / units)
     nets = {}
     start = text.index("\nNETS ")
-    end = text.index("\nEND NETS", start)
+    # The slice keeps the newline after the last net, which closes its entry
+    end = text.index("\nEND NETS", start) + 1
     for match in re.finditer(r"\n    - (\S+) (.*?);(?=\n)", text[start:end], re.S):
         points = []
         for segment in re.findall(r"(?:ROUTED|NEW) \S+ ((?:\( [-\d* ]+ \) ?)+)", match.group(2)):
