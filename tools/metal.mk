@@ -137,5 +137,7 @@ metal-signoff-part:
 	signoff run -j 4 signoff/jet_builder_metal.toml --only frozen,equiv,parasitics,slack,clocks,electrical \
 		--out $(METAL_BUILD)/signoff_part
 
+METAL_SIGNOFF_THREADS ?= 4
 metal-signoff:
-	timeout 10800 signoff run -j 4 signoff/jet_builder_metal.toml --out $(METAL_BUILD)/signoff $(METAL_SIGNOFF_ARGS)
+	timeout 10800 signoff run -j $(METAL_SIGNOFF_THREADS) signoff/jet_builder_metal.toml --out $(METAL_BUILD)/signoff \
+		$(METAL_SIGNOFF_ARGS)
