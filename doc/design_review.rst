@@ -405,8 +405,9 @@ was run on that base.
      - The specification names ``dropped_q`` as the registered count of the cycle's
        ``jet_overflow`` pulses (0 to 8, 4 bits) and ``region_overflow_inc`` as the
        cycle's sum of dropped candidates (6 bits). Neither counter is tapped.
-     - top testbench, flags test: an event with a dropped core jet followed by one
-       without, the second burst's bit 53 low
+     - top testbench: every beat's bits 53:52 against the model, in the workload that
+       drops core jets in every sixth event and in the numbers run's minimum-interval
+       case (flags 01, 00, 11, 00, 10, 01, 11, 00)
    * - TF-2
      - The operation text put the early end's clear of ``region_seen`` one cycle later
        than the cases at the limits. An early event that ends one cycle before an
@@ -414,8 +415,9 @@ was run on that base.
      - medium
      - ``early_end`` is high in the same cycle as ``load_start`` would be for that end,
        and ``early_delay[3]`` one cycle earlier. The specification states the window.
-     - top testbench, flags test: early end followed by an accepted end one cycle
-       later, accepted burst's flags zero
+     - top testbench, numbers run: an early event that ends 143 cycles after an accepted
+       end, followed in the next cycle by a one-cycle accepted event whose burst carries
+       no flag (seen failing with the early clear removed)
    * - TF-3
      - The flags' section gave no ceilings for the metal-only change, and the event
        number's precedent removes the port tie cells, which would change the base layers.
@@ -431,7 +433,7 @@ was run on that base.
      - The lane flags follow the same rule as ``lane_number``: loaded on every live beat
        and zero otherwise, stated as such.
      - top testbench: ``jet_tdata`` zero whenever ``jet_tvalid`` is low, checked in every
-       cycle
+       cycle between bursts
    * - TF-5
      - Only the register count was given, so whether the spares near each end can carry
        the logic could not be checked.
@@ -451,7 +453,8 @@ was run on that base.
      - low
      - The specification says that a stage added after the load needs a burst register
        for the flags.
-     - top testbench, events at the minimum interval
+     - top testbench, numbers run: eight events at the minimum interval, each burst's
+       flags its own (seen failing with the flags loaded on every beat)
    * - TF-8
      - Neither the name map from the patch's registers to spare instances nor the
        handling of don't-touch on the used spares was stated.
