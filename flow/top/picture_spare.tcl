@@ -49,7 +49,11 @@ foreach name $nets {
 }
 puts "picture_spare: $free free and [dict size $used] used spares, [llength $nets] nets highlighted"
 
+# With a change listed, every other wire is hidden so that its nets stand out
 set hidden {Nets/Power Nets/Ground {Instances/Physical/Fill cell} Layers/M2 Layers/M3 Layers/M4}
+if {[llength $nets]} {
+    set hidden {Nets/Power Nets/Ground Nets/Signal Nets/Clock {Instances/Physical/Fill cell}}
+}
 # In the GUI the view must be fitted and the area given, or no image is written.
 set die [$block getDieArea]
 set units [$block getDbUnitsPerMicron]
