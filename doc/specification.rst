@@ -989,24 +989,30 @@ flags' synthesis and the fan-in of bits 52 and 53, traced back to registers of t
 name. Its gates are written out as Boolean functions and synthesised again with the spare
 groups' gate kinds alone. A group holds ``AND2x2`` and ``OR2x2`` once but ``NAND2x1``,
 ``NOR2x1`` and ``INVx2`` twice, so the first two are barred as well, and the AND trees of
-the overflow and dropped-jet tests fall on kinds that each group has twice. The 16 gates of
-the flags' synthesis become 23 spare gates (run top-metal1):
+the overflow and dropped-jet tests fall on kinds that each group has twice. The flags'
+synthesis at 833 ps on the base's tile views becomes 23 spare gates, and the stage adds 19
+spare buffers on the long wires (run top-metal2):
 
-=====================  =====  ====================================================
-spare                  count  use
-=====================  =====  ====================================================
-``NAND2x1``            7      the AND trees of ``region_overflow_inc`` and
-                              ``dropped_q``, and the lane's first beat
-``NOR2x1``             5      the same trees, the live beat and ``region_seen``'s
-                              reset
-``INVx2``              5      ``load_start``'s polarity, the lane's beat terms and
-                              the drivers of bits 52 and 53
-``OAI21x1``            3      set and clear of ``region_seen`` and ``jets_seen``
-``OAI22x1``            1      ``region_load``'s load at ``load_start``
-``AO22x1``             2      the lane flags' load on the first beat and their hold
-``SDFHx1``             8      the new registers
-``BUFx4``              14     the wires across the die
-=====================  =====  ====================================================
+=============  =====
+spare          count
+=============  =====
+``NAND2x1``    7
+``NOR2x1``     6
+``INVx2``      5
+``AO22x1``     2
+``AOI21x1``    1
+``OAI21x1``    1
+``OAI22x1``    1
+``SDFHx1``     8
+``BUFx4``      19
+=============  =====
+
+The gates make the AND trees that test ``region_overflow_inc`` and ``dropped_q`` for zero,
+the set, clear and load terms of the four registers in the middle, the lane flags' load on
+the first beat and their hold, and the inverters that drive bits 52 and 53 from the lane
+registers' inverted outputs. The 50 spares come from 23 of the 58 groups. The mapping
+follows the flags' netlist: run top-metal1, on a synthesis against release 1.2's tile
+views, took 23 gates of a slightly different mix, 14 buffers and 45 spares in all.
 
 Each cell goes to a free spare of its own master, chosen by place so that the wires are
 short. A new register takes a spare flop whose clock reaches ``clk`` through buffers alone,
@@ -1051,11 +1057,11 @@ cells removed      0        the tie cells of bits 52 and 53 stay
 cells moved        0        spares are fixed, and so is every other cell
 cells resized      0        each cell keeps its master
 nets rerouted      110      21 nets of spare gates (the 23 less the two drivers of the
-                            ports), up to 20 of spare buffers (14 on the long wires and 6
+                            ports), up to 25 of spare buffers (19 on the long wires and 6
                             for hold), 8 spare flop outputs, 18 tapped nets (one for each
                             tapped input of the cone at most), up to 30 ties (one for
-                            each group that gives a spare) and the 2 port nets make 99,
-                            and a tenth more for a change of choice between rounds
+                            each group that gives a spare) and the 2 port nets make 104,
+                            and 6 more for a change of choice between rounds
 =================  =======  ===============================================================
 
 Run top-metal1 measured no cell added, removed, moved or resized and 81 nets rerouted by

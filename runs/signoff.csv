@@ -59,6 +59,48 @@ jet_builder_eco,setup_slack_ns,0.112368
 jet_builder_eco,synth_cells,33168
 jet_builder_eco,timed_endpoints,57004
 jet_builder_eco,wire_length_um,451309
+jet_builder_metal,bench_event_interval_cycles,144
+jet_builder_metal,bench_jet_flag_bursts,18
+jet_builder_metal,bench_latency_max_cycles,167
+jet_builder_metal,bench_latency_min_cycles,167
+jet_builder_metal,bench_region_flag_bursts,37
+jet_builder_metal,bench_slots,16
+jet_builder_metal,cell_area_um2,8919.64
+jet_builder_metal,core_area_um2,53799.2
+jet_builder_metal,die_area_um2,54867.5
+jet_builder_metal,excepted_endpoints,1724
+jet_builder_metal,exceptions,8
+jet_builder_metal,hold_slack_ns,0.009694
+jet_builder_metal,interval_over_budget_cycles,0
+jet_builder_metal,latency_over_budget_cycles,-39
+jet_builder_metal,latency_spread_cycles,0
+jet_builder_metal,max_delays_ns,0.833
+jet_builder_metal,period_ns,0.833
+jet_builder_metal,power_mw,103.025
+jet_builder_metal,setup_slack_ns,0.061784
+jet_builder_metal,synth_cells,33172
+jet_builder_metal,timed_endpoints,57256
+jet_builder_metal,wire_length_um,461810
+jet_builder_spare,bench_event_interval_cycles,144
+jet_builder_spare,bench_latency_max_cycles,167
+jet_builder_spare,bench_latency_min_cycles,167
+jet_builder_spare,bench_slots,16
+jet_builder_spare,cell_area_um2,8919.64
+jet_builder_spare,core_area_um2,53799.2
+jet_builder_spare,die_area_um2,54867.5
+jet_builder_spare,excepted_endpoints,1724
+jet_builder_spare,exceptions,8
+jet_builder_spare,hold_slack_ns,0.009732
+jet_builder_spare,interval_over_budget_cycles,0
+jet_builder_spare,latency_over_budget_cycles,-39
+jet_builder_spare,latency_spread_cycles,0
+jet_builder_spare,max_delays_ns,0.833
+jet_builder_spare,period_ns,0.833
+jet_builder_spare,power_mw,103.121
+jet_builder_spare,setup_slack_ns,0.061771
+jet_builder_spare,synth_cells,33142
+jet_builder_spare,timed_endpoints,57236
+jet_builder_spare,wire_length_um,459890
 jet_tile,bench_merge_iteration_cycles,7
 jet_tile,bench_tile_last_jet_cycles,130
 jet_tile,cell_area_um2,1802.99
@@ -89,3 +131,18 @@ jet_tile_1g2,setup_slack_ns,0.026985
 jet_tile_1g2,synth_cells,10419
 jet_tile_1g2,timed_endpoints,8130
 jet_tile_1g2,wire_length_um,56637.7
+jet_tile_spare,bench_merge_iteration_cycles,7
+jet_tile_spare,bench_tile_last_jet_cycles,130
+jet_tile_spare,cell_area_um2,1803.62
+jet_tile_spare,core_area_um2,2877.47
+jet_tile_spare,die_area_um2,3122.64
+jet_tile_spare,excepted_endpoints,556
+jet_tile_spare,exceptions,6
+jet_tile_spare,hold_slack_ns,0.01276
+jet_tile_spare,max_delays_ns,30.833
+jet_tile_spare,period_ns,0.833
+jet_tile_spare,power_mw,1.53547
+jet_tile_spare,setup_slack_ns,0.027174
+jet_tile_spare,synth_cells,10419
+jet_tile_spare,timed_endpoints,8162
+jet_tile_spare,wire_length_um,57271.8
