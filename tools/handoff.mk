@@ -18,7 +18,7 @@ HANDOFF_TILE_SIGNOFF ?= build/signoff/jet_tile_spare
 HANDOFF_TOP_SIGNOFF ?= build/metal/signoff
 HANDOFF_TOP_DEF ?= build/metal/jet_builder_metal.def
 HANDOFF_TILE_RUN ?= tile-s2
-HANDOFF_TOP_RUN ?= top-metal1
+HANDOFF_TOP_RUN ?= top-metal2
 HANDOFF_TOP_VARIANT ?= metal
 HANDOFF_SPARES ?= 1
 endif
