@@ -2,10 +2,12 @@ Truncation flags ECO
 ====================
 
 Run top-metal1 put release 1.3's truncation flags onto the routed top of the release 1.3
-base as a metal-only change (``make metal-layout`` on the base's run top-s4 in
-``build/1g2/spare``, with the flags' synthesis in ``build/flags``). It then passed the
-layout and timing checks of its sign-off (``make metal-signoff-part``). The whole sign-off
-and the DRC draws have not run yet.
+base as a metal-only change (``make metal-layout`` on the base in ``build/1g2/spare``, the
+flags' synthesis in ``build/flags``), and passed the layout and timing checks of its
+sign-off (``make metal-signoff-part``). Run top-metal2 is the same stage after the flags'
+synthesis moved to the base's own tile views, which the base's top synthesis uses too, in
+place of release 1.2's. Its whole sign-off in run release-1.3 gave SIGNOFF PASS (run record
+"Release 1.3"), and the project's checks passed on it.
 
 The stage maps the cone of the change onto the spare kinds, chooses a spare for every cell
 by place, routes the changed nets on M2 and M3 in a scratch copy in which every other net is
@@ -90,8 +92,8 @@ the limit of 320 ps at SS (four misses in each mode), so spare cells now drive a
 and spare buffers 60 um. The base's nine south groups have their flops on ``ring_clk``, so
 only flops whose clock reaches ``clk`` through buffers alone take new registers.
 
-Sign-off
---------
+Sign-off of top-metal1
+----------------------
 
 ``signoff run signoff/jet_builder_metal.toml --only frozen,equiv,parasitics,slack,clocks,electrical``::
 
@@ -115,9 +117,55 @@ wrong bit. In the four-state run no bit of ``jet_tdata`` is unknown at the end. 
 could not run, because it reads the whole sign-off runs of the base's tile and of the
 change, and neither exists yet.
 
-Not yet run or checked: the rest of the sign-off (routing, antenna, DRC and its further
-seeds over the windows that the change touches, LVS, gate-level simulation, power and IR
-drop, the bench and the record), flat timing, and the hold round with spare buffers, which
-no end has needed; it was tried once on a chosen end and put one spare buffer before it. The
-partial run timed the tiles with release 1.2's tile views, which the configuration names,
-while the base's layout holds the spare tile.
+That partial run left out the rest of the sign-off and flat timing, which top-metal2's
+whole run covers below. The hold round with spare buffers, which no end has needed, was
+tried once on a chosen end and put one spare buffer before it. The partial run timed the
+tiles with release 1.2's tile views, which the configuration then named, while the base's
+layout holds the spare tile, so the configuration now names the base's.
+
+Run top-metal2
+--------------
+
+The flags' synthesis first read release 1.2's tile views, while the base's own top
+synthesis reads the base's, so a clean build would have synthesised the flags against
+views that it had not built. With the base's views the netlist changed in a few gates, and
+the cone mapped anew onto 23 spare gates, with 19 spare buffers and 8 spare flops, 50
+spares from 23 of the 58 groups:
+
+=============  =====  ==================================================================
+kind           count  groups
+=============  =====  ==================================================================
+``BUFx4``      19     16, 17, 18, 19, 21, 28 (2), 29 (2), 30, 31, 32, 33, 35, 36, 37, 38,
+                      41, 44
+``NAND2x1``    7      4, 17 (2), 18 (2), 25, 30
+``NOR2x1``     6      4, 17 (2), 18, 23, 25
+``INVx2``      5      16, 25, 38, 45 (2)
+``AO22x1``     2      38, 45
+``AOI21x1``    1      17
+``OAI21x1``    1      18
+``OAI22x1``    1      16
+``SDFHx1``     8      5, 21, 30, 35, 38, 45, 47 (2)
+=============  =====  ==================================================================
+
+=================================  ==================  ==================
+figure                             top-metal1          top-metal2
+=================================  ==================  ==================
+spares used (gates, buffers,       23, 14, 8           23, 19, 8
+flops)
+groups used                        20                  23
+nets rerouted (sign-off)           81                  89
+hold at FF, the stage's timing     +10.26 ps           +8.66 ps
+setup / hold, sign-off             +61.8 / +9.7 ps     +61.8 / +9.7 ps
+masks changed                      M1, V1, M2, V2, M3  M1, V1, M2, V2, M3
+=================================  ==================  ==================
+
+The stage's worst hold at FF in top-metal2 is the port ``jet_tdata[52]`` (+8.66 ps on the
+stage's own extraction, against the hold uncertainty already taken), no end of the change
+fell under the margin that calls for a hold round, and sign-off's worst hold is the base's
++9.7 ps. The whole sign-off of top-metal2 (run release-1.3, with ``--record``) passed
+every check: frozen with 0 cells added, removed, moved or resized and 89 nets rerouted,
+equiv and rtl against the flags' synthesis and RTL, gatesim, slack, clocks, electrical, ir,
+drc on its default draw, lvs, bench (37 bursts with bit 52 and 18 with bit 53 in the
+workload), coverage and mutants (29 of 30 and 19 of 20). The floorplan, scan shift (17
+chains), four-state reset and flat timing checks (+27.2 ps setup, +9.7 ps hold) passed on
+its layout.
