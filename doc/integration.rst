@@ -149,9 +149,11 @@ netlists and scan       the base's synthesis equals release 1.2's at the tile an
                         flops and chain 16 2,182 (traced by the scan shift check, run
                         release-1.3). The change's registers are spare flops already in the
                         chains, so the change keeps every chain's length and order.
-timing, power, drop     see the release's run record. Power at TT rises by about 0.3 mW at the
-                        top with the spares and the clock tree that reaches them, and the
-                        drop stays within both levels' shares.
+timing and power        setup +27.2 ps in the tile and +61.8 ps at the top at SS, hold
+                        +12.8 ps and +9.7 ps at FF, flat +27.2 ps and +9.7 ps; 1.54 mW a tile
+                        and 103.03 mW for the block at TT on the flags' workload (1.59 and
+                        102.84 mW), the memories counted twice as before (run release-1.3)
+static drop             0.33% in the tile and 1.07% at the top (0.36% and 1.07%)
 hand-off                ``make handoff GRADE=1g2 SPARE=1`` writes the views and the spare
                         lists into ``build/1g2/spare/handoff``, and its manifest names release
                         1.3
@@ -521,7 +523,9 @@ HANDOFF_TOP_VARIANT=eco HANDOFF_TOP_SIGNOFF=build/top/signoff
 HANDOFF_TOP_DEF=build/top/jet_builder_7_eco.def HANDOFF_TOP_RUN=top-r3``, after ``make
 top-signoff``. ``make handoff GRADE=1g2`` writes release 1.2's views of both levels (tile-g2
 and top-g3) into ``build/1g2/handoff`` in the same way, and its manifest names release 1.2
-and the period.
+and the period. ``make handoff GRADE=1g2 SPARE=1`` writes release 1.3's (tile-s2 and the
+metal-only change top-metal2) into ``build/1g2/spare/handoff``, with each level's spare
+list, and its manifest names release 1.3.
 
 =========  ===========================================  ========================================================
 view       files (in each level's folder)               written from
@@ -545,6 +549,9 @@ SPEF       ``spef/LEVEL_SS.spef``, ``_TT``, ``_FF``     sign-off's extraction of
                                                         the top's own nets only (the flow's own extraction
                                                         stands in where sign-off has not run, and the
                                                         manifest says which)
+spares     ``spares/LEVEL_spares.csv`` (release 1.3)    every spare cell of the final DEF with its group, cell,
+                                                        place and orientation, and at the top what the
+                                                        metal-only change made of each spare it used
 SDC        ``sdc/LEVEL_func.sdc``, ``_shift``           the constraints, evaluated on the final database with
                                                         sign-off's extraction at all three corners and
                                                         written out, with the mean register arrivals in the
@@ -607,7 +614,10 @@ sign-off                           Release-1.1 gives SIGNOFF PASS for the tile (
                                    pass at both. Its floorplan, scan shift and four-state reset checks
                                    pass at both levels, and so does flat timing. Release-1.2 gives
                                    SIGNOFF PASS for the grade's tile (27) and top (29), with the same
-                                   checks passing at 833 ps. Nothing is pending.
+                                   checks passing at 833 ps. Release-1.3 gives SIGNOFF PASS for the
+                                   spare base's tile (27) and top (30) and for the metal-only change
+                                   (30), with the project's checks passing on all three layouts.
+                                   Nothing is pending.
 register file power                Sign-off adds the specification's 1.2 and 1.6 mW to the placeholder
                                    Liberty's 5.83 mW a memory, so it counts 71.1 mW for the ten
                                    memories against the specification's 12.8 mW, and 92.29 mW for the
@@ -634,9 +644,8 @@ mutant survivors                   Four mutants survive, mutants 99 and 10 at th
                                    Mutant survivors). Release-1.1 caught 29 of 30 at the ECO's top,
                                    drawn from the patched RTL (19 of 20 in control logic), and 28 of 30
                                    at the tile (20 of 20), over the bars of 85% and 70%. The grade's
-                                   draws (release-1.2) leave two more that better tests would catch,
-                                   tile mutant 97 and top mutant 107, which stand open because the
-                                   benches are locked for the grade (test plan).
+                                   draws (release-1.2) left two more, tile mutant 97 and top mutant
+                                   107, which the config and corner runs now catch (test plan).
 DRC coverage                       Sign-off's DRC deck ran on 116 of the top's 578 windows and on 36 of
                                    the tile's 40, the ones that sign-off draws, so the rest is not
                                    checked (release-1.1, and the same counts in release-1.2). The
@@ -644,9 +653,12 @@ DRC coverage                       Sign-off's DRC deck ran on 116 of the top's 5
                                    break too. Thirteen draws on the ECO's layout held all 43
                                    windows that hold its new cells or rerouted wires (run record
                                    "Event number ECO"). No further draw was made on release 1.2.
+                                   Release 1.3's metal-only change touches 108 windows, and the
+                                   draws so far are in run record "Release 1.3".
 keep-out place                     Release 1.1's place comes from one power map of one placement
-                                   without the keep-out, release 1.2's from three, with the register
-                                   files' power from their Liberty alone. No map of a final layout was
+                                   without the keep-out, release 1.2's and release 1.3's base's from
+                                   three each, with the register files' power from their Liberty
+                                   alone. No map of a final layout was
                                    taken.
 tile Liberty                       Timed on the flow's own extraction, while the SPEF handed over is
                                    sign-off's. On the flow's extraction the tile reads 20.2 ps of setup
