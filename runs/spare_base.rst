@@ -48,6 +48,29 @@ tile-s2 and top-s3 take the fixes, and top-s4 adds the group beside the jet lane
 where 54 cells had been more than 20 um from a group. The power map of the base (run
 record "Power map of the release 1.3 base") keeps the keep-out where it is.
 
+The final attempts by stage, from the flow's logs (setup and hold in ps at SS and FF, the
+flow's estimates):
+
+=====================================  ===========================  ===========================
+stage                                  tile-s2                      top-s4
+=====================================  ===========================  ===========================
+global placement, worst setup          +23.9                        +51.5
+clock tree and repair, setup / hold    +23.8 / +14.0                +3.0 / +10.1
+global route, overflow                 1 track on 1 edge            26 tracks on 25 edges, all
+                                                                    with free tracks
+detailed route, violations             0                            0
+final report or timing ECO stage,      +22.2 / +13.0                +48.2 / +10.3 (2 hold
+setup / hold                                                        buffers added)
+sign-off, setup / hold                 +27.2 / +12.8                +61.8 / +9.7
+=====================================  ===========================  ===========================
+
+The clock tree stage's figures include the repair's margins (5 and 14 ps at the tile, 0 and
+10 ps at the top). At sign-off the top's worst setup path runs from the lane registers into
+the filter stage (``u_feed.u_lanes.fields_q[84]`` to ``u_feed.u_filter_stage.q[156]``,
++61.8 ps), and its worst hold path along the north jet collection chain
+(``u_merge.u_north_collect.g_node[0].u_node.chain_data[27]`` to ``[34]``, +9.7 ps), both
+logic of release 1.2 that the spares do not touch.
+
 Spares as built
 ---------------
 

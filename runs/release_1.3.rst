@@ -1,0 +1,132 @@
+Release 1.3
+===========
+
+Release 1.3 is a new base, the 1.2 GHz grade with spare cells at both levels (run record
+"Spare base of release 1.3"), and the truncation flags as a metal-only change on the
+base's routed top (run record "Truncation flags ECO"). Run release-1.3 built both from a
+clean checkout, signed off the base's two levels and the change with ``--record``, and ran
+the project's checks on each.
+
+The checkout was a new work tree with an empty ``build/`` at commit ``e5d5a0d``, which holds
+every file of the base. A first start at ``4bd2bd6`` stopped in its first step, because the
+nested make that builds release 1.1's tile for the grade's pins inherited ``SPARE=1`` and
+refused it without ``GRADE``. ``e5d5a0d`` clears ``SPARE`` there as well, and the run was
+started again on an empty ``build/``. It made the base's half of ``make signoff-1.3`` (the
+tile to its views, the tile's sign-off, the top through its timing ECO stage, the top's
+sign-off, the checks) in one call for each step, with ``TILE_SIGNOFF_ARGS=--record`` and
+``TOP_SIGNOFF_ARGS=--record TOP_SIGNOFF_THREADS=8``. The same work tree was then moved to
+commit ``0b83bf9``, which holds the change's stage and the flags' synthesis on the base's
+tile views and leaves every file that the base reads as it was, and made ``metal-layout``,
+``metal-signoff`` (``--record``, 8 threads) and ``metal-checks``. Its recorded figures were
+committed as ``9443528``.
+
+Every DEF that the clean build wrote equals the working build's byte for byte: the spare
+tile and top (tile-s2 and top-s4, synthesis, final layout and timing ECO stage), the change
+(top-metal2), and release 1.1's tile and top, which give the grade its pins. The DRC draws
+below ran on the working build's layout of top-metal2.
+
+Times
+-----
+
+=========================================  ========  ========  =======
+step                                       start     end       minutes
+=========================================  ========  ========  =======
+release 1.1's tile for its pins, the       06:09     06:11     2
+spare tile to its views
+tile sign-off, recorded                    06:11     06:24     12
+release 1.1's top for its pins, the        06:24     06:28     4
+spare top, timing ECO stage and GDS
+top sign-off, recorded                     06:28     06:53     25
+floorplan, scan, reset and flat timing     06:53     07:01     7
+checks of both levels
+flags' copy and synthesis, the metal-only  07:01     07:03     2
+change and its GDS
+change's sign-off, recorded                07:03     07:36     33
+floorplan, scan, reset and flat timing     07:36     07:43     7
+checks of the change
+=========================================  ========  ========  =======
+
+All times are UTC, on 25 December 2026. The flows ran on 4 threads and the top's two
+sign-off runs on 8, while one DRC draw of 4 threads ran beside them on the working build,
+and a CI check of 4 threads for part of the change's sign-off.
+
+Verdicts
+--------
+
+=================================  ===========================================================
+run                                verdict
+=================================  ===========================================================
+tile, recorded                     SIGNOFF PASS jet_tile_spare: 27 passed; not applicable:
+                                   frozen, macros, antenna, rebuilt, levels, faults, record
+base top, recorded                 SIGNOFF PASS jet_builder_spare: 30 passed; not applicable:
+                                   antenna, rebuilt, faults, record
+metal-only change, recorded        SIGNOFF PASS jet_builder_metal: 30 passed; not applicable:
+                                   antenna, rebuilt, faults, record
+tile floorplan check (routed)      all passed, SLVT 13.6% of 11,644 cells, utilisation 62.7%
+top floorplan check, base          TOP FLOORPLAN CHECK PASSED, SLVT 8.2% of 52,414 cells
+top floorplan check, change        TOP FLOORPLAN CHECK PASSED
+scan shift                         SCAN PASS, tile 3 chains (longest 912 flops), base top and
+                                   change 17 chains (longest 2,182)
+four-state reset                   XCHECK PASS, the tile's RTL, synthesised and final netlists,
+                                   the base top's patched RTL, synthesis and final netlist, and
+                                   the flags' RTL, synthesis and the change's netlist
+flat timing, base                  FLAT TIMING PASS: worst flat setup 27.2 ps, hold 9.7 ps over
+                                   2 modes and 2 corners at a clk period of 833 ps
+flat timing, change                FLAT TIMING PASS: worst flat setup 27.2 ps, hold 9.7 ps over
+                                   2 modes and 2 corners at a clk period of 833 ps
+=================================  ===========================================================
+
+Frozen passes at the base's top, whose timing ECO stage added two hold buffers and
+rerouted four nets, and at the change, against the base's final DEF: no cell added,
+removed, moved or resized, 89 nets rerouted (ceiling 110), the base layers, ports, pins,
+pin order, outline and clock tree kept, and the wires, vias and fill of V0, V3 to V9, M4
+to M9 and the pad layer equal to the base's. Record is not applicable in a run with
+``--record``, which writes the figures rather than comparing them.
+
+Figures
+-------
+
+=================================  ==============  ==============  ================  ================
+figure                             ``jet_tile``    ``jet_tile``    ``jet_builder``   ``jet_builder``
+                                   1.2             1.3             1.2               1.3 (change)
+=================================  ==============  ==============  ================  ================
+period (ps)                        833             833             833               833
+setup slack at SS, func (ps)       +27.0           +27.2           +44.6             +61.8
+hold slack at FF (ps)              +13.5           +12.8           +10.2             +9.7
+setup slack at SS, shift (ps)      +667.4          +664.6          +492.2            +469.4
+mean clock arrival, SS (ps)        155.9           152.2           359.3             374.8
+clock skew (ps)                    8.8             11.1            35.7              33.1
+worst clock slew (ps)              19.9            31.4            34.9              36.6
+static IR drop                     0.36%           0.33%           1.07%             1.07%
+power at TT (mW)                   1.59            1.54            102.84            103.03
+hold cells                         291             306             3,424             3,367
+cells synthesised                  10,419          10,419          33,140 own        33,172 own
+cells placed                       11,391          11,644          51,165 own        52,414 own
+spare cells                        \-              160             \-                1,160, 50 used
+cell area (um2)                    1,781.8         1,803.6         8,745.8           8,919.6
+event interval, latency (cycles)   \-              \-              144, 167 and 167  144, 167 and 167
+merge iteration (cycles)           7               7               \-                \-
+mutants caught                     28 of 30, 19    28 of 30, 20    29 of 30, 18      29 of 30, 19
+                                   of 20           of 20           of 20             of 20
+=================================  ==============  ==============  ================  ================
+
+The 1.2 columns are release-1.2's recorded runs and the 1.3 columns release-1.3's. The
+base top's own sign-off reads the same slack, clock and drop as the change's, and 103.12
+mW at TT: the change's sign-off runs the flags' bench, whose workload drives overflowing
+events at known rates (37 bursts with bit 52 and 18 with bit 53), so its activity differs
+slightly. The change's own register ends have +361.5 ps
+of setup at SS and +22.7 ps of hold at FF in the stage's timing, and its worst paths are
+the base's. Power counts each register file twice, as in release 1.2.
+
+Release bars
+------------
+
+RELEASEBARS
+
+DRC windows
+-----------
+
+Sign-off's DRC deck draws 116 of the top's 578 windows of 10 um, and ``--seed`` draws
+others. The change's routed wires run along the spine from the feeder to the east end, so
+``scripts/drc_windows.py`` finds 108 windows that the change touches, every one for its
+wires. DRCWINDOWS
