@@ -123,6 +123,16 @@ Release bars
 
 RELEASEBARS
 
+Releases 1.1 and 1.2 on the same checkout
+-----------------------------------------
+
+The clean build made release 1.1's tile and top through its final layout on the way, for
+the grade's pins, and their DEFs equal release-1.1's. Once the base was signed off, the
+same work tree at ``9443528`` also built release 1.2 again (``make GRADE=1g2`` from
+``tile-grt`` to ``top-eco``, 08:02 to 08:08): the tile's synthesis and final DEF and the
+top's synthesis, final DEF and timing ECO stage's DEF equal the working build's, which
+are release-1.2's, byte for byte. R12BARS
+
 DRC windows
 -----------
 
