@@ -1064,6 +1064,5 @@ nets rerouted      110      21 nets of spare gates (the 23 less the two drivers 
                             and 6 more for a change of choice between rounds
 =================  =======  ===============================================================
 
-Run top-metal1 measured no cell added, removed, moved or resized and 81 nets rerouted by
-sign-off's count: 35 new nets (21 of gates, 14 of buffers), 8 spare flop outputs, 16
-tapped nets, 20 ties and the 2 port nets.
+Run top-metal2, signed off in run release-1.3, measured no cell added, removed, moved or
+resized and 89 nets rerouted by sign-off's count (run top-metal1 measured 81).

@@ -38,6 +38,9 @@ tile-s2      jet_tile     sign-off FAIL  +27.2     0      +12.8      1 edge     
 top-s3       jet_builder  routed         +74.7     0      +10.1      32 edges   0    \-          ``spare_base.rst``
 top-s4       jet_builder  sign-off FAIL  +61.8     0      +9.7       25 edges   0    8,919.6     ``spare_base.rst``
 top-metal1   jet_builder  partial PASS   +61.8     0      +9.7       \-         0    8,919.6     ``metal_eco.rst``
+tile-s2      jet_tile     sign-off PASS  +27.2     0      +12.8      1 edge     0    1,803.6     ``release_1.3.rst``
+top-s4       jet_builder  sign-off PASS  +61.8     0      +9.7       25 edges   0    8,919.6     ``release_1.3.rst``
+top-metal2   jet_builder  sign-off PASS  +61.8     0      +9.7       \-         0    8,919.6     ``release_1.3.rst``
 ===========  ===========  =============  ========  =====  =========  =========  ===  ==========  ===========================
 
 tile-r1 routed with a 10 ps hold margin and signed off with 6.4 ps of hold at FF, which
@@ -92,5 +95,8 @@ routed rows give the flow's setup before the timing ECO stage and its hold after
 tile-s1, tile-s2 and top-s4 the working build's whole sign-off, which failed only on the
 record that a new configuration lacks, and the top on the tile's verdict. top-metal1 is the
 truncation flags' metal-only change on top-s4 (run record "Truncation flags ECO"), with
-sign-off's layout and timing checks alone.
+sign-off's layout and timing checks alone, and top-metal2 the same stage on the flags'
+synthesis against the base's own tile views. Release 1.3 (``release_1.3.rst``) rebuilt
+tile-s2, top-s4 and top-metal2 from a clean checkout, byte for byte in every DEF, and
+signed all three off.
 

@@ -121,7 +121,20 @@ the base's. Power counts each register file twice, as in release 1.2.
 Release bars
 ------------
 
-RELEASEBARS
+At commit ``9443528``, which holds the recorded figures, ``signoff run signoff/NAME.toml
+--release -j 8`` ran on the same build, one after another and each with an ``--out`` of
+its own (07:45 to 08:44)::
+
+    SIGNOFF PASS jet_tile_spare: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS jet_builder_spare: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS jet_builder_metal: 31 passed; not applicable: antenna, rebuilt, faults
+
+with record 17 of 17 at the tile and 22 of 22 at the base's top, and the change's figures
+within 2% of its recorded row. ``make handoff GRADE=1g2 SPARE=1`` (07:45 to 07:48) wrote
+release 1.3's views and spare lists into ``build/1g2/spare/handoff``, and every check of
+them passed: the tile's and the top's LEF, views and GDS, and the constraints read back,
+which give +26.8 ps of setup and +12.8 ps of hold at the tile and +55.7 ps and +8.4 ps at
+the top on the hand-off netlists. The manifest names release 1.3 and run top-metal2.
 
 Releases 1.1 and 1.2 on the same checkout
 -----------------------------------------
@@ -131,7 +144,13 @@ the grade's pins, and their DEFs equal release-1.1's. Once the base was signed o
 same work tree at ``9443528`` also built release 1.2 again (``make GRADE=1g2`` from
 ``tile-grt`` to ``top-eco``, 08:02 to 08:08): the tile's synthesis and final DEF and the
 top's synthesis, final DEF and timing ECO stage's DEF equal the working build's, which
-are release-1.2's, byte for byte. R12BARS
+are release-1.2's, byte for byte. Release 1.2's release bars were started on that build
+after release 1.3's, and the first, the tile's, failed in bench, mutants, gatesim, power,
+ir, drc, goals and record when the machine's disk filled under the DRC draws below (the
+failures name no design fault). Started again once space was freed, the tile's gave ``SIGNOFF PASS jet_tile_1g2: 28
+passed`` (record 17 of 17, 09:12 to 09:26), on the tile bench that release 1.3 extends.
+The top's, ``jet_builder_1g2`` with ``--release``, was still running when this record was
+written, so release 1.2's top has not been signed off again on the extended benches.
 
 DRC windows
 -----------
@@ -139,4 +158,32 @@ DRC windows
 Sign-off's DRC deck draws 116 of the top's 578 windows of 10 um, and ``--seed`` draws
 others. The change's routed wires run along the spine from the feeder to the east end, so
 ``scripts/drc_windows.py`` finds 108 windows that the change touches, every one for its
-wires. DRCWINDOWS
+wires. Every draw that ran to the end passed without a violation:
+
+====  =======  ========  ==================================
+seed  started  ended     result
+====  =======  ========  ==================================
+\-    07:03    07:36     release-1.3's sign-off, PASS drc
+2     06:28    06:49     PASS drc, 3 of 3 items
+3     06:49    07:17     PASS drc, 3 of 3 items
+4     07:17    07:38     PASS drc, 3 of 3 items
+5     07:38    07:58     PASS drc, 3 of 3 items
+17    07:55    08:15     PASS drc, 3 of 3 items
+6     07:58    08:18     PASS drc, 3 of 3 items
+18    08:15    08:37     PASS drc, 3 of 3 items
+7     08:18    08:40     PASS drc, 3 of 3 items
+====  =======  ========  ==================================
+
+The seeds ran with ``signoff run signoff/jet_builder_metal.toml --only drc --seed N -j 4``
+on the working build, whose DEF of top-metal2 equals the clean build's byte for byte. Each
+leaves about 1.4 GB of clips, and seeds 8 and 19, started at 08:40 and 08:37, stopped when
+the disk filled, so they checked nothing and count for nothing, and the later seeds of
+both series did not start. The nine passing draws hold 89 of the 108 windows that the
+change touches. These 19 are not yet drawn, all for wires: columns 8, 10, 17, 18, 20 and
+24 to 31 of rows 8 to 14 as listed by the script (column 8 row 14, column 10 row 12,
+column 11 rows 9 to 12, columns 17, 18 and 20 row 12, column 24 row 8, columns 25 and 26
+row 10, columns 27 to 31 row 12, column 33 rows 11 and 12)::
+
+    drc_windows: 285 of 578 windows drawn in all
+    drc_windows: the ECO touches 108 windows (0 with new cells), 89 of them drawn
+    DRC WINDOWS FAIL: 19 windows that the ECO touches were not drawn
