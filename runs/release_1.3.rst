@@ -149,8 +149,9 @@ after release 1.3's, and the first, the tile's, failed in bench, mutants, gatesi
 ir, drc, goals and record when the machine's disk filled under the DRC draws below (the
 failures name no design fault). Started again once space was freed, the tile's gave ``SIGNOFF PASS jet_tile_1g2: 28
 passed`` (record 17 of 17, 09:12 to 09:26), on the tile bench that release 1.3 extends.
-The top's, ``jet_builder_1g2`` with ``--release``, was still running when this record was
-written, so release 1.2's top has not been signed off again on the extended benches.
+The top's then gave ``SIGNOFF PASS jet_builder_1g2: 30 passed`` (record 22 of 22, 09:27 to
+09:55) on the extended top bench and the event number's patched copy. Releases 1.1 and 1.0
+were not signed off again.
 
 DRC windows
 -----------
