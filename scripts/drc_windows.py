@@ -2,7 +2,9 @@
 """Which of sign-off's DRC windows hold an ECO's new cells and rerouted wires, and which were drawn.
 
 Sign-off's DRC deck runs on a draw of the die's 34 x 17 windows, which --seed changes; a window
-is found as the one that every shape of its clipped GDS touches."""
+is found as the one that every shape of its clipped GDS touches. The windows found are written
+to drawn_windows.txt in each drc folder, and a folder whose clips were deleted is read from
+that list."""
 
 import argparse
 import math
@@ -15,6 +17,7 @@ import klayout.db as db
 COLUMNS = 34
 ROWS = 17
 MARGIN = 1.0
+SAVED = "drawn_windows.txt"
 
 
 def read_def(path):
@@ -136,14 +139,35 @@ def main():
     drawn = {}
     for folder in arguments.drc:
         files = sorted(pathlib.Path(folder).glob("window*.gds"))
-        if not files:
-            sys.exit(f"drc_windows: no window GDS in {folder}")
-        for path in files:
-            window = drawn_window(path, die)
-            if window is None:
-                sys.exit(f"drc_windows: {path} holds no shape")
-            drawn.setdefault(window, []).append(folder)
-        print(f"drc_windows: {folder}: {len(files)} windows")
+        saved = pathlib.Path(folder) / SAVED
+        if files:
+            # Each clip's window is written beside the clips, so that the clips can be deleted
+            # once the draw is counted and the list still names what the draw held
+            lines = []
+            for path in files:
+                window = drawn_window(path, die)
+                if window is None:
+                    sys.exit(f"drc_windows: {path} holds no shape")
+                drawn.setdefault(window, []).append(folder)
+                lines.append(f"{path.name} {window[0]} {window[1]}")
+            saved.write_text("".join(line + "\n" for line in lines))
+            print(f"drc_windows: {folder}: {len(files)} windows, listed in {SAVED}")
+        elif saved.is_file():
+            lines = saved.read_text().splitlines()
+            if not lines:
+                sys.exit(f"drc_windows: {saved} is empty")
+            for line in lines:
+                fields = line.split()
+                if len(fields) != 3 or not fields[0].endswith(".gds") \
+                        or not fields[1].isdigit() or not fields[2].isdigit():
+                    sys.exit(f"drc_windows: {saved}: unparsed line {line!r}")
+                column, row = int(fields[1]), int(fields[2])
+                if not (0 <= column < COLUMNS and 0 <= row < ROWS):
+                    sys.exit(f"drc_windows: {saved}: no such window {line!r}")
+                drawn.setdefault((column, row), []).append(folder)
+            print(f"drc_windows: {folder}: {len(lines)} windows, read from {SAVED} (clips deleted)")
+        else:
+            sys.exit(f"drc_windows: no window GDS and no {SAVED} in {folder}")
 
     covered = sorted(window for window in touched if window in drawn)
     missed = sorted(window for window in touched if window not in drawn)
