@@ -115,6 +115,8 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="the ECO's routed DEF")
     parser.add_argument("--changes", required=True, help="the ECO stage's list of changes")
     parser.add_argument("--drc", action="append", default=[], help="a sign-off run's drc folder, once for each seed")
+    parser.add_argument("--list", action="store_true",
+                        help="also print, for each folder, the windows that the ECO touches which its draw holds")
     arguments = parser.parse_args()
 
     die, components, nets = read_def(arguments.def_path)
@@ -168,6 +170,12 @@ def main():
             print(f"drc_windows: {folder}: {len(lines)} windows, read from {SAVED} (clips deleted)")
         else:
             sys.exit(f"drc_windows: no window GDS and no {SAVED} in {folder}")
+
+    if arguments.list:
+        for folder in arguments.drc:
+            held = sorted(window for window in touched if folder in drawn.get(window, []))
+            print(f"drc_windows: {folder}: holds {len(held)} of the ECO's windows: "
+                  + (" ".join(f"c{column}r{row}" for column, row in held) or "none"))
 
     covered = sorted(window for window in touched if window in drawn)
     missed = sorted(window for window in touched if window not in drawn)
