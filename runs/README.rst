@@ -98,5 +98,6 @@ truncation flags' metal-only change on top-s4 (run record "Truncation flags ECO"
 sign-off's layout and timing checks alone, and top-metal2 the same stage on the flags'
 synthesis against the base's own tile views. Release 1.3 (``release_1.3.rst``) rebuilt
 tile-s2, top-s4 and top-metal2 from a clean checkout, byte for byte in every DEF, and
-signed all three off.
+signed all three off; run release-1.3b did the same in one call of ``make signoff-1.3``
+with the release bars.
 

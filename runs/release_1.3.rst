@@ -4,8 +4,67 @@ Release 1.3
 Release 1.3 is a new base, the 1.2 GHz grade with spare cells at both levels (run record
 "Spare base of release 1.3"), and the truncation flags as a metal-only change on the
 base's routed top (run record "Truncation flags ECO"). Run release-1.3 built both from a
-clean checkout, signed off the base's two levels and the change with ``--record``, and ran
-the project's checks on each.
+clean checkout in the steps of ``make signoff-1.3``, signed off the base's two levels and
+the change with ``--record``, and ran the project's checks on each. Run release-1.3b then
+made the whole of ``make signoff-1.3`` in one call from a clean checkout, with the release
+bars applied to all three sign-off runs.
+
+One call from a clean checkout (run release-1.3b)
+-------------------------------------------------
+
+Run release-1.3b made release 1.3 again in one call of the target, at commit ``3210527``
+in a new work tree with an empty ``build/``::
+
+    make signoff-1.3 SIGNOFF_ARGS=--release TOP_SIGNOFF_THREADS=8 METAL_SIGNOFF_THREADS=8
+
+so that each of the three sign-off runs applied the release bars, its record compared
+against the rows that run release-1.3 wrote. The call ended with status 0 after 103.6
+minutes (10:15:12 to 11:58:51 UTC on 25 December 2026; peak memory 10.1 GB). Screening
+and DRC draws of 1 to 6 threads ran beside it on the working build (see DRC windows).
+
+=========================================  ========  ========  =======
+step                                       start     end       minutes
+=========================================  ========  ========  =======
+release 1.1's tile for its pins, the       10:15     10:17     2
+spare tile to its views
+tile sign-off, release bars                10:17     10:31     14
+release 1.1's top for its pins, the        10:31     10:37     6
+spare top, timing ECO stage and GDS
+top sign-off, release bars                 10:37     11:05     28
+floorplan, scan, reset and flat timing     11:05     11:14     9
+checks of both levels
+flags' copy and synthesis, the metal-only  11:14     11:17     3
+change and its GDS
+change's sign-off, release bars            11:17     11:50     33
+floorplan, scan, reset and flat timing     11:50     11:59     9
+checks of the change
+=========================================  ========  ========  =======
+
+Its verdicts::
+
+    SIGNOFF PASS jet_tile_spare: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS jet_builder_spare: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS jet_builder_metal: 31 passed; not applicable: antenna, rebuilt, faults
+    SCAN PASS jet_tile: 3 chains traced and shifted, longest 912 flops
+    XCHECK PASS jet_tile: rtl synth layout_6_final
+    TOP FLOORPLAN CHECK PASSED
+    SCAN PASS jet_builder: 17 chains traced and shifted, longest 2182 flops
+    XCHECK PASS jet_builder: rtl synth layout_7_eco
+    FLAT TIMING PASS: worst flat setup 27.2 ps, hold 9.7 ps over 2 modes and 2 corners at a clk period of 833 ps
+    TOP FLOORPLAN CHECK PASSED
+    SCAN PASS jet_builder: 17 chains traced and shifted, longest 2182 flops
+    XCHECK PASS jet_builder: rtl synth layout_metal
+    FLAT TIMING PASS: worst flat setup 27.2 ps, hold 9.7 ps over 2 modes and 2 corners at a clk period of 833 ps
+
+with record 17 of 17 at the tile, 22 of 22 at the base's top and 24 of 24 at the change,
+the tile's floorplan check passing (SLVT 13.6% of 11,644 cells, utilisation 62.7%) and the
+base top's (SLVT 8.2% of 52,414 cells). Every figure equals run release-1.3's, and every
+DEF that it wrote equals the working build's byte for byte (the synthesis netlists, each
+stage's DEF of the spare tile and top, the change's DEFs, and release 1.1's tile and top
+for the pins). The figures and tables below are run release-1.3's, which they equal.
+
+Run release-1.3
+---------------
 
 The checkout was a new work tree with an empty ``build/`` at commit ``e5d5a0d``, which holds
 every file of the base. A first start at ``4bd2bd6`` stopped in its first step, because the
@@ -25,8 +84,8 @@ tile and top (tile-s2 and top-s4, synthesis, final layout and timing ECO stage),
 (top-metal2), and release 1.1's tile and top, which give the grade its pins. The DRC draws
 below ran on the working build's layout of top-metal2.
 
-Times
------
+Times of run release-1.3
+------------------------
 
 =========================================  ========  ========  =======
 step                                       start     end       minutes
@@ -50,8 +109,8 @@ All times are UTC, on 25 December 2026. The flows ran on 4 threads and the top's
 sign-off runs on 8, while one DRC draw of 4 threads ran beside them on the working build,
 and a CI check of 4 threads for part of the change's sign-off.
 
-Verdicts
---------
+Verdicts of run release-1.3
+---------------------------
 
 =================================  ===========================================================
 run                                verdict
@@ -83,8 +142,8 @@ pin order, outline and clock tree kept, and the wires, vias and fill of V0, V3 t
 to M9 and the pad layer equal to the base's. Record is not applicable in a run with
 ``--record``, which writes the figures rather than comparing them.
 
-Figures
--------
+Figures of run release-1.3
+--------------------------
 
 =================================  ==============  ==============  ================  ================
 figure                             ``jet_tile``    ``jet_tile``    ``jet_builder``   ``jet_builder``
@@ -136,7 +195,7 @@ them passed: the tile's and the top's LEF, views and GDS, and the constraints re
 which give +26.8 ps of setup and +12.8 ps of hold at the tile and +55.7 ps and +8.4 ps at
 the top on the hand-off netlists. The manifest names release 1.3 and run top-metal2.
 
-Releases 1.1 and 1.2 on the same checkout
+Releases 1.0 to 1.2 on the same checkouts
 -----------------------------------------
 
 The clean build made release 1.1's tile and top through its final layout on the way, for
@@ -151,7 +210,28 @@ failures name no design fault). Started again once space was freed, the tile's g
 passed`` (record 17 of 17, 09:12 to 09:26), on the tile bench that release 1.3 extends.
 The top's then gave ``SIGNOFF PASS jet_builder_1g2: 30 passed`` (record 22 of 22, 09:27 to
 09:55) on the extended top bench and the event number's patched copy. Releases 1.1 and 1.0
-were not signed off again.
+were not signed off again in run release-1.3.
+
+Run release-1.3b's work tree then made release 1.1 and release 1.0 by their own targets
+with the release bars, one after the other, on the benches that release 1.3 extends:
+``make signoff SIGNOFF_ARGS=--release TOP_SIGNOFF_THREADS=8`` (12:01 to 12:55, status 0)
+and ``make signoff-1.0 SIGNOFF_ARGS=--release TOP_SIGNOFF_THREADS=8`` (12:55 to 13:46,
+status 0)::
+
+    SIGNOFF PASS jet_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS jet_builder_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS jet_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS jet_builder: 31 passed; not applicable: antenna, rebuilt, faults
+
+with record 17 of 17 at the tile and 22 of 22 at each top. The project's checks passed in
+both: the tile's floorplan (SLVT 2.3% of 11,927 cells), the event number ECO top's (SLVT
+1.9% of 51,083 cells) and release 1.0's top's (1.9% of 50,948), scan shift (3 chains,
+longest 908 flops; 17 chains, longest 2,100), the four-state reset on the RTL, synthesis
+and layouts of each, and flat timing (worst setup +27.3 ps and hold +9.6 ps at 943 ps, on
+the ECO's top and on release 1.0's). The tile's final DEF, the top's final and timing ECO
+stage's DEFs and the event number ECO's DEF equal the working build's, which are
+release-1.1's, byte for byte. So every release from 1.0 to 1.3 builds and signs off by its
+own target on today's benches.
 
 DRC windows
 -----------
@@ -159,7 +239,68 @@ DRC windows
 Sign-off's DRC deck draws 116 of the top's 578 windows of 10 um, and ``--seed`` draws
 others. The change's routed wires run along the spine from the feeder to the east end, so
 ``scripts/drc_windows.py`` finds 108 windows that the change touches, every one for its
-wires. Every draw that ran to the end passed without a violation:
+wires. Twenty draws that passed hold all 108::
+
+    drc_windows: 355 of 578 windows drawn in all
+    drc_windows: the ECO touches 108 windows (0 with new cells), 108 of them drawn
+    DRC WINDOWS PASS: every window that the ECO touches was drawn
+
+``runs/metal_drc_windows.txt`` is the script's whole output with ``--list``, which names
+for each draw the change's windows that it holds. The draws are sign-off's own in run
+release-1.3b (read from that run's clips; run release-1.3's, counted in the earlier
+session, went with that build, and holds none of the 19 windows below either), and the
+seeds 2 to 7, 17 and 18 (run release-1.3's session) and 20, 21, 30, 44, 49, 54, 68, 69,
+73, 76 and 77 (run release-1.3b's session), each drawn by ``signoff run
+signoff/jet_builder_metal.toml --only drc --seed N`` on the working build, whose DEF of top-metal2 equals both clean builds'
+byte for byte. Every one gave ``PASS drc, 3 of 3 items``:
+
+====  ============  =====  ========  =============================================
+seed  session       cores  drc time  windows of the 19 that the earlier nine left
+====  ============  =====  ========  =============================================
+20    release-1.3b  3      1958 s    c11r9 c11r11 c17r12 c31r12
+21    release-1.3b  3      1997 s    c11r9 c17r12 c26r10 c28r12
+30    release-1.3b  3      1818 s    c28r12 c33r12
+44    release-1.3b  3      1564 s    c8r14 c17r12
+49    release-1.3b  3      1848 s    c20r12 c24r8 c25r10
+54    release-1.3b  3      1721 s    c17r12 c30r12
+68    release-1.3b  2      2345 s    c27r12
+69    release-1.3b  3      1771 s    c10r12 c17r12
+73    release-1.3b  3      1661 s    c25r10 c33r11
+76    release-1.3b  2      2355 s    c11r10 c11r12
+77    release-1.3b  3      1663 s    c17r12 c18r12 c29r12
+====  ============  =====  ========  =============================================
+
+Windows are named by column and row, counted from 0 at the die's lower left corner.
+Sign-off's own draw took 1867 s of run release-1.3b's sign-off on 8 cores, and the
+earlier session's draws are in the last table below. The session's draws ran on the
+working build beside runs release-1.3b and releases 1.1's and 1.0's sign-off, so their
+times are longer than on an idle machine.
+
+The draw is not even over the die. In sign-off's own draw and the eight seeds of the
+earlier session, which were not chosen, a
+window holding 300 or more of the top's own cells was drawn in half of the draws (202
+such windows), one with fewer in 7.5% (150), and one with none of the top's cells, over a
+tile or a memory, in 1.9% (226). The 19 windows that the earlier nine draws had left lie
+mostly where the spine's wires pass under the north tiles' edge (row 12) and in the
+channel of column 11, where a window holds few or none of the top's cells. Drawing seeds
+at random until each came up would have taken on the order of a hundred draws of 20 to
+30 minutes.
+
+So the seeds were screened first. For seeds 20 to 81, a draw was started on one core and
+stopped once its clips were written, about three minutes in, and the script listed the
+windows of those clips; 48 of the 62 held at least one of the 19, and together they held
+all 19. A screen checks nothing and counts for nothing. The fewest screened seeds that
+held the windows left were then drawn to the end: 20 and 21 (already started) and the
+nine above. Each full draw's 116 windows equal its screen's, for all eleven, so the
+windows that a seed draws do not depend on the number of cores. Four starts were stopped
+and count for nothing: seeds 8 and 19 (started at 10:17, stopped at 10:31 when their
+clips held none of the 19 windows), seed 28 (stopped at 12:03 when a set of seeds without
+it was chosen) and a first start of seed 44 (stopped a minute in, to share the queue
+between two lanes, and started again). The script now writes each draw's windows to
+``drawn_windows.txt`` beside its clips, so that a counted draw's 1.3 GB of clips can be
+deleted, and reads the list when the clips are gone.
+
+The earlier session's draws, all passing:
 
 ====  =======  ========  ==================================
 seed  started  ended     result
@@ -175,16 +316,5 @@ seed  started  ended     result
 7     08:18    08:40     PASS drc, 3 of 3 items
 ====  =======  ========  ==================================
 
-The seeds ran with ``signoff run signoff/jet_builder_metal.toml --only drc --seed N -j 4``
-on the working build, whose DEF of top-metal2 equals the clean build's byte for byte. Each
-leaves about 1.4 GB of clips, and seeds 8 and 19, started at 08:40 and 08:37, stopped when
-the disk filled, so they checked nothing and count for nothing, and the later seeds of
-both series did not start. The nine passing draws hold 89 of the 108 windows that the
-change touches. These 19 are not yet drawn, all for wires: columns 8, 10, 17, 18, 20 and
-24 to 31 of rows 8 to 14 as listed by the script (column 8 row 14, column 10 row 12,
-column 11 rows 9 to 12, columns 17, 18 and 20 row 12, column 24 row 8, columns 25 and 26
-row 10, columns 27 to 31 row 12, column 33 rows 11 and 12)::
-
-    drc_windows: 285 of 578 windows drawn in all
-    drc_windows: the ECO touches 108 windows (0 with new cells), 89 of them drawn
-    DRC WINDOWS FAIL: 19 windows that the ECO touches were not drawn
+In that session, seeds 8 and 19, started at 08:40 and 08:37, stopped when the disk filled,
+checked nothing and count for nothing. The nine draws held 89 of the 108 windows.
