@@ -617,7 +617,11 @@ sign-off                           Release-1.1 gives SIGNOFF PASS for the tile (
                                    checks passing at 833 ps. Release-1.3 gives SIGNOFF PASS for the
                                    spare base's tile (27) and top (30) and for the metal-only change
                                    (30), with the project's checks passing on all three layouts.
-                                   Nothing is pending.
+                                   Run release-1.3b built release 1.3 again by one call of ``make
+                                   signoff-1.3`` from a clean checkout, with the release bars passing
+                                   at all three (28, 31 and 31 checks), and then signed off releases
+                                   1.1 and 1.0 with the release bars on today's benches (28, 31 and
+                                   31). Nothing is pending.
 register file power                Sign-off adds the specification's 1.2 and 1.6 mW to the placeholder
                                    Liberty's 5.83 mW a memory, so it counts 71.1 mW for the ten
                                    memories against the specification's 12.8 mW, and 92.29 mW for the
@@ -653,8 +657,9 @@ DRC coverage                       Sign-off's DRC deck ran on 116 of the top's 5
                                    break too. Thirteen draws on the ECO's layout held all 43
                                    windows that hold its new cells or rerouted wires (run record
                                    "Event number ECO"). No further draw was made on release 1.2.
-                                   Release 1.3's metal-only change touches 108 windows, and the
-                                   draws so far are in run record "Release 1.3".
+                                   Release 1.3's metal-only change touches 108 windows, and twenty
+                                   passing draws on its layout hold all of them (run record "Release
+                                   1.3", section DRC windows); together they drew 355 of the 578.
 keep-out place                     Release 1.1's place comes from one power map of one placement
                                    without the keep-out, release 1.2's and release 1.3's base's from
                                    three each, with the register files' power from their Liberty
