@@ -32,6 +32,7 @@ include tools/handoff.mk
 include tools/eco.mk
 include tools/flags.mk
 include tools/metal.mk
+include tools/s18.mk
 
 CI_BUILD := build/ci
 
