@@ -511,3 +511,59 @@ was run on that base.
        clear window at x 47.5 to 72.5 um in two of them and 5 um east in the third, where
        the keep-out's window trails by 3.0%. The keep-out stays.
      - run record "Power map of the release 1.3 base"
+
+The 18-slot derivative (release 2.0)
+====================================
+
+The derivative's plan was given with the requirements and the specification of the 16-slot
+design to a reviewer who had no part in it, who looked for all three classes of fault. Both
+findings were checked against the specification's schedule and the release 1.x RTL, and the
+plan was changed before the derivative's RTL was written. At S = 18 with no added stage, the
+release 1.x back end still starts each merge on time and reads every jet, so what fails
+there is the number and the flags. Each further stage then breaks the timer, the valid map or
+the slot, as D-2 gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 40 7 27 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D-1
+     - Events 158 cycles apart at S = 18. Event n's merge starts at 8S + 21 = 165, one
+       cycle after event n + 1's load at 7S + 38 = 164. The load reloads the event
+       number's load register and ``region_load`` and clears ``jets_seen`` before the
+       merge start copies them, so event n's burst carries event n + 1's number and bit
+       52 and loses its own bit 53. At S = 16 the merge starts one cycle before the next
+       load, which is why release 1.x works.
+     - high
+     - Every event-scoped register of the back end (valid maps, event number, both flags)
+       is held for each of the four jet-buffer slots, two event timers taken in turn by
+       the slot's low bit time each event's write switch, read close and merge start, and
+       no load clears, overwrites or restarts another event's state (Tolentino-JET
+       specification, section The 18-slot derivative).
+     - top testbench at S = 18: ``test=workload``, the sustained run at 158 cycles, and
+       ``test=pairs``, pairs at the minimum interval in which only the first event has
+       region drops, tile drops and jets in its last iteration, checking the number, the
+       flags and every jet of both bursts
+   * - D-2
+     - The plan let timing closure spend spare latency cycles on spine stages. With the
+       release 1.x back end at S = 18, one stage between a tile's jet port and the jet
+       memory moves the merge start past the restart of the shared phase counter by the
+       next load, so no burst is ever sent. Three stages let that load clear the valid
+       map on the edge that marks event n's last jet, and four write it under event
+       n + 1's slot. The release 1.x scheme allows k <= 18 - S stages, none at S = 18.
+     - medium
+     - Stages between a tile's jet port and the last jet-buffer read are allowed only with
+       the per-slot state of D-1. The specification derives the bound: the write switch at
+       W = S + 17 (the earliest jet of the tile nearest the memory) gives k <= 36, one
+       below the latency's 37. A stage before the load moves every event alike.
+     - the same runs of the top testbench at S = 18, also on the gate-level netlist in
+       ``jet_builder_s18``'s sign-off; the schedule table of the Tolentino-JET
+       specification, section The 18-slot derivative
+
+The rows of a second review of the derivative's specification by a reviewer who had no part
+in it follow here once that review has been made.

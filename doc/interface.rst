@@ -810,3 +810,52 @@ A tile's ring node holds its written and committed sets in the ``ring_clk``
 domain and its pending and active sets in the ``clk`` domain. A ring reset sets
 the written and committed sets to the defaults, and a core reset sets the
 pending and active sets to the defaults, each leaving the other domain alone.
+
+The 18-slot derivative
+======================
+
+Release 2.0 builds the same ports, word formats, registers, resets and protocol with
+S = 18 candidate slots a region. Its levels are ``jet_tile_s18`` (module ``jet_tile``) and
+``jet_builder_s18`` (module ``jet_builder``), and every port keeps its name and width. Where
+this interface gives a formula in S, the derivative takes S = 18. The figures that change are
+these.
+
+==========================================================  =========  =========
+item                                                        S = 16     S = 18
+==========================================================  =========  =========
+candidates stored for a region in one event                 16         18
+constituent count in a jet word (bits 40:36)                1 to 16    1 to 18
+beats a tile receives, ``list_slot`` values                 0 to 15    0 to 17
+every jet left the tile by its cycle 8S + 4                 132        148
+next ``list_start`` no earlier than tile cycle 7S + 32      144        158
+event interval, 7S + 32 (an event ending sooner is early)   144        158
+latency L = 8S + 39, the same for every event               167        183
+latency limit 7S + 94                                       206        220
+write queue entries, and the worst back-to-back stream      28, 25     32, 27
+==========================================================  =========  =========
+
+The derivative's RTL carries the event number in bits 51:44 and the truncation flags in bits
+52 and 53 of every beat, with the function given in sections Event numbers and Truncation
+flags, so bits 63:54 are the only zero bits of a beat. At the minimum interval of 158 cycles
+the next event's load comes one cycle before the previous event's burst starts
+(Tolentino-JET specification, section The 18-slot derivative), and every burst still carries
+its own event's number, its own flags and all of its own jets. For example, when event 7 drops
+a region candidate and a tile jet and event 8 follows 158 cycles after it with no drop, every
+beat of event 7's burst has bits 53:52 = 11 and bits 51:44 = 7, and every beat of event 8's has
+bits 53:52 = 00 and bits 51:44 = 8.
+
+Both testbenches print ``FIGURE slots`` with the value of ``SLOTS``. The top testbench's
+sustained run also prints the interval and the latency, and the tile testbench the merge
+iteration and its last jet.
+
+==================================  ==================  ===============================
+figure                              limit at S = 18     the design's value
+==================================  ==================  ===============================
+``FIGURE slots``                    18                  18
+``FIGURE event_interval_cycles``    at most 159         158
+``FIGURE latency_min_cycles``       at most 220         183
+``FIGURE latency_max_cycles``       at most 220, equal  183
+                                    to the minimum
+``FIGURE merge_iteration_cycles``   at most 7           7
+``FIGURE tile_last_jet_cycles``     at most 148         146
+==================================  ==================  ===============================

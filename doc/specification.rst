@@ -1066,3 +1066,434 @@ nets rerouted      110      21 nets of spare gates (the 23 less the two drivers 
 
 Run top-metal2, signed off in run release-1.3, measured no cell added, removed, moved or
 resized and 89 nets rerouted by sign-off's count (run top-metal1 measured 81).
+
+The 18-slot derivative
+======================
+
+Release 2.0 takes 18 candidates a region instead of 16, for events with more pile-up.
+S = 18 is the top of the range that the requirements accept. Both levels are implemented
+again at 943 ps against every target of section Targets, with the event number and both
+truncation flags in the RTL from the start and with spare cells at both levels as in release
+1.3. The sign-off levels are ``jet_tile_s18`` and ``jet_builder_s18``. The modules keep their
+names (``jet_tile``, ``jet_builder``), and so do the clocks, the modes and every port with its
+width. The build setting ``SLOTS=18`` builds the derivative into ``build/s18`` from a copy of
+the shared sources in which the files under ``rtl/s18`` and ``tb/s18`` replace those of the
+same path. Releases 1.0 to 1.3 build from their own sources as before, and a change to a
+shared file must leave their synthesised netlists as they are.
+
+The derivative's RTL is not yet frozen. Its freeze will be declared here with its commit, and
+the cell counts, outline and die below, which are estimates, will then be replaced by the
+figures of its trial synthesis and first full pass.
+
+Sizes
+-----
+
+``SLOTS`` is 18 in the derivative's package. Nothing may assume that S is a power of two or
+that a slot index fits four bits. Every width, count, compare and wrap that depends on S is
+derived from ``SLOTS``, and a counter that wraps compares with S - 1 instead of relying on its
+own overflow. These are sized from ``SLOTS``:
+
+- the tile's candidate slots and distance units (18 each), the slot index (``$clog2(SLOTS)``,
+  5 bits), the end of the load and iteration counts at S - 1 and the last-iteration compare;
+- the select tree, over 18 leaves (below);
+- the jet's constituent count (0 to 18, 5 bits) and the write queue's counts of an event's
+  words (room, queued and the word count for the reader, 0 to 18, 5 bits);
+- the write queue's column depth and its drain index, and the bank reader's beat count, which
+  ends at S - 1;
+- the bank address {slot[1:0], index[4:0]}, whose index is ``$clog2(SLOTS)`` bits wide;
+- the tile's busy window of 8S + 4 = 148 cycles in the feeder's idle test (8 bits) and the
+  back end's phases, whose largest, 8S + 15 = 159, fits the 8-bit event timers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - release 1.x (S = 16)
+     - derivative (S = 18)
+   * - candidate slots, distance units
+     - 16
+     - 18
+   * - slot index
+     - 4 bits
+     - 5 bits
+   * - select tree
+     - 4 levels, 16 leaves
+     - 5 levels, 18 leaves
+   * - constituent count
+     - 0 to 16, 5 bits
+     - 0 to 18, 5 bits
+   * - merge iteration
+     - 7 cycles
+     - 7 cycles
+   * - tile busy from its start beat, 8S + 4
+     - 132
+     - 148
+   * - write queue
+     - 4 columns of 7 (28)
+     - 4 columns of 8 (32)
+   * - worst back-to-back stream in a queue
+     - 25
+     - 27
+   * - region list bank
+     - ``fakeregfile_64x64``, {slot, index[3:0]}, 64 of 64 words
+     - ``fakeregfile_128x64``, {slot, index[4:0]}, 72 of 128 words
+   * - jet memories
+     - 2 x ``fakeregfile_128x64``
+     - unchanged
+   * - jet-buffer valid maps
+     - one of 32 bits a memory
+     - four of 32 bits a memory, one a slot
+   * - event timers
+     - one
+     - two
+   * - event number and flags
+     - one load register each
+     - one register each for every slot
+   * - interval 7S + 32
+     - 144
+     - 158
+   * - latency 8S + 39
+     - 167
+     - 183
+   * - latency limit 7S + 94
+     - 206
+     - 220
+
+The select tree pairs neighbouring nodes in slot order, and the odd node at the end of a level
+goes up alone, so a level of n nodes has ceil(n / 2) above it: 18, 9, 5, 3, 2 and 1, which is
+five levels. The left node of every pair holds the lower slots, so a tie still goes to the
+lower slot. Stage 3 registers the first level (9 nodes), stage 4 the next three (5, 3 and 2
+nodes, one level more than at S = 16), and stage 5 decides the last pair beside the weight
+lookup. The tree is not padded to 32 leaves. The trial synthesis may move the extra level to
+another stage where it shows slack, and the loop keeps its seven stages.
+
+The collection chains keep four nodes a row, so the eight final jets of a row still reach
+the chain's last register 8 cycles after the tiles' last jet. The scan chains keep their
+number (two ``clk`` chains and one ``ring_clk`` chain a tile, 16 ``clk`` chains and one
+``ring_clk`` chain at the top) and grow with the flops. The top gains about 1,400 flops (the
+queues' 1,152 entry flops, 192 in the extra valid maps and about 50 in the per-slot number,
+flags and the second timer), which puts its segments at about 870 flops against 782 or 783.
+The chain lengths are taken from the trial synthesis's netlist, and the scan shift check
+traces them.
+
+The write queue's depth follows from the worst stream of section Write queues and banks: the
+last S words of event n and at once the first S of event n + 1, four a cycle. S words take
+ceil(S / 4) cycles, and no cycle carries words of both events, so the stream lasts
+2 ceil(S / 4) cycles (10 at S = 18). The queue drains one word a cycle from the stream's second
+cycle, so it holds at most 2S - 2 ceil(S / 4) + 1 words, 27 at S = 18 and 25 at S = 16. For
+example, 4, 4, 4, 4 and 2 words of event n followed by 4, 4, 4, 4 and 2 of event n + 1 leave 4,
+7, 10, 13, 14, 17, 20, 23, 26 and 27 words in the queue. The columns are written and drained in
+one round-robin order, so the four columns of R entries work as one ring of 4R entries, and the
+words written on the edge that drains another need only that the count after the edge fits.
+The column depth keeps release 1.x's rule R = ceil(3S / 8) + 1, computed as
+(3S + 7) / 8 + 1 in integer arithmetic, which gives 7 at S = 16 and 8 at S = 18. The queue
+therefore has 32 entries, five more than the peak. A queue of 24 entries would lose the 25th
+word of this stream and count a false overflow.
+
+Event schedule at S = 18
+------------------------
+
+Cycles count as in section Event schedule, from the edge at which the lane pin registers
+capture the event's last word, and the load is cycle 6. A register is listed at the edge that
+loads it, and a pulse that a timer decodes at the edge that begins its cycle. The front end
+and the tile keep release 1.x's schedule, so S = 18 only lengthens the tile's window.
+
+==================================================  =======  ========  ======  ======
+step                                                cycles   done at   S=16    S=18
+==================================================  =======  ========  ======  ======
+framing, filter and region mask                     1        1         1       1
+broadcast bus, two stages                           2        3         3       3
+write queue                                         1        4         4       4
+bank read, beat 0 at the tiles (the load)           2        6         6       6
+tile: S beats, S iterations, last jet at its port   8S + 4   8S + 10   138     154
+collection: last jet in the chain's last register   8        8S + 18   146     162
+last read (read close)                              1        8S + 19   147     163
+merge start                                         2        8S + 21   149     165
+burst started, first beat popped                    1        8S + 22   150     166
+16 beats, the 16th in the jet pin registers         16       8S + 38   166     182
+latency L = 8S + 39                                                    167     183
+next load at the minimum interval, 7S + 38                             150     164
+==================================================  =======  ========  ======  ======
+
+The interval is 7S + 32 = 158 cycles, one inside the 159 that six builders at the 40 MHz
+crossing rate allow. A tile is busy 8S + 4 = 148 cycles from its start beat, which leaves
+28 - S = 10 cycles before the next start beat. The latency is 183 cycles against the limit of
+7S + 94 = 220, so 37 cycles are spare, and it is the same for every event.
+
+The tile's RTL puts its last jet into its output registers at 8S + 8 (the tile testbench's
+``tile_last_jet_cycles`` is 8S + 2 after the start beat, 130 at S = 16), two cycles inside the
+row above. The back end keeps the row's budget, so its phases hold for a tile that used the
+two cycles.
+
+At S = 16 event n's merge starts at 149, one cycle before the next load can come at 150. At
+S = 18 it starts at 165, one cycle after the next load at 164, so at the minimum interval two
+events are always in the back end at once. The back end below is built for that.
+
+Back end at S = 18
+------------------
+
+In release 1.x each load clears or loads again every event-scoped register of the back end:
+the jet buffer's valid maps, the event number's load register, ``region_load`` and
+``jets_seen`` of the flags, and the merge's phase counter. At S = 18 the load of event n + 1
+at 164 comes before event n's merge start at 165, so event n's burst would carry event
+n + 1's number and bit 52 and lose its own bit 53. One stage added after the load would also
+move the merge start past the restart of the shared phase counter, and no burst would be sent.
+The derivative therefore holds every such register once for each of the four jet-buffer
+slots, and each event runs on a timer of its own. No load clears, overwrites or restarts the
+state of another event.
+
+An event's slot is the number of loads since the core reset, mod 4, taken at its load. The
+same slot names its words in both jet memories, its valid maps, its number and flag registers
+and the timer it runs on.
+
+There are two event timers. An event runs on the timer named by its slot's low bit, so
+consecutive loads take the two timers in turn. The load starts its timer at phase 0 and
+stores its slot in it, the timer counts one phase a cycle, and it stops after the merge start.
+A load never touches the other timer, which may still run for the previous event. Phases count
+the cycles after the load, phase p being edge 6 + p. The RTL may count from any fixed offset
+(release 1.x's counter reads two less).
+
+=============================  ========  ======  =======================================
+phase                          value     S=18    decode
+=============================  ========  ======  =======================================
+write switch W                 S + 17    35      write slot takes the event's slot at
+                                                 edge 41
+read close                     8S + 13   157     last read issued in the cycle after
+                                                 edge 163, reads closed at 164
+merge start                    8S + 15   159     pulse in the cycle after edge 165, the
+                                                 timer stops at 166
+=============================  ========  ======  =======================================
+
+A timer is then idle from phase 160 until the load after next restarts it, 316 cycles after
+its previous start at the minimum interval.
+
+Each chain writes its memory under the write slot register. A jet that is loaded into the
+chain's last register at edge e is written into the memory, and marked in the valid map, at
+edge e + 1, under the write slot that holds after edge e. The write slot takes the event's slot
+at phase W, which must come after the edge at which the previous event's last jet enters the
+chain's last register and no later than the edge at which this event's first jet can enter it.
+
+The earliest jet follows from the tile's loop. An event's first iteration always seeds, so a
+tile's first close is in stage 7 of its second iteration. Iteration j runs its seven stages
+from edge S + 7 + 7j, so stage 7 of iteration 1 is the cycle after edge S + 20, and the jet is
+in the tile's output registers at S + 21 (39 at S = 18). The top side registers it in the
+input register of the tile's chain node at S + 22. For the tile nearest the memory
+(``u_tile3`` in the north row, ``u_tile7`` in the south), whose node is the chain's last, the
+chain register loads it at S + 23 = 41, which is phase S + 17 = 35, and the memory and the map
+take it at edge 42. W is therefore S + 17 = 35, the latest phase that the rule allows. The
+previous event's last jet is in the chain's last register at its own phase 8S + 12 = 156, that
+is 2 cycles before this event's load and 37 before this event's write switch.
+
+Each jet memory has four valid maps of 32 bits, one for each slot, indexed by {tile in the row,
+jet index}. A load clears its own slot's maps (at edge 8, as in release 1.x) and no other. A
+write sets its bit in the write slot's map. While reads are open the reader reads the lowest
+marked word of the read slot's map, one a cycle, and clears its mark, so every word is read at
+least one cycle after its write. The read slot advances by one at each read close (edge
+8S + 20 = 164 for event n), and the reads open again after the merge's last beat, as in
+release 1.x.
+
+The event number is held in one 8-bit register for each slot, loaded with the event's number
+at its load. The region flag (bit 52) is one bit for each slot, which the load copies from
+``region_seen``. ``region_seen`` collects the overflows between loads exactly as in release
+1.3. The tile flag (bit 53) is one bit for each slot. The slot's load clears it, and a nonzero
+``dropped_q`` loaded at edge e sets the write slot's bit at edge e + 1. Event n's last
+``dropped_q`` comes at 8S + 12 = 156, long before the next write switch at 199. Event
+n + 1's first comes with a tile's ninth core jet, which closes in its tenth iteration at the
+earliest, at phase S + 73, well after its write switch at phase S + 17. At the merge start the
+timer's slot selects the number and both flags into the burst registers, which hold them for
+the whole burst, and the lane's pin registers take them with every beat and are zero between
+bursts, as in release 1.3.
+
+The following table gives event n (slot s, timer A, load at 6) and the next event at the
+minimum interval (slot s + 1, timer B, load at 164).
+
+=======  ===================================================  ==================================
+edge     event n                                              event n + 1
+=======  ===================================================  ==================================
+6        load, timer A at phase 0 with slot s
+7        number[s] and region flag[s] loaded, tile flag[s]
+         cleared
+8        valid maps of slot s cleared
+41       write slot becomes s, earliest jet in a chain's
+         last register
+42       earliest write into a memory and its map
+156      last ``dropped_q``, tile flag[s] final at 157
+162      last jet in a chain's last register
+163      last write, last read issued in the next cycle
+164      reads closed, read slot becomes s + 1                load, timer B at phase 0 with
+                                                              slot s + 1
+165      merge start pulse in the next cycle                  number[s + 1] and region
+                                                              flag[s + 1] loaded, tile
+                                                              flag[s + 1] cleared
+166      burst number and flags from slot s, timer A stops    valid maps of slot s + 1 cleared
+167      first beat in the jet pin registers
+182      16th beat in the jet pin registers, reads open
+199                                                           write slot becomes s + 1
+322                                                           load of event n + 2 restarts
+                                                              timer A with slot s + 2
+323                                                           merge start of event n + 1
+=======  ===================================================  ==================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 36 30
+
+   * - register
+     - copies
+     - loaded or set
+     - cleared
+   * - load slot (2 bits)
+     - 1
+     - advances by one at each load, which takes its value as the event's slot
+     - core reset
+   * - event timer (phase, slot, run)
+     - 2
+     - started by a load whose slot's low bit names it, phase 0 at the load (edge 6)
+     - stopped after its merge start (phase 160, edge 166), core reset
+   * - write slot (2 bits)
+     - 1
+     - the timer's slot at phase W = S + 17 (edge 41)
+     - core reset
+   * - read slot (2 bits)
+     - 1
+     - advances by one at each read close (edge 164)
+     - core reset
+   * - valid map[s] (32 bits)
+     - 4 a memory
+     - a bit by each write while the write slot is s
+     - the whole map by slot s's load (edge 8), a bit by its read, core reset
+   * - event number[s] (8 bits)
+     - 4
+     - the event's number at slot s's load (edge 7)
+     - not cleared
+   * - region flag[s]
+     - 4
+     - ``region_seen`` at slot s's load (edge 7)
+     - not cleared
+   * - tile flag[s]
+     - 4
+     - a nonzero ``dropped_q`` while the write slot is s
+     - slot s's load (edge 7), core reset
+   * - burst number (8 bits), burst flags (2 bits)
+     - 1
+     - the merge slot's number and flags at the merge start (edge 166)
+     - not cleared, held until the next merge start
+   * - ``lane_number``, ``lane_flags``
+     - 1
+     - the burst registers with every beat
+     - between bursts and in core reset
+
+Stages in the back end
+----------------------
+
+Timing closure may later add k stages between a tile's jet port and the last jet-buffer
+read, for example on the chains' long runs along the spine. The read close and the merge start
+then move by k. The write switch W stays at S + 17, because the tile nearest the memory may get
+no stage, so its earliest write does not move. A stage before the load moves every event
+alike and needs only latency. The constraints are these:
+
+===================  ==================================  ==================================
+constraint           condition                           bound at S = 18
+===================  ==================================  ==================================
+latency              8S + 39 + k <= 7S + 94              k <= 55 - S = 37
+write switch         8S + 12 + k < 7S + 32 + W           k < W - S + 20 = 37, so k <= 36
+tile flag            8S + 6 + k < 7S + 32 + W            k < W - S + 26 = 43
+two timers           8S + 15 + k < 2 (7S + 32)           k <= 6S + 48 = 156
+slot reuse           8S + 15 + k < 4 (7S + 32)           k <= 20S + 112 = 472
+===================  ==================================  ==================================
+
+The tile flag's row applies only if the stages are also put on the ``jet_overflow`` wires. The
+reads give no bound: event n + 1's reads open after event n's last beat at phase 8S + 31 + k,
+which is 7S + 14 = 140 cycles before event n + 1's read close, against at most 32 reads. So
+k_max = 36 at S = 18, one below the latency's bound, and stages before the load count against
+the latency alone (k plus those stages at most 37). Without the per-slot state of release 2.0,
+release 1.x's shared phase counter would need 8S + 21 + k <= 7S + 39, which is k <= 18 - S and
+no stage at S = 18.
+
+Memory map
+----------
+
+All ten memories of the derivative are ``fakeregfile_128x64`` (8.36 x 33.6 um), each behind
+its release 1.x wrapper. Only the region banks' macro and address change.
+
+==================  =====  ==================================  ===============================
+memory              count  address                             words used
+==================  =====  ==================================  ===============================
+region list bank    8      {slot[1:0], index[4:0]}             slot s: 32s to 32s + 17,
+                                                               72 of 128
+jet memory          2      {slot[1:0], tile[1:0], jet[2:0]}    all 128
+==================  =====  ==================================  ===============================
+
+In a bank, words 32s + 18 to 32s + 31 of each slot are never written or read, and bits 63:36
+of every word are written as zero. The bank's slot counts accepted events and the jet memory's
+slot counts loads, so both follow the same events. Every bank word is read after its write as
+in release 1.x. All of an event's words reach its queue by cycle 4, so word i is in the bank
+by cycle 5 + i and is read at 6 + i, the last at S + 5 = 23. A slot is in use from its event's
+first word until cycle 23, less than two intervals, and comes round again only after four
+accepted events. In a jet memory slot s holds words 32s to 32s + 31 with the 43 bits of the
+row's jet word, and the derivative's valid maps and slots above decide which are read.
+
+Floorplan
+---------
+
+The outline is derived as in section Floorplan. With a tile cell area A (scan flops and
+spares counted) at 58% starting utilization, channels c, margin m and spine height s, the die
+is twice as wide as tall when w = h + (2s + 2m - 3c) / 4, which is h + 30.4 um for s = 70 um,
+m = 5 um and c = 9.5 um. The plan's estimate for the derivative's tile is about 2,070 um2 of
+cells, a core of about 3,580 um2, or about 77 x 46.5 um. The die is then 4w + 3c + 2m, about
+346 um wide, and 2h + s + 2m, about 173 um tall. The trial synthesis sets A, and these figures
+will be replaced with its numbers. The outline joins the derivative's locked limits as a goal
+on ``die_area_um2`` after its first full pass.
+
+The spine stays about 70 um high (W/2 - 2h - 2m, at least 60 um). Each column has a north bank
+against the spine's north edge and a south bank against its south edge, each 33.6 um tall
+instead of 28 um, at a quarter and at 0.45 of the tile width from the column's west side, so
+that no x position has both. Where a bank stands, 36.4 um of the spine's height is left for the
+buses, against 42 um in release 1.x, and the keep-out leaves 45 um. The keep-out shares no x
+position with a bank, because the two would leave 11.4 um. It is 25 x 25 um, centred on the
+spine's height, and goes to the hottest 25 um window of the spine west of centre that is clear
+of the banks and of the clock trunk's row, on the derivative's own power map (its sustained
+workload on a layout without the keep-out, placement being enough). The clock trunk runs 15 um
+north of the spine's centre line, clear of the keep-out. Pins keep their edges and order, the
+tile's pins stay on its spine-facing edge, and the south row stays mirrored. The jet memories
+keep their places at the east end.
+
+The memories' power for the drop analysis is 10 x 1.6 = 16.0 mW, against 12.8 mW in release
+1.x, and the split of 0.5% for the tile and 2.5% for the top stays.
+
+Spare cells
+-----------
+
+The derivative takes release 1.3's spare plan on its own outline: the same group of 20 cells
+(section Mix), the same ties, don't-touch and fixed placement, and the same spread (section
+Count and spread). The tile has eight groups on a four by two grid over its core, at the
+centres of cells of w/4 x h/2 (about 19.3 x 23.3 um), each with one flop on ``clk`` and one on
+``ring_clk``. The top has 58 groups. 39 stand along the spine in 13 columns 25 um apart and
+centred on the die (about x = 23 to 323 um on a 346 um die), on three rows 11 um inside the
+spine's edges and on its centre line. Six more stand in the last three columns 23 um inside
+either spine edge, one east of the north jet memory, six in the channels between the tiles and
+six in the south strip every 30 um from x = 95 um. The flops of the nine south groups are on
+``ring_clk``, the other 49 groups' on ``clk``. A group that falls on a macro, the keep-out or a
+gap in the rows moves to the nearest free place within 20 um, which the taller banks make more
+frequent on the spine's edge rows. Each tile chain on ``clk`` grows by 4 flops and the ring
+chain by 8, as in release 1.3, and the scan shift check traces the chains from the netlist.
+
+Chip integration
+----------------
+
+The derivative is not a drop-in for release 1.x. The chip sees:
+
+- a latency of 183 cycles (172.6 ns at 943 ps) instead of 167, the same for every event;
+- an event interval of 158 cycles (149.0 ns) instead of 144, within the 159 that six builders
+  at the crossing rate need;
+- ``fakeregfile_128x64`` in the region banks, so the views of ``fakeregfile_64x64`` are no
+  longer needed and all ten memories share one set of views;
+- a memory power of 16.0 mW for the chip's drop analysis;
+- a larger outline (about 346 x 173 um until the first full pass), with the pins on the same
+  edges and in the same order, and every port and width as in release 1.x;
+- the event number on jet lane bits 51:44 and the truncation flags on bits 52 and 53 from the
+  RTL, as the Tolentino-JET interface gives them.
+
+The hand-off views are those of release 1.x (GDS, LEF, Liberty, netlist, SPEF and SDC) at
+both levels.
