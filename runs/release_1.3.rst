@@ -177,6 +177,92 @@ slightly. The change's own register ends have +361.5 ps
 of setup at SS and +22.7 ps of hold at FF in the stage's timing, and its worst paths are
 the base's. Power counts each register file twice, as in release 1.2.
 
+SLVT share of the base top
+--------------------------
+
+The base top's floorplan check reads 8.2% SLVT cells (4,307 of 52,414) against 1.6% (836
+of 51,165) in release-1.2's top, although both come from the same RTL and flow settings,
+the spare groups aside. We counted SLVT cells (masters ending in ``_SL``) and all cells in
+each stage's saved database of both builds, as the floorplan check counts them. Clock,
+hold and spare cells count, and the tiles, memories, fill and taps do not. The base's
+counts are the working build's, and run release-1.3b's build gives the same at every
+stage.
+
+======================================  ===========================  ===========================
+stage                                   release-1.2's top            base top, run release-1.3
+                                        (SLVT, cells, share)         (SLVT, cells, share)
+======================================  ===========================  ===========================
+synthesis                               630, 33,140, 1.9%            514, 33,142, 1.6%
+floorplan                               1,420, 34,116, 4.2%          1,081, 34,124, 3.2%
+global placement                        1,262, 42,158, 3.0%          468, 43,362, 1.1%
+placement with its repair               1,263, 42,299, 3.0%          470, 43,494, 1.1%
+clock tree with the repair hook         518, 46,111, 1.1%            640, 47,290, 1.4%
+global route, after the design repair   1,747, 50,301, 3.5%          1,633, 52,079, 3.1%
+global route, after the timing repair   836, 51,165, 1.6%            4,307, 52,412, 8.2%
+detailed route and final                836, 51,165, 1.6%            4,307, 52,412, 8.2%
+timing ECO stage                        836, 51,165, 1.6%            4,307, 52,414, 8.2%
+======================================  ===========================  ===========================
+
+The two builds part at the flow's repair after global routing, as top-g2 and top-g3 did
+(run record "1.2 GHz grade", section Attempt g3). Up to the clock tree both stay between
+1% and 4%, and the base is even a little lower at synthesis, where its top is timed
+against the spare tile's views. The global route stage first repairs slew, capacitance and
+long wires and then repairs setup and hold, with the same commands and margins in both
+builds (setup 0 ps, hold 10 ps). ``flow/top/config_spare.mk`` changes only the placement
+hook. The row after the design repair is not a saved stage. We routed each saved clock
+tree database again in memory and ran that repair on it, which gave the log's counts of
+long wires, resized cells and buffers exactly. So the design repair leaves both builds
+near 3%, and the timing repair makes the difference. In release-1.2's top it swapped 863
+SLVT cells back to LVT and 116 the other way. In the base it swapped 2,584 LVT and 302 RVT
+cells to SLVT and only 127 back.
+
+It does so because the base reaches it with far worse setup at SS. The figures below are
+from the global route stage's log of each build.
+
+=============================================  =================  =================
+global route stage                             release-1.2's top  base top
+=============================================  =================  =================
+long wires found by the design repair          1,369              1,740
+buffers inserted by the design repair          4,190              4,789
+setup ends failing at the timing repair        417                1,100
+worst setup slack then (ps)                    -86.4              -118.3
+total negative slack then (ps)                 -7,757             -25,163
+cells resized in its first sizing pass         2,667              4,255
+cells resized in all (of them Vt swaps)        5,663 (1,896)      4,477 (2,037)
+worst setup slack after the repair (ps)        +18.8              +32.9
+hold buffers inserted                          1,373              1,174
+=============================================  =================  =================
+
+The spare groups hold 1,160 fixed cells along the spine, in the channels and along the
+south strip, and the logic is placed round them. Detailed placement ends with 1.6% more
+half-perimeter wire (358,263 against 352,563 um), global routing with 4.5% more (583,922
+against 558,516 um), and the design repair then finds 371 more long wires. The groups' 116
+flops also hang on the scan enable tree, which the flow's constraints time as a scan input
+with a tenth of the period outside. On our in-memory copy right after the design repair,
+881 setup ends failed in the base against 377 in release-1.2's top. Of these, 795 and 301
+were scan enable pins, and 550 and 262 were ends in the register ring. The ring's logic
+lies in the south strip and channels, beside the groups that carry ``ring_clk`` flops.
+After global routing 675 of the base's SLVT cells are buffers of the scan enable tree (82
+in release-1.2's top). Timing the worst path through each SLVT cell puts 2,816 of the
+base's 4,307 on paths that end in the feeder's regions (``u_feed.region_g``), against 443
+of 836.
+
+Nothing else adds to the share. None of the 1,160 spare cells is SLVT, and no clock tree
+cell is SLVT in either build. Every hold buffer was inserted as LVT, and 70 of the base's
+were swapped to SLVT later in the global route stage's repairs. The timing ECO stage's two
+hold buffers are LVT. The share stays well inside the floorplan check's 28%, and no flow
+setting was changed for it.
+
+We read both builds' logs of the clock tree and global route stages and every stage's
+saved database. We did not run the flow with a change, for example the base without its
+spare groups or with the scan enable left untimed, so the split between longer wires and
+the scan enable tree is not measured. Our in-memory copy leaves out the detailed placement
+and incremental routing that come before the timing repair, so its failing ends fall short
+of the log's 417 and 1,100. The paths through the SLVT cells were timed on a fresh global
+route of the saved database, which reads -26.6 ps of worst setup in release-1.2's top
+against the flow's +18.8 ps, so that split is approximate. The SLVT cells' own leakage was
+not separated from the base's power at TT.
+
 Release bars
 ------------
 
