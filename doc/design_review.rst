@@ -560,10 +560,94 @@ the slot, as D-2 gives.
      - Stages between a tile's jet port and the last jet-buffer read are allowed only with
        the per-slot state of D-1. The specification derives the bound: the write switch at
        W = S + 17 (the earliest jet of the tile nearest the memory) gives k <= 36, one
-       below the latency's 37. A stage before the load moves every event alike.
+       below the latency's 37. A stage before the load moves every accepted event alike,
+       and R3-1 gives what it needs for early events.
      - the same runs of the top testbench at S = 18, also on the gate-level netlist in
        ``jet_builder_s18``'s sign-off; the schedule table of the Tolentino-JET
        specification, section The 18-slot derivative
+   * - R3-1
+     - The specification said that a stage before the load moves every event alike and costs
+       only latency, which does not hold for an early event, whose end is timed from framing.
+       With two stages added to the broadcast bus, event n ends at cycle 0 and drops the
+       19th word of region 2. The drop is counted in ``region_overflow_inc`` at 7 (5 + 2)
+       and set in ``region_seen`` at 8, and the load at 8 copies it into the region flag
+       at 9. An early event that ends at cycle 1 still clears ``region_seen`` at
+       e + 7 = 8 (``early_delay[3]`` through ``early_end_inverted`` in release 1.3), and
+       the clear wins over the set, so event n's burst carries bit 52 = 0 although its
+       list dropped a candidate. The early end also counts at e + 6 = 7, before event n's
+       load at 8, so event n takes the early event's number plus one.
+     - medium
+     - Any stage between framing and the load is matched on the early-end path, the
+       numbering unit's early-delay chain that also times the clear of ``region_seen``, so
+       that an early end still marks in the same cycle after its end as ``load_start``
+       marks an accepted end. A stage between the queue's overflow count and the load also
+       delays ``region_overflow_inc``. The derivative has no such stage (Tolentino-JET
+       specification, section The 18-slot derivative, Stages in the back end).
+     - the specification's rule; top testbench at S = 18, ``test=early_end`` (early ends
+       between the events of a pair, every burst's number and flags checked) and
+       ``test=numbers``, on the present schedule. A stage added later comes with its
+       matched delay and passes the same runs.
+   * - R3-2
+     - The section said that every port keeps its width and also that the slot index grows
+       from 4 to 5 bits. Read together, ``jet_tile``'s ``list_slot`` would carry a 4-bit
+       beat index, and beats 16 and 17 of a region with 18 candidates would land in slots
+       0 and 1.
+     - medium
+     - No design change. ``list_slot`` is ``SLOT_W`` = 5 bits wide in release 1.x already
+       (Tolentino-JET interface, section Tile ports, beat index 0 to S - 1) and carries
+       beats 0 to 15 there and 0 to 17 in the derivative, so no port changes width. The
+       specification now says so and names the tile's internal slot index, 4 bits at
+       S = 16, as what grows.
+     - top testbench at S = 18, ``test=limits`` (regions with exactly 18, 19 and 36
+       candidates, beats 16 and 17 in slots 16 and 17); the tile testbench's directed case
+       with 18 candidates
+   * - R3-3
+     - The derivative was to be implemented against every target of section Targets, whose
+       table caps the die area at release 1.x's frozen outlines (tile 3,123 um2, top
+       54,868 um2) and the cells at 22,000 and 66,000. The derivative's own estimate of a
+       tile core of about 3,580 um2 and a die of 346 x 173 = 59,858 um2 is over both areas.
+     - medium
+     - The derivative's section gives its own targets: 943 ps, cell ceilings of 24,000
+       (tile) and 70,000 (top's own), ``bench_slots`` exactly 18, an interval of at most
+       159 and at most 7S + 32, a latency of at most 7S + 94 and the same for every event,
+       a merge iteration of at most 7 cycles, IR drop shares of 0.5% and 2.5%, and
+       1.6 mW per ``fakeregfile_128x64`` (10 x 1.6 = 16.0 mW). Every other target of
+       section Targets holds unchanged. The die area is not taken from release 1.x and
+       joins as a goal on ``die_area_um2`` once the first full pass has fixed the outline.
+     - the derivative's locked limits (``jet_tile_s18`` and ``jet_builder_s18``), which
+       sign-off reads
+   * - R3-4
+     - The write queue's columns of 8 (32 entries) serve no case. The four columns,
+       written and drained in one round-robin order, work as one ring, and the worst
+       stream's 27 contiguous entries put at most ceil(27 / 4) = 7 words in any column.
+       With an early event between n and n + 1 the queue peaks at 27 at the early end and
+       lower after it. Columns of 7 hold the worst stream, and columns of 8 add
+       4 x 36 bits x 8 queues = 1,152 entry flops with their clock gates and scan load for
+       nothing.
+     - low
+     - R = ceil((2S - 2 ceil(S / 4) + 1) / 4), which is 7 at S = 16 and at S = 18, for 28
+       entries a queue, one more than the peak. The plan's columns of 8 are corrected by
+       this. The top then gains about 250 flops instead of about 1,400, which the trial
+       synthesis will count, and its scan segments stay near release 1.x's 782 and 783
+       flops plus about 16.
+     - top testbench at S = 18, ``test=back_to_back`` and ``test=limits`` (the worst
+       back-to-back stream of 18 words of one region and then 18 of the next, with no false
+       overflow); mutants of the queue's depth
 
-The rows of a second review of the derivative's specification by a reviewer who had no part
-in it follow here once that review has been made.
+The derivative's specification then went to one more reviewer with no part in its design,
+before the derivative's first layout run. The reviewer was given the requirements, the plan
+and the specification and worked cases through the schedule at S = 18. The four findings,
+R3-1 to R3-4 above, were checked, and the specification was changed for each.
+
+By the reviewer's own arithmetic these held: the interval of 158 and the latency of 183,
+every row of the schedule at S = 18, and a tile busy 148 of 158 cycles; the earliest jet
+write at edge 42 and W = S + 17 as the latest write switch that the rule allows; two events
+in the back end at the minimum interval, stepped edge by edge, with no load touching the
+other event's valid maps, number, flags, read slot, write slot or timer; every tile closing
+two jets in its last iteration; the five bounds on added stages, which give k <= 36 and are
+tight at 36; the timers' 8 bits; the bank address with 72 of 128 words and every word read
+after its write; regions with 18, 19 and 36 candidates; the select tree's five levels; the
+core reset in mid-event; and the floorplan's arithmetic. The reviewer did not work the
+configuration take or the ring reset against the derivative, nor the timing of the tree's
+extra level, the IR drop or the spine's congestion, which the documents give no figures
+for.

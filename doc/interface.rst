@@ -816,9 +816,10 @@ The 18-slot derivative
 
 Release 2.0 builds the same ports, word formats, registers, resets and protocol with
 S = 18 candidate slots a region. Its levels are ``jet_tile_s18`` (module ``jet_tile``) and
-``jet_builder_s18`` (module ``jet_builder``), and every port keeps its name and width. Where
-this interface gives a formula in S, the derivative takes S = 18. The figures that change are
-these.
+``jet_builder_s18`` (module ``jet_builder``), and every port keeps its name and width.
+``list_slot`` is 5 bits wide in both releases and carries beats 0 to 17 in the derivative.
+Where this interface gives a formula in S, the derivative takes S = 18. The figures that change
+are these.
 
 ==========================================================  =========  =========
 item                                                        S = 16     S = 18
@@ -831,7 +832,7 @@ next ``list_start`` no earlier than tile cycle 7S + 32      144        158
 event interval, 7S + 32 (an event ending sooner is early)   144        158
 latency L = 8S + 39, the same for every event               167        183
 latency limit 7S + 94                                       206        220
-write queue entries, and the worst back-to-back stream      28, 25     32, 27
+write queue entries, and the worst back-to-back stream      28, 25     28, 27
 ==========================================================  =========  =========
 
 The derivative's RTL carries the event number in bits 51:44 and the truncation flags in bits
@@ -852,7 +853,7 @@ iteration and its last jet.
 figure                              limit at S = 18     the design's value
 ==================================  ==================  ===============================
 ``FIGURE slots``                    18                  18
-``FIGURE event_interval_cycles``    at most 159         158
+``FIGURE event_interval_cycles``    at most 158         158
 ``FIGURE latency_min_cycles``       at most 220         183
 ``FIGURE latency_max_cycles``       at most 220, equal  183
                                     to the minimum

@@ -20,7 +20,8 @@ Targets
 =======
 
 These are the specification's limits. The sign-off limits of both levels hold
-the same figures.
+the same figures. Release 2.0 has targets of its own (section The 18-slot
+derivative).
 
 =================================  ==============================================
 item                               target
@@ -1070,20 +1071,50 @@ resized and 89 nets rerouted by sign-off's count (run top-metal1 measured 81).
 The 18-slot derivative
 ======================
 
-Release 2.0 takes 18 candidates a region instead of 16, for events with more pile-up.
-S = 18 is the top of the range that the requirements accept. Both levels are implemented
-again at 943 ps against every target of section Targets, with the event number and both
-truncation flags in the RTL from the start and with spare cells at both levels as in release
-1.3. The sign-off levels are ``jet_tile_s18`` and ``jet_builder_s18``. The modules keep their
-names (``jet_tile``, ``jet_builder``), and so do the clocks, the modes and every port with its
-width. The build setting ``SLOTS=18`` builds the derivative into ``build/s18`` from a copy of
-the shared sources in which the files under ``rtl/s18`` and ``tb/s18`` replace those of the
-same path. Releases 1.0 to 1.3 build from their own sources as before, and a change to a
-shared file must leave their synthesised netlists as they are.
+Release 2.0 takes 18 candidates a region instead of 16, for events with more pile-up. S = 18 is
+the top of the range that the requirements accept. Both levels are implemented again at 943 ps
+against the targets below, with the event number and both truncation flags in the RTL from the
+start and with spare cells at both levels as in release 1.3. The sign-off levels are
+``jet_tile_s18`` and ``jet_builder_s18``. The modules keep their names (``jet_tile``,
+``jet_builder``), and so do the clocks, the modes and every port with its width. The build
+setting ``SLOTS=18`` builds the derivative into ``build/s18`` from a copy of the shared sources
+in which the files under ``rtl/s18`` and ``tb/s18`` replace those of the same path. Releases
+1.0 to 1.3 build from their own sources as before, and a change to a shared file must leave
+their synthesised netlists as they are.
 
 The derivative's RTL is not yet frozen. Its freeze will be declared here with its commit, and
 the cell counts, outline and die below, which are estimates, will then be replaced by the
 figures of its trial synthesis and first full pass.
+
+Targets at S = 18
+-----------------
+
+The derivative is signed off against the targets below and against every other target of
+section Targets, unchanged. Release 1.x's cell ceilings and die areas come from its own frozen
+netlists and outlines and do not carry over.
+
+=================================  ==============================================
+item                               target
+=================================  ==============================================
+core clock                         943 ps, as in section Targets
+slots S                            exactly 18 (``bench_slots``)
+event interval                     at most 7S + 32 = 158 cycles, and at most 159
+latency                            at most 7S + 94 = 220 cycles, the same for
+                                   every event
+merge iteration                    at most 7 cycles
+static IR drop                     at most 0.5% in the tile, 2.5% at the top
+SRAM power for IR                  1.6 mW per ``fakeregfile_128x64``, 16.0 mW for
+                                   the ten
+cells                              at most 24,000 in the tile and 70,000 of the
+                                   top's own
+die area                           none until the first full pass, after which
+                                   the outline joins as a goal on
+                                   ``die_area_um2``
+=================================  ==============================================
+
+The cell ceilings are about twice the plan's estimates (tile about 12,000, top about 35,000 of
+its own), and the queue's columns of 7 below take about 1,200 cells off the top's estimate.
+The sign-off limits of ``jet_tile_s18`` and ``jet_builder_s18`` hold these figures.
 
 Sizes
 -----
@@ -1093,8 +1124,9 @@ that a slot index fits four bits. Every width, count, compare and wrap that depe
 derived from ``SLOTS``, and a counter that wraps compares with S - 1 instead of relying on its
 own overflow. These are sized from ``SLOTS``:
 
-- the tile's candidate slots and distance units (18 each), the slot index (``$clog2(SLOTS)``,
-  5 bits), the end of the load and iteration counts at S - 1 and the last-iteration compare;
+- the tile's candidate slots and distance units (18 each), its internal slot index
+  (``$clog2(SLOTS)``, 5 bits), the end of the load and iteration counts at S - 1 and the
+  last-iteration compare;
 - the select tree, over 18 leaves (below);
 - the jet's constituent count (0 to 18, 5 bits) and the write queue's counts of an event's
   words (room, queued and the word count for the reader, 0 to 18, 5 bits);
@@ -1103,6 +1135,12 @@ own overflow. These are sized from ``SLOTS``:
 - the bank address {slot[1:0], index[4:0]}, whose index is ``$clog2(SLOTS)`` bits wide;
 - the tile's busy window of 8S + 4 = 148 cycles in the feeder's idle test (8 bits) and the
   back end's phases, whose largest, 8S + 15 = 159, fits the 8-bit event timers.
+
+No port changes width. ``list_slot`` is ``SLOT_W`` = 5 bits wide in release 1.x already, and
+carries beats 0 to 15 there and 0 to 17 in the derivative, so beats 16 and 17 reach slots 16
+and 17. The tile's load and iteration counts are ``SLOT_W`` bits wide in both releases as well.
+What grows is the internal slot index that the select tree and the axis update carry, from 4
+bits at S = 16 to 5.
 
 .. list-table::
    :header-rows: 1
@@ -1114,7 +1152,10 @@ own overflow. These are sized from ``SLOTS``:
    * - candidate slots, distance units
      - 16
      - 18
-   * - slot index
+   * - ``list_slot``
+     - 5 bits, beats 0 to 15
+     - 5 bits, beats 0 to 17
+   * - internal slot index
      - 4 bits
      - 5 bits
    * - select tree
@@ -1131,7 +1172,7 @@ own overflow. These are sized from ``SLOTS``:
      - 148
    * - write queue
      - 4 columns of 7 (28)
-     - 4 columns of 8 (32)
+     - 4 columns of 7 (28)
    * - worst back-to-back stream in a queue
      - 25
      - 27
@@ -1171,11 +1212,11 @@ another stage where it shows slack, and the loop keeps its seven stages.
 The collection chains keep four nodes a row, so the eight final jets of a row still reach
 the chain's last register 8 cycles after the tiles' last jet. The scan chains keep their
 number (two ``clk`` chains and one ``ring_clk`` chain a tile, 16 ``clk`` chains and one
-``ring_clk`` chain at the top) and grow with the flops. The top gains about 1,400 flops (the
-queues' 1,152 entry flops, 192 in the extra valid maps and about 50 in the per-slot number,
-flags and the second timer), which puts its segments at about 870 flops against 782 or 783.
-The chain lengths are taken from the trial synthesis's netlist, and the scan shift check
-traces them.
+``ring_clk`` chain at the top) and grow with the flops. The queues keep release 1.x's 28
+entries, and the top gains about 250 flops, 192 in the three extra valid maps of each jet
+memory and about 50 in the per-slot number and flags, the second timer and the slot
+registers. Its segments then grow by about 16 flops each from 782 or 783. The trial
+synthesis gives the count, and the scan shift check traces the chains from its netlist.
 
 The write queue's depth follows from the worst stream of section Write queues and banks: the
 last S words of event n and at once the first S of event n + 1, four a cycle. S words take
@@ -1183,13 +1224,23 @@ ceil(S / 4) cycles, and no cycle carries words of both events, so the stream las
 2 ceil(S / 4) cycles (10 at S = 18). The queue drains one word a cycle from the stream's second
 cycle, so it holds at most 2S - 2 ceil(S / 4) + 1 words, 27 at S = 18 and 25 at S = 16. For
 example, 4, 4, 4, 4 and 2 words of event n followed by 4, 4, 4, 4 and 2 of event n + 1 leave 4,
-7, 10, 13, 14, 17, 20, 23, 26 and 27 words in the queue. The columns are written and drained in
-one round-robin order, so the four columns of R entries work as one ring of 4R entries, and the
-words written on the edge that drains another need only that the count after the edge fits.
-The column depth keeps release 1.x's rule R = ceil(3S / 8) + 1, computed as
-(3S + 7) / 8 + 1 in integer arithmetic, which gives 7 at S = 16 and 8 at S = 18. The queue
-therefore has 32 entries, five more than the peak. A queue of 24 entries would lose the 25th
-word of this stream and count a false overflow.
+7, 10, 13, 14, 17, 20, 23, 26 and 27 words in the queue.
+
+The columns are written and drained in one round-robin order, so the four columns of R entries
+work as one ring of 4R entries, and the words written on the edge that drains another need only
+that the count after the edge fits. The queued words always lie in contiguous ring entries,
+and P of them put at most ceil(P / 4) into any column. The column depth is therefore
+R = ceil((2S - 2 ceil(S / 4) + 1) / 4), computed as (2S - 2 ((S + 3) / 4) + 4) / 4 in integer
+arithmetic, which is 7 at S = 16 and at S = 18. The queue has 28 entries, one more than the
+peak at S = 18. Release 1.x's rule ceil(3S / 8) + 1 also gives 7 at S = 16 but 8 at S = 18,
+which would add 1,152 entry flops (a row of four 36-bit entries in each of the eight queues)
+with their clock gates and scan load for no case. A queue of 24 entries would lose the 25th
+word of the stream and count a false overflow.
+
+An early event between n and n + 1 does not raise the peak. Its words and those of n form the
+same stream as above, so the queue holds at most 27 words at the early end. The end moves the
+write pointer back over the early event's queued words, and every cycle of the early event has
+drained one more word of n, so the stream of n + 1 that follows peaks at 26 at most.
 
 Event schedule at S = 18
 ------------------------
@@ -1390,8 +1441,7 @@ Stages in the back end
 Timing closure may later add k stages between a tile's jet port and the last jet-buffer
 read, for example on the chains' long runs along the spine. The read close and the merge start
 then move by k. The write switch W stays at S + 17, because the tile nearest the memory may get
-no stage, so its earliest write does not move. A stage before the load moves every event
-alike and needs only latency. The constraints are these:
+no stage, so its earliest write does not move. The constraints are these:
 
 ===================  ==================================  ==================================
 constraint           condition                           bound at S = 18
@@ -1406,10 +1456,29 @@ slot reuse           8S + 15 + k < 4 (7S + 32)           k <= 20S + 112 = 472
 The tile flag's row applies only if the stages are also put on the ``jet_overflow`` wires. The
 reads give no bound: event n + 1's reads open after event n's last beat at phase 8S + 31 + k,
 which is 7S + 14 = 140 cycles before event n + 1's read close, against at most 32 reads. So
-k_max = 36 at S = 18, one below the latency's bound, and stages before the load count against
-the latency alone (k plus those stages at most 37). Without the per-slot state of release 2.0,
-release 1.x's shared phase counter would need 8S + 21 + k <= 7S + 39, which is k <= 18 - S and
-no stage at S = 18.
+k_max = 36 at S = 18, one below the latency's bound. Without the per-slot state of release
+2.0, release 1.x's shared phase counter would need 8S + 21 + k <= 7S + 39, which is k <= 18 - S
+and no stage at S = 18.
+
+A stage between framing and the load delays every accepted event alike, but an early event
+never loads, and its end is timed from framing. The numbering unit counts an early end at
+e + 6, and the same early-delay chain clears ``region_seen`` at e + 7, which are the edges of
+``load_start`` (e + 6) and of the region flag's copy (e + 7) for an accepted end at e. Every
+such stage must therefore be matched by one more register at the head of the numbering unit's
+early-delay chain, which moves both the early count and the clear, so that an early end still
+marks in the same cycle after its end as ``load_start`` marks an accepted end. A stage between
+the queue's overflow count and the load must also delay ``region_overflow_inc``, so that the
+count stays one cycle ahead of ``load_start`` as in section Truncation flags. With both
+matches, stages before the load count against the latency alone (k plus those stages at most
+37). The derivative has no stage there, and the early-delay chain keeps its five registers.
+
+For example, take two stages on the broadcast bus without the match, which put the load at 8.
+Event n ends at cycle 0 and drops the 19th word of region 2. The drop is counted in
+``region_overflow_inc`` at 7 and set in ``region_seen`` at 8, for the region flag to copy at 9.
+An early event that ends at cycle 1 still clears ``region_seen`` at 8, and the clear wins over
+the set, so event n's burst carries bit 52 = 0 although its list dropped a candidate. The early
+end also counts at 7, before event n's load at 8, so event n takes the early event's number
+plus one.
 
 Memory map
 ----------
@@ -1443,8 +1512,7 @@ is twice as wide as tall when w = h + (2s + 2m - 3c) / 4, which is h + 30.4 um f
 m = 5 um and c = 9.5 um. The plan's estimate for the derivative's tile is about 2,070 um2 of
 cells, a core of about 3,580 um2, or about 77 x 46.5 um. The die is then 4w + 3c + 2m, about
 346 um wide, and 2h + s + 2m, about 173 um tall. The trial synthesis sets A, and these figures
-will be replaced with its numbers. The outline joins the derivative's locked limits as a goal
-on ``die_area_um2`` after its first full pass.
+will be replaced with its numbers.
 
 The spine stays about 70 um high (W/2 - 2h - 2m, at least 60 um). Each column has a north bank
 against the spine's north edge and a south bank against its south edge, each 33.6 um tall
@@ -1458,9 +1526,6 @@ workload on a layout without the keep-out, placement being enough). The clock tr
 north of the spine's centre line, clear of the keep-out. Pins keep their edges and order, the
 tile's pins stay on its spine-facing edge, and the south row stays mirrored. The jet memories
 keep their places at the east end.
-
-The memories' power for the drop analysis is 10 x 1.6 = 16.0 mW, against 12.8 mW in release
-1.x, and the split of 0.5% for the tile and 2.5% for the top stays.
 
 Spare cells
 -----------
