@@ -1204,10 +1204,17 @@ bits at S = 16 to 5.
 The select tree pairs neighbouring nodes in slot order, and the odd node at the end of a level
 goes up alone, so a level of n nodes has ceil(n / 2) above it: 18, 9, 5, 3, 2 and 1, which is
 five levels. The left node of every pair holds the lower slots, so a tie still goes to the
-lower slot. Stage 3 registers the first level (9 nodes), stage 4 the next three (5, 3 and 2
-nodes, one level more than at S = 16), and stage 5 decides the last pair beside the weight
-lookup. The tree is not padded to 32 leaves. The trial synthesis may move the extra level to
-another stage where it shows slack, and the loop keeps its seven stages.
+lower slot. The tree is not padded to 32 leaves, which would add 168 flops loaded with
+constants. Stage 3 decides the first level (9 nodes) from the two inside-R tests and a
+distance and a pT compare of the two slots, which run beside the tests rather than after the
+key multiplexer. Stage 4 takes levels 2 and 3 (5 and 3 nodes) and registers three groups of
+eight, eight and two slots, and the last group, which has nothing to compare there, keeps
+its level-1 register. Stage 5 runs the three compares of levels 4 and 5 at once beside the
+weight lookup and picks the winning group one-hot, and each group's differences are read by
+its registered offset ahead of them, so the winner's differences come from a 3:1 AND-OR
+instead of an 18:1 read behind the tree. The loop keeps its seven stages. The split was set
+from the trial synthesis (run record "Derivative trial synthesis"), where stage 4 with three
+levels placed at +52.5 ps and this split at +83.6 ps.
 
 The collection chains keep four nodes a row, so the eight final jets of a row still reach
 the chain's last register 8 cycles after the tiles' last jet. The scan chains keep their
