@@ -24,6 +24,29 @@ GRADE_BUILD := build/1g2/spare
 GRADE_SUFFIX := _spare
 endif
 
+# Release 2.0 is the 18-slot derivative at 943 ps. SLOTS=18 builds both levels in build/s18 from
+# the derivative's sources, assembled in build/s18/src, with its own flow settings, outline, pins
+# and sign-off configurations.
+SLOTS ?=
+S18 := $(filter 18,$(SLOTS))
+ifneq ($(SLOTS),$(S18))
+$(error SLOTS is empty or 18, not $(SLOTS))
+endif
+S18_BUILD := build/s18
+S18_SRC := $(S18_BUILD)/src
+# Synthesis of each level follows the files of its RTL, shared or the derivative's own, and not
+# the copy, which is made afresh whenever any source or bench changes
+S18_TILE_RTL := $(wildcard rtl/jet_pkg.sv rtl/common/*.sv rtl/tile/*.sv rtl/s18/jet_pkg.sv rtl/s18/common/*.sv \
+	rtl/s18/tile/*.sv)
+S18_TOP_RTL := $(S18_TILE_RTL) $(wildcard rtl/top/*.sv rtl/s18/top/*.sv)
+ifneq ($(S18),)
+ifneq ($(GRADE)$(SPARE),)
+$(error SLOTS=18 takes neither GRADE nor SPARE)
+endif
+GRADE_BUILD := $(S18_BUILD)
+GRADE_SUFFIX := _s18
+endif
+
 include tools/sim.mk
 include tools/flow.mk
 include tools/top.mk
@@ -36,7 +59,7 @@ include tools/s18.mk
 
 CI_BUILD := build/ci
 
-.PHONY: ci ci-function ci-function-tile ci-function-top ci-top ci-grade ci-spare
+.PHONY: ci ci-function ci-function-tile ci-function-top ci-top ci-grade ci-spare ci-s18
 
 # Continuous integration: the model, the function checks of every release's sources, the tile
 # through global placement with its proof and early sign-off, the top placed on that tile's
@@ -44,10 +67,12 @@ CI_BUILD := build/ci
 # release 1.3's spare base through global placement with their checks, proof and early sign-off
 ci: model ci-function tile-ci ci-top ci-grade ci-spare
 
-# The tile's, release 1.0's top, the event number's patched top (releases 1.1 and 1.2) and the
-# truncation flags' (release 1.3), side by side
+# The tile's, release 1.0's top, the event number's patched top (releases 1.1 and 1.2), the
+# truncation flags' (release 1.3) and both levels of the 18-slot derivative (release 2.0), side
+# by side
 ci-function:
-	$(MAKE) --no-print-directory -j 4 ci-function-tile ci-function-top eco-function flags-function
+	$(MAKE) --no-print-directory -j 6 ci-function-tile ci-function-top eco-function flags-function \
+		s18-function-tile s18-function-top
 
 ci-function-tile:
 	signoff run signoff/jet_tile.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/tile_function
@@ -61,6 +86,17 @@ ci-grade:
 ci-spare:
 	$(MAKE) --no-print-directory GRADE=1g2 SPARE=1 tile-ci
 
+# The 18-slot derivative's layouts as CI runs release 1.x's: the tile through global placement
+# with its checks, proof and early sign-off, then the top placed on that tile's views with its
+# floorplan check and early sign-off. It takes about four minutes and stays out of ci, which it
+# would take past its time.
+ci-s18:
+	$(MAKE) --no-print-directory SLOTS=18 tile-ci
+	$(MAKE) --no-print-directory SLOTS=18 tile-views TILE_VIEW_STAGE=3_3_place_gp
+	$(MAKE) --no-print-directory SLOTS=18 top-place
+	$(MAKE) --no-print-directory SLOTS=18 top-check TOP_STAGE=3_place
+	$(MAKE) --no-print-directory SLOTS=18 top-early TOP_STAGE=3_place
+
 # Each step is its own make call, so that the top's synthesis finds the views just written.
 ci-top:
 	$(MAKE) --no-print-directory tile-views TILE_VIEW_STAGE=3_3_place_gp
@@ -68,7 +104,7 @@ ci-top:
 	$(MAKE) --no-print-directory top-check TOP_STAGE=3_place
 	$(MAKE) --no-print-directory top-early TOP_STAGE=3_place
 
-.PHONY: signoff signoff-1.0 signoff-1.2 signoff-1.3
+.PHONY: signoff signoff-1.0 signoff-1.2 signoff-1.3 signoff-2.0
 
 # Release 1.1 from a clean checkout: each level to GDS and the top's timing ECO as in release
 # 1.0, the event number ECO on that top, the tile's and the ECO top's sign-off, and the
@@ -156,6 +192,26 @@ signoff-1.3:
 	$(MAKE) --no-print-directory metal-layout || exit 1; \
 	$(MAKE) --no-print-directory metal-signoff || status=1; \
 	$(MAKE) --no-print-directory -k metal-checks || status=1; \
+	exit $$status
+
+# Release 2.0, the 18-slot derivative, from a clean checkout: its sources assembled in
+# build/s18/src, both levels built again at 943 ps in build/s18 on their own outline and pins,
+# the top's timing ECO stage, each level's sign-off and the project's checks on both.
+# SIGNOFF_ARGS goes to both sign-off runs.
+S18_MAKE = $(MAKE) --no-print-directory SLOTS=18
+
+signoff-2.0:
+	$(S18_MAKE) s18-src
+	$(S18_MAKE) tile-grt
+	$(S18_MAKE) tile-route
+	$(S18_MAKE) tile-views
+	status=0; \
+	$(S18_MAKE) tile-signoff || status=1; \
+	for stage in top-place top-cts top-grt top-route top-final top-gds top-eco; do \
+		$(S18_MAKE) $$stage || exit 1; \
+	done; \
+	$(S18_MAKE) top-signoff || status=1; \
+	$(S18_MAKE) -k floorplan-tile scan-tile xcheck-tile floorplan-top scan-top xcheck-top flat-timing || status=1; \
 	exit $$status
 
 .PHONY: grade-gap

@@ -32,9 +32,10 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# The register files come with a typical view alone, so they carry 10% either way.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_128x64}]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_128x64}]
+# The register files come with a typical view alone, so they carry 10% either way. The pattern
+# takes every kind that is loaded, because the 18-slot derivative has no fakeregfile_64x64.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 
 # Scan enable
 if {$jet_mode eq "func"} {

@@ -17,6 +17,11 @@ CHECK_TOP_SYNTH ?= $(TOP_NETLIST)
 
 POPPY_SIM := timeout 3600 poppy sim --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS)
 
+# Benches and RTL of the checks: the derivative's come from its assembled sources
+CHECK_TB := $(if $(S18),$(S18_SRC)/tb,tb)
+CHECK_RTL := $(if $(S18),$(S18_SRC)/rtl,rtl)
+CHECK_SOURCES := $(if $(S18),$(S18_SRC)/assembled)
+
 # Cell models for gate-level runs: the platform's RVT models, with copies renamed for the
 # LVT and SLVT cells, which share their function. Timing is off (-nospecify).
 CELL_MODEL_HOME := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -51,16 +56,16 @@ SCAN_SIM = $(POPPY_SIM) -nospecify --top scan_shift_tb --seed 1
 SCAN_TILE_WORK = $(CHECKS_BUILD)/scan_tile$(if $(SCAN_FAULT),_$(SCAN_FAULT))
 SCAN_TOP_WORK = $(CHECKS_BUILD)/scan_top$(if $(SCAN_FAULT),_$(SCAN_FAULT))
 
-scan-tile: $(CELL_MODELS)
+scan-tile: $(CELL_MODELS) $(CHECK_SOURCES)
 	@test -n "$(CHECK_TILE_NETLIST)" || { echo "SCAN FAIL jet_tile: no placed netlist"; exit 1; }
 	mkdir -p $(SCAN_TILE_WORK)
 	$(CHECKS_PYTHON) scripts/netlist_fault.py --fault '$(SCAN_FAULT)' --netlist $(CHECK_TILE_NETLIST) \
 		--out $(SCAN_TILE_WORK)/netlist.v
 	$(CHECKS_PYTHON) scripts/scan_chains.py --netlist $(SCAN_TILE_WORK)/netlist.v --expect 3 \
 		--work $(SCAN_TILE_WORK) --simulator '$(SCAN_SIM)' -- \
-		tb/scan/scan_shift_tb.sv -f $(CELL_MODELS) $(SCAN_TILE_WORK)/netlist.v
+		$(CHECK_TB)/scan/scan_shift_tb.sv -f $(CELL_MODELS) $(SCAN_TILE_WORK)/netlist.v
 
-scan-top: $(CELL_MODELS)
+scan-top: $(CELL_MODELS) $(CHECK_SOURCES)
 	@test -n "$(CHECK_TOP_NETLIST)" || { echo "SCAN FAIL jet_builder: no placed netlist"; exit 1; }
 	@test -n "$(CHECK_TILE_NETLIST)" || { echo "SCAN FAIL jet_builder: no placed tile netlist"; exit 1; }
 	mkdir -p $(SCAN_TOP_WORK)
@@ -69,7 +74,7 @@ scan-top: $(CELL_MODELS)
 	$(CHECKS_PYTHON) scripts/scan_chains.py --netlist $(SCAN_TOP_WORK)/netlist.v \
 		--tile $(CHECK_TILE_NETLIST) --expect 17 --work $(SCAN_TOP_WORK) \
 		--simulator '$(SCAN_SIM) -D JET_TOP' -- \
-		tb/scan/scan_shift_tb.sv tb/scan/scan_memories.sv -f $(CELL_MODELS) \
+		$(CHECK_TB)/scan/scan_shift_tb.sv $(CHECK_TB)/scan/scan_memories.sv -f $(CELL_MODELS) \
 		$(CHECK_TILE_NETLIST) $(SCAN_TOP_WORK)/netlist.v
 
 # Four-state reset
@@ -80,9 +85,11 @@ XCHECK_FAULT ?=
 XCHECK_SIM = $(POPPY_SIM) --seed 1
 XCHECK_TILE_WORK = $(CHECKS_BUILD)/xcheck_tile$(if $(XCHECK_FAULT),_$(XCHECK_FAULT))
 XCHECK_TOP_WORK = $(CHECKS_BUILD)/xcheck_top$(if $(XCHECK_FAULT),_$(XCHECK_FAULT))
-XCHECK_TILE_RTL_HOME = $(if $(XCHECK_FAULT),$(XCHECK_TILE_WORK)/rtl,rtl)
-XCHECK_TOP_RTL_HOME = $(if $(XCHECK_FAULT),$(XCHECK_TOP_WORK)/rtl,$(if $(GRADE),$(TOP_SOURCE_HOME)/rtl,rtl))
+XCHECK_TILE_RTL_HOME = $(if $(XCHECK_FAULT),$(XCHECK_TILE_WORK)/rtl,$(CHECK_RTL))
+XCHECK_TOP_RTL_HOME = $(if $(XCHECK_FAULT),$(XCHECK_TOP_WORK)/rtl,$(if $(GRADE)$(S18),$(TOP_SOURCE_HOME)/rtl,rtl))
 XCHECK_TILE_SYNTH = $(if $(XCHECK_FAULT),$(XCHECK_TILE_WORK)/synth/jet_tile.synth.v,$(CHECK_TILE_SYNTH))
+# The fault script copies rtl/ from the folder it runs in, the assembled sources for the derivative
+XCHECK_FAULT_RUN = $(if $(S18),cd $(S18_SRC) && $(CHECKS_PYTHON) $(CURDIR)/scripts/rtl_fault.py,$(CHECKS_PYTHON) scripts/rtl_fault.py)
 TWO_CORES = taskset -c $$($(CHECKS_PYTHON) -c 'import os; print(",".join(map(str, sorted(os.sched_getaffinity(0))[:2])))')
 
 # run VIEW ARGS: one simulation, its lines, and its name added to passed or failed
@@ -95,32 +102,32 @@ run() { view=$$1; shift; \
 endef
 
 xcheck-tile: XCHECK_DIR = $(XCHECK_TILE_WORK)
-xcheck-tile: $(CELL_MODELS)
+xcheck-tile: $(CELL_MODELS) $(CHECK_SOURCES)
 	@mkdir -p $(XCHECK_DIR)
-	$(if $(XCHECK_FAULT),$(CHECKS_PYTHON) scripts/rtl_fault.py --fault $(XCHECK_FAULT) --out $(XCHECK_DIR))
+	$(if $(XCHECK_FAULT),$(XCHECK_FAULT_RUN) --fault $(XCHECK_FAULT) --out $(abspath $(XCHECK_DIR)))
 	$(if $(XCHECK_FAULT),JET_MODE=flow timeout 1800 $(TWO_CORES) gatesyn tools/synth_tile.tcl $(XCHECK_DIR)/synth \
 		$(XCHECK_TILE_RTL_HOME)/jet_pkg.sv $(sort $(wildcard $(XCHECK_TILE_RTL_HOME)/common/*.sv)) \
 		$(sort $(wildcard $(XCHECK_TILE_RTL_HOME)/tile/*.sv)) > $(XCHECK_DIR)/synth.log 2>&1 || tail -5 $(XCHECK_DIR)/synth.log)
 	@passed=""; failed=""; $(XCHECK_RUN); \
-	run rtl --top jet_tile_xcheck_tb tb/xcheck/jet_tile_xcheck_tb.sv $(XCHECK_TILE_RTL_HOME)/jet_pkg.sv \
-		$(XCHECK_TILE_RTL_HOME)/common/*.sv $(XCHECK_TILE_RTL_HOME)/tile/*.sv tb/models/ICGx1_ASAP7_75t_R.sv; \
-	run synth -nospecify --top jet_tile_xcheck_tb tb/xcheck/jet_tile_xcheck_tb.sv -f $(CELL_MODELS) $(XCHECK_TILE_SYNTH); \
+	run rtl --top jet_tile_xcheck_tb $(CHECK_TB)/xcheck/jet_tile_xcheck_tb.sv $(XCHECK_TILE_RTL_HOME)/jet_pkg.sv \
+		$(XCHECK_TILE_RTL_HOME)/common/*.sv $(XCHECK_TILE_RTL_HOME)/tile/*.sv $(CHECK_TB)/models/ICGx1_ASAP7_75t_R.sv; \
+	run synth -nospecify --top jet_tile_xcheck_tb $(CHECK_TB)/xcheck/jet_tile_xcheck_tb.sv -f $(CELL_MODELS) $(XCHECK_TILE_SYNTH); \
 	$(if $(XCHECK_FAULT),,run layout_$(or $(CHECK_TILE_STAGE),none) -nospecify --top jet_tile_xcheck_tb \
-		tb/xcheck/jet_tile_xcheck_tb.sv -f $(CELL_MODELS) $(or $(CHECK_TILE_NETLIST),no_tile_layout_netlist.v);) \
+		$(CHECK_TB)/xcheck/jet_tile_xcheck_tb.sv -f $(CELL_MODELS) $(or $(CHECK_TILE_NETLIST),no_tile_layout_netlist.v);) \
 	if [ -n "$$failed" ]; then echo "XCHECK FAIL jet_tile:$$failed failed (passed:$${passed:- none})"; exit 1; fi; \
 	echo "XCHECK PASS jet_tile:$$passed"
 
 xcheck-top: XCHECK_DIR = $(XCHECK_TOP_WORK)
-xcheck-top: $(CELL_MODELS)
+xcheck-top: $(CELL_MODELS) $(CHECK_SOURCES)
 	@mkdir -p $(XCHECK_DIR)
-	$(if $(XCHECK_FAULT),$(CHECKS_PYTHON) scripts/rtl_fault.py --fault $(XCHECK_FAULT) --out $(XCHECK_DIR))
+	$(if $(XCHECK_FAULT),$(XCHECK_FAULT_RUN) --fault $(XCHECK_FAULT) --out $(abspath $(XCHECK_DIR)))
 	@passed=""; failed=""; $(XCHECK_RUN); \
-	run rtl --top jet_builder_xcheck_tb tb/xcheck/jet_builder_xcheck_tb.sv $(XCHECK_TOP_RTL_HOME)/jet_pkg.sv \
-		$(XCHECK_TOP_RTL_HOME)/common/*.sv $(XCHECK_TOP_RTL_HOME)/tile/*.sv $(XCHECK_TOP_RTL_HOME)/top/*.sv tb/models/*.sv; \
-	$(if $(XCHECK_FAULT),,run synth -nospecify --top jet_builder_xcheck_tb tb/xcheck/jet_builder_xcheck_tb.sv \
-		-f $(CELL_MODELS) tb/models/fakeregfile_64x64.sv tb/models/fakeregfile_128x64.sv $(CHECK_TILE_SYNTH) $(CHECK_TOP_SYNTH); \
-	run layout_$(or $(CHECK_TOP_STAGE),none) -nospecify --top jet_builder_xcheck_tb tb/xcheck/jet_builder_xcheck_tb.sv -f $(CELL_MODELS) \
-		tb/models/fakeregfile_64x64.sv tb/models/fakeregfile_128x64.sv $(or $(CHECK_TILE_NETLIST),no_tile_layout_netlist.v) \
+	run rtl --top jet_builder_xcheck_tb $(CHECK_TB)/xcheck/jet_builder_xcheck_tb.sv $(XCHECK_TOP_RTL_HOME)/jet_pkg.sv \
+		$(XCHECK_TOP_RTL_HOME)/common/*.sv $(XCHECK_TOP_RTL_HOME)/tile/*.sv $(XCHECK_TOP_RTL_HOME)/top/*.sv $(CHECK_TB)/models/*.sv; \
+	$(if $(XCHECK_FAULT),,run synth -nospecify --top jet_builder_xcheck_tb $(CHECK_TB)/xcheck/jet_builder_xcheck_tb.sv \
+		-f $(CELL_MODELS) $(CHECK_TB)/models/fakeregfile_64x64.sv $(CHECK_TB)/models/fakeregfile_128x64.sv $(CHECK_TILE_SYNTH) $(CHECK_TOP_SYNTH); \
+	run layout_$(or $(CHECK_TOP_STAGE),none) -nospecify --top jet_builder_xcheck_tb $(CHECK_TB)/xcheck/jet_builder_xcheck_tb.sv -f $(CELL_MODELS) \
+		$(CHECK_TB)/models/fakeregfile_64x64.sv $(CHECK_TB)/models/fakeregfile_128x64.sv $(or $(CHECK_TILE_NETLIST),no_tile_layout_netlist.v) \
 		$(or $(CHECK_TOP_NETLIST),no_top_layout_netlist.v);) \
 	if [ -n "$$failed" ]; then echo "XCHECK FAIL jet_builder:$$failed failed (passed:$${passed:- none})"; exit 1; fi; \
 	echo "XCHECK PASS jet_builder:$$passed"

@@ -6,7 +6,7 @@ ECO_HOME := $(abspath $(ECO_BUILD))
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCH := eco/event_number.patch
 ECO_NETLIST := $(ECO_BUILD)/synth/jet_builder.synth.v
-ECO_SOURCES := $(TOP_RTL) $(sort $(wildcard tb/*.sv tb/*.svh tb/*/*.sv)) constraints/jet_builder.sdc
+ECO_SOURCES := $(TOP_RTL) $(sort $(filter-out tb/s18/%,$(wildcard tb/*.sv tb/*.svh tb/*/*.sv))) constraints/jet_builder.sdc
 
 .PHONY: eco-src eco-synth eco-cone eco-layout
 
@@ -17,6 +17,7 @@ $(ECO_SRC)/applied: $(ECO_PATCH) $(ECO_SOURCES)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb constraints $(ECO_SRC)/
+	rm -rf $(ECO_SRC)/rtl/s18 $(ECO_SRC)/tb/s18
 	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --forward --batch < $(ECO_PATCH)
 	touch $@
 

@@ -7,7 +7,7 @@ FLAGS_SRC := $(FLAGS_BUILD)/src
 FLAGS_PATCHES := eco/event_number.patch eco/truncation_flags.patch
 FLAGS_NETLIST := $(FLAGS_BUILD)/synth/jet_builder.synth.v
 FLAGS_TILE_LIB := build/1g2/spare/tile/views/jet_tile_SS.lib
-FLAGS_SOURCES := $(TOP_RTL) $(sort $(wildcard tb/*.sv tb/*.svh tb/*/*.sv)) constraints/jet_builder.sdc
+FLAGS_SOURCES := $(TOP_RTL) $(sort $(filter-out tb/s18/%,$(wildcard tb/*.sv tb/*.svh tb/*/*.sv))) constraints/jet_builder.sdc
 
 .PHONY: flags-src flags-synth flags-function
 
@@ -18,6 +18,7 @@ $(FLAGS_SRC)/applied: $(FLAGS_PATCHES) $(FLAGS_SOURCES)
 	rm -rf $(FLAGS_SRC)
 	mkdir -p $(FLAGS_SRC)
 	cp -r rtl tb constraints $(FLAGS_SRC)/
+	rm -rf $(FLAGS_SRC)/rtl/s18 $(FLAGS_SRC)/tb/s18
 	for patch_file in $(FLAGS_PATCHES); do \
 		patch -d $(FLAGS_SRC) -p1 --no-backup-if-mismatch --forward --batch < $$patch_file || exit 1; \
 	done

@@ -27,11 +27,21 @@ LAYPNR = laypnr -threads $(TILE_THREADS) -exit -no_splash
 # Synthesis
 tile-synth: $(TILE_NETLIST)
 
+ifeq ($(S18),)
 $(TILE_NETLIST): $(TILE_RTL) constraints/jet_tile.sdc tools/synth_tile.tcl
 	mkdir -p $(TILE_BUILD)/synth
 	JET_MODE=flow timeout 1800 gatesyn tools/synth_tile.tcl $(TILE_BUILD)/synth $(TILE_RTL) \
 		> $(TILE_BUILD)/synth/synth.log 2>&1 || (tail -20 $(TILE_BUILD)/synth/synth.log; exit 1)
 	tail -4 $(TILE_BUILD)/synth/synth.log
+else
+# The derivative's tile is synthesised inside its assembled sources, where the script finds
+# the package, the common units, the tile's units and the constraints by their usual paths.
+$(TILE_NETLIST): $(S18_TILE_RTL) constraints/jet_tile.sdc tools/synth_tile.tcl | $(S18_SRC)/assembled
+	mkdir -p $(TILE_BUILD)/synth
+	cd $(S18_SRC) && JET_MODE=flow timeout 1800 gatesyn $(CURDIR)/tools/synth_tile.tcl $(TILE_HOME)/synth \
+		> $(TILE_HOME)/synth/synth.log 2>&1 || (tail -20 $(TILE_HOME)/synth/synth.log; exit 1)
+	tail -4 $(TILE_BUILD)/synth/synth.log
+endif
 
 # A grade's tile takes its pins from the released tile's routed DEF, which the 1.06 GHz
 # grade's flow makes (GRADE empty, and no JET_PERIOD from this make)
@@ -44,7 +54,9 @@ endif
 
 # The flow starts from the synthesised netlist, copied in as its first result. make -o keeps
 # ORFS from synthesising again, and from seeing a new netlist, so every change starts afresh.
-$(TILE_RESULTS)/1_2_yosys.v: $(TILE_NETLIST) $(wildcard flow/tile/*.tcl) flow/tile/config.mk $(TILE_CONFIG) \
+# The derivative's own scripts (*_s18.tcl) start only the derivative's flow afresh.
+TILE_FLOW_SCRIPTS := $(if $(S18),$(wildcard flow/tile/*.tcl),$(filter-out %_s18.tcl,$(wildcard flow/tile/*.tcl)))
+$(TILE_RESULTS)/1_2_yosys.v: $(TILE_NETLIST) $(TILE_FLOW_SCRIPTS) flow/tile/config.mk $(TILE_CONFIG) \
 		$(TILE_PIN_DEF)
 	rm -rf $(TILE_ORFS_HOME)
 	mkdir -p $(TILE_RESULTS)
@@ -105,9 +117,16 @@ tile-timing:
 		> $(TILE_BUILD)/timing_$(TILE_STAGE).log 2>&1 || (tail -20 $(TILE_BUILD)/timing_$(TILE_STAGE).log; exit 1)
 	head -12 $(TILE_BUILD)/timing_$(TILE_STAGE)_$(TILE_MODE).txt
 
-# Proof of the stage's netlist against the RTL
+# Proof of the stage's netlist against the RTL. The derivative's runs inside its assembled
+# sources, where the script finds its RTL and keeps its work folder (build/tile/eqcheck).
+ifeq ($(S18),)
 tile-eqcheck:
 	timeout 1800 tools/eqcheck_tile.sh $(TILE_BUILD)/jet_tile_$(TILE_STAGE).v $(TILE_BUILD)/synth/stages
+else
+tile-eqcheck: $(S18_SRC)/assembled
+	cd $(S18_SRC) && timeout 1800 $(CURDIR)/tools/eqcheck_tile.sh $(TILE_HOME)/jet_tile_$(TILE_STAGE).v \
+		$(TILE_HOME)/synth/stages
+endif
 
 # Views for the top: a Liberty model per corner, each in a session of its own with that corner
 # alone, from constraints without drivers, and the abstract. They come from the routed tile

@@ -32,6 +32,13 @@ HANDOFF_TILE_RUN ?= tile-g2
 HANDOFF_TOP_RUN ?= top-g3
 HANDOFF_TOP_VARIANT ?= eco
 endif
+# The derivative's hand-off (its memories, spare lists and runs) is not set up yet, so its
+# build stops here rather than write another release's views into build/s18/handoff.
+ifneq ($(S18),)
+ifneq ($(filter handoff%,$(MAKECMDGOALS)),)
+$(error the hand-off of the 18-slot derivative (SLOTS=18) is not set up)
+endif
+endif
 HANDOFF_RELEASE ?= 1.1
 HANDOFF_TILE_BUILD ?= $(TILE_BUILD)
 HANDOFF_TOP_BUILD ?= $(TOP_BUILD)

@@ -14,9 +14,11 @@ TILE_VIEWS := $(TILE_HOME)/views
 TILE_SLOW_LIB := $(TILE_VIEWS)/jet_tile_SS.lib
 TILE_GDS := $(TILE_HOME)/orfs/results/asap7/jet_tile/base/6_final.gds
 
-# A grade's top is built from the event number's patched copy of the sources (eco.mk)
-TOP_SOURCE_HOME := $(if $(GRADE),build/eco/src,.)
-TOP_SOURCES := $(if $(GRADE),build/eco/src/applied,$(TOP_RTL) constraints/jet_builder.sdc)
+# A grade's top is built from the event number's patched copy of the sources (eco.mk), and
+# the derivative's from the copy of its sources (s18.mk), rebuilt when its RTL changes
+TOP_SOURCE_HOME := $(if $(S18),$(S18_SRC),$(if $(GRADE),build/eco/src,.))
+TOP_SOURCES := $(if $(S18),$(S18_TOP_RTL) constraints/jet_builder.sdc,$(if $(GRADE),build/eco/src/applied,$(TOP_RTL) constraints/jet_builder.sdc))
+TOP_SOURCE_COPY := $(if $(S18),$(S18_SRC)/assembled)
 
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(TOP_ORFS_HOME) \
@@ -30,7 +32,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Synthesis, timed against the tile's slow view
 top-synth: $(TOP_NETLIST)
 
-$(TOP_NETLIST): $(TOP_SOURCES) tools/synth_top.tcl $(wildcard $(TILE_SLOW_LIB))
+$(TOP_NETLIST): $(TOP_SOURCES) tools/synth_top.tcl $(wildcard $(TILE_SLOW_LIB)) | $(TOP_SOURCE_COPY)
 	mkdir -p $(TOP_BUILD)/synth
 	cd $(TOP_SOURCE_HOME) && JET_MODE=flow timeout 1800 gatesyn $(CURDIR)/tools/synth_top.tcl $(TOP_HOME)/synth \
 		$(wildcard $(abspath $(TILE_SLOW_LIB))) > $(TOP_HOME)/synth/synth.log 2>&1 \
@@ -48,7 +50,8 @@ build/top/jet_builder_6_final.def: build/tile/jet_tile_6_final.def
 endif
 
 # As for the tile, a new netlist or flow script starts the flow afresh
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(wildcard flow/top/*.tcl) flow/top/config.mk $(TOP_CONFIG) \
+TOP_FLOW_SCRIPTS := $(if $(S18),$(wildcard flow/top/*.tcl),$(filter-out %_s18.tcl,$(wildcard flow/top/*.tcl)))
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_FLOW_SCRIPTS) flow/top/config.mk $(TOP_CONFIG) \
 		flow/tile/scan_swap.tcl flow/tile/pins_placed.tcl flow/tile/spare_cells.tcl $(TOP_PIN_DEF)
 	rm -rf $(TOP_ORFS_HOME)
 	mkdir -p $(TOP_RESULTS)
@@ -144,9 +147,11 @@ top-signoff:
 	timeout 10800 signoff run -j $(TOP_SIGNOFF_THREADS) $(TOP_SIGNOFF_CONFIG) --out $(TOP_BUILD)/signoff \
 		$(TOP_SIGNOFF_ARGS)
 
+# The derivative's memories are all of one kind, so its floorplan has a check of its own
+TOP_CHECK_SCRIPT := scripts/check_top_floorplan$(if $(S18),_s18).tcl
 top-check:
 	TOP_DEF=$(TOP_DEF) TOP_CONFIG=$(TOP_CONFIG) TILE_LEF=$(TILE_VIEWS)/jet_tile.lef \
-		openroad -exit -no_splash -threads $(TOP_THREADS) scripts/check_top_floorplan.tcl
+		openroad -exit -no_splash -threads $(TOP_THREADS) $(TOP_CHECK_SCRIPT)
 
 # Picture of the event number ECO's layout with its added cells and rerouted nets highlighted
 top-picture-eco:
