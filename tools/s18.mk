@@ -1,6 +1,8 @@
 # The 18-slot derivative (release 2.0): its sources are release 1.x's with the files under
-# rtl/s18 and tb/s18 in place of those of the same path, assembled in build/s18/src. The
-# Makefile names the folders (S18_BUILD, S18_SRC), and SLOTS=18 points every level target there.
+# rtl/s18 and tb/s18 in place of those of the same path, assembled in build/s18/src. The copy
+# is assembled beside it and then only changed files are replaced, because runs of sign-off and
+# the flow read the folder while the sources are assembled again. The Makefile names the
+# folders (S18_BUILD, S18_SRC), and SLOTS=18 points every level target there.
 
 S18_OWN := $(sort $(shell find rtl/s18 tb/s18 -type f 2>/dev/null))
 S18_SHARED := $(sort $(shell find rtl tb constraints -path rtl/s18 -prune -o -path tb/s18 -prune -o -type f -print))
@@ -10,12 +12,14 @@ S18_SHARED := $(sort $(shell find rtl tb constraints -path rtl/s18 -prune -o -pa
 s18-src: $(S18_SRC)/assembled
 
 $(S18_SRC)/assembled: $(S18_OWN) $(S18_SHARED)
-	rm -rf $(S18_SRC)
-	mkdir -p $(S18_SRC)
-	cp -r rtl tb constraints $(S18_SRC)/
-	rm -rf $(S18_SRC)/rtl/s18 $(S18_SRC)/tb/s18
-	cp -r rtl/s18/. $(S18_SRC)/rtl/
-	if [ -d tb/s18 ]; then cp -r tb/s18/. $(S18_SRC)/tb/; fi
+	rm -rf $(S18_SRC).new
+	mkdir -p $(S18_SRC).new $(S18_SRC)
+	cp -r rtl tb constraints $(S18_SRC).new/
+	rm -rf $(S18_SRC).new/rtl/s18 $(S18_SRC).new/tb/s18
+	cp -r rtl/s18/. $(S18_SRC).new/rtl/
+	if [ -d tb/s18 ]; then cp -r tb/s18/. $(S18_SRC).new/tb/; fi
+	rsync -rl --delete --checksum $(S18_SRC).new/rtl $(S18_SRC).new/tb $(S18_SRC).new/constraints $(S18_SRC)/
+	rm -rf $(S18_SRC).new
 	touch $@
 
 # Function checks of both levels, as CI runs them
