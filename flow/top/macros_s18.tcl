@@ -38,6 +38,15 @@ if {[dict size $banks] != 8 || [llength $buffers] != 2} {
 set memory_width 8.36
 set memory_height 33.6
 
+# Memory x on the site grid and 12 nm past an M5 track. The memories' signal pins are 24 nm
+# squares on M4 at the west edge, with M4 supply stripes from 48 nm inside. At some offsets
+# from the M5 tracks the router reaches a pin by a via whose M4 cover runs into the stripes:
+# memories 24, 36, 42 and 44 nm past a track left 1,300 shorts and spacing errors that
+# detailed routing never cleared, and those 6, 12 and 30 nm past one none.
+proc memory_x {x} {
+    expr {round(($x - 0.216) / 0.432) * 0.432 + 0.216}
+}
+
 # Region banks sit on the spine edge under their tile's list pins, pins west with room on that
 # side for the bank logic, the north bank a quarter of the tile width from the column's west
 # side and the south bank 0.45 of it, so that no x position has both. The keep-out shares no x
@@ -62,8 +71,8 @@ for {set column 0} {$column < 4} {incr column} {
         puts [format "Banks of column %d moved %.2f um west of their usual place, clear of the keep-out" \
             $column $shift]
     }
-    set north_x [expr {round($north_x / $::outline::site) * $::outline::site}]
-    set south_x [expr {round($south_x / $::outline::site) * $::outline::site}]
+    set north_x [memory_x $north_x]
+    set south_x [memory_x $south_x]
     place_macro -macro_name [[dict get $banks $column] getName] \
         -location [list $north_x [expr {$spine_high - $bank_gap - $memory_height}]] -orientation R0
     place_macro -macro_name [[dict get $banks [expr {$column + 4}]] getName] \
@@ -82,7 +91,7 @@ foreach inst $buffers {
         set x [expr {$die_width - $margin - 28.0}]
         set y [expr {$spine_low + $bank_gap}]
     }
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
+    place_macro -macro_name [$inst getName] -location [list [memory_x $x] $y] -orientation R0
 }
 
 # Keep-out for the process and thermal monitor: no rows, no cells, and no wires on M1 to M7.
