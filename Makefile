@@ -196,7 +196,7 @@ signoff-1.3:
 
 # Release 2.0, the 18-slot derivative, from a clean checkout: its sources assembled in
 # build/s18/src, both levels built again at 943 ps in build/s18 on their own outline and pins,
-# the top's timing ECO stage, each level's sign-off and the project's checks on both.
+# each level's sign-off and the project's checks on both (the first pass has no timing ECO stage).
 # SIGNOFF_ARGS goes to both sign-off runs.
 S18_MAKE = $(MAKE) --no-print-directory SLOTS=18
 
@@ -207,7 +207,7 @@ signoff-2.0:
 	$(S18_MAKE) tile-views
 	status=0; \
 	$(S18_MAKE) tile-signoff || status=1; \
-	for stage in top-place top-cts top-grt top-route top-final top-gds top-eco; do \
+	for stage in top-place top-cts top-grt top-route top-final top-gds; do \
 		$(S18_MAKE) $$stage || exit 1; \
 	done; \
 	$(S18_MAKE) top-signoff || status=1; \

@@ -188,7 +188,9 @@ check {[dict size $banks] == 8} "[dict size $banks] region banks (8)"
 
 # A north bank stands a quarter of the tile width from its column's west side and a south bank
 # 0.45 of it, both against their spine edge. The banks of the keep-out's column move west
-# together, by the same distance, to clear it.
+# together, by the same distance, to clear it. Memories stand on a 0.432 um grid that gives
+# their pins clean access, so a bank may sit up to 0.27 um off its share (half the grid, and
+# the tile's own placement on the 0.054 um sites).
 set moved {}
 dict for {region inst} $banks {
     set box [$inst getBBox]
@@ -207,7 +209,7 @@ dict for {region inst} $banks {
         set edge [expr {abs([um [expr {[$box yMin] - $spine_low}]] - 1.08) <= 0.054}]
     }
     check {$edge} "bank $region 1.08 um from its spine edge"
-    if {abs($offset) <= 0.1} {
+    if {abs($offset) <= 0.27} {
         check 1 [format "bank %d at %.2f of the tile width from its column's west side" $region $share]
     } else {
         dict set moved $region $offset
@@ -222,7 +224,7 @@ foreach column {0 1 2 3} {
     set column_low [[[lindex $tiles $column] getBBox] xMin]
     set column_high [expr {[[[lindex $tiles $column] getBBox] xMax] + ($column < 3 ? [[[lindex $tiles [expr {$column + 1}]] getBBox] xMin] - [[[lindex $tiles $column] getBBox] xMax] : 0)}]
     set keepout_here [expr {$keepout ne "NULL" && [$keepout xMin] < $column_high && [$keepout xMax] > $column_low}]
-    check {$keepout_here && abs($north - $south) <= 0.1 && $north < 0} \
+    check {$keepout_here && abs($north - $south) <= 0.44 && $north < 0} \
         [format "banks %d and %d moved %.2f and %.2f um from their usual place, together and west of the keep-out in their column" \
         $column [expr {$column + 4}] $north $south]
 }
