@@ -1082,9 +1082,9 @@ in which the files under ``rtl/s18`` and ``tb/s18`` replace those of the same pa
 1.0 to 1.3 build from their own sources as before, and a change to a shared file must leave
 their synthesised netlists as they are.
 
-The derivative's RTL is not yet frozen. Its freeze will be declared here with its commit, and
-the cell counts, outline and die below, which are estimates, will then be replaced by the
-figures of its trial synthesis and first full pass.
+The derivative's RTL is frozen at commit ``06f1996``, on which its first full pass was built and
+signed off at both levels. The cell counts, outline and die below are the trial synthesis's
+and the first pass's figures.
 
 Targets at S = 18
 -----------------
@@ -1114,6 +1114,8 @@ die area                           none until the first full pass, after which
 
 The cell ceilings are about twice the plan's estimates (tile about 12,000, top about 35,000 of
 its own), and the queue's columns of 7 below take about 1,200 cells off the top's estimate.
+The trial synthesis counts 11,205 cells in the tile and 34,425 in the top's own logic (run
+record "Derivative trial synthesis").
 The sign-off limits of ``jet_tile_s18`` and ``jet_builder_s18`` hold these figures.
 
 Sizes
@@ -1220,10 +1222,11 @@ The collection chains keep four nodes a row, so the eight final jets of a row st
 the chain's last register 8 cycles after the tiles' last jet. The scan chains keep their
 number (two ``clk`` chains and one ``ring_clk`` chain a tile, 16 ``clk`` chains and one
 ``ring_clk`` chain at the top) and grow with the flops. The queues keep release 1.x's 28
-entries, and the top gains about 250 flops, 192 in the three extra valid maps of each jet
-memory and about 50 in the per-slot number and flags, the second timer and the slot
-registers. Its segments then grow by about 16 flops each from 782 or 783. The trial
-synthesis gives the count, and the scan shift check traces the chains from its netlist.
+entries, and the top gains 299 flops (13,736 against 13,437), 192 of them in the three extra
+valid maps of each jet memory and most of the rest in the per-slot number and flags, the
+second timer, the read slots and wider counters. With the spare flops, the top's segments are
+807 or 808 flops and the ring chain's top part 942, and the tile's chains 1,000, 1,001 and
+155 flops. The scan shift check traces them from the netlist.
 
 The write queue's depth follows from the worst stream of section Write queues and banks: the
 last S words of event n and at once the first S of event n + 1, four a cycle. S words take
@@ -1515,11 +1518,15 @@ Floorplan
 
 The outline is derived as in section Floorplan. With a tile cell area A (scan flops and
 spares counted) at 58% starting utilization, channels c, margin m and spine height s, the die
-is twice as wide as tall when w = h + (2s + 2m - 3c) / 4, which is h + 30.4 um for s = 70 um,
-m = 5 um and c = 9.5 um. The plan's estimate for the derivative's tile is about 2,070 um2 of
-cells, a core of about 3,580 um2, or about 77 x 46.5 um. The die is then 4w + 3c + 2m, about
-346 um wide, and 2h + s + 2m, about 173 um tall. The trial synthesis sets A, and these figures
-will be replaced with its numbers.
+is twice as wide as tall when w = h + (2s + 2m - 3c) / 4, which is h + 30 um for s = 70 um,
+m = 5 um and c = 10 um. The trial synthesis gives A = 1,826.9 um2 (1,807.0 um2 of the
+tile's netlist with scan flops and 19.9 um2 of its eight spare groups), so the core is
+A / 0.58 = 3,158.6 um2, 73.116 x 43.200 um, and the tile with its 1.08 um margins is
+75.276 x 45.360 um (3,414.5 um2). The die is then 4w + 3c + 2m = 341.118 um wide and
+2h + s + 2m = 170.910 um tall (58,300 um2, 2.00 to 1), with a spine of 69.93 um from
+y = 50.36 to 120.29 um and channels of 9.97 to 10.02 um. These are the outline of the first
+full pass (run record "Derivative first full pass"), which is frozen and joins the
+derivative's limits as a goal on ``die_area_um2``.
 
 The spine stays about 70 um high (W/2 - 2h - 2m, at least 60 um). Each column has a north bank
 against the spine's north edge and a south bank against its south edge, each 33.6 um tall
@@ -1529,8 +1536,13 @@ buses, against 42 um in release 1.x, and the keep-out leaves 45 um. The keep-out
 position with a bank, because the two would leave 11.4 um. It is 25 x 25 um, centred on the
 spine's height, and goes to the hottest 25 um window of the spine west of centre that is clear
 of the banks and of the clock trunk's row, on the derivative's own power map (its sustained
-workload on a layout without the keep-out, placement being enough). The clock trunk runs 15 um
-north of the spine's centre line, clear of the keep-out. Pins keep their edges and order, the
+workload on a layout without the keep-out). Sign-off's power analysis extracts routed nets, so
+that layout is routed, not only placed. The window is x = 82.5 to 107.5 um and y = 72.83 to
+97.83 um (0.793 mW), in the channel between columns 0 and 1, and no bank has to move for it.
+The clock trunk runs at y = 100.33 um, about 15 um north of the spine's centre line, clear of
+the keep-out. The memories stand on a grid of 0.432 um in x, on the sites and 12 nm past an M5
+track, because at other offsets the router's access to their 24 nm signal pins ran into their
+M4 supply stripes, so a bank may stand up to 0.27 um off its share of the tile width. Pins keep their edges and order, the
 tile's pins stay on its spine-facing edge, and the south row stays mirrored. The jet memories
 keep their places at the east end.
 
@@ -1541,8 +1553,8 @@ The derivative takes release 1.3's spare plan on its own outline: the same group
 (section Mix), the same ties, don't-touch and fixed placement, and the same spread (section
 Count and spread). The tile has eight groups on a four by two grid over its core, at the
 centres of cells of w/4 x h/2 (about 19.3 x 23.3 um), each with one flop on ``clk`` and one on
-``ring_clk``. The top has 58 groups. 39 stand along the spine in 13 columns 25 um apart and
-centred on the die (about x = 23 to 323 um on a 346 um die), on three rows 11 um inside the
+``ring_clk``. The top has 61 groups on the first pass's die, because the rule of columns 25 um
+apart gives 14 columns there. Along the spine they stand in columns centred on the die, on three rows 11 um inside the
 spine's edges and on its centre line. Six more stand in the last three columns 23 um inside
 either spine edge, one east of the north jet memory, six in the channels between the tiles and
 six in the south strip every 30 um from x = 95 um. The flops of the nine south groups are on
@@ -1562,7 +1574,7 @@ The derivative is not a drop-in for release 1.x. The chip sees:
 - ``fakeregfile_128x64`` in the region banks, so the views of ``fakeregfile_64x64`` are no
   longer needed and all ten memories share one set of views;
 - a memory power of 16.0 mW for the chip's drop analysis;
-- a larger outline (about 346 x 173 um until the first full pass), with the pins on the same
+- a larger outline (341.118 x 170.910 um, tile 75.276 x 45.360 um), with the pins on the same
   edges and in the same order, and every port and width as in release 1.x;
 - the event number on jet lane bits 51:44 and the truncation flags on bits 52 and 53 from the
   RTL, as the Tolentino-JET interface gives them.

@@ -6,42 +6,47 @@ constraints; placed rows use ideal clocks and placement parasitics. Area is the 
 cells' area, macros aside. The records beside this file give the paths, the report lines
 and what followed.
 
-===========  ===========  =============  ========  =====  =========  =========  ===  ==========  ===========================
-run          level        stage reached  WNS (ps)  TNS    hold (ps)  overflow   DRC  area um2    record
-===========  ===========  =============  ========  =====  =========  =========  ===  ==========  ===========================
-trial-synth  both         synthesis      \-        \-     \-         \-         \-   1,517 tile  ``trial_synthesis.rst``
-top-p1       jet_builder  placement      -69.5     -69.5  +11.1      \-         \-   7,983       ``trial_synthesis.rst``
-top-p1, SDC  jet_builder  placement      +34.6     0      +11.1      \-         \-   7,983       ``trial_synthesis.rst``
-tile-p1      jet_tile     placement      +78.8     0      +7.9       \-         \-   1,707       ``jet_tile_signoff.txt``
-tile-r1      jet_tile     sign-off       \-        0      +6.4       0          0    1,803       ``jet_tile_signoff.txt``
-tile-r2      jet_tile     sign-off PASS  +27.3     0      +10.0      0          0    1,803       ``jet_tile_signoff.txt``
-top-r1       jet_builder  routed         +113.0    0      +2.8       0          0    9,309       ``jet_builder.rst``
-top-r2       jet_builder  sign-off FAIL  +79.8     0      +8.0       2 edges    0    9,511       ``jet_builder_signoff.txt``
-top-ir1      jet_builder  routed         +115.9    0      +4.8       10 edges   0    \-          ``top_power_ir.rst``
-top-ko3      jet_builder  routed         +118.2    0      +7.4       3 edges    0    \-          ``keepout_power_map.rst``
-top-scan6    jet_builder  routed         +119.9    0      +8.0       \-         0    8,760.0     ``top_scan_hold.rst``
-tile-r3      jet_tile     sign-off PASS  +27.3     0      +10.0      0          0    1,803       ``release_1.0.rst``
-top-r3       jet_builder  sign-off PASS  +112.5    0      +9.3       8 edges    0    8,751.7     ``release_1.0.rst``
-top-number1  jet_builder  sign-off FAIL  +112.0    0      +9.3       \-         0    8,773.1     ``event_number_eco.rst``
-top-number2  jet_builder  sign-off PASS  +112.4    0      +9.3       \-         0    8,772.8     ``release_1.1.rst``
-tile-g1      jet_tile     routed         +21.2     0      +11.2      7 edges    0    1,814.6     ``grade_1g2.rst``
-top-g1       jet_builder  route FAIL     \-        \-     \-         61 edges   238  \-          ``grade_1g2.rst``
-tile-g2      jet_tile     sign-off FAIL  +27.0     0      +13.5      15 edges   0    1,781.8     ``grade_1g2.rst``
-top-g2       jet_builder  sign-off FAIL  +83.6     0      +10.0      13 edges   0    8,761.1     ``grade_1g2.rst``
-top-g3       jet_builder  routed         +29.2     0      +10.3      111 edges  0    8,745.8     ``grade_power_map.rst``
-tile-g2      jet_tile     sign-off PASS  +27.0     0      +13.5      15 edges   0    1,781.8     ``release_1.2.rst``
-top-g3       jet_builder  sign-off PASS  +44.6     0      +10.2      111 edges  0    8,745.8     ``release_1.2.rst``
-tile-s1      jet_tile     sign-off FAIL  +31.5     0      +12.3      1 edge     0    1,793.8     ``spare_base.rst``
-top-s1       jet_builder  routed         +25.3     0      +10.8      44 edges   0    \-          ``spare_base.rst``
-top-s2       jet_builder  routed         +42.8     0      +10.1      21 edges   0    \-          ``spare_base.rst``
-tile-s2      jet_tile     sign-off FAIL  +27.2     0      +12.8      1 edge     0    1,803.6     ``spare_base.rst``
-top-s3       jet_builder  routed         +74.7     0      +10.1      32 edges   0    \-          ``spare_base.rst``
-top-s4       jet_builder  sign-off FAIL  +61.8     0      +9.7       25 edges   0    8,919.6     ``spare_base.rst``
-top-metal1   jet_builder  partial PASS   +61.8     0      +9.7       \-         0    8,919.6     ``metal_eco.rst``
-tile-s2      jet_tile     sign-off PASS  +27.2     0      +12.8      1 edge     0    1,803.6     ``release_1.3.rst``
-top-s4       jet_builder  sign-off PASS  +61.8     0      +9.7       25 edges   0    8,919.6     ``release_1.3.rst``
-top-metal2   jet_builder  sign-off PASS  +61.8     0      +9.7       \-         0    8,919.6     ``release_1.3.rst``
-===========  ===========  =============  ========  =====  =========  =========  ===  ==========  ===========================
+===========  ===========  =============  ========  =====  =========  =========  =====  ==========  ===========================
+run          level        stage reached  WNS (ps)  TNS    hold (ps)  overflow   DRC    area um2    record
+===========  ===========  =============  ========  =====  =========  =========  =====  ==========  ===========================
+trial-synth  both         synthesis      \-        \-     \-         \-         \-     1,517 tile  ``trial_synthesis.rst``
+top-p1       jet_builder  placement      -69.5     -69.5  +11.1      \-         \-     7,983       ``trial_synthesis.rst``
+top-p1, SDC  jet_builder  placement      +34.6     0      +11.1      \-         \-     7,983       ``trial_synthesis.rst``
+tile-p1      jet_tile     placement      +78.8     0      +7.9       \-         \-     1,707       ``jet_tile_signoff.txt``
+tile-r1      jet_tile     sign-off       \-        0      +6.4       0          0      1,803       ``jet_tile_signoff.txt``
+tile-r2      jet_tile     sign-off PASS  +27.3     0      +10.0      0          0      1,803       ``jet_tile_signoff.txt``
+top-r1       jet_builder  routed         +113.0    0      +2.8       0          0      9,309       ``jet_builder.rst``
+top-r2       jet_builder  sign-off FAIL  +79.8     0      +8.0       2 edges    0      9,511       ``jet_builder_signoff.txt``
+top-ir1      jet_builder  routed         +115.9    0      +4.8       10 edges   0      \-          ``top_power_ir.rst``
+top-ko3      jet_builder  routed         +118.2    0      +7.4       3 edges    0      \-          ``keepout_power_map.rst``
+top-scan6    jet_builder  routed         +119.9    0      +8.0       \-         0      8,760.0     ``top_scan_hold.rst``
+tile-r3      jet_tile     sign-off PASS  +27.3     0      +10.0      0          0      1,803       ``release_1.0.rst``
+top-r3       jet_builder  sign-off PASS  +112.5    0      +9.3       8 edges    0      8,751.7     ``release_1.0.rst``
+top-number1  jet_builder  sign-off FAIL  +112.0    0      +9.3       \-         0      8,773.1     ``event_number_eco.rst``
+top-number2  jet_builder  sign-off PASS  +112.4    0      +9.3       \-         0      8,772.8     ``release_1.1.rst``
+tile-g1      jet_tile     routed         +21.2     0      +11.2      7 edges    0      1,814.6     ``grade_1g2.rst``
+top-g1       jet_builder  route FAIL     \-        \-     \-         61 edges   238    \-          ``grade_1g2.rst``
+tile-g2      jet_tile     sign-off FAIL  +27.0     0      +13.5      15 edges   0      1,781.8     ``grade_1g2.rst``
+top-g2       jet_builder  sign-off FAIL  +83.6     0      +10.0      13 edges   0      8,761.1     ``grade_1g2.rst``
+top-g3       jet_builder  routed         +29.2     0      +10.3      111 edges  0      8,745.8     ``grade_power_map.rst``
+tile-g2      jet_tile     sign-off PASS  +27.0     0      +13.5      15 edges   0      1,781.8     ``release_1.2.rst``
+top-g3       jet_builder  sign-off PASS  +44.6     0      +10.2      111 edges  0      8,745.8     ``release_1.2.rst``
+tile-s1      jet_tile     sign-off FAIL  +31.5     0      +12.3      1 edge     0      1,793.8     ``spare_base.rst``
+top-s1       jet_builder  routed         +25.3     0      +10.8      44 edges   0      \-          ``spare_base.rst``
+top-s2       jet_builder  routed         +42.8     0      +10.1      21 edges   0      \-          ``spare_base.rst``
+tile-s2      jet_tile     sign-off FAIL  +27.2     0      +12.8      1 edge     0      1,803.6     ``spare_base.rst``
+top-s3       jet_builder  routed         +74.7     0      +10.1      32 edges   0      \-          ``spare_base.rst``
+top-s4       jet_builder  sign-off FAIL  +61.8     0      +9.7       25 edges   0      8,919.6     ``spare_base.rst``
+top-metal1   jet_builder  partial PASS   +61.8     0      +9.7       \-         0      8,919.6     ``metal_eco.rst``
+tile-s2      jet_tile     sign-off PASS  +27.2     0      +12.8      1 edge     0      1,803.6     ``release_1.3.rst``
+top-s4       jet_builder  sign-off PASS  +61.8     0      +9.7       25 edges   0      8,919.6     ``release_1.3.rst``
+top-metal2   jet_builder  sign-off PASS  +61.8     0      +9.7       \-         0      8,919.6     ``release_1.3.rst``
+trial-s18    both         synthesis      \-        \-     \-         \-         \-     1,651 tile  ``s18_trial_synthesis.rst``
+tile-d1      jet_tile     sign-off FAIL  +29.1     0      +12.8      0          0      1,974.6     ``s18_first_pass.rst``
+top-d1       jet_builder  route FAIL     \-        \-     \-         69 tracks  1300   \-          ``s18_first_pass.rst``
+top-d2       jet_builder  routed         \-        \-     \-         95 tracks  0      \-          ``s18_first_pass.rst``
+top-d3       jet_builder  sign-off FAIL  +93.9     0      +7.9       92 tracks  0      9,251.2     ``s18_first_pass.rst``
+===========  ===========  =============  ========  =====  =========  =========  =====  ==========  ===========================
 
 tile-r1 routed with a 10 ps hold margin and signed off with 6.4 ps of hold at FF, which
 leaves too little for flat timing across the hierarchy, where hold inside a block reads 4
@@ -101,3 +106,10 @@ tile-s2, top-s4 and top-metal2 from a clean checkout, byte for byte in every DEF
 signed all three off; run release-1.3b did the same in one call of ``make signoff-1.3``
 with the release bars.
 
+trial-s18, tile-d1 and top-d1 to top-d3 are the 18-slot derivative (run records "Derivative
+trial synthesis" and "Derivative first full pass"), built in ``build/s18``. top-d1 and top-d2
+are the top without the keep-out, for its power map, before and after the memories were put
+on their pin-access grid. The overflow of these rows is the global router's tracks over its
+adjusted capacity, with free tracks on every edge. The sign-off rows are the first whole
+sign-off of each level, which failed only on the record that a new configuration lacks and the
+top on the tile's verdict, before both were signed off again with ``--record``.
