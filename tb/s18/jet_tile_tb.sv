@@ -256,7 +256,7 @@ module jet_tile_tb;
         eta = model_signed10(int'(list[index - 1][25:16]));
         phi = model_signed10(int'(list[index - 1][35:26]));
       end
-      list.push_back(cand(random_pt(), eta, phi));
+      list.push_back(cand((urange(0, 39) == 0) ? 0 : random_pt(), eta, phi));
     end
   endfunction
 
@@ -987,6 +987,18 @@ module jet_tile_tb;
       list.push_back(cand(10 + 13 * slot, urange(-8, 8), urange(-8, 8)));
     list.push_back(cand(4, 0, 150));
     run_event("one jet of S - 1 and a far seed", list);
+
+    // Valid beats with pt 0 in the first, a middle and the last slot are no candidates. Each
+    // lies within R of a jet, which would otherwise take it as a constituent.
+    list.delete();
+    for (int slot = 0; slot < SLOTS; slot++)
+      list.push_back(cand(100 + slot, -500 + 55 * slot, 0));
+    list[0] = cand(0, -500, 3);
+    list[SLOTS / 2] = cand(0, -500 + 55 * (SLOTS / 2), 3);
+    list[SLOTS - 1] = cand(0, -500 + 55 * (SLOTS - 2), 3);
+    run_event("empty words in the first, a middle and the last slot", list);
+    list = '{cand(0, 0, 0)};
+    run_event("one empty word", list);
 
     // the word on the last beat has the highest pt, so the tree's last leaf wins the first seed
     list.delete();
