@@ -464,3 +464,86 @@ drawn in the flags (``u_flags.region_seen`` stuck at 0), and ``test=corners,seed
 catches it. The survivors are the release's top mutants 10 and 99, for the reasons in the
 table of mutant survivors. By the simulator's own count the twelve runs took 26.1 s to
 32.4 s together in three of these checks, on a shared machine.
+
+The 18-slot derivative
+======================
+
+The derivative's benches (``tb/s18``) are release 1.3's, with every cycle count rewritten in
+S from the model at S = 18, and with the cases that S = 18 and the back end's two events at
+once call for. The top bench fails any event whose latency is not 8S + 39 = 183 cycles, and
+each planned event is first run through the model, so that a pattern which misses its intent
+(no overflow, no dropped jet, no jet in the last iteration) fails as a bench error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - top run
+     - covers
+   * - ``workload``
+     - sustained events at the interval of 158 cycles, with number and flags on every burst;
+       prints ``FIGURE slots``, ``event_interval_cycles``, ``latency_min_cycles`` and
+       ``latency_max_cycles``
+   * - ``pairs``
+     - design review D-1: pairs at the minimum interval in which only the first event has
+       region drops, tile drops and jets in its last iteration, with number, flags and every
+       jet of both bursts checked
+   * - ``limits``
+     - a region with exactly 18, 19 and 36 candidates in one event, and release 1.x's corner
+       cases
+   * - ``back_to_back``
+     - two full events 158 cycles apart, with the worst stream into one queue
+   * - ``last_close``
+     - every tile closing two jets in its last iteration
+   * - ``early_end``
+     - early ends between the events of a pair and in every cycle of a full queue drain, with
+       every burst's number and flags checked, and release 1.x's review cases
+   * - ``config``
+     - a configuration take between events, and between the two events of a pair
+   * - ``handshake``
+     - both sides of the take's handshake
+   * - ``resets``
+     - a core and a ring reset in mid-event, with two events in the back end, and the ring
+       reset alone
+   * - ``protocol``, ``random``, ``numbers``
+     - release 1.x's protocol errors, random traffic and event numbering at S = 18
+
+The tile bench runs release 1.x's tile tests at 18 candidates and prints ``FIGURE slots`` and
+``FIGURE merge_iteration_cycles``. Its directed runs add 18 candidates, jets 6 and 7, 7 and 8,
+and 9 and 10 closing in the last iteration, the second of two last-iteration jets one cycle
+after the first, and valid beats with a pT of 0, which are never candidates.
+
+With release 1.3's back end put back into the derivative, ``pairs``, ``workload``,
+``back_to_back`` and ``last_close`` fail at once, because every burst then carries the next
+event's number and flags, so the bench catches D-1.
+
+Two survivors of the first mutant draws got better tests: the top's mutant 105 (the write
+queue's drain index at an early end), now caught by an early end in every cycle of a full
+drain in ``early_end``, and the tile's mutant 100 (slot 0 taking a pT 0 word), caught by the
+pT 0 cases. These remain, and change nothing that a port shows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 30 54
+
+   * - level
+     - number
+     - mutant
+     - outcome
+   * - top
+     - 11
+     - the clock inverted at one tile slot's clock gate
+     - The slot register then loads half a cycle early from list registers that hold their
+       value through the cycle, and it is read many cycles later, so it holds the same value.
+   * - top
+     - 98
+     - bit 2 of the tile's load count plus one inverted
+     - The count still reaches S - 1 in the same number of beats from its start, so the loop
+       starts on the same cycle.
+   * - tile
+     - 4
+     - a distance unit's clock gate held open by its test pin
+     - A power-saving enable: the extra loads of the difference registers are never read.
+
+The top caught 29 of 30 mutants over all modules and 19 of 20 in control logic, and the tile
+29 of 30 and 20 of 20, in the sign-off runs of tile-d1 and top-d3.
