@@ -125,9 +125,20 @@ mutants, control mutants       the bars            96.7%, 100%         96.7%, 95
 
 The first whole sign-off of each level passed every check but ``record``, which needs a
 recorded row, and the top's ``levels``, which failed because the tile's report said FAIL for
-that reason. Both levels were then signed off again with ``--record``
-(``runs/jet_tile_s18_signoff.txt``, ``runs/jet_builder_s18_signoff.txt``). The memories
-have typical views only, so the top's figures on paths through them are estimates.
+that reason. Both levels were then signed off again with ``--record`` on the same layouts,
+with the sources of commit ``66db471`` (the RTL of ``06f1996``, and the tile bench's pT 0
+cases): SIGNOFF PASS for ``jet_tile_s18`` with 27 checks and for ``jet_builder_s18`` with
+29, with the figures above (``runs/jet_tile_s18_signoff.txt``,
+``runs/jet_builder_s18_signoff.txt``, rows in ``runs/signoff.csv``). The memories have
+typical views only, so the top's figures on paths through them are estimates.
+
+Flat timing across the hierarchy (``make SLOTS=18 flat-timing``, ``runs/s18_flat_timing.txt``)
+fails on one hold path at FF in both modes, by 0.4 ps: ``ring_i_data[24]`` into
+``u_config.u_ring.pin_data[24]`` on ``ring_clk``, through the input buffer and two hold
+buffers. The top's own view reads +9.9 ps on the same path. The two differ only in the
+clock latency at which the port's input is launched, 140.1 ps in the top's view and 129.8 ps
+in the flat one. Why the flat view launches it earlier was not traced. Setup holds flat at +29.1 ps, the tile's own figure. This is a
+miss of the first pass, and it stands in ``signoff/pending``.
 
 The project's checks on the final layouts: the tile's and the top's floorplan checks pass
 (tile 62.5% routed, SLVT 1.4% and 2.5%, die 2.00 to 1, channels at most 10.02 um, keep-out,

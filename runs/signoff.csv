@@ -81,6 +81,28 @@ jet_builder_metal,setup_slack_ns,0.061784
 jet_builder_metal,synth_cells,33172
 jet_builder_metal,timed_endpoints,57256
 jet_builder_metal,wire_length_um,461810
+jet_builder_s18,bench_event_interval_cycles,158
+jet_builder_s18,bench_jet_flag_bursts,18
+jet_builder_s18,bench_latency_max_cycles,183
+jet_builder_s18,bench_latency_min_cycles,183
+jet_builder_s18,bench_region_flag_bursts,31
+jet_builder_s18,bench_slots,18
+jet_builder_s18,cell_area_um2,9251.2
+jet_builder_s18,core_area_um2,57199.2
+jet_builder_s18,die_area_um2,58300.5
+jet_builder_s18,excepted_endpoints,1724
+jet_builder_s18,exceptions,8
+jet_builder_s18,hold_slack_ns,0.007878
+jet_builder_s18,interval_over_budget_cycles,0
+jet_builder_s18,latency_over_budget_cycles,-37
+jet_builder_s18,latency_spread_cycles,0
+jet_builder_s18,max_delays_ns,0.943
+jet_builder_s18,period_ns,0.943
+jet_builder_s18,power_mw,97.1692
+jet_builder_s18,setup_slack_ns,0.093888
+jet_builder_s18,synth_cells,34425
+jet_builder_s18,timed_endpoints,58348
+jet_builder_s18,wire_length_um,497204
 jet_builder_spare,bench_event_interval_cycles,144
 jet_builder_spare,bench_latency_max_cycles,167
 jet_builder_spare,bench_latency_min_cycles,167
@@ -131,6 +153,22 @@ jet_tile_1g2,setup_slack_ns,0.026985
 jet_tile_1g2,synth_cells,10419
 jet_tile_1g2,timed_endpoints,8130
 jet_tile_1g2,wire_length_um,56637.7
+jet_tile_s18,bench_merge_iteration_cycles,7
+jet_tile_s18,bench_slots,18
+jet_tile_s18,bench_tile_last_jet_cycles,146
+jet_tile_s18,cell_area_um2,1974.61
+jet_tile_s18,core_area_um2,3158.61
+jet_tile_s18,die_area_um2,3414.52
+jet_tile_s18,excepted_endpoints,556
+jet_tile_s18,exceptions,6
+jet_tile_s18,hold_slack_ns,0.012818
+jet_tile_s18,max_delays_ns,30.943
+jet_tile_s18,period_ns,0.943
+jet_tile_s18,power_mw,1.4005
+jet_tile_s18,setup_slack_ns,0.029093
+jet_tile_s18,synth_cells,11205
+jet_tile_s18,timed_endpoints,8882
+jet_tile_s18,wire_length_um,64559.8
 jet_tile_spare,bench_merge_iteration_cycles,7
 jet_tile_spare,bench_tile_last_jet_cycles,130
 jet_tile_spare,cell_area_um2,1803.62
