@@ -159,6 +159,29 @@ hand-off                ``make handoff GRADE=1g2 SPARE=1`` writes the views and 
                         1.3
 ======================  ======================================================================
 
+Release 2.0, first pass
+=======================
+
+Release 2.0, the 18-slot derivative, is in progress, and its first full pass fixes what the
+chip will see (specification, section The 18-slot derivative). It is not a drop-in for
+release 1.x, and no hand-off views of it are written yet.
+
+======================  ======================================================================
+item                    release 2.0 against release 1.3
+======================  ======================================================================
+function                18 candidates a region; an event every 158 cycles (149.0 ns) and the
+                        16th beat 183 cycles (172.6 ns) after the event's last word, the same
+                        for every event; bits 51:44 and 52, 53 as in release 1.3, from the RTL
+clock                   943 ps (1.06 GHz)
+ports                   every port, width, edge and order as in release 1.x
+outline                 tile 75.276 x 45.360 um, die 341.118 x 170.910 um (58,300 um2), the
+                        keep-out at x 82.5 to 107.5 um and y 72.83 to 97.83 um
+memories                ten ``fakeregfile_128x64``, 16.0 mW for the chip's drop analysis
+timing, first pass      setup +29.1 ps in the tile and +93.9 ps at the top at SS, hold
+                        +12.8 ps and +7.9 ps at FF; flat hold misses by 0.4 ps on one ring
+                        input (run record "Derivative first full pass")
+======================  ======================================================================
+
 Outline and size
 ================
 
