@@ -158,3 +158,14 @@ rebuilt from those sources in a scratch folder through the final layout: both sy
 netlists and both final DEFs equal the working build's, and so release 1.1's, byte for byte.
 The tops of releases 1.2 and 1.3 were synthesized again and their netlists are unchanged;
 their layouts were not rebuilt.
+
+From a clean checkout
+---------------------
+
+Run s18-clean was one call of ``make signoff-2.0 TOP_SIGNOFF_THREADS=8`` on a clean
+checkout of commit ``a58d7ac`` with an empty ``build/``, which ran for 53 minutes. Its
+synthesized netlists, the tile's views and both final DEFs equal tile-d1's and top-d3's byte
+for byte. Sign-off, now comparing with the recorded rows, gave SIGNOFF PASS for
+``jet_tile_s18`` with 28 checks and for ``jet_builder_s18`` with 30. The floorplan, scan shift
+and four-state reset checks passed at both levels. Flat timing failed as above, by 0.4 ps of
+hold, so the target ended with status 2, as it must while that miss stands.
