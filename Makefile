@@ -45,6 +45,9 @@ $(error SLOTS=18 takes neither GRADE nor SPARE)
 endif
 GRADE_BUILD := $(S18_BUILD)
 GRADE_SUFFIX := _s18
+# The top's ring inputs may change 15 ps before the mean ring_clk arrival (constraints/
+# jet_builder.sdc, Register ring), for the flat view's earlier mean
+export JET_RING_HOLD := 15
 endif
 
 include tools/sim.mk

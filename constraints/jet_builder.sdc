@@ -110,10 +110,19 @@ set_input_delay {*}$clk_outside -min 0 $clk_scan_inputs
 set_output_delay {*}$clk_outside -max $scan_budget $clk_scan_outputs
 set_output_delay {*}$clk_outside -min 0 $clk_scan_outputs
 
-# Register ring: 9 ns outside
+# Register ring: 9 ns outside.
+# JET_RING_HOLD (ps, 0 unless set) lets a ring input change that much before the mean
+# arrival, for a layout whose flat view puts that mean earlier than the top's own view does:
+# the tiles' ring registers join the mean there. In the 18-slot derivative's first pass the
+# flat view launched the ring inputs 10.3 ps earlier at FF and missed hold by 0.4 ps, so the
+# derivative sets 15. The ring inputs have 9 ns of setup room.
+set ring_hold 0
+if {[info exists ::env(JET_RING_HOLD)]} {
+    set ring_hold $::env(JET_RING_HOLD)
+}
 set ring_outside [at_mean_arrival ring_clk]
 set_input_delay {*}$ring_outside -max 9000 $ring_inputs
-set_input_delay {*}$ring_outside -min 0 $ring_inputs
+set_input_delay {*}$ring_outside -min [expr {-$ring_hold}] $ring_inputs
 set_output_delay {*}$ring_outside -max 9000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 set ring_scan_budget [expr {$scan_share * $ring_period}]

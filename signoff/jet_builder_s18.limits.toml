@@ -84,3 +84,7 @@ max = 0
 figure = "bench_slots"
 min = 18
 max = 18
+
+[[goal]]
+figure = "die_area_um2"
+max = 58301                      # outline at the derivative's RTL freeze: 341.118 x 170.910 um, 2 to 1, channels of 10 um

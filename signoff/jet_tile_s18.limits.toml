@@ -41,3 +41,7 @@ max = 7
 figure = "bench_slots"
 min = 18
 max = 18
+
+[[goal]]
+figure = "die_area_um2"
+max = 3415                       # outline at the derivative's RTL freeze: 75.276 x 45.360 um, 58% starting utilization
