@@ -80,16 +80,21 @@ scan-top: $(CELL_MODELS) $(CHECK_SOURCES)
 # Four-state reset
 # Each view runs from an unknown start in poppy. XCHECK_FAULT names a reset that
 # scripts/rtl_fault.py takes out of a scratch copy of the RTL; for a tile fault that copy is
-# also synthesised, on two cores, because the RTL's if statements can hide an unknown.
+# also synthesised, on two cores, because the RTL's if statements can hide an unknown. The
+# shell lists the copy's files, since make expands the recipe before the fault script writes them.
 XCHECK_FAULT ?=
 XCHECK_SIM = $(POPPY_SIM) --seed 1
-XCHECK_TILE_WORK = $(CHECKS_BUILD)/xcheck_tile$(if $(XCHECK_FAULT),_$(XCHECK_FAULT))
-XCHECK_TOP_WORK = $(CHECKS_BUILD)/xcheck_top$(if $(XCHECK_FAULT),_$(XCHECK_FAULT))
+
+# Faulted copies. The derivative's are made from its assembled sources and kept in a folder of
+# their own, apart from those sources and from the checks of its layouts.
+XCHECK_FAULT_SOURCE := $(if $(S18),$(S18_SRC),.)
+XCHECK_FAULT_BUILD := $(if $(S18),$(S18_BUILD)/xcheck_fault,$(CHECKS_BUILD))
+XCHECK_TILE_WORK = $(if $(XCHECK_FAULT),$(XCHECK_FAULT_BUILD)/xcheck_tile_$(XCHECK_FAULT),$(CHECKS_BUILD)/xcheck_tile)
+XCHECK_TOP_WORK = $(if $(XCHECK_FAULT),$(XCHECK_FAULT_BUILD)/xcheck_top_$(XCHECK_FAULT),$(CHECKS_BUILD)/xcheck_top)
 XCHECK_TILE_RTL_HOME = $(if $(XCHECK_FAULT),$(XCHECK_TILE_WORK)/rtl,$(CHECK_RTL))
 XCHECK_TOP_RTL_HOME = $(if $(XCHECK_FAULT),$(XCHECK_TOP_WORK)/rtl,$(if $(GRADE)$(S18),$(TOP_SOURCE_HOME)/rtl,rtl))
 XCHECK_TILE_SYNTH = $(if $(XCHECK_FAULT),$(XCHECK_TILE_WORK)/synth/jet_tile.synth.v,$(CHECK_TILE_SYNTH))
-# The fault script copies rtl/ from the folder it runs in, the assembled sources for the derivative
-XCHECK_FAULT_RUN = $(if $(S18),cd $(S18_SRC) && $(CHECKS_PYTHON) $(CURDIR)/scripts/rtl_fault.py,$(CHECKS_PYTHON) scripts/rtl_fault.py)
+XCHECK_FAULT_RUN = $(CHECKS_PYTHON) scripts/rtl_fault.py --source $(XCHECK_FAULT_SOURCE)
 TWO_CORES = taskset -c $$($(CHECKS_PYTHON) -c 'import os; print(",".join(map(str, sorted(os.sched_getaffinity(0))[:2])))')
 
 # run VIEW ARGS: one simulation, its lines, and its name added to passed or failed
@@ -106,8 +111,9 @@ xcheck-tile: $(CELL_MODELS) $(CHECK_SOURCES)
 	@mkdir -p $(XCHECK_DIR)
 	$(if $(XCHECK_FAULT),$(XCHECK_FAULT_RUN) --fault $(XCHECK_FAULT) --out $(abspath $(XCHECK_DIR)))
 	$(if $(XCHECK_FAULT),JET_MODE=flow timeout 1800 $(TWO_CORES) gatesyn tools/synth_tile.tcl $(XCHECK_DIR)/synth \
-		$(XCHECK_TILE_RTL_HOME)/jet_pkg.sv $(sort $(wildcard $(XCHECK_TILE_RTL_HOME)/common/*.sv)) \
-		$(sort $(wildcard $(XCHECK_TILE_RTL_HOME)/tile/*.sv)) > $(XCHECK_DIR)/synth.log 2>&1 || tail -5 $(XCHECK_DIR)/synth.log)
+		$(XCHECK_TILE_RTL_HOME)/jet_pkg.sv $$(ls $(XCHECK_TILE_RTL_HOME)/common/*.sv | LC_ALL=C sort) \
+		$$(ls $(XCHECK_TILE_RTL_HOME)/tile/*.sv | LC_ALL=C sort) > $(XCHECK_DIR)/synth.log 2>&1 \
+		|| { tail -5 $(XCHECK_DIR)/synth.log; echo "XCHECK ERROR jet_tile: the faulted copy did not synthesise"; exit 1; })
 	@passed=""; failed=""; $(XCHECK_RUN); \
 	run rtl --top jet_tile_xcheck_tb $(CHECK_TB)/xcheck/jet_tile_xcheck_tb.sv $(XCHECK_TILE_RTL_HOME)/jet_pkg.sv \
 		$(XCHECK_TILE_RTL_HOME)/common/*.sv $(XCHECK_TILE_RTL_HOME)/tile/*.sv $(CHECK_TB)/models/ICGx1_ASAP7_75t_R.sv; \

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Proves a tile netlist equal to the RTL: eqcheck_tile.sh NETLIST STAGES_DIR
+# Proves a tile netlist equal to the RTL: eqcheck_tile.sh NETLIST STAGES_DIR [WORK_DIR]
 set -euo pipefail
 netlist=$1
 stages=$2
@@ -14,7 +14,7 @@ libs+=($lib/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib)
 rtl=(rtl/jet_pkg.sv $(ls rtl/common/*.sv | sort) $(ls rtl/tile/*.sv | sort))
 
 # eqcheck refuses links and inputs in its own folder, so it runs in the real build folder
-work=$(realpath -m build/tile/eqcheck)
+work=$(realpath -m "${3:-build/tile/eqcheck}")
 rm -rf "$work"
 mkdir -p "$work/in"
 
@@ -54,7 +54,7 @@ reset: {rst_n: 0, ring_rst_n: 0}
 reset_cycles: 4
 ignored_cells: ['TAPCELL_ASAP7_75t_L']
 hints: ['in/stages']
-threads: 4
+threads: ${EQCHECK_THREADS:-4}
 budget_wall_s: 1500
 report_json: 'report.json'
 log_file: 'eqcheck.log'

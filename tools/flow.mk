@@ -118,14 +118,15 @@ tile-timing:
 	head -12 $(TILE_BUILD)/timing_$(TILE_STAGE)_$(TILE_MODE).txt
 
 # Proof of the stage's netlist against the RTL. The derivative's runs inside its assembled
-# sources, where the script finds its RTL and keeps its work folder (build/tile/eqcheck).
+# sources, where the script finds its RTL, and keeps its work folder in build/s18/eqcheck/tile
+# so that nothing which reads the sources meets it.
 ifeq ($(S18),)
 tile-eqcheck:
 	timeout 1800 tools/eqcheck_tile.sh $(TILE_BUILD)/jet_tile_$(TILE_STAGE).v $(TILE_BUILD)/synth/stages
 else
 tile-eqcheck: $(S18_SRC)/assembled
 	cd $(S18_SRC) && timeout 1800 $(CURDIR)/tools/eqcheck_tile.sh $(TILE_HOME)/jet_tile_$(TILE_STAGE).v \
-		$(TILE_HOME)/synth/stages
+		$(TILE_HOME)/synth/stages $(abspath $(S18_BUILD))/eqcheck/tile
 endif
 
 # Views for the top: a Liberty model per corner, each in a session of its own with that corner
