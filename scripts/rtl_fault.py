@@ -29,21 +29,23 @@ FAULTS = {
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--fault", required=True, choices=sorted(FAULTS))
+    parser.add_argument("--source", default=".", help="folder whose rtl/ is copied")
     parser.add_argument("--out", required=True, help="folder that receives the copy of rtl/")
     arguments = parser.parse_args()
 
     path, old, new = FAULTS[arguments.fault]
     target = os.path.join(arguments.out, "rtl")
     shutil.rmtree(target, ignore_errors=True)
-    shutil.copytree("rtl", target)
+    shutil.copytree(os.path.join(arguments.source, "rtl"), target)
+    original = os.path.normpath(os.path.join(arguments.source, path))
     copy = os.path.join(arguments.out, path)
     with open(copy) as handle:
         text = handle.read()
     if text.count(old) != 1:
-        sys.exit(f"rtl_fault: the reset of {arguments.fault} is no longer written as expected in {path}")
+        sys.exit(f"rtl_fault: the reset of {arguments.fault} is no longer written as expected in {original}")
     with open(copy, "w") as handle:
         handle.write(text.replace(old, new))
-    print(f"rtl_fault: {arguments.fault}: reset taken out in {copy}")
+    print(f"rtl_fault: {arguments.fault}: reset taken out of {original} in {copy}")
     return 0
 
 
