@@ -120,6 +120,11 @@ set ring_hold 0
 if {[info exists ::env(JET_RING_HOLD)]} {
     set ring_hold $::env(JET_RING_HOLD)
 }
+# The flow may repair these inputs against a larger allowance (JET_RING_HOLD_FLOW, ps), because
+# its estimates read them several ps better than sign-off's extraction does.
+if {$jet_mode eq "flow" && [info exists ::env(JET_RING_HOLD_FLOW)]} {
+    set ring_hold $::env(JET_RING_HOLD_FLOW)
+}
 set ring_outside [at_mean_arrival ring_clk]
 set_input_delay {*}$ring_outside -max 9000 $ring_inputs
 set_input_delay {*}$ring_outside -min [expr {-$ring_hold}] $ring_inputs

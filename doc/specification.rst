@@ -1529,16 +1529,25 @@ full pass (run record "Derivative first full pass"), which is frozen and joins t
 derivative's limits as a goal on ``die_area_um2``.
 
 The spine stays about 70 um high (W/2 - 2h - 2m, at least 60 um). Each column has a north bank
-against the spine's north edge and a south bank against its south edge, each 33.6 um tall
-instead of 28 um, at a quarter and at 0.45 of the tile width from the column's west side, so
-that no x position has both. Where a bank stands, 36.4 um of the spine's height is left for the
-buses, against 42 um in release 1.x, and the keep-out leaves 45 um. The keep-out shares no x
+2.7 um below the spine's north edge and a south bank 2.7 um above its south edge, each 33.6 um
+tall instead of 28 um, at a quarter and at 0.45 of the tile width from the column's west side,
+so that no x position has both. The tiles' pins under a bank leave along the 2.7 um strip
+between the bank and the tile row. In the first pass that strip was 1.08 um, and the global
+router overflowed it under every south bank. Where a bank stands, 33.6 um of the spine's height
+is left for the buses, against 42 um in release 1.x, and the keep-out leaves 45 um. The keep-out shares no x
 position with a bank, because the two would leave 11.4 um. It is 25 x 25 um, centred on the
 spine's height, and goes to the hottest 25 um window of the spine west of centre that is clear
 of the banks and of the clock trunk's row, on the derivative's own power map (its sustained
 workload on a layout without the keep-out). Sign-off's power analysis extracts routed nets, so
 that layout is routed, not only placed. The window is x = 82.5 to 107.5 um and y = 72.83 to
-97.83 um (0.793 mW), in the channel between columns 0 and 1, and no bank has to move for it.
+97.83 um (0.793 mW), in the channel between columns 0 and 1. Its obstruction, widened to the
+global router's grid, ends at x = 107.73 um, and column 1's north bank would stand 1.35 um east
+of it with its pins facing it, a slot that the router overflowed in the first pass. Column 1's
+banks therefore move east: the north bank to x = 120.744 um, just past the tile's list pins
+(27.4 to 30.1 um from the tile's west side, which a bank over them blocked) and 12.9 um from the
+keep-out, and the south bank to x = 135.864 um, 0.2 of the tile width east of it as in the other
+columns. Placement keeps a band of four global-route cells round the keep-out free of cells,
+because the wires that turn round it run there.
 The clock trunk runs at y = 100.33 um, about 15 um north of the spine's centre line, clear of
 the keep-out. The memories stand on a grid of 0.432 um in x, on the sites and 12 nm past an M5
 track, because at other offsets the router's access to their 24 nm signal pins ran into their

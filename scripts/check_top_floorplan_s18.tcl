@@ -187,10 +187,18 @@ check {![llength $others]} "[llength $others] memories of another kind than fake
 check {[dict size $banks] == 8} "[dict size $banks] region banks (8)"
 
 # A north bank stands a quarter of the tile width from its column's west side and a south bank
-# 0.45 of it, both against their spine edge. The banks of the keep-out's column move west
-# together, by the same distance, to clear it. Memories stand on a 0.432 um grid that gives
-# their pins clean access, so a bank may sit up to 0.27 um off its share (half the grid, and
-# the tile's own placement on the 0.054 um sites).
+# 0.45 of it, both 2.7 um from their spine edge. The banks of the keep-out's column move west
+# together, by the same distance, to clear it. Where a north bank would stand within 10 um east
+# of the keep-out, the banks move east instead: the north bank past the tile's list pins and at
+# least 10 um from the keep-out, the south bank 0.2 of the tile width east of it as elsewhere.
+# Memories stand on a 0.432 um grid that gives their pins clean access, so a bank may sit up to
+# 0.27 um off its place (half the grid, and the tile's own placement on the 0.054 um sites).
+set list_pins_east 0
+foreach mterm [[[lindex $tiles 0] getMaster] getMTerms] {
+    if {[string match list_* [$mterm getName]]} {
+        set list_pins_east [expr {max($list_pins_east, [[$mterm getBBox] xMax])}]
+    }
+}
 set moved {}
 dict for {region inst} $banks {
     set box [$inst getBBox]
@@ -204,11 +212,11 @@ dict for {region inst} $banks {
     set share [expr {$region < 4 ? 0.25 : 0.45}]
     set offset [expr {[um [expr {[$box xMin] - [$tile_box xMin]}]] - $share * [um [$tile_box getDX]]}]
     if {$region < 4} {
-        set edge [expr {abs([um [expr {$spine_high - [$box yMax]}]] - 1.08) <= 0.054}]
+        set edge [expr {abs([um [expr {$spine_high - [$box yMax]}]] - 2.7) <= 0.054}]
     } else {
-        set edge [expr {abs([um [expr {[$box yMin] - $spine_low}]] - 1.08) <= 0.054}]
+        set edge [expr {abs([um [expr {[$box yMin] - $spine_low}]] - 2.7) <= 0.054}]
     }
-    check {$edge} "bank $region 1.08 um from its spine edge"
+    check {$edge} "bank $region 2.7 um from its spine edge"
     if {abs($offset) <= 0.27} {
         check 1 [format "bank %d at %.2f of the tile width from its column's west side" $region $share]
     } else {
@@ -224,9 +232,21 @@ foreach column {0 1 2 3} {
     set column_low [[[lindex $tiles $column] getBBox] xMin]
     set column_high [expr {[[[lindex $tiles $column] getBBox] xMax] + ($column < 3 ? [[[lindex $tiles [expr {$column + 1}]] getBBox] xMin] - [[[lindex $tiles $column] getBBox] xMax] : 0)}]
     set keepout_here [expr {$keepout ne "NULL" && [$keepout xMin] < $column_high && [$keepout xMax] > $column_low}]
-    check {$keepout_here && abs($north - $south) <= 0.44 && $north < 0} \
-        [format "banks %d and %d moved %.2f and %.2f um from their usual place, together and west of the keep-out in their column" \
-        $column [expr {$column + 4}] $north $south]
+    if {$north < 0} {
+        check {$keepout_here && abs($north - $south) <= 0.44} \
+            [format "banks %d and %d moved %.2f and %.2f um from their usual place, together and west of the keep-out in their column" \
+            $column [expr {$column + 4}] $north $south]
+        continue
+    }
+    set north_box [[dict get $banks $column] getBBox]
+    set south_box [[dict get $banks [expr {$column + 4}]] getBBox]
+    set room [expr {$keepout eq "NULL" ? -1 : [um [expr {[$north_box xMin] - [$keepout xMax]}]]}]
+    set past_pins [expr {[$north_box xMin] >= $column_low + $list_pins_east - round(0.27 * $dbu)}]
+    set beside [expr {abs([um [expr {[$south_box xMin] - [$north_box xMin]}]] - 0.2 * [um [[[lindex $tiles $column] getBBox] getDX]]) <= 0.44}]
+    check {$keepout_here && $room >= 10.0 && $past_pins && $beside} \
+        [format "banks %d and %d moved %.2f and %.2f um east, the north bank %.2f um from the keep-out (at least 10) and %.2f um from the tile's west side (list pins end at %.2f), the south bank %.2f um east of it (0.2 of the tile width)" \
+        $column [expr {$column + 4}] $north $south $room [um [expr {[$north_box xMin] - $column_low}]] [um $list_pins_east] \
+        [um [expr {[$south_box xMin] - [$north_box xMin]}]]]
 }
 # Jet buffer: two memories in the spine's east eighth. No x position has two memories, so the
 # banks of a column and the two jet memories are staggered.

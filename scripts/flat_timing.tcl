@@ -143,6 +143,28 @@ set line "view=$view mode=$mode corner=$corner period=$period unannotated=$unann
  hold_failing=$hold_failing into_setup=$into_setup into_hold=$into_hold out_setup=$out_setup out_hold=$out_hold"
 puts "flat timing: $line"
 
+# Port budgets' reference for each clock: the register that the constraints chose, and the mean
+# arrival over the view's registers and over the top's own, with the wires read
+foreach clock {clk ring_clk} {
+    set all {}
+    set own {}
+    foreach pin [get_pins -quiet -of_objects [all_registers -clock $clock] -filter "is_clock"] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || $arrival eq "INF"} {
+            continue
+        }
+        lappend all $arrival
+        if {![string match u_tile*/* [get_full_name $pin]]} {
+            lappend own $arrival
+        }
+    }
+    set chosen [lsearch -inline -glob [array names ::clock_arrival::chosen] $clock,*]
+    set chosen_arrival [expr {$chosen eq "" ? "none" : [format %.1f [get_property $::clock_arrival::chosen($chosen) arrival_max_rise]]}]
+    set mean_all [expr {[llength $all] ? [format %.1f [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]] : "none"}]
+    set mean_own [expr {[llength $own] ? [format %.1f [expr {[tcl::mathop::+ {*}$own] / [llength $own]}]] : "none"}]
+    puts "reference $clock: [lindex [split $chosen ,] 1] at $chosen_arrival ps; mean $mean_all ps over [llength $all] registers, $mean_own ps over [llength $own] outside the tiles"
+}
+
 # Worst paths overall and across the boundary, for the record
 foreach {label delay selection} [list all max {} all min {} into max $into into min $into out_of max $out_of \
                                      out_of min $out_of] {

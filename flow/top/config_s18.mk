@@ -14,3 +14,15 @@ export JET_KEEPOUT_X = 82.5
 
 # Placement: spare groups after the first placement step, ahead of the scan segments
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/spares.tcl
+
+# Hold is repaired 15 ps beyond the constraints at both corners, against the base's 10, so
+# that sign-off's hold at FF keeps the project's 10 ps margin. The flow's estimates read hold
+# better than sign-off's extraction: by 1.3 ps in the first pass (+9.2 to +7.9 ps, into a region
+# bank's write port) and by 1.8 ps at a margin of 15 (+13.2 ps, run top-c1). Hold repair keeps
+# setup, which had +23 ps at global route and +105.8 ps in sign-off there.
+export HOLD_SLACK_MARGIN = 15
+
+# The ring inputs lost 5.6 ps from the flow to sign-off in top-c1 (+15.0 to +9.4 ps against
+# their 15 ps allowance), so the flow repairs them against 25 ps. A margin of 20 everywhere
+# instead took 9,300 more hold buffers (run top-c2).
+export JET_RING_HOLD_FLOW = 25

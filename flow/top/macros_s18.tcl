@@ -52,10 +52,27 @@ proc memory_x {x} {
 # side and the south bank 0.45 of it, so that no x position has both. The keep-out shares no x
 # position with a bank, so the banks of its column move west together until they clear it by
 # the halo.
-set bank_gap 1.08
+# Memories stand 2.7 um from their spine edge. The tiles' pins under a memory escape along
+# that strip: at 1.08 um the global router overflowed it under every south bank, and at 2.16 um
+# by a track or two under the two south banks over the tiles' jet data pins.
+set bank_gap 2.7
 set bank_halo 1.0
 set keepout_west [expr {$keepout_x - $::outline::gcell}]
 set keepout_east [expr {$keepout_x + $keepout_size + $::outline::gcell}]
+# The keep-out's obstruction ends on the global router's grid (below). A bank east of it keeps
+# at least pin_room between that edge and its pins.
+set keepout_obstruction_east [expr {ceil(($keepout_x + $keepout_size) / $::outline::gcell) * $::outline::gcell}]
+set pin_room 10.0
+
+# East end of the tile's list pins, from its abstract
+set list_pins_east 0
+foreach mterm [[[ord::get_db] findMaster jet_tile] getMTerms] {
+    if {[string match list_* [$mterm getName]]} {
+        set list_pins_east [expr {max($list_pins_east, [[$mterm getBBox] xMax])}]
+    }
+}
+set list_pins_east [expr {double($list_pins_east) / $dbu}]
+
 for {set column 0} {$column < 4} {incr column} {
     set column_x [::outline::column_x $column]
     set north_x [expr {$column_x + 0.25 * $tile_width}]
@@ -70,6 +87,24 @@ for {set column 0} {$column < 4} {incr column} {
         }
         puts [format "Banks of column %d moved %.2f um west of their usual place, clear of the keep-out" \
             $column $shift]
+    }
+    # A bank whose pin edge faces the keep-out's east side from within pin_room moves east.
+    # At 1.35 um, column 1's north bank left its pins a slot that the global router overflowed.
+    # The north bank then goes just past the tile's list pins, because a bank over a run of
+    # tile pins overflowed the strip between them (moved by 16 um, the north bank covered the 28
+    # list pins). The south bank keeps its usual 0.2 tile widths east of the north bank, since
+    # the two banks share 2.7 um of the spine's height and the south bank's pins face west.
+    if {$::outline::keepout_on && $north_x >= $keepout_obstruction_east - $bank_halo
+            && $north_x < $keepout_obstruction_east + $pin_room} {
+        set moved_north [expr {max($column_x + $list_pins_east + 0.3, $keepout_obstruction_east + $pin_room)}]
+        set moved_south [expr {$moved_north + 0.2 * $tile_width}]
+        if {$moved_south + $memory_width > $column_x + $tile_width} {
+            error [format "the banks of column %d cannot leave their pins %.1f um east of the keep-out" $column $pin_room]
+        }
+        puts [format "Banks of column %d moved %.2f and %.2f um east of their usual place, past the list pins and %.2f um clear of the keep-out" \
+            $column [expr {$moved_north - $north_x}] [expr {$moved_south - $south_x}] [expr {$moved_north - $keepout_obstruction_east}]]
+        set north_x $moved_north
+        set south_x $moved_south
     }
     set north_x [memory_x $north_x]
     set south_x [memory_x $south_x]
@@ -131,6 +166,20 @@ if {$::outline::keepout_on} {
         [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}]]
     foreach layer {M1 M2 M3 M4 M5 M6 M7} {
         odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2
+    }
+    # A soft blockage of four gcells round it keeps the global placer's cells out of the band
+    # in which the wires that turn round the keep-out run. In the first pass the gcells along
+    # its west edge and at its corners overflowed where placement had filled that band like the
+    # rest of the spine. A density limit there fails the legality check on the fixed end caps
+    # and taps of the cut rows, which the band covers.
+    set band [expr {4 * $gcell}]
+    foreach {bx1 by1 bx2 by2} [list \
+            [expr {$x1 - $band}] [expr {$y1 - $band}] $x1 [expr {$y2 + $band}] \
+            $x2 [expr {$y1 - $band}] [expr {$x2 + $band}] [expr {$y2 + $band}] \
+            $x1 [expr {$y1 - $band}] $x2 $y1 \
+            $x1 $y2 $x2 [expr {$y2 + $band}]] {
+        create_blockage -region [list [expr {double($bx1) / $dbu}] [expr {double($by1) / $dbu}] \
+            [expr {double($bx2) / $dbu}] [expr {double($by2) / $dbu}]] -soft
     }
     puts [format "Keep-out: %.2f %.2f to %.2f %.2f um" \
         [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] \
