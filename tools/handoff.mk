@@ -32,12 +32,27 @@ HANDOFF_TILE_RUN ?= tile-g2
 HANDOFF_TOP_RUN ?= top-g3
 HANDOFF_TOP_VARIANT ?= eco
 endif
-# The derivative's hand-off (its memories, spare lists and runs) is not set up yet, so its
-# build stops here rather than write another release's views into build/s18/handoff.
+# SLOTS=18 writes release 2.0, the 18-slot derivative, from build/s18 into build/s18/handoff.
+# Its top has no timing ECO stage, so the flow's final layout is the one signed off and handed
+# over. All ten memories are fakeregfile_128x64, the top has 61 spare groups, and no change has
+# used a spare yet. Its views also hold each level's DEF as sign-off reads it.
 ifneq ($(S18),)
-ifneq ($(filter handoff%,$(MAKECMDGOALS)),)
-$(error the hand-off of the 18-slot derivative (SLOTS=18) is not set up)
-endif
+HANDOFF_RELEASE ?= 2.0
+HANDOFF_TILE_SIGNOFF ?= build/signoff/jet_tile_s18
+HANDOFF_TOP_SIGNOFF ?= $(TOP_BUILD)/signoff
+HANDOFF_TOP_DEF ?= $(TOP_BUILD)/jet_builder_6_final.def
+HANDOFF_TILE_RUN ?= tile-d1
+HANDOFF_TOP_RUN ?= top-c3
+HANDOFF_TOP_VARIANT ?= base
+HANDOFF_SPARES ?= 1
+HANDOFF_DEF ?= 1
+HANDOFF_TOP_SPARE_GROUPS ?= 61
+HANDOFF_SPARE_USED ?=
+HANDOFF_REGFILES ?= fakeregfile_128x64=10
+
+# The top's ring inputs take JET_RING_HOLD, which the Makefile exports for the derivative. The
+# written constraints must carry it without the variable, so their read-back checks the value.
+handoff-top: export HANDOFF_RING_HOLD = $(JET_RING_HOLD)
 endif
 HANDOFF_RELEASE ?= 1.1
 HANDOFF_TILE_BUILD ?= $(TILE_BUILD)
@@ -100,6 +115,7 @@ handoff-tile:
 
 	# Layout, abstract and timing views as the tile's own targets wrote them
 	cp $(HANDOFF_TILE_RESULTS)/6_final.gds $(HANDOFF_TILE_OUT)/gds/jet_tile.gds
+	$(if $(HANDOFF_DEF),mkdir -p $(HANDOFF_TILE_OUT)/def && cp $(HANDOFF_TILE_DEF) $(HANDOFF_TILE_OUT)/def/jet_tile.def)
 	cp $(HANDOFF_TILE_VIEWS)/jet_tile.lef $(HANDOFF_TILE_OUT)/lef/jet_tile.lef
 	for corner in SS TT FF; do \
 		cp $(HANDOFF_TILE_VIEWS)/jet_tile_$$corner.lib $(HANDOFF_TILE_OUT)/lib/jet_tile_$$corner.lib; \
@@ -145,8 +161,9 @@ handoff-top:
 
 	# Merged layout, checked for the routed tile inside it, and the extraction
 	cp $(HANDOFF_TOP_RESULTS)/6_final.gds $(HANDOFF_TOP_OUT)/gds/jet_builder.gds
+	$(if $(HANDOFF_DEF),mkdir -p $(HANDOFF_TOP_OUT)/def && cp $(HANDOFF_TOP_DEF) $(HANDOFF_TOP_OUT)/def/jet_builder.def)
 	$(HANDOFF_PYTHON) scripts/handoff_gds.py --top $(HANDOFF_TOP_OUT)/gds/jet_builder.gds \
-		--tile $(HANDOFF_TILE_RESULTS)/6_final.gds > $(HANDOFF_SCRATCH)/top/gds.txt \
+		--tile $(HANDOFF_TILE_RESULTS)/6_final.gds$(foreach regfile,$(HANDOFF_REGFILES), --regfile $(regfile)) > $(HANDOFF_SCRATCH)/top/gds.txt \
 		|| { cat $(HANDOFF_SCRATCH)/top/gds.txt; exit 1; }
 	cat $(HANDOFF_SCRATCH)/top/gds.txt
 	$(call handoff_spef,$(HANDOFF_TOP_SIGNOFF),$(HANDOFF_TOP_RESULTS),$(HANDOFF_TOP_OUT)/spef/jet_builder_)
@@ -199,12 +216,13 @@ handoff-top:
 # Manifest: each file with its origin, the run and the commit
 # Spare cells of each level, cell by cell, with what the metal-only ECO made of those it used
 HANDOFF_SPARE_USED ?= build/metal/assignment.json
+HANDOFF_TOP_SPARE_GROUPS ?= 58
 handoff-spares:
 	mkdir -p $(HANDOFF_TILE_OUT)/spares $(HANDOFF_TOP_OUT)/spares
 	$(HANDOFF_PYTHON) scripts/spare_list.py --def $(HANDOFF_TILE_DEF) --expect-groups 8 \
 		--out $(HANDOFF_TILE_OUT)/spares/jet_tile_spares.csv
-	$(HANDOFF_PYTHON) scripts/spare_list.py --def $(HANDOFF_TOP_DEF) --expect-groups 58 \
-		--used $(HANDOFF_SPARE_USED) --out $(HANDOFF_TOP_OUT)/spares/jet_builder_spares.csv
+	$(HANDOFF_PYTHON) scripts/spare_list.py --def $(HANDOFF_TOP_DEF) --expect-groups $(HANDOFF_TOP_SPARE_GROUPS) \
+		$(foreach used,$(HANDOFF_SPARE_USED),--used $(used) )--out $(HANDOFF_TOP_OUT)/spares/jet_builder_spares.csv
 
 handoff-manifest:
 	$(HANDOFF_PYTHON) scripts/handoff_manifest.py --out $(HANDOFF_DIR) --release $(HANDOFF_RELEASE) \
