@@ -5,6 +5,7 @@ import sys
 
 import klayout.db as db
 
+# Release 1.x: eight region banks and two jet memories
 REGFILES = {"fakeregfile_64x64": 8, "fakeregfile_128x64": 2}
 
 
@@ -16,7 +17,17 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
     parser.add_argument("--tile", required=True)
+    parser.add_argument("--regfile", action="append", metavar="NAME=COUNT",
+                        help="register files placed in the top, in place of release 1.x's")
     args = parser.parse_args()
+    regfiles = dict(REGFILES)
+    if args.regfile:
+        regfiles = {}
+        for item in args.regfile:
+            name, _, count = item.partition("=")
+            if not count.isdigit():
+                parser.error(f"--regfile {item}: not NAME=COUNT")
+            regfiles[name] = int(count)
 
     top = db.Layout()
     top.read(args.top)
@@ -61,14 +72,16 @@ def main():
                     faults.append(f"{name} differs on {info}")
         print(f"jet_tile cells: {len(list(own.called_cells())) + 1}, geometry equal, {doubled} with repeated shapes")
 
-    # The kit gives the register files no layout, so they stay empty cells.
-    for name, expected in REGFILES.items():
+    # The kit gives the register files no layout, so they stay empty cells. A kind that is not
+    # expected must not be placed at all.
+    present = {cell.name for cell in top.each_cell() if cell.name.startswith("fakeregfile_")}
+    for name in list(regfiles) + sorted(present - set(regfiles)):
         cell = top.cell(name)
         placed = sum(1 for instance in top_cell.each_inst() if instance.cell.name == name)
         shapes = "absent" if cell is None else f"{shape_count(cell)} shapes"
         print(f"{name}: {placed} placed, {shapes}")
-        if placed != expected:
-            faults.append(f"{placed} {name} placed, not {expected}")
+        if placed != regfiles.get(name, 0):
+            faults.append(f"{placed} {name} placed, not {regfiles.get(name, 0)}")
 
     for fault in faults:
         print(f"GDS FAIL: {fault}")

@@ -12,6 +12,7 @@ import sys
 ORIGINS = {
     "jet_tile": [
         ("gds/*.gds", "tile-route", "the flow's GDS of the routed tile ({build}/orfs/results/asap7/jet_tile/base/6_final.gds)"),
+        ("def/*.def", "tile-route", "the routed tile's DEF, which sign-off reads ({signed})", "def"),
         ("lef/*.lef", "tile-views", "the routed tile's abstract ({build}/views)"),
         ("lib/*.lib", "tile-views", "the routed tile, one corner a session, the flow's extraction, no drivers ({build}/views)"),
         ("netlist/*.v", "handoff", "the routed tile's database (6_final.odb)"),
@@ -21,23 +22,40 @@ ORIGINS = {
     ],
     "jet_builder": [
         ("gds/*.gds", "{stage}", "the merge of {what} top, the routed tile and the kit's cells ({build}/orfs/results/asap7/jet_builder/{variant}/6_final.gds)"),
+        ("def/*.def", "top-final", "{what} DEF, which sign-off reads ({signed})", "def"),
         ("lef/*.lef", "handoff", "{what} database ({variant}/6_final.odb)"),
         ("lib/*.lib", "handoff", "{variant}/6_final.odb with sign-off's extraction and the tile's views, one corner a session, no drivers, the register files' typical view at every corner"),
         ("netlist/*.v", "handoff", "{what} database ({variant}/6_final.odb)"),
         ("spef/*.spef", "", None),
         ("sdc/*.sdc", "handoff", "constraints/jet_builder.sdc on {variant}/6_final.odb with sign-off's extraction"),
-        ("spares/*.csv", "handoff", "the spare groups of {what} DEF and what the change made of those it used (scripts/spare_list.py)", "spares"),
+        ("spares/*.csv", "handoff", "{spares} (scripts/spare_list.py)", "spares"),
     ],
 }
 
-# Releases whose layouts hold spare cells
-SPARE_RELEASES = ("1.3",)
+# Views that only some releases hand over: the spare lists where the layouts hold spare cells,
+# and the DEF from release 2.0
+RELEASES = {"spares": ("1.3", "2.0"), "def": ("2.0",)}
 
 # Stage that writes each final database
 STAGES = {"base": ("tile-route", "the routed tile's", "tile-signoff"),
           "eco": ("top-eco", "the timing ECO's", "top-signoff"),
           "number": ("eco-layout", "the event number ECO's", "eco-signoff"),
           "metal": ("metal-layout", "the metal-only ECO's", "metal-signoff")}
+
+# The derivative signs off and hands over the top's own final layout, with no ECO stage.
+TOP_BASE = ("top-gds", "the flow's final", "top-signoff")
+
+
+def stages(name, variant):
+    if name == "jet_builder" and variant == "base":
+        return TOP_BASE
+    return STAGES[variant]
+
+
+def spare_source(variant, what):
+    if variant == "metal":
+        return f"the spare groups of {what} DEF and what the change made of those it used"
+    return f"the spare groups of {what} DEF, none used"
 
 
 def git(*args):
@@ -58,10 +76,15 @@ def spef_origin(path, found, name, build, signoff, variant):
     own = pathlib.Path(signoff) / "parasitics" / f"{corner}.spef"
     flow = pathlib.Path(build) / "orfs/results/asap7" / name / variant / "6_final.spef"
     scope = ", the top's own nets" if name == "jet_builder" else ""
+    stage, _, signoff_stage = stages(name, variant)
     if own.exists() and digest(own) == found:
-        return STAGES[variant][2], f"sign-off's extraction ({own}{scope})"
+        return signoff_stage, f"sign-off's extraction ({own}{scope})"
     if flow.exists() and digest(flow) == found:
-        return ("tile-route" if name == "jet_tile" else STAGES[variant][0]), f"the flow's own extraction, no sign-off extraction found ({flow}{scope})"
+        if name == "jet_tile":
+            stage = "tile-route"
+        elif variant == "base":
+            stage = "top-final"
+        return stage, f"the flow's own extraction, no sign-off extraction found ({flow}{scope})"
     return "handoff", "an extraction that matches neither sign-off's nor the flow's"
 
 
@@ -95,7 +118,7 @@ def main():
     for entry in args.level:
         name, fields = entry.split("=", 1)
         build, signoff, run, variant, signed = fields.split(",")
-        stage, what, _ = STAGES[variant]
+        stage, what, _ = stages(name, variant)
         database = pathlib.Path(build) / "orfs/results/asap7" / name / variant / "6_final.odb"
         stamp = "missing"
         if database.exists():
@@ -111,10 +134,9 @@ def main():
         for pattern, target, source, *only in ORIGINS[name]:
             target = target.format(stage=stage)
             files = sorted((out / name).glob(pattern))
-            # The spare lists belong to the releases that have spares
-            if only and args.release not in SPARE_RELEASES:
+            if only and args.release not in RELEASES[only[0]]:
                 if files:
-                    faults.append(f"{name}/{pattern}: release {args.release} has no spares")
+                    faults.append(f"{name}/{pattern}: release {args.release} has no {only[0]}")
                 continue
             if not files:
                 faults.append(f"{name}/{pattern}: no file")
@@ -130,7 +152,10 @@ def main():
                     if target.endswith("signoff") and not read_final:
                         faults.append(f"{path.relative_to(out)}: sign-off's extraction of another layout than {signed}")
                 else:
-                    source_text = source.format(build=build, signoff=signoff, variant=variant, stage=stage, what=what)
+                    source_text = source.format(build=build, signoff=signoff, variant=variant, stage=stage, what=what,
+                                                spares=spare_source(variant, what), signed=signed)
+                if pattern.startswith("def") and (not signed.exists() or digest(signed) != found):
+                    faults.append(f"{path.relative_to(out)}: not the DEF {signed}")
                 lines.append(f"      make {target}, run {run}, from {source_text}")
             if pattern.startswith("spef") and len(files) > 1 and len(digests) == 1:
                 lines.append("      the corners' files are one extraction: sign-off extracts once and times every corner on it")

@@ -19,6 +19,45 @@ foreach pattern {{^\s*source\M} {(^|[\s\{\["])/[A-Za-z_]} {::env} {\mmean_clock_
     }
 }
 
+# Ring inputs: a hold allowance given to the constraints by environment (JET_RING_HOLD) must
+# stand in every ring input's minimum delay, because the chip reads this file without it.
+set ring_note ""
+if {[info exists ::env(HANDOFF_RING_HOLD)]} {
+    set ring_hold $::env(HANDOFF_RING_HOLD)
+    set ring_ports [lsort [lmap port [get_ports -quiet ring_i_*] { get_full_name $port }]]
+    set written {}
+    foreach line [split $text \n] {
+        if {[regexp {^set_input_delay\s+(\S+)\s.*-clock \[get_clocks \{ring_clk\}\].*\s-min\s.*\[get_ports \{([^\}]*)\}\]\s*$} $line -> value names]} {
+            foreach name $names {
+                dict lappend written $name $value
+            }
+        }
+    }
+    if {![string is double -strict $ring_hold]} {
+        lappend faults "ring hold allowance '$ring_hold' is no number"
+    } elseif {[llength $ring_ports] == 0} {
+        lappend faults "no ring inputs in the netlist"
+    } else {
+        set wrong 0
+        foreach name $ring_ports {
+            set values {}
+            if {[dict exists $written $name]} {
+                set values [dict get $written $name]
+            }
+            set value [lindex $values 0]
+            if {[llength $values] != 1 || ![string is double -strict $value] || abs($value + $ring_hold) > 0.0001} {
+                if {[incr wrong] <= 5} {
+                    lappend faults "$name has ring_clk minimum input delays {$values}, not [expr {-$ring_hold}] ps"
+                }
+            }
+        }
+        if {$wrong > 5} {
+            lappend faults "[expr {$wrong - 5}] more ring inputs without it"
+        }
+        set ring_note ", ring inputs' minimum delay [expr {-$ring_hold}] ps at all [llength $ring_ports]"
+    }
+}
+
 # A read of any other file now stops the session.
 rename source handoff_source
 proc source {args} {
@@ -72,4 +111,4 @@ if {[llength $faults]} {
     }
     exit 1
 }
-puts "SDC PASS $name: setup [dict get $measured setup] ps, hold [dict get $measured hold] ps, and the slack at all [llength [concat [all_inputs] [all_outputs]]] ports, as evaluated"
+puts "SDC PASS $name: setup [dict get $measured setup] ps, hold [dict get $measured hold] ps, and the slack at all [llength [concat [all_inputs] [all_outputs]]] ports, as evaluated$ring_note"
