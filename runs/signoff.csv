@@ -87,22 +87,22 @@ jet_builder_s18,bench_latency_max_cycles,183
 jet_builder_s18,bench_latency_min_cycles,183
 jet_builder_s18,bench_region_flag_bursts,31
 jet_builder_s18,bench_slots,18
-jet_builder_s18,cell_area_um2,9251.2
+jet_builder_s18,cell_area_um2,9215.62
 jet_builder_s18,core_area_um2,57199.2
 jet_builder_s18,die_area_um2,58300.5
 jet_builder_s18,excepted_endpoints,1724
 jet_builder_s18,exceptions,8
-jet_builder_s18,hold_slack_ns,0.007878
+jet_builder_s18,hold_slack_ns,0.013327
 jet_builder_s18,interval_over_budget_cycles,0
 jet_builder_s18,latency_over_budget_cycles,-37
 jet_builder_s18,latency_spread_cycles,0
 jet_builder_s18,max_delays_ns,0.943
 jet_builder_s18,period_ns,0.943
-jet_builder_s18,power_mw,97.1692
-jet_builder_s18,setup_slack_ns,0.093888
+jet_builder_s18,power_mw,96.6332
+jet_builder_s18,setup_slack_ns,0.110267
 jet_builder_s18,synth_cells,34425
 jet_builder_s18,timed_endpoints,58348
-jet_builder_s18,wire_length_um,497204
+jet_builder_s18,wire_length_um,468867
 jet_builder_spare,bench_event_interval_cycles,144
 jet_builder_spare,bench_latency_max_cycles,167
 jet_builder_spare,bench_latency_min_cycles,167
