@@ -860,3 +860,8 @@ figure                              limit at S = 18     the design's value
 ``FIGURE merge_iteration_cycles``   at most 7           7
 ``FIGURE tile_last_jet_cycles``     at most 148         146
 ==================================  ==================  ===============================
+
+The ring inputs keep their budget of 9 ns, and the derivative's top also keeps hold for ring
+data that changes up to 15 ps before the mean ``ring_clk`` arrival at its registers (a minimum
+input delay of -15 ps), because the chip's flat view counts the tiles' earlier ring registers
+into that mean.

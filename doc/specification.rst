@@ -1586,7 +1586,12 @@ The derivative is not a drop-in for release 1.x. The chip sees:
 - a larger outline (341.118 x 170.910 um, tile 75.276 x 45.360 um), with the pins on the same
   edges and in the same order, and every port and width as in release 1.x;
 - the event number on jet lane bits 51:44 and the truncation flags on bits 52 and 53 from the
-  RTL, as the Tolentino-JET interface gives them.
+  RTL, as the Tolentino-JET interface gives them;
+- ring inputs that keep hold for data changing up to 15 ps before the mean ``ring_clk``
+  arrival at the top's registers. A view of the top alone takes that mean over the top's own
+  ring registers, but the chip's flat view adds the tiles' ring registers, which the tree
+  reaches earlier, and so launches the ring inputs earlier (by 10.3 ps in the first pass). The
+  ring inputs have 9 ns of setup room, so the allowance costs nothing that matters.
 
 The hand-off views are those of release 1.x (GDS, LEF, Liberty, netlist, SPEF and SDC) at
-both levels.
+both levels, with each level's DEF and spare list.

@@ -46,6 +46,10 @@ tile-d1      jet_tile     sign-off FAIL  +29.1     0      +12.8      0          
 top-d1       jet_builder  route FAIL     \-        \-     \-         69 tracks  1300   \-          ``s18_first_pass.rst``
 top-d2       jet_builder  routed         \-        \-     \-         95 tracks  0      \-          ``s18_first_pass.rst``
 top-d3       jet_builder  sign-off FAIL  +93.9     0      +7.9       92 tracks  0      9,251.2     ``s18_first_pass.rst``
+top-c1       jet_builder  routed         +105.8    0      +9.4       0 tracks   0      \-          ``s18_closure.rst``
+top-c2       jet_builder  routed         +114.9    0      +17.1      0 tracks   0      \-          ``s18_closure.rst``
+top-c3       jet_builder  sign-off PASS  +110.3    0      +13.3      0 tracks   0      9,215.6     ``s18_closure.rst``
+tile-d1      jet_tile     sign-off PASS  +29.1     0      +12.8      0          0      1,974.6     ``s18_closure.rst``
 ===========  ===========  =============  ========  =====  =========  =========  =====  ==========  ===========================
 
 tile-r1 routed with a 10 ps hold margin and signed off with 6.4 ps of hold at FF, which
@@ -113,3 +117,11 @@ on their pin-access grid. The overflow of these rows is the global router's trac
 adjusted capacity, with free tracks on every edge. The sign-off rows are the first whole
 sign-off of each level, which failed only on the record that a new configuration lacks and the
 top on the tile's verdict, before both were signed off again with ``--record``.
+
+top-c1 to top-c3 are the derivative's closure (run record "Derivative closure"), each laid out
+from synthesis after five trial global routes, with the bank places and the keep-out's band
+that took the overflow to zero. top-c1 repaired hold 15 ps beyond the constraints and top-c2
+20 ps, and top-c3 is top-c1 with the ring inputs repaired against 25 ps. Their slack is
+sign-off's (``--only slack,electrical``, and the whole run with ``--record`` for top-c3). The
+last tile-d1 row is the same tile layout signed off again with ``--release`` on the limits
+that hold its outline.
