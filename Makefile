@@ -59,6 +59,7 @@ include tools/eco.mk
 include tools/flags.mk
 include tools/metal.mk
 include tools/s18.mk
+include tools/s18_drc.mk
 include tools/s18_mutants.mk
 
 CI_BUILD := build/ci
