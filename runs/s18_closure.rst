@@ -14,8 +14,8 @@ The ring inputs are budgeted against the mean ``ring_clk`` arrival at the regist
 that is timed (constraints, section Register ring), and the constraints pick the register
 nearest that mean as the ports' reference. In the first pass the top's own view launched
 ``ring_i_data[24]`` at 140.1 ps and the flat view at 129.8 ps, while the capturing register
-``u_config.u_ring.pin_data[24]`` stood at 165.5 ps in both, so the same path read +9.9 ps in
-one and -0.4 ps in the other.
+``u_config.u_ring.pin_data[24]`` stood at 165.5 ps, so the same path read +9.9 ps in the
+top's view and -0.4 ps in the flat one.
 
 That reading is right. The flat timing check now prints, for each view, the register that the
 constraints pick and the mean arrival once the wires are read (``runs/s18_flat_timing.txt``).
@@ -72,7 +72,7 @@ on their final layouts.
 Routing
 -------
 
-The first pass's 92 tracks of overflow lay on 87 gcell edges, nearly all vertical, in two
+The first pass's 92 tracks of overflow lay on 87 gcell edges, most of them vertical, in two
 places. The larger part ran along the keep-out's west edge (x = 80.4 to 81.5 um, y = 70 to
 98 um) and round its corners, where placement had filled the spine up to the keep-out and the
 wires that turn round it found no tracks. The rest was a slot of 1.35 um between the keep-out's
@@ -115,16 +115,26 @@ no overflow, and detailed routing ended with 0 violations each time::
 Figures by stage
 ----------------
 
-The tile keeps tile-d1 (run record "Derivative first full pass"). The top, run top-c3:
+The tile keeps tile-d1 (run record "Derivative first full pass"). The top, run top-c3, as the
+project's stage timing (``make SLOTS=18 top-timing TOP_STAGE=...``, functional constraints)
+reads it, and as the repairs reported it:
 
 ================  =======================  ===============================================
 stage             setup at SS, hold at FF  note
 ================  =======================  ===============================================
-clock tree        +19.1 ps, +15.0 ps       4,169 hold buffers, the flow's estimate
-global route      +65.7 ps, +15.0 ps       1,287 hold buffers, 0 tracks of overflow
-detailed route    \-                       0 violations
+placement         +70.4 ps, -14.8 ps       ideal clocks, before any hold repair
+clock tree        +19.1 ps, +15.0 ps       4,169 hold buffers
+global route      +85.1 ps, +9.5 ps        1,287 hold buffers; the repair's own reading in
+                                           the flow's constraints was +65.7 and +15.0 ps
+detailed route    \-                       0 violations, timed on the global route's
+                                           estimate alone
+final             +91.3 ps, +13.3 ps       the flow's extraction
 sign-off          +110.3 ps, +13.3 ps      extracted, 5% OCV
 ================  =======================  ===============================================
+
+The functional reading at global route is 5.5 ps under the repair's, which timed the flow's
+constraints with ``scan_en`` free and the ring inputs against 25 ps. Its worst hold path was
+not traced, and the extracted final layout reads +13.3 ps, as sign-off does.
 
 Sign-off
 --------
