@@ -159,28 +159,78 @@ hand-off                ``make handoff GRADE=1g2 SPARE=1`` writes the views and 
                         1.3
 ======================  ======================================================================
 
-Release 2.0, first pass
-=======================
+Release 2.0
+===========
 
-Release 2.0, the 18-slot derivative, is in progress, and its first full pass fixes what the
-chip will see (specification, section The 18-slot derivative). It is not a drop-in for
-release 1.x, and no hand-off views of it are written yet.
+Release 2.0 is the 18-slot derivative (specification, section The 18-slot derivative). It
+keeps release 1.x's ports, clocks, resets, register ring and scan, but it is not a drop-in:
+its timing on the lanes, its memories and its outline are new, and the chip must plan for
+them. For chip integration it changes the following against release 1.3.
 
 ======================  ======================================================================
 item                    release 2.0 against release 1.3
 ======================  ======================================================================
-function                18 candidates a region; an event every 158 cycles (149.0 ns) and the
-                        16th beat 183 cycles (172.6 ns) after the event's last word, the same
-                        for every event; bits 51:44 and 52, 53 as in release 1.3, from the RTL
-clock                   943 ps (1.06 GHz)
-ports                   every port, width, edge and order as in release 1.x
-outline                 tile 75.276 x 45.360 um, die 341.118 x 170.910 um (58,300 um2), the
-                        keep-out at x 82.5 to 107.5 um and y 72.83 to 97.83 um
-memories                ten ``fakeregfile_128x64``, 16.0 mW for the chip's drop analysis
-timing, first pass      setup +29.1 ps in the tile and +93.9 ps at the top at SS, hold
-                        +12.8 ps and +7.9 ps at FF; flat hold misses by 0.4 ps on one ring
-                        input (run record "Derivative first full pass")
+function                18 candidates a region (16). An event is taken every 158 cycles
+                        (149.0 ns, against 144), and the 16th beat leaves 183 cycles (172.6 ns)
+                        after the event's last word for every event (167). Bits 51:44 carry
+                        the event number and bits 52 and 53 the truncation flags, as in
+                        release 1.3, now from the RTL itself.
+clock                   943 ps (1.06 GHz), the 1.06 GHz grade's period (release 1.3 runs at
+                        833 ps)
+ports                   every port, width, edge, layer and order as in release 1.x; the
+                        places along each edge scale with the die (table below)
+outline                 tile 75.276 x 45.360 um (3,414.5 um2), die 341.118 x 170.910 um
+                        (58,300.5 um2), 2.00 to 1, channels of 9.97 to 10.02 um
+region banks            ``fakeregfile_128x64`` (release 1.x: ``fakeregfile_64x64``), so all
+                        ten memories are one kind, at 1.6 mW each in the limits (16.0 mW for
+                        the chip's drop analysis, against 12.8 mW)
+keep-out                x 82.5 to 107.5 um, y 72.83 to 97.83 um (laid 82.08 to 107.73 and
+                        72.39 to 98.04 um on the router's grid). It moved because the
+                        derivative's own power map puts the hottest clear window there, in
+                        the channel between columns 0 and 1 (0.793 mW, run record "Derivative
+                        first full pass")
+ring inputs             hold is kept for data that changes as early as 15 ps before the mean
+                        ``ring_clk`` arrival at the block's registers (0 in release 1.x). The
+                        written constraints carry it
+spare cells             8 groups of 20 cells in each tile and 61 at the top (160 and 1,220
+                        cells), placed and fixed, inputs tied low, none used. The hand-off
+                        lists each with its place
 ======================  ======================================================================
+
+The ports keep their edges and layers, and their places follow the larger die:
+
+=============================  ======  =====  =============================  =============================
+ports                          edge    layer  release 2.0                    release 1.3
+=============================  ======  =====  =============================  =============================
+``lane_*`` (264)               west    M4     y 50.412 to 120.204 um         y 48.012 to 117.516 um
+``pv_*`` (11)                  west    M4     y 75.564 to 77.196 um          y 70.764 to 72.108 um
+``clk``, ``rst_n``             west    M4     y 85.644, 72.492 um            y 54.444, 71.340 um
+``jet_tdata`` (64)             east    M4     y 74.028 to 91.308 um          y 89.388 to 100.908 um
+``jet_tvalid``, ``jet_tlast``  east    M4     y 91.404, 91.884 um            y 79.788, 80.076 um
+``ring_i_*``, ``ring_o_*``     south   M5     x 140.556 to 146.892 um        x 135.564 to 141.900 um
+``ring_clk``                   south   M5     x 189.708 um                   x 186.636 um
+``scan_*`` (35)                south   M5     x 146.988 to 200.460 um        x 141.996 to 195.468 um
+=============================  ======  =====  =============================  =============================
+
+Its sign-off figures are those of run record "Derivative closure", on tile-d1 and top-c3:
+
+==========================  ====================  ====================
+figure                      tile                  top
+==========================  ====================  ====================
+setup at SS, hold at FF     +29.1 ps, +12.8 ps    +110.3 ps, +13.3 ps
+flat, setup and hold        \-                    +29.1 ps, +12.8 ps
+shift mode setup at SS      +753.1 ps             +679.4 ps
+mean clock arrival at FF    \-                    clk 220.1 ps, ``ring_clk`` 137.9 ps
+port skew                   \-                    11.7 ps
+power at TT                 1.40 mW               96.63 mW
+static IR drop              0.22%                 1.06%
+SLVT share                  1.4%                  2.2%
+cells placed                12,813                55,270
+==========================  ====================  ====================
+
+The top's power counts each memory twice, as in release 1.x (section Current), and paths
+through the memories rest on their typical view. ``make handoff SLOTS=18`` writes the views
+(section Hand-off views).
 
 Outline and size
 ================
@@ -493,8 +543,10 @@ inside it on those layers.
 ==================  ===============================================================
 item                value
 ==================  ===============================================================
-window              x 57.570 to 83.220 um, y 70.110 to 95.760 um (top-r3), and in
-                    release 1.2 x 47.310 to 72.960 um, y 70.110 to 95.760 um (top-g3)
+window              x 57.570 to 83.220 um, y 70.110 to 95.760 um (top-r3), in
+                    release 1.2 x 47.310 to 72.960 um, y 70.110 to 95.760 um (top-g3),
+                    and in release 2.0 x 82.080 to 107.730 um, y 72.390 to 98.040 um
+                    (top-c3)
 size                25 x 25 um asked, and 25.65 x 25.65 um as laid, since its
                     edges are widened to the global router's grid
 blocked             placement, and routing on M1 to M7
@@ -512,8 +564,8 @@ Register files
 ==============
 
 The ten memories (eight ``fakeregfile_64x64`` region banks and two
-``fakeregfile_128x64`` jet memories) are the kit's register-file macros, and the kit
-gives them less than a full set of views.
+``fakeregfile_128x64`` jet memories, and in release 2.0 ten ``fakeregfile_128x64``) are
+the kit's register-file macros, and the kit gives them less than a full set of views.
 
 ============  ==================================  ===================================================
 view          what the kit gives                  what it leaves estimated
@@ -548,7 +600,12 @@ top-signoff``. ``make handoff GRADE=1g2`` writes release 1.2's views of both lev
 and top-g3) into ``build/1g2/handoff`` in the same way, and its manifest names release 1.2
 and the period. ``make handoff GRADE=1g2 SPARE=1`` writes release 1.3's (tile-s2 and the
 metal-only change top-metal2) into ``build/1g2/spare/handoff``, with each level's spare
-list, and its manifest names release 1.3.
+list, and its manifest names release 1.3. ``make handoff SLOTS=18`` writes release 2.0's
+(tile-d1 and the final layout top-c3, which has no ECO stage) into ``build/s18/handoff``,
+with the spare lists and each level's DEF as sign-off read it, and its manifest names release
+2.0. Its checks passed in 2.1 minutes on two threads (``runs/s18_handoff.txt``): the top's GDS
+holds eight equal tiles and ten ``fakeregfile_128x64``, and its constraints keep the ring
+inputs' 15 ps hold allowance and time setup +97.2 ps and hold +13.3 ps.
 
 =========  ===========================================  ========================================================
 view       files (in each level's folder)               written from
@@ -572,6 +629,7 @@ SPEF       ``spef/LEVEL_SS.spef``, ``_TT``, ``_FF``     sign-off's extraction of
                                                         the top's own nets only (the flow's own extraction
                                                         stands in where sign-off has not run, and the
                                                         manifest says which)
+DEF        ``def/LEVEL.def`` (release 2.0)              the final DEF that sign-off read
 spares     ``spares/LEVEL_spares.csv`` (release 1.3)    every spare cell of the final DEF with its group, cell,
                                                         place and orientation, and at the top what the
                                                         metal-only change made of each spare it used
@@ -697,4 +755,25 @@ top Liberty                        The model leaves out path exceptions given wi
 merged GDS                         In top-r3's GDS, 132 of the 134 cells under ``jet_tile`` hold each
                                    of their shapes twice, with identical geometry, because the flow's
                                    merge reads a cell that both the kit's and the tile's GDS hold.
+                                   Release 2.0's merge does the same (133 of 134).
+release 2.0 sign-off               Run release-2.0 (one call of ``make signoff-2.0 SIGNOFF_ARGS=--release``
+                                   on a clean checkout of ``bb9b652``) gives SIGNOFF PASS for
+                                   ``jet_tile_s18`` (28 checks) and ``jet_builder_s18`` (30), each
+                                   record complete, and the floorplan, scan shift, four-state reset
+                                   and flat timing checks pass. Every DEF equals tile-d1's and
+                                   top-c3's.
+release 2.0 mutants                Sign-off counts three survivors, top mutants 11 and 98 and tile
+                                   mutant 4. Each is proven equal to the frozen design at the ports by
+                                   a miter of the tile, from a start of zeros with ``scan_en`` held at
+                                   0, after the equivalence checker gave no answer in 900 s (test plan,
+                                   section The 18-slot derivative).
+release 2.0 DRC coverage           Sign-off's DRC deck ran on 126 of the top's 630 windows and on 36 of
+                                   the tile's 40. Sign-off's draw and eleven further passing draws on
+                                   top-c3 hold 303 of the 394 windows that hold the top's own cells.
+                                   The 91 left, 85 of them shared with a tile or a memory, are mostly
+                                   strips along the die's edges and in the channels of columns 25 and
+                                   26 (run record "Derivative closure", section DRC windows).
+tile proof                         The tile's netlist proof in CI starts from a reset in which no clock
+                                   tick is counted, and shows that the netlist can stand in for the RTL
+                                   from some power-up of the RTL (its verdict line says so).
 =================================  ========================================================================

@@ -214,6 +214,58 @@ too and hold the same values, every ring input with a hold delay of 0, and the f
 files differ only in their header's time stamp (KLayout's layout compare finds them equal).
 Each rebuild took about 15 minutes, and no sign-off was run on them.
 
+DRC windows
+-----------
+
+Sign-off's DRC deck checks 126 of the top's 630 windows, and ``--seed`` draws others.
+``scripts/drc_windows.py`` derives the grid from the 126 clips of sign-off's own draw: 35 x 18
+windows of 9.746 x 9.495 um, on which only 2,138 clip shapes reach past their window's edge and
+1 um, against 4,070,256 on the next best grid. We count a window as the top's when any standard
+cell of the final DEF overlaps it, fill, decap and tap cells included, because the deck checks
+their shapes as well. That gives 394 windows, 83 of them with fill, decap and tap cells alone.
+
+Twelve passing draws hold 303 of the 394:
+
+================  =========  ===========  ===============
+draw              drc time   top's held   new (in order)
+================  =========  ===========  ===============
+sign-off's own    1713 s     122          122
+seed 3            1783 s     121          60
+seed 4            1873 s     120          31
+seed 9            1799 s     124          19
+seed 13           1870 s     123          17
+seed 15           1776 s     121          13
+seed 23           1730 s     117          11
+seed 27           1769 s     118          8
+seed 18           1791 s     122          7
+seed 32           1890 s     121          5
+seed 37           1747 s     123          5
+seed 38           1762 s     121          5
+================  =========  ===========  ===============
+
+Every seed was drawn by ``signoff run signoff/jet_builder_s18.toml --only drc --seed N -j 3``
+on the working build, whose DEF equals run release-2.0's, and each gave ``PASS drc, 3 of 3
+items``. No draw was stopped. The seeds came from 42 screens, each started on one core and
+stopped once its clips were written (146 to 176 s in), taken in the greedy order of what each
+adds, and each full draw's 126 windows equal its screen's. A screen checks nothing and counts
+for nothing, and three screens stopped seconds after their start (seeds 19, 20 and 204) were
+never listed. ``runs/s18_drc_windows.txt`` is the script's whole output with ``--list``::
+
+    DRC WINDOWS FAIL: 91 of the top's 394 windows not drawn, 85 of them shared with a tile or memory
+
+The draw favours windows with many cells. Over sign-off's draw and the 42 screens, a window
+with 300 or more logic cells was drawn in 67% of draws, one with 100 to 299 in 43%, one with 1
+to 99 in 8.8% and one with fill, decap and tap cells alone in 1.6%. So the 91 windows left are
+mostly thin strips of the top's rows. 61 lie in the die's edge rows and columns (26 in the
+north row, 18 in the south row, 11 in the west column and 9 in the east one), and 18 in
+columns 25 and 26, the channels between tiles 2 and 3 and between tiles 6 and 7. 85 share
+their window with a tile or a memory, 64 hold no logic cell and 25 hold 1 to 50. Two beside the
+south jet memory hold 97 and 66 (c31r8 and c32r7). Some screen holds 44 of the 91, and at
+least 20 more full draws of about 30 minutes would be needed for them. The other 47 came up in
+none of the 43 distinct draws. The script was seen to fail on a list that misses one window,
+and to refuse a list on another grid, two clips in one window, a draw whose DRC failed and a
+draw of another layout. Release 1.3's use of it gives its output byte for byte.
+
 Hand-off
 --------
 
