@@ -64,13 +64,29 @@ include tools/s18_mutants.mk
 
 CI_BUILD := build/ci
 
-.PHONY: ci ci-function ci-function-tile ci-function-top ci-top ci-grade ci-spare ci-s18
+.PHONY: ci ci-steps ci-function ci-function-tile ci-function-top ci-layouts ci-release1 ci-top ci-grade \
+	ci-spare ci-s18
 
-# Continuous integration: the model, the function checks of every release's sources, the tile
-# through global placement with its proof and early sign-off, the top placed on that tile's
-# views with its floorplan check and early sign-off, and the tiles of the 1.2 GHz grade and of
-# release 1.3's spare base through global placement with their checks, proof and early sign-off
-ci: model ci-function tile-ci ci-top ci-grade ci-spare
+# Continuous integration: the model, the function checks of every release's sources, then the
+# layouts of release 1.x and of the 18-slot derivative side by side. Each layout step takes a
+# tile through global placement with its floorplan and scan check, proof and early sign-off,
+# or places a top on its tile's views with its floorplan check and early sign-off.
+CI_STEPS := model ci-function tile-ci ci-top ci-grade ci-spare ci-s18
+ci: model ci-function ci-layouts
+
+ci-steps:
+	@echo $(CI_STEPS)
+
+# Release 1.x's steps run in turn, because the grade's and the spare base's tiles take their
+# pins from the routed 1.06 GHz tile in build/tile. The derivative shares nothing with them.
+ci-layouts:
+	$(MAKE) --no-print-directory -j 2 --output-sync=recurse ci-release1 ci-s18
+
+ci-release1:
+	$(MAKE) --no-print-directory tile-ci
+	$(MAKE) --no-print-directory ci-top
+	$(MAKE) --no-print-directory ci-grade
+	$(MAKE) --no-print-directory ci-spare
 
 # The tile's, release 1.0's top, the event number's patched top (releases 1.1 and 1.2), the
 # truncation flags' (release 1.3) and both levels of the 18-slot derivative (release 2.0), side
@@ -91,10 +107,8 @@ ci-grade:
 ci-spare:
 	$(MAKE) --no-print-directory GRADE=1g2 SPARE=1 tile-ci
 
-# The 18-slot derivative's layouts as CI runs release 1.x's: the tile through global placement
-# with its checks, proof and early sign-off, then the top placed on that tile's views with its
-# floorplan check and early sign-off. It takes about four minutes and stays out of ci, which it
-# would take past its time.
+# The 18-slot derivative's tile through global placement with its checks, proof and early
+# sign-off, then its top placed on that tile's views with its floorplan check and early sign-off
 ci-s18:
 	$(MAKE) --no-print-directory SLOTS=18 tile-ci
 	$(MAKE) --no-print-directory SLOTS=18 tile-views TILE_VIEW_STAGE=3_3_place_gp
