@@ -451,7 +451,9 @@ first accepted transfer          lane or vertex word at edge 6 after the     pac
                                  rise                                        rise
 ===============================  ==========================================  ===========================
 
-Both clocks must run while either reset is low. At power-up the chip holds both resets
+Both clocks must run while either reset is low. Outside reset, ``clk`` may stop at any
+time, and ``ring_clk`` while no packet is on the ring and no commit is outstanding. Each
+domain then goes on where it stopped. At power-up the chip holds both resets
 low together for their minimum lengths and may release them in either order. The first
 event after a core reset must start at or after edge 6, with ``sof`` set on every lane.
 Because a core reset returns the core to the default configuration, the host commits
@@ -489,8 +491,10 @@ What the host must do
 The host writes settings on the ring at any time and then sends a commit. A commit that
 comes back marked was rejected, because the previous commit's handshake was still under
 way, and the host sends it again. The new settings apply from the next event, or at
-once when the block is idle. The status counters are read from the snapshot of the last
-completed commit.
+once when the block is idle. The status registers are loaded from a commit's snapshot
+two ``ring_clk`` edges after the ring side samples the acknowledge (edge S + 2 in the
+interface, section Configuration take), so a read captured at that edge or later returns
+the counters as they stood at that commit's take.
 
 Scan
 ====

@@ -41,8 +41,8 @@ port              dir  width  clock           edge   budget outside (func)
 Lane k uses ``lane_tvalid[k]``, ``lane_tlast[k]`` and
 ``lane_tdata[64*k+63:64*k]``. Both resets are active low and asynchronous at
 the pin, and each is synchronised inside the block before use. ``clk`` runs at
-943 ps (833 ps in the 1.2 GHz grade, release 1.2) and ``ring_clk`` at 20 ns,
-asynchronous to each other. In shift mode
+943 ps (833 ps in the 1.2 GHz grade, release 1.2) and ``ring_clk`` at 20 ns or
+slower, asynchronous to each other. In shift mode
 (``scan_en`` = 1) both run at 10 ns.
 
 The block has 17 scan chains. Chains 0 to 15 are ``clk`` chains, two for each
@@ -180,7 +180,8 @@ event. The current vertex is 0 after a core reset.
 
 An event with no new vertex word keeps the previous current vertex and counts a
 missing vertex word. Where two or more vertex words arrive for one event, the
-last one wins and each earlier one counts a lane protocol error.
+last one wins and each earlier one counts a lane protocol error as the next
+vertex word arrives.
 
 Early events
 ------------
@@ -446,9 +447,12 @@ its pending set. The ``clk`` side acknowledges from the take on. The ring side
 takes the snapshot into the status registers when it sees the acknowledge and
 drops the request. The ``clk`` side drops the acknowledge when it sees the
 request low, and the commit stops being outstanding when the ring side sees the
-acknowledge low. The committed sets cannot change from the commit's acceptance
-until then, because every other commit is rejected and no take is made during a
-ring reset, so the take copies them safely across the clock boundary.
+acknowledge low. A commit captured at ``ring_i`` at edge S + 4 or earlier is
+then rejected, and one captured at S + 5 or later is accepted (edges R and S as
+under Resets during a take). The committed sets cannot change from the
+commit's acceptance until then, because every other commit is rejected and no
+take is made during a ring reset, so the take copies them safely across the
+clock boundary.
 
 The apply follows the take in one of two ways:
 
@@ -467,12 +471,16 @@ The apply follows the take in one of two ways:
   the first cycle in which the block becomes idle, if no event comes first.
 
 The new sets apply to the first event whose first word is captured at the lane
-pins after the cycle in which ``cfg_take`` is at the feeder. An event whose
-first word was captured in that cycle or earlier runs wholly on the old sets.
+pins at the edge that ends the cycle in which ``cfg_take`` is at the feeder, or
+later. An event whose first word was captured at an earlier edge runs wholly on
+the old sets. For example, with the take in the cycle after ``clk`` edge 2
+after R, an event whose first word is captured at edge 4 runs on the new sets,
+and one whose first word is captured at edge 3 on the old.
 Every event is filtered and clustered with sets from one and the same take.
 
-The status registers hold the counters as they stood at the take of the last
-commit whose handshake has completed. A commit that is accepted proves that
+The ring side loads the status registers from the snapshot at edge S + 2, so a
+read captured at ``ring_i`` at edge S + 2 or later returns the counters as they
+stood at that commit's take. A commit that is accepted proves that
 the previous one has completed, so the host reads the counters of a commit once
 its next commit has been accepted.
 
@@ -548,6 +556,10 @@ number in the table moves up by one.
      - a packet captured at edge 5 after the rise; packets captured at edge 4
        or earlier are lost
 
+``ring_o`` can still present packets up to edge 3 of a ring reset's fall. They
+were on the ring and are lost with it, so the host discards every packet
+returned after the fall.
+
 The core reset must last 3 ``ring_clk`` cycles (60 ns, 64 ``clk`` cycles at 943 ps
 and 73 at 833 ps) in function mode because it clears the acknowledge of a handshake that
 may be under way, and the ring side's synchroniser must see that clear for at
@@ -580,8 +592,8 @@ The handshake of a commit starts at the ``ring_clk`` edge R that presents the
 returning commit on ``ring_o_valid``, which is the edge that raises the
 request. When no ring reset is seen and no take waits for its apply, the
 ``clk`` side makes the take in the cycle after ``clk`` edge 2 after R and
-raises the acknowledge at edge 3. The ring side samples the acknowledge at
-``ring_clk`` edge R + 1 and drops the request at edge R + 3, and the
+raises the acknowledge at edge 3, so S = R + 1. The ring side samples the
+acknowledge at ``ring_clk`` edge S and drops the request at edge R + 3, and the
 ``clk`` side drops the acknowledge two or three ``clk`` cycles later, about 67
 ``clk`` cycles after R in all (about 75 at 833 ps). A reset of either domain at its minimum length
 whose fall comes in this time has the outcome below. Edges of a reset are
@@ -617,10 +629,9 @@ cycles or more after ``rst_n`` rises is accepted.
 
 Where the commit stayed outstanding through the core reset, the ``clk`` side
 makes its take in the cycle after edge 4 of the rise and raises the
-acknowledge at edge 5, one edge before the first accepted lane word. Let S be
-the first ``ring_clk`` edge after that edge 5. The ring side samples the
-acknowledge at S, and the commit ends so that a commit captured at ``ring_i``
-at edge S + 4 or earlier is rejected and one captured at S + 5 is accepted.
+acknowledge at edge 5, one edge before the first accepted lane word. S is then
+the first ``ring_clk`` edge after that edge 5, and the commit ends as under
+Configuration take.
 One ``clk`` cycle earlier or later at edge 5 can therefore move the commit's
 end by a whole ``ring_clk`` cycle.
 
@@ -707,7 +718,8 @@ decide its regions (Tolentino-JET specification, section Feeder and regions).
      - lane protocol errors, +1 a word
    * - more than one vertex word for an event
      - the last wins
-     - lane protocol errors, +1 for each earlier word
+     - lane protocol errors, +1 for each earlier word as the next vertex word
+       arrives
    * - no vertex word for an event
      - previous vertex kept
      - missing vertex words, +1
