@@ -79,14 +79,15 @@ ci-steps:
 
 # Release 1.x's steps run in turn, because the grade's and the spare base's tiles take their
 # pins from the routed 1.06 GHz tile in build/tile. The derivative shares nothing with them.
+# Each chain runs its own steps with -j 1, since the flow's stages must not run in parallel.
 ci-layouts:
 	$(MAKE) --no-print-directory -j 2 --output-sync=recurse ci-release1 ci-s18
 
 ci-release1:
-	$(MAKE) --no-print-directory tile-ci
-	$(MAKE) --no-print-directory ci-top
-	$(MAKE) --no-print-directory ci-grade
-	$(MAKE) --no-print-directory ci-spare
+	$(MAKE) --no-print-directory -j 1 tile-ci
+	$(MAKE) --no-print-directory -j 1 ci-top
+	$(MAKE) --no-print-directory -j 1 ci-grade
+	$(MAKE) --no-print-directory -j 1 ci-spare
 
 # The tile's, release 1.0's top, the event number's patched top (releases 1.1 and 1.2), the
 # truncation flags' (release 1.3) and both levels of the 18-slot derivative (release 2.0), side
@@ -110,11 +111,11 @@ ci-spare:
 # The 18-slot derivative's tile through global placement with its checks, proof and early
 # sign-off, then its top placed on that tile's views with its floorplan check and early sign-off
 ci-s18:
-	$(MAKE) --no-print-directory SLOTS=18 tile-ci
-	$(MAKE) --no-print-directory SLOTS=18 tile-views TILE_VIEW_STAGE=3_3_place_gp
-	$(MAKE) --no-print-directory SLOTS=18 top-place
-	$(MAKE) --no-print-directory SLOTS=18 top-check TOP_STAGE=3_place
-	$(MAKE) --no-print-directory SLOTS=18 top-early TOP_STAGE=3_place
+	$(MAKE) --no-print-directory -j 1 SLOTS=18 tile-ci
+	$(MAKE) --no-print-directory -j 1 SLOTS=18 tile-views TILE_VIEW_STAGE=3_3_place_gp
+	$(MAKE) --no-print-directory -j 1 SLOTS=18 top-place
+	$(MAKE) --no-print-directory -j 1 SLOTS=18 top-check TOP_STAGE=3_place
+	$(MAKE) --no-print-directory -j 1 SLOTS=18 top-early TOP_STAGE=3_place
 
 # Each step is its own make call, so that the top's synthesis finds the views just written.
 ci-top:
